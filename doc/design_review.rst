@@ -1,0 +1,288 @@
+=======================
+Wadi-WFST design review
+=======================
+
+The plan of Wadi-WFST was reviewed before design work against the
+requirements alone, by working concrete cases through it and recomputing its
+budgets. Rows R1 to R11 come from that review, rows S1 to S6 from a second
+reading of the plan, and rows F1 to F6 were found while the specification was
+written. Each row gives the case that fails, the fix now in the Wadi-WFST
+specification or interface document (or, for an open row, the proposed fix),
+and the bench run (by its plusarg), assertion or flow check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 32 30 18
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covering test or run
+   * - R1 Table epoch aliases
+     - Serious
+     - A one-bit table epoch repeats every second use of a table. A state
+       written in frame 10 and left alone in frame 12 reads as valid in
+       frame 14, so an insert loses to a stale cost and the next frame
+       expands a token that no lane produced, with a freed backpointer.
+     - The emitting scan writes each slot it reads back as empty, and the
+       epoch bit is gone.
+     - ``test=r1_stale_slot`` (insert in frame N, slot untouched in N+2,
+       insert again in N+4, checked against the model)
+   * - R2 Token tables overflow
+     - Serious
+     - At 768 candidates a new state needs about 8.5 probe reads against a
+       budget of 3.3 accesses per insert, and at 1024 some bank almost
+       always needs a 257th slot, so an insert probes forever.
+     - The next table is held to about half load. A probe ends at 8 reads,
+       a bank holds at most 160 tokens, and a new state that meets either
+       limit is dropped and counted. The full-beam frame is about 1000 arcs
+       to 500 states.
+     - ``test=r2_overflow`` (one bank filled, drop counts, STATUS and frame
+       completion checked), and the sustained-rate figure of
+       ``test=workload``
+   * - R3 Two states claim one slot
+     - Serious
+     - Two states that hash to one empty slot in consecutive cycles both
+       read it as empty. The in-flight compare matched the state only, so
+       the second write overwrote the first and a state was lost.
+     - The forwarding compare also matches the slot of each write in
+       flight, and a slot claimed in flight by another state counts as
+       occupied.
+     - ``test=r3_slot_race`` (both orders, checked against the model)
+   * - R4 Young entry freed
+     - Serious
+     - An entry allocated in frame N is committed only when its token is
+       read in frame N+1. Between the swap and that read the sweeper took it
+       as dead, freed it, and an insert reused it for another word.
+     - An entry allocated in the frame in progress or the one before is
+       live (judged from its end frame, see S2).
+     - ``test=r5_pool`` with the RTL assertion that no young entry is
+       freed, and the words of ``test=workload``
+   * - R5 Reference byte without free, queued or uncommitted codes
+     - Serious
+     - The freeing of a losing entry decremented a live parent, and an
+       entry waiting in the free list was pushed again, so two words used
+       one entry.
+     - Three state bits (FREE, QUEUED, ALLOCATED, COMMITTED with a two-bit
+       tag) and a five-bit count that saturates at 31. Only committed
+       entries decrement their parent, and queued entries are skipped.
+     - ``test=r5_pool`` with the RTL assertion that no entry is pushed to
+       the free list twice
+   * - R6 Credit rule short by one acceptance per lane
+     - Serious
+     - With a queue of 8, eight candidates in flight for one bank and that
+       bank held by a long probe, both lanes still accepted, and ten
+       candidates reached a queue with eight free entries while the lanes
+       cannot stall.
+     - A lane raises ``ready`` only when each queue has free entries for
+       the candidates in flight plus twice LANES (registered ``ready``), and
+       each queue holds 12 candidates, at least five times LANES.
+     - ``test=r6_one_bank`` with the RTL assertion that each accepted arc
+       reaches its queue within eight cycles and no queue overflows
+   * - R7 Age rule breaks after a long pause
+     - Serious
+     - The age rule compared end frames with the stable entry's. After a
+       pause of more than 2048 frames a new word's 12-bit end frame reads
+       as older than the stable entry, so it is freed while tokens hold it.
+     - Ages are judged against the horizon, the oldest end frame below the
+       stable entry. If the horizon falls 1024 frames behind, the stable
+       entry is forced down the best chain.
+     - ``test=r7_wrap`` (past 4096 frames, words before and after a long
+       pause, an unresolved pair of hypotheses)
+   * - R8 Fixed frame cost
+     - Serious
+     - Each frame has about 300 cycles without emitting arcs (drain, the
+       part of the score reload that is not hidden, the first request's
+       latency). A frame of 300 survivors with two arcs each gave 1.12 arcs
+       per cycle.
+     - Requests start with the frame and the lanes hold ``ready`` until the
+       scores are written. The specification derives the fixed cost and the
+       smallest full-beam frame (about 1000 arcs), and the workload uses
+       such frames.
+     - ``FIGURE sustained_arcs_per_cycle`` of ``test=workload`` against the
+       goal of 0.6 arcs per lane per cycle
+   * - R9 Clock insertion and skew
+     - Serious
+     - A trunk along the south band with the tree builder climbing 190 um
+       to the lane strip gave about 375 ps of insertion, and taps 160 um
+       apart differed by about 70 ps.
+     - M7 risers climb the channels to about y 110 and the taps sit there.
+       The tree is built from the root with the trunk as its top level, taps
+       near the root are padded, and the 350 ps are split between trunk,
+       risers and leaves.
+     - The project's insertion and skew script at SS on the clock-tree and
+       routed layouts
+   * - R10 Grid current understated
+     - Serious
+     - The plan stated 0.1 A, but its figures gave 0.133 A, and sign-off
+       adds the SRAM figures to the macros' Liberty clock power (about
+       2.3 mW a clock pin), which makes about 0.15 A. A grid sized for 2.4%
+       at 0.1 A would read 3.6%.
+     - The grid is sized from the full estimate (see F6), SRAM clocks are
+       gated by their enables, and the figures that rest on the SRAM
+       estimates is marked as an estimate.
+     - Sign-off's power and ir checks at SS with the real bump map
+   * - R11 Region table inconsistent
+     - Minor
+     - The region table broke its own 20 um channel rule and the LEF sizes
+       in five places, and its span gave 50.4% utilization instead of 53%.
+     - The regions were redrawn on a 205 by 205 um outline with the core
+       from (2, 2) to (203, 203), columns abutting and the backpointer slot
+       20.33 um wide.
+     - The floorplan script and its CI check of macro placement, halos and
+       utilization
+   * - S1 A full bank drops the frame's best new token
+     - Serious
+     - Beam 200. Early in a frame the best cost seen is 300, candidates of
+       300 to 400 fill each bank to its cap, and a new state of cost 50 then
+       passes the beam but is dropped at its full bank. If it still set the
+       running best to 50, the final beam of 250 would reject all residents
+       at the next scan and the stream would lose all its tokens.
+     - Fixed. The best cost and the running best count only tokens kept by
+       a winning insert, so a dropped candidate never tightens the beam and
+       the best kept token always survives. Arrival order still decides
+       which tokens a full bank drops, and every drop is counted.
+     - ``test=r2_overflow``
+   * - S2 Allocated entries cannot age
+     - Serious
+     - With three state bits only one bit of frame is left for allocated
+       entries. An entry allocated in frame 10 and then beaten looks current
+       again in frame 12 and is freed only by the horizon. With 40 losing
+       word entries a frame, the 2048 entries are gone after about 51
+       frames of disagreement, and new words are lost.
+     - Fixed. An allocated entry's age is judged from its stored 12-bit end
+       frame.
+     - ``test=r5_pool``
+   * - S3 A forced move frees histories still held
+     - Serious
+     - The stable entry R has children X (frame 20) and Y (frame 21). In
+       frame 1044 the stable entry is forced to X, and Z (frame 1000) below
+       X sets the horizon. Token T still holds Y until it is read in frame
+       1045. Y is older than the horizon, is freed, and is allocated again
+       with parent Z, so T's chain reads Y, Z, X and T is kept with another
+       hypothesis's words.
+     - Fixed, with another rule than the one first proposed. After a forced
+       move the next scan keeps only the tokens that hold the new stable
+       entry, and the sweeper keeps the old horizon until that scan and its
+       stabilization are complete.
+     - ``test=r7_wrap``
+   * - S4 The horizon rule pushes an entry twice
+     - Serious
+     - Entry E (end frame 40) waits in the free list while the horizon is
+       at 60. The sweeper completes another lap before E is allocated, the
+       horizon rule frees E again, and two word inserts receive E. The same
+       happens while E's allocation write still waits and the SRAM holds
+       frame 40.
+     - Fixed. The horizon rule never frees a queued entry, and a visit is
+       abandoned when an allocation writes the entry between the sweeper's
+       read and its SWEEP.
+     - ``test=r5_pool`` with the RTL assertions that no young entry is
+       freed and no entry is pushed twice
+   * - S5 Early requests stick at the end of a stream
+     - Serious
+     - After the last frame's swap the requests of the next frame went out
+       at once and cleared their tokens. No scores follow, so the answers
+       cannot be accepted and the pass does not drain. If the next stream's
+       scores arrive instead, they open the lanes to the old stream's arcs.
+     - Fixed. A frame's requests go out only after its first score beat has
+       been accepted, and END takes effect at a frame boundary at which no
+       beat of the next frame has arrived.
+     - ``test=end_of_stream``
+   * - S6 Asynchronous reset assertion into synchronous reset logic
+     - Serious
+     - ``rst_n`` falls while ``word_valid`` and ``word_ready`` are high. The
+       synchronizer's output falls at once and reaches the D logic of
+       thousands of flops just before a ``clk`` edge. Some ``word_data``
+       flops take their reset value while ``word_valid`` keeps its 1, and
+       the receiver takes a corrupted word, or flops go metastable.
+       ``hresetn`` does the same to settings held for a crossing.
+     - Fixed. Both edges of each reset pass through the two-flop
+       synchronizer, and the minimum reset length counts that latency.
+     - ``test=resets``
+   * - F1 A reset of the sending side changes held data
+     - Serious
+     - The AHB side holds a settings transfer (BEAM 100) with its request
+       high, and ``hresetn`` alone falls. The synchronous reset clears the
+       request and sets the held data to its reset value (BEAM 200) at one
+       edge, after the core's synchronizer has already seen the request. The
+       core then captures changing data and applies a BEAM that is neither
+       the host's nor its own. A reset acknowledge synchronizer also reads
+       low for two cycles after the reset while the other side still holds
+       acknowledge high, so a new request can be taken as acknowledged and
+       lost.
+     - Fixed. Held data registers and synchronizer flops have no reset, and
+       after its reset a sending side raises a request only once it sees
+       acknowledge low. A transfer in flight at a reset then either
+       completes with its values or is lost.
+     - ``test=resets`` (each reset in each cycle of a transfer between the
+       clocks) and ``test=ahb``
+   * - F2 Answers outstanding at a core reset
+     - Serious
+     - ``rst_n`` alone falls in mid-frame with ten requests outstanding. The
+       graph-fetch block is not reset and keeps its answers on ``arc0`` and
+       ``arc1``. After the reset and a new START, the first emitting
+       request's answer is taken from these stale beats, because beats carry
+       no tag.
+     - Fixed in the interface. The graph-fetch block and the score source
+       are reset with ``rst_n``, and the testbench's models drop their
+       traffic at ``rst_n``.
+     - ``test=resets``
+   * - F3 A walk stops at a reused entry 0
+     - Serious
+     - The stable entry moves from 0 to entry 5 in frame 3. Entry 0 is then
+       freed by the horizon rule and allocated in frame 20 for a word with
+       parent 5. All survivors now descend through entry 0, and a walk that
+       stops at entry 0 by its number is treated as meeting at the stable
+       entry, so the stable entry stays at 5 and no word is sent until the
+       forced move 1024 frames later.
+     - Fixed. The stable entry's definition governs. A walk counts as
+       meeting the stable entry only at an entry whose parent is itself,
+       and a reused entry 0 is an ordinary entry.
+     - ``test=r5_pool`` and ``test=workload``, words checked against the
+       model
+   * - F4 Saturated tie leaves a committed child under an uncommitted parent
+     - Minor
+     - BEAM 0xFFFF (beam pruning off). In the epsilon pass token X (cost
+       0xFFF0, entry p allocated in this frame) reaches Y through a word arc
+       of weight 0x100, so Y holds a new entry e with parent p at cost
+       0xFFFF. X then improves to 0xFFE0 with another history, and its new
+       candidate for Y saturates to 0xFFFF, ties and loses, so Y keeps e. In
+       the next frame X commits its new entry, while e is committed and
+       increments p, which no token holds and which stays ALLOCATED. One
+       frame later the age rule frees p whatever its count, and p is reused
+       under Y's descendants.
+     - Open. Proposed: a candidate whose cost saturates fails the beam test,
+       or the age rule for an allocated entry also needs a count of 0.
+     - A directed case in ``test=r5_pool`` once the rule is settled
+   * - F5 A forced move can empty the search
+     - Serious
+     - The horizon is 1024 frames old at the end of frame f's stabilization,
+       so the stable entry moves to ``best_bp``, the entry of frame f-1's
+       best token T in state A. In frame f, A's emitting arcs are a
+       self-loop and one word arc. Another token reaches A at a lower cost
+       and takes A with its entry, and T's word arc gives its successor
+       a new entry. No token of frame f holds ``best_bp``, so frame f+1's
+       scan keeps nothing and the rest of the stream gives no word.
+     - Open. Proposed: take the forced move at the start of the next
+       emitting pass with the backpointer of the best token of the table
+       that scan reads (recorded at the swap just before it). That token
+       always passes the beam and the cutoff, so at least one token is
+       kept. The sweeper keeps the old horizon as in S3.
+     - A directed case in ``test=r7_wrap`` once the rule is settled
+   * - F6 Grid current at the top of the logic estimate
+     - Minor
+     - With 60 mW of logic the workload draws 117.8 mW, which is 0.187 A at
+       0.63 V and 0.234 A at 1.25 times the power. A grid sized for 2.4% at
+       the first figure of 0.155 A reads 2.9% at 0.187 A.
+     - Fixed. The grid's effective resistance is held to 81 mOhm per rail,
+       which keeps 2.4% at the top of the estimate.
+     - Sign-off's power and ir checks at SS with the real bump map
+
+The review also found sound the score SRAM addressing, the count SRAMs'
+capacity of 2048 bytes, the highest meeting point as the deepest common entry,
+the order independence of the running beam apart from equal-cost ties, the
+macro area of 12,376 um2, the pin counts of each edge, both one-cycle paths
+against the stage budget, the port budgets' room inside the block, the four
+lane stages against the eight-cycle rule, and the IR limit of 2.4% at the
+workload's power.

@@ -1,0 +1,998 @@
+=======================
+Wadi-WFST specification
+=======================
+
+Design
+======
+
+Wadi-WFST decodes one speech stream at a time for a live-captioning server
+chip that carries sixteen of these blocks behind one acoustic-model engine.
+For each 10 ms frame it takes 4096 acoustic scores, expands the active tokens
+through a weighted finite-state transducer whose arcs come from the
+neighbouring graph-fetch block, keeps the cheapest token per graph state in
+four hashed token banks, prunes by beam and histogram, records word histories
+in a backpointer store, and sends a word on the committed-word stream as soon
+as every surviving hypothesis agrees on it. The block is one flat level,
+``wfst_decoder``, in ASAP7 at 850 MHz (1176 ps), with about 50,000 standard
+cells and 13 SRAM macros. Because the level is flat, there is no hierarchy to
+time flat, and the whole static IR-drop limit belongs to this level.
+
+Ports, transfer formats, registers and the behaviour of each reset as seen
+from outside are given in the Wadi-WFST interface document.
+
+Numbers
+-------
+
+Costs are 16-bit unsigned negative log scores, and lower is better. Cost
+additions saturate at 0xFFFF. Frames are counted by a 12-bit frame number that
+wraps after 4096 frames. The age of a frame number ``a`` is
+``(frame - a) mod 4096``, and ``a`` is older than ``b`` when
+``(b - a) mod 4096`` lies in 1 to 2047.
+
+``LANES`` is 2. The RTL takes 1 to 3 as a parameter, and the top-level ports
+are written for two lanes.
+
+Normal operation
+================
+
+Stream
+------
+
+After reset the block clears its SRAMs (the token tables to all-zero entries
+and the reference bytes to FREE) and is idle with no stream. You start a
+stream with the START command, which does the following.
+
+1. The token tables are already clear, after reset or after the previous
+   stream's end.
+2. All reference bytes become FREE except that of entry 0, the root, which
+   becomes COMMITTED with tag 0 and count 0. Backpointer entry 0 is written
+   as word 0, parent 0 and end frame 0. The stable entry ``S`` becomes entry
+   0, the horizon ``H`` and the frame number become 0, and the free list is
+   emptied for the sweeper to refill.
+3. The start token (state START_STATE, cost 0, backpointer 0, parent 0) is
+   inserted into the next table through the normal insert path as a
+   candidate whose destination has epsilon arcs.
+4. An epsilon pass runs. Words crossed in it get end frame 0.
+5. The pass ends like any other, with a cutoff and a swap, but the frame
+   number stays 0. The start's epsilon pass and frame 0 therefore share one
+   number, and the frame number increments at each later swap.
+
+The core samples the settings (BEAM, MAX_ACTIVE, HIST_SHIFT and START_STATE)
+when it starts a stream and again at each table swap, and uses the values
+sampled at a swap until the next swap. A setting that reaches the core in
+mid-frame therefore takes effect at the next swap. The cutoff that is computed
+just before a swap uses the settings of the frame that is ending.
+
+Frame
+-----
+
+Each bank holds two tables, current and next, which swap roles at each table
+swap. Frame ``f`` reads the current table and builds the next table in two
+passes, the emitting pass and then the epsilon pass, and ends with the cutoff
+and the swap.
+
+The emitting pass of frame ``f`` starts when the swap is done, the stabilizer
+has finished the previous frame's survivors, and at least one score beat of
+frame ``f`` has been accepted. If END is pending and no beat of frame ``f``
+has been accepted, the stream ends instead (see `End of stream`_).
+
+Emitting pass
+-------------
+
+The frame sequencer scans all 256 slots of the current table of each bank, in
+any order. A valid entry with stored cost ``c`` (on the previous frame's
+scale) is kept when ``c <= sat(best_prev + BEAM)`` and, if a cutoff applies,
+``c < cutoff``. ``best_prev`` and the cutoff were fixed at the swap. After a
+forced move one more rule applies (see `Forced move`_). The scan writes each
+valid slot that it reads back as empty (all 64 bits 0), whether the token is
+kept or not, so the table is clean when it next becomes the next table.
+
+For each kept token the scan does the following.
+
+* It normalizes the cost to ``n = c - best_prev``.
+* It commits the token's backpointer (COMMIT with the token's parent field).
+* It passes the backpointer to the stabilizer as a survivor.
+* It sends one arc request for the emitting arcs of the token's state, to the
+  lane with fewer outstanding requests (lane 0 on a tie). The lane's
+  outstanding-request FIFO records ``n``, the backpointer, the parent and the
+  pass.
+
+Once the frame's scores are in (see the Wadi-WFST interface document, section
+Arc streams), each beat of an emitting answer that is not empty gives a
+candidate of cost ``sat(n + weight + score[pdf])``, where ``score[pdf]`` is
+the 8-bit score of frame ``f``. The candidate passes the running beam test
+when its cost is at most ``sat(running_best + BEAM)`` and is discarded
+otherwise. ``running_best`` is the lowest cost of a winning insert so far in
+the frame. It is 0xFFFF when the emitting pass starts, and it may lag the
+banks by a few cycles, which only loosens the test. A candidate that passes
+goes to the queue of its bank with its state, its cost, the source's
+backpointer and parent, the output word and the flag that says whether the
+destination has epsilon arcs.
+
+Epsilon pass
+------------
+
+The epsilon pass starts when the emitting pass has drained, that is when the
+scan is done, all requests have been answered, all candidates have been
+inserted and the bank queues are empty. Each bank keeps an epsilon work list
+of next-table slots whose token has epsilon pending. A winning insert (a new
+or improved token) whose destination has epsilon arcs puts its slot on the
+list unless the slot is already there, so a slot is listed at most once.
+
+The pass takes a listed slot, reads its token (cost ``c``, backpointer and
+parent), clears the pending flag and sends a request for the epsilon arcs of
+the token's state. Each beat of the answer gives a candidate of cost
+``sat(c + weight)``, which goes through the same running beam test and
+insert. A token that improves during the pass is listed again, so the pass
+ends at the shortest-path epsilon closure within the beam. The pass ends when
+the work lists are empty and nothing is in flight. The order in which listed
+slots are taken is free.
+
+Pruning
+-------
+
+When the epsilon pass has drained, prune control fixes the frame's results.
+
+* ``best`` is the lowest cost in the next table. It equals ``running_best``,
+  because only winning inserts report costs. If the table is empty, ``best``
+  is 0xFFFF and the next frame reads nothing.
+* ``best_bp`` is the backpointer of the token that first reported ``best``. A
+  later report of the same cost does not replace it.
+* The histogram counts the next table's tokens, in 64 bins of 10-bit
+  counts, with ``bin(c) = min(c >> HIST_SHIFT, 63)``. A new token increments
+  its bin, and an improved token moves from the bin of its old cost to the
+  bin of its new cost.
+* A bin ``b`` below 63 is inside the beam when
+  ``((b + 1) << HIST_SHIFT) - 1 <= sat(best + BEAM)``. The inside bins are
+  summed upward from bin 0. At the first bin ``b`` where the sum exceeds
+  MAX_ACTIVE, the cutoff becomes ``max(b, bin(best) + 1) << HIST_SHIFT``. If
+  the sum stays at or below MAX_ACTIVE, no cutoff applies.
+
+A cutoff leaves at most MAX_ACTIVE tokens, except when the best token's bin
+alone holds more. That bin is then kept whole, because the best token must
+survive. Without a cutoff only the beam limits the survivors. A bin is
+``2^HIST_SHIFT`` cost units wide, and a bin holds at most the 640 tokens of
+four full banks, which fits its 10-bit count. With the 8-unit bins of the
+reset shift, the 63 bins that can be inside span 504 cost units, more than
+twice the beam after reset.
+
+The tables then swap, ``best_prev`` takes the value of ``best``, and the frame
+number increments (except after the start's epsilon pass).
+
+Insert
+------
+
+The destination state ``s`` (24 bits) is hashed to 10 bits::
+
+   h[9:0] = s[9:0] ^ s[19:10] ^ {s[23:20], s[23:18]}
+
+``h[1:0]`` selects the bank and ``h[9:2]`` the home slot. Probe ``i`` reads
+slot ``(home + i) mod 256`` of that bank's next table, for ``i`` from 0 up to
+the probe bound. Each slot read is handled as follows.
+
+* A valid slot that holds ``s`` ends the insert. A lower candidate cost
+  replaces the resident's cost, backpointer and parent, and lists the slot if
+  the destination has epsilon arcs. An equal or higher cost is discarded, so
+  an equal-cost merge keeps the resident.
+* An empty slot ends the insert. If the bank holds fewer tokens than the
+  resident cap, the candidate is written there as a new valid token.
+  Otherwise it is dropped and counted as a cap drop.
+* A valid slot that holds another state moves the probe to the next slot.
+
+A candidate that reaches the probe bound without a match or an empty slot is
+dropped and counted as a probe drop. Two inserts in flight to one slot see
+each other through the bank's forwarding, and a slot claimed in flight by
+another state counts as occupied. A winning insert reports its cost and
+backpointer to prune control.
+
+Each token table entry is 64 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [63:40]
+     - state
+     - Graph state
+   * - [39:24]
+     - cost
+     - Cost on the scale of the frame that built the table
+   * - [23:13]
+     - bp
+     - Backpointer entry of the token's history
+   * - [12:2]
+     - parent
+     - Parent of that entry, carried for its first commit
+   * - [1]
+     - eps_pending
+     - The slot is on the epsilon work list
+   * - [0]
+     - valid
+     - The slot holds a token
+
+Words and histories
+-------------------
+
+A backpointer entry records one word of a hypothesis. A token holds the entry
+of its latest word, and entry 0 is the root, which a token holds until it
+crosses its first word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [38:23]
+     - word
+     - Output word
+   * - [22:12]
+     - parent
+     - Entry of the previous word of the hypothesis
+   * - [11:0]
+     - end frame
+     - Frame in which the word's arc was taken
+
+A candidate whose output word is not 0 needs an entry only if it wins. Each
+bank keeps one prefetched entry taken from the free list. A bank starts a
+word candidate only when it holds a prefetched entry or the pool is exhausted,
+which means that the free list is empty and the sweeper has completed a full
+lap since its last push. A winning word insert with entry ``e`` sets the
+token's backpointer to ``e`` and its parent to the candidate's source
+backpointer, writes entry ``e`` with the word, that parent and the current
+frame, and sends ALLOC(e) together with or after that write. When the pool is
+exhausted the word is lost and counted, and the token keeps the source's
+backpointer and parent. A losing word candidate uses nothing.
+
+Reference bytes
+~~~~~~~~~~~~~~~
+
+Each entry has one reference byte. Entry ``e`` lives in count SRAM ``e[0]``,
+row ``e[10:4]``, byte ``e[3:1]``, so the two 128x64 SRAMs hold the 2048
+bytes. A count per token would need ten bits, because one common history
+can carry all 640 tokens, and it would need an update on each insert, which
+the 1R1W SRAMs cannot sustain at two arcs per cycle. The byte therefore counts
+committed children and keeps a small state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Value
+     - Meaning
+   * - [7:5]
+     - 0
+     - FREE
+   * - [7:5]
+     - 1
+     - QUEUED (in the free list or prefetched by a bank)
+   * - [7:5]
+     - 2
+     - ALLOCATED (written, not yet committed)
+   * - [7:5]
+     - 3
+     - Unused
+   * - [7:5]
+     - 4 to 7
+     - COMMITTED, with tag ``[6:5]`` equal to bits [1:0] of the frame of its
+       last commit
+   * - [4:0]
+     - 0 to 31
+     - Count of committed children. It saturates at 31 and then stays.
+
+The byte is changed by the following operations. They are read-modify-write
+operations on one entry at a time, and operations on one entry apply in the
+order in which they were sent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Operation
+     - Effect
+   * - ALLOC(e)
+     - State ALLOCATED, count 0.
+   * - COMMIT(e, p, f)
+     - An ALLOCATED entry becomes COMMITTED with tag ``f[1:0]``, and INC(p)
+       follows (first commit). A COMMITTED entry takes tag ``f[1:0]``. Any
+       other state is a design error, which an RTL assertion reports.
+   * - INC(p)
+     - ``count = min(count + 1, 31)``.
+   * - DEC(p)
+     - A count of 1 to 30 decrements. Counts of 0 and 31 are unchanged.
+   * - SWEEP(e)
+     - The sweeper's decision below, taken on the byte as it is when the
+       operation applies. A freed entry becomes QUEUED and goes to the free
+       list.
+
+Liveness
+~~~~~~~~
+
+The sweeper visits entries 0 to 2047 in turn and starts again, for as long as
+a stream is active. It may pause while the free list is full. For entry ``e``
+it reads the backpointer entry (end frame ``a``, parent ``p``) and the
+reference byte, and frees ``e`` when ``e`` is not ``S`` and one of these
+holds.
+
+* The state is FREE.
+* The state is ALLOCATED and ``age(a) >= 2``. The age comes from the stored
+  12-bit end frame, so an entry that lost or was pruned expires two frames
+  after its allocation.
+* The state is COMMITTED, the tag is neither ``frame[1:0]`` nor
+  ``(frame - 1)[1:0]``, and the count is 0.
+* The state is ALLOCATED or COMMITTED and ``a`` is older than the horizon,
+  that is ``(H - a) mod 4096`` lies in 1 to 2047.
+
+No rule frees a QUEUED entry. If an allocation writes the entry's
+backpointer SRAM word after the sweeper has read it and before its SWEEP
+applies, the visit is abandoned. When a COMMITTED entry is freed, DEC(p) is
+applied if ``p`` ends no later than ``a`` and is not older than ``H``, judged
+from ``end(p)`` read from the backpointer SRAM at that time
+(``(a - end(p)) mod 4096`` in 0 to 2047, and ``(H - end(p)) mod 4096`` not in
+1 to 2047). A parent that was freed and allocated again is therefore left
+alone. Entry 0 is swept like any other once ``S`` has moved away from it.
+
+In short, the stable entry and queued entries are always live. Any other
+entry is live while it is not older than the horizon and it was allocated in
+the frame in progress or the one before, or its tag names one of the last two
+committed frames, or its count is above zero.
+
+All survivors descend from ``S``, so no entry below ``S`` that a survivor
+holds can be older than ``H``, which is the oldest end frame below ``S``. The
+horizon rule also frees saturated entries, whose counts cannot return to 0.
+The modular comparisons are exact while the live end frames span less than
+2048 frames. The forced move at 1024 frames keeps them within that window
+with 1023 frames to spare, and a sweeper lap takes a few thousand cycles,
+which is far shorter than one frame in real time.
+
+Stabilization
+-------------
+
+During frame ``f`` the stabilizer works on the survivors of frame ``f - 1``,
+which are the backpointers of the tokens kept by frame ``f``'s scan, and on
+``best_bp`` recorded at the swap. The new stable entry ``S'`` is the deepest
+entry that is an ancestor or self of every survivor's backpointer, following
+parent links. If ``S'`` differs from ``S``, the stabilizer sends the words of
+the entries on the path below ``S`` down to and including ``S'``, top first,
+each as a record with its word and end frame and final 0. It then sets ``S``
+to ``S'``. The horizon ``H`` becomes the oldest end frame, in modular order
+from the current frame, among the entries strictly below ``S`` on the
+survivors' paths, or the current frame if there are none. With no survivors,
+``S`` stays and ``H`` becomes the current frame.
+
+The stabilizer walks from ``best_bp`` up to ``S`` and marks that chain. It
+then walks each other survivor up until it reaches a marked or already
+visited entry. The highest marked entry that a walk reaches is ``S'``. A walk
+that reaches an entry whose parent is itself (the root as written at START)
+without meeting ``S`` is treated as meeting at ``S``. Once entry 0 has been
+freed and allocated again it is an ordinary entry, and a walk does not stop
+at it because of its number. A small cache of resolved backpointers keeps the
+walks short when survivors share histories. The next frame's emitting pass
+waits for the stabilizer to finish.
+
+End of stream
+-------------
+
+The END command stays pending until the sequencer reaches a frame boundary at
+which no beat of the next frame has been accepted. A frame whose score beats
+have partly arrived is completed first, so you must deliver whole frames. At
+the boundary the block waits for the stabilizer and then sends the words on
+the path below ``S`` down to ``best_bp`` of the last frame, in order. The last
+record has final 1. If there is no such word, or the last table was empty, a
+single record with word 0, the current frame number and final 1 is sent. The
+token tables (current and next) are then cleared by a scan that sends no
+requests, the free list is emptied, the sweeper stops and the stream becomes
+inactive. The final record may still wait in the word FIFO at that point.
+
+Special cases
+=============
+
+Limits and drops
+----------------
+
+A new state is dropped when its bank already holds the resident cap or when
+its probe reaches the probe bound. Improvements of resident states are not
+dropped. Only winning inserts update ``best`` and ``running_best``, so a
+dropped candidate cannot tighten the beam, and the best kept token always
+survives the next scan. Arrival order at a bank still decides which states a
+full bank drops. Drops are counted, cap drops and probe drops separately.
+
+Pool exhaustion
+---------------
+
+When the free list is empty, a bank with a word candidate at the head of its
+queue waits for its prefetched entry, and the candidates behind it wait too.
+The wait ends when the sweeper pushes an entry or completes a full lap
+without one. In the second case the pool is exhausted, and each winning word
+insert loses its word (counted) until the next push. An accepted arc waits on
+the pool for one sweeper lap at most.
+
+Forced move
+-----------
+
+If ``age(H) >= 1024`` at the end of a frame's stabilization, the stabilizer
+moves ``S`` to ``best_bp`` and sends the words on the path from the old ``S``
+down to ``best_bp``. The next emitting scan then keeps only the tokens whose
+backpointer equals ``best_bp``, on top of the beam and cutoff tests. The
+sweeper keeps the old horizon until that scan and its stabilization are
+complete, and the new horizon comes from that stabilization. The old horizon
+protects the entries that tokens not yet dropped still hold, so no such entry
+is freed and reused under a token that the scan would then keep.
+
+Resets
+------
+
+A core reset loses the stream in progress. The core then clears its token
+tables and reference bytes, returns its settings to their reset values and
+asks the AHB side to send its settings again. An AHB reset returns the
+registers to their reset values and leaves the core and its stream running.
+The minimum lengths and what each port does are given in the Wadi-WFST
+interface document, section Resets.
+
+Sizes and margins
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Size
+     - Value
+     - Reason
+   * - Probe bound
+     - 8 reads
+     - `Probe bound and resident cap`_
+   * - Resident cap per bank (next table)
+     - 160 tokens
+     - `Probe bound and resident cap`_
+   * - Bank queue depth
+     - 12 candidates
+     - `Bank queues and credits`_
+   * - Outstanding requests per lane
+     - 32
+     - `Frame cost and sustained rate`_
+   * - Free list
+     - 16 entries
+     - Refills the four prefetched entries and covers a burst of word arcs
+       between sweeper pushes
+   * - Word FIFO
+     - 16 records
+     - Decouples the stabilizer from word-stream back-pressure
+   * - Histogram
+     - 64 bins of 10 bits
+     - `Pruning`_
+   * - Backpointer entries
+     - 2048
+     - One 2048x39 SRAM
+
+Stage budget
+------------
+
+The slow corner (SS, 0.63 V, 100 C) sets the budget of one pipeline stage.
+The SRAM macros have typical-only Liberty, so their delays carry a 10% derate
+instead of the 5% OCV of the standard cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Clock period at 850 MHz
+     - 1176
+   * - Setup uncertainty
+     - -35
+   * - Clock OCV on the unshared leaf tree of launch and capture
+       (5% of about 160 ps, each way)
+     - -16
+   * - Setup of the capturing register (estimate)
+     - -25
+   * - Left for launch delay and logic, both derated
+     - 1100
+
+Two paths must close in one cycle. Their figures are estimates until
+synthesis reports them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 12 12
+
+   * - Path
+     - Launch
+     - Logic and wire
+     - Derated
+     - Slack
+   * - Bank forwarding (24-bit state match, slot match, 16-bit cost compare,
+       select)
+     - SRAM access 218 ps x 1.10 = 240 ps
+     - About 427 ps x 1.05 = 448 ps
+     - 688 ps
+     - 412 ps
+   * - Lane add and beam compare
+     - Register 50 ps x 1.05 = 53 ps
+     - About 620 ps x 1.05 = 651 ps
+     - 704 ps
+     - 396 ps
+
+Paths that end at an SRAM input see the macro's 50 ps setup, 55 ps with the
+derate, which leaves 1070 ps.
+
+Frame cost and sustained rate
+-----------------------------
+
+The peak rate is one arc per lane per cycle, two with two lanes. Between the
+last emitting arc of one frame and the first emitting arc of the next, no
+emitting arc flows, and this gap is the frame's fixed cost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 30
+
+   * - Part
+     - Cycles
+     - Notes
+   * - Drain of the emitting pass (4 lane stages, one full bank queue of 12
+       candidates at about 3 accesses each)
+     - about 40
+     - No arcs flow
+   * - Score reload of the next frame (256 beats, one a cycle, which may
+       start only after that drain)
+     - 256
+     - The epsilon pass, cutoff and swap run inside it, and epsilon arcs
+       flow in part of it
+   * - Latency of the first request of the frame (below)
+     - 0 to 32
+     - Hidden when the swap comes at least that latency before the last beat
+   * - Fixed cost ``F``
+     - about 300
+     -
+
+A frame of ``N`` emitting arcs then takes about ``N / 2 + F`` cycles, and
+``N / (N / 2 + F) >= 1.2`` needs ``N >= 3F``, about 900 arcs. Epsilon arcs
+only add to the rate. The full-beam
+frame is therefore about 1000 arcs, which gives ``1000 / 800 = 1.25`` arcs per
+cycle. Its arcs reach about 500 states (two arcs per survivor, with about
+half merging), which sets the next table's load and the reset value of
+MAX_ACTIVE. The request port sends one request per cycle, so the peak also
+needs about two arcs per kept token.
+
+The sustained rate must be at least 0.6 arcs per lane per cycle, 1.2 with two
+lanes. It is measured by the testbench's workload as the arc beats accepted
+on all arc streams divided by the cycles, counted over the full-beam frames
+from the first request of a frame to the end of its epsilon pass. That window
+leaves out the cutoff, swap and stabilizer wait, so the figure is at least
+what the fixed cost above predicts. The workload uses a graph-fetch latency of
+at least 32 cycles. At the peak each lane takes one request every two cycles,
+so a latency of 32 cycles keeps about 16 requests outstanding per lane, and
+the 32-entry FIFOs cover a latency of up to 64 cycles.
+
+Bank accesses and table load
+----------------------------
+
+A token table is a single-port SRAM that makes one access per cycle. Inserts
+and epsilon reads use the next table only, since the scan reads the current
+table. Four banks sustaining 1.2 arcs per cycle therefore allow
+``4 / 1.2 = 3.3`` accesses per arc. An insert costs its probe reads plus one
+write if it wins. With linear probing at load ``a``, a new state needs about
+``(1 + 1 / (1 - a)^2) / 2`` reads and a resident state about
+``(1 + 1 / (1 - a)) / 2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Load
+     - Reads, new state
+     - Reads, resident state
+   * - 0.25
+     - 1.39
+     - 1.17
+   * - 0.49 (125 of 256)
+     - 2.41
+     - 1.48
+   * - 0.625 (160 of 256)
+     - 4.06
+     - 1.83
+   * - 0.75 (192 of 256)
+     - 8.5
+     - 2.5
+
+A full-beam frame fills each bank to about 125 tokens. Averaged over that
+filling, a frame of 1000 inserts to 500 states costs about 2.1 accesses per
+insert, which leaves room for the epsilon reads and an uneven spread. Filled
+to 75%, a new state averages 3.5 accesses and the last ones take 9.5, over the
+budget. The next table is therefore held to about half its slots.
+
+Probe bound and resident cap
+----------------------------
+
+The full-beam frame's 500 states spread over four banks with a mean of 125
+per bank and a standard deviation of ``sqrt(500 x 1/4 x 3/4) = 9.7``. The cap
+of 160 is 3.6 standard deviations above the mean, and a bank exceeds it in
+about 2 of 10,000 full-beam frames. At the cap the load is 62.5%, where a new
+state still needs only about 4.1 reads. Four full banks hold 640 tokens, well
+above the full-beam frame's 500.
+
+The probe bound of 8 reads is twice the mean cost of a new state at the cap
+and more than three times that at full beam. It limits an insert to 9 bank
+accesses. For uniformly random home slots, about 0.4% of the new states of a
+full-beam frame (about two a frame) and 1.7% of those in a bank filled to its
+cap reach the bound and are dropped and counted.
+
+Bank queues and credits
+-----------------------
+
+An accepted arc must reach its bank queue within eight cycles, because the
+graph-fetch block sizes its credits for that, so a lane does not stall after
+acceptance. The lane has four stages (accept, score read, add and beam test
+with the hash, and the crossbar, which writes the queue), so a candidate is
+in its queue four cycles after its beat's transfer. That leaves four cycles
+for stages added during timing repair.
+
+A lane's candidates in flight are the beats it has accepted whose candidates
+are not yet in a queue. At full rate a lane has three, one in each of the
+first three stages. A lane raises
+``ready`` only when each bank queue has at least as many free entries as the
+candidates in flight of all lanes plus ``2 x LANES``. The ``ready`` is
+registered, so a check made at one edge must also cover the beats accepted in
+the cycle before the new ``ready`` takes effect and in the cycle it holds,
+which is ``2 x LANES``. The rule holds even when all of those beats go
+to one bank that takes nothing from its queue, so no queue can overflow.
+
+At full rate with an empty queue the rule needs ``3 x LANES + 2 x LANES = 5 x
+LANES`` free entries, 10 with two lanes. The depth of 12 leaves one entry per
+lane, so a queue that holds two candidates does not throttle the lanes. Each
+stage added to a lane adds ``LANES`` to the depth that full rate needs.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Module
+     - Function
+   * - ``arc_lane`` (x LANES)
+     - Takes the beats of one arc stream, reads the acoustic score, adds
+       and beam-tests, hashes the destination state and passes the
+       candidate to the crossbar. Holds one score SRAM.
+   * - ``score_loader``
+     - Takes score beats and writes each into the score SRAM of each lane
+       at row ``k``.
+   * - ``arc_requester``
+     - Takes scanned and epsilon tokens from the banks, applies the keep
+       rules, sends requests, balances the lanes, keeps each lane's
+       outstanding requests in order, and sends commits and survivors.
+   * - ``bank_crossbar``
+     - Routes lane candidates and the start token into four bank queues and
+       computes the registered credit check.
+   * - ``token_bank`` (x 4)
+     - Holds the current and next tables, inserts with bounded linear
+       probing and in-flight forwarding, keeps the epsilon work list and the
+       prefetched entry, scans and clears.
+   * - ``prune_control``
+     - Running best, histogram, best cost and ``best_bp``, cutoff.
+   * - ``frame_sequencer``
+     - Pass order, drains, table swap, start and end of a stream, start
+       token.
+   * - ``bp_store``
+     - Backpointer SRAM, allocation queue and read arbitration.
+   * - ``ref_counter``
+     - Reference-byte SRAMs and their read-modify-write pipeline.
+   * - ``bp_sweeper``
+     - Visits the entries in turn and refills the free list.
+   * - ``stabilizer``
+     - Walks the survivors' histories, moves ``S`` and ``H``, sends stable
+       words, forced move and final words.
+   * - ``word_output``
+     - Word FIFO and the committed-word stream.
+   * - ``ahb_regs``
+     - AHB-Lite slave and register file in the ``hclk`` domain, settings
+       source and status sink.
+   * - ``cdc_handshake``, ``sync_cell``, ``reset_sync``
+     - Four-phase crossings with held data, two-flop synchronizers, reset
+       synchronizers.
+   * - ``clock_gate``, ``sram_256x64``, ``sram_256x128``, ``sram_2048x39``,
+       ``rf_128x64``
+     - The only modules that name kit cells or macros.
+
+Pipelines
+---------
+
+The lane's four stages do not stall. The score read stage addresses the score
+SRAM with ``pdf[11:4]`` and selects the byte with ``pdf[3:0]``. The add stage
+reduces the three operands with one carry-save stage. One carry-lookahead
+adder forms the saturating sum, and in parallel a second carry-save level adds
+the complement of the registered threshold ``sat(running_best + BEAM)`` and a
+carry-lookahead compare gives the beam test, so the stage is one carry chain
+deep. This follows the reference paper on a ROM-free CORDIC processor with
+carry-lookahead and carry-save adders (section III), which keeps carry-save
+adders where no carry must propagate and uses a carry-lookahead adder where a
+sign must be known within the cycle.
+
+A bank insert reads the probed slot, compares the state and the cost in the
+next cycle, and writes the winner two cycles after the read. The compare also
+matches the state and slot of each write in flight, with the SRAM's read
+data, within one cycle, so a second insert to the same state in the next
+cycle sees the first. A probe that moves on reads the next slot. The bank's
+single port serves one read or write per cycle, with inserts and epsilon
+reads sharing it.
+
+The reference pipeline reads a row, changes one byte and writes the row back,
+and forwards rows in flight so that operations on one entry apply in order.
+Each count SRAM has a pipeline of its own, so an even and an odd entry can be
+changed in one cycle.
+
+Queues and lists
+----------------
+
+The bank queues, lane FIFOs, free list and word FIFO are sized in `Sizes and
+margins`_. Each bank's epsilon work list is a pending flag per slot with a
+search for the next flagged slot, so it can hold all 256 slots. The backpointer
+SRAM takes allocation writes first and gives its other cycles to the
+stabilizer and the sweeper in turn.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 16 8 36
+
+   * - Use
+     - Macro
+     - Wrapper
+     - Count
+     - Organization
+   * - Token tables
+     - ``fakeram_256x64``
+     - ``sram_256x64``
+     - 8
+     - 256 x 64, one token per row, two per bank (current and next)
+   * - Acoustic scores
+     - ``fakeram_256x128``
+     - ``sram_256x128``
+     - 2
+     - 256 x 128, one per lane, row ``k`` holds pdfs ``16k`` to ``16k + 15``
+   * - Backpointer store
+     - ``fakeram7_2048x39``
+     - ``sram_2048x39``
+     - 1
+     - 2048 x 39, one entry per row
+   * - Reference bytes
+     - ``fakeregfile_128x64``
+     - ``rf_128x64``
+     - 2
+     - 128 x 64 1R1W, eight bytes per row, even entries in one and odd in
+       the other
+
+The macros' Liberty is typical only, with an access time of 218 ps and an
+input setup of 50 ps at all corners, which is why they carry the 10% derate.
+The kit's behavioural model of the fakeram macros ORs write data into the
+array, and its register-file model has the wrong ports. The RTL model inside
+each wrapper therefore follows the Liberty. A write replaces the row, and read
+data appears one cycle after the clock edge. A read and a write of one
+register-file row in the same cycle return the old contents, and the
+reference pipeline does not use that value. Each SRAM's clock is gated by
+its enable through ``clock_gate``.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 30 40
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 1176 ps (850 MHz)
+     - Everything but the AHB slave
+   * - ``hclk``
+     - ``hclk``
+     - 2500 ps (400 MHz), asynchronous to ``clk``
+     - ``ahb_regs`` and its side of each crossing
+   * - Shift
+     - ``clk`` and ``hclk``
+     - 10 ns (100 MHz) each
+     - Scan shift, one chain set per domain
+
+``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Each
+passes through a ``reset_sync`` in that domain, whose two flops take both the
+falling and the rising edge, and the synchronizer's output is the synchronous
+reset of the other flops in that domain. No ASAP7 scan flop has an
+asynchronous reset. Synchronizing the falling edge as well keeps an assertion
+from reaching the D logic of thousands of flops just before a clock edge,
+where it could split a transfer at a live port or leave flops metastable. A
+clock gate that feeds flops is enabled while its domain is in reset, so the
+synchronous reset reaches the flops behind it. In ``test_mode`` the
+synchronized resets are forced inactive.
+
+Settings and commands cross into the core, and status crosses back, through
+two ``cdc_handshake`` instances. Each is a four-phase request and acknowledge
+with held data, and ``sync_cell`` holds the only synchronizer flops. The
+synchronizer flops and the held data registers have no reset, so each side
+sees the other's true handshake level through a reset of either domain, and
+the data that a receiver captures does not change under it. After a reset of
+its domain, a sending side raises a new request only once it sees acknowledge
+low. The status transfer carries a flag that the core sets at its reset and
+clears when the next settings transfer arrives. While the AHB side sees the
+flag, it marks its settings as waiting, so they are sent again.
+
+The modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift``
+(both at 1). In ``shift`` the clock gates are forced open by
+``scan_en | test_mode``. Timing is closed in both modes at the slow and fast
+corners.
+
+Scan
+====
+
+Full scan covers all flops except the reset synchronizers and the
+synchronizer flops of ``sync_cell``. There are eight chains. Chains 0 to 6
+hold the ``clk`` domain, stitched by location after the first global
+placement and balanced to within one flop of each other. Chain 7 holds the
+``hclk`` domain. Chains stay within one clock domain, so no lockup latch is
+needed, and no chain ends on a synchronizer's first stage. The RTL ties
+``scan_out`` low, and the flow connects it when it stitches the chains.
+
+Floorplan and clocking
+======================
+
+Outline
+-------
+
+The first outline is 205 by 205 um, with the core from (2, 2) to (203, 203),
+which is 40,401 um2. The macros take 12,376 um2 (8 x 16.72 x 42, 2 x 16.72 x
+84, 20.33 x 166.6 and 2 x 8.36 x 33.6). About 9,000 um2 of cells after scan
+and repair gives ``(12,376 + 9,037) / 40,401 = 53%`` utilization. The outline
+is set again at RTL freeze from the placed design's figures at 53%
+utilization.
+
+Macros stand upright, with their pins (all on the left edge, on M4) facing the
+logic they serve. The token-table and score macros of a column abut. A channel
+between columns, or between a macro and logic that it does not serve, is at
+least 20 um wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Region
+     - Place (x, y in um)
+     - Contents
+   * - West edge
+     - x 2 to 22.33, y 36 to 202.6
+     - Backpointer SRAM, mirrored so its pins face east
+   * - Store channel
+     - x 22.33 to 47
+     - ``bp_store``, ``ref_counter``, ``bp_sweeper``
+   * - Count SRAMs
+     - x 47 to 55.36, y 80 to 113.6 and 134 to 167.6
+     - Both count SRAMs, pins facing west into the channel
+   * - South-west band
+     - x 22.33 to 96, y 2 to 36
+     - ``stabilizer``, ``word_output``, word pins
+   * - South band
+     - x 96 to 203, y 2 to 20
+     - ``ahb_regs``, crossings, AHB and test pins, clock trunk
+   * - Center
+     - x 55.36 to 96
+     - ``frame_sequencer``, ``prune_control``, ``arc_requester``
+   * - Bank column A
+     - x 96 to 112.72, y 20 to 188
+     - Banks 0 and 1 (current over next, abutting), pins facing east
+   * - Bank channel
+     - x 112.72 to 142
+     - Four ``token_bank`` pipelines and ``bank_crossbar``
+   * - Bank column B
+     - x 142 to 158.72, y 20 to 188
+     - Banks 2 and 3, pins facing west
+   * - Score column
+     - x 158.72 to 175.44, abutting column B
+     - Lane 0's score SRAM at y 20 to 104, lane 1's at y 104 to 188, pins
+       facing east
+   * - Lane strip
+     - x 175.44 to 203
+     - Lane 0 in the south half, lane 1 in the north, arc pins on the east
+       edge
+   * - North band
+     - y 188 to 203, east of x 96
+     - ``score_loader``, score pins on the north edge
+
+The arc ports are on the east edge, the score stream on the north edge, and
+AHB-Lite, the committed words, the resets and the test ports on the south
+edge. ``clk`` is at the southwest corner, where the chip's clock spine
+arrives. Signals route on M1 to M7.
+
+Clock tree
+----------
+
+The clock enters at the southwest corner and must reach the lanes and banks on
+the far side, about 200 um east and up to 190 um north. The south band below
+y 20 is kept free of macros for the trunk, which runs east in M6 and M7 with a
+double-width, double-space rule. M7 risers climb the store channel, the bank
+channel and the lane strip to about y 110, and the taps sit there, so the
+tree builder climbs no more than about 90 um. The tree is built from the
+root with the trunk as its top level, and taps near the root are padded to
+match the far ones. The SRAM clock pins join the register tree after the
+trunk is built. The ``hclk`` tree stays in the south band.
+
+Insertion must stay within 350 ps and skew within 80 ps at the slow corner,
+split as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part
+     - Budget
+     - Basis
+   * - Trunk (root buffer and about 190 um east)
+     - 120 ps
+     - Repeaters about every 50 um on wide M7
+   * - Riser (about 90 um north to the tap)
+     - 70 ps
+     - Two repeaters and the tap buffer
+   * - Leaves (tap to register or macro pin, up to 90 um)
+     - 160 ps
+     - Three buffer levels and the clock gate
+   * - Insertion
+     - 350 ps
+     -
+
+The skew budget of 80 ps gives 20 ps to tap matching after padding, 50 ps to
+the leaves under one tap, and keeps 10 ps in reserve. The leaf figure is also
+the unshared clock path used in the `Stage budget`_.
+
+Power grid
+==========
+
+The bumps sit on a 50 um grid aligned to the outline at (25, 25), with VDD and
+VSS alternating in a checkerboard, 16 bumps on the first outline (8 of each).
+M9 straps (vertical) and M8 straps (horizontal) run under each bump column
+and row and carry the current down through M7, M6 and M5 straps to the M1 and
+M2 rails. M5 straps cross each macro so that its M4 supply pins are reached.
+The via stacks from M9 to M1 land in the channels, so the stacks and the
+clock trunk are placed before signals.
+
+The peak workload is full-beam frames with both lanes streaming, all banks
+busy, and the sweeper and stabilizer running. Each figure below rests on the
+SRAM estimates or on typical-only Liberty, and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Power (estimate)
+   * - Logic at 850 MHz
+     - 40 to 60 mW
+   * - SRAM figures of the requirements (8 x 1.5 + 2 x 2.5 + 3.5 + 2 x 1.5)
+     - 23.5 mW
+   * - Macro Liberty clock energy, 1.345 pJ per edge or 2.29 mW per clock
+       pin at 850 MHz, on 15 pins (the register files have two each)
+     - 34.3 mW
+   * - Workload power
+     - 97.8 to 117.8 mW
+   * - Current at 0.63 V
+     - 0.155 to 0.187 A
+   * - Current at 1.25 times the workload's power
+     - 0.194 to 0.234 A
+
+Static drop must stay within 3% of 0.63 V, 18.9 mV per rail, at 1.25 times the
+workload's power. A resistive grid's drop scales with its current, so at the
+workload's power the limit is ``18.9 / 1.25 = 15.1`` mV, which is 2.4%, and
+sign-off checks that figure. The first sizing of the grid, for 0.15 A and 0.19
+A, matches the low end of the logic estimate. To hold 2.4% at the high end as
+well, the grid's effective resistance from the bumps to the farthest rail is
+held to ``15.1 mV / 0.187 A = 81`` mOhm per rail, against 97 mOhm at the low
+end.
