@@ -1,0 +1,320 @@
+// Backpointer store
+
+module bp_store
+  import wfst_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic test_en,
+  input  logic stream_start,
+  input  logic stream_stop,
+  input  logic [FRAME_BITS-1:0] frame,
+
+  // prefetched entries
+  input  logic [BANKS-1:0] pf_req,
+  output logic [BANKS-1:0] pf_grant,
+  output logic [BP_BITS-1:0] pf_entry [BANKS],
+  output logic pool_exhausted,
+
+  // allocations
+  input  logic [BANKS-1:0] alloc_valid,
+  input  logic [BP_BITS-1:0] alloc_entry [BANKS],
+  input  logic [WORD_BITS-1:0] alloc_word [BANKS],
+  input  logic [BP_BITS-1:0] alloc_parent [BANKS],
+  output logic [BANKS-1:0] alloc_ready,
+
+  // ALLOC operations to the reference counter
+  output logic ref_alloc_valid,
+  output logic [BP_BITS-1:0] ref_alloc_entry,
+  input  logic ref_alloc_ready,
+  output logic alloc_busy,
+
+  // free list refill
+  input  logic free_push,
+  input  logic [BP_BITS-1:0] free_push_entry,
+  output logic free_full,
+  input  logic sweep_lap_clean,
+
+  // reads
+  input  logic stab_rd_valid,
+  input  logic [BP_BITS-1:0] stab_rd_entry,
+  output logic stab_rd_grant,
+  output logic stab_rd_done,
+  input  logic sweep_rd_valid,
+  input  logic [BP_BITS-1:0] sweep_rd_entry,
+  output logic sweep_rd_grant,
+  output logic sweep_rd_done,
+  output bp_entry_t bp_rdata,
+
+  // writes, seen by the sweeper
+  output logic bp_write,
+  output logic [BP_BITS-1:0] bp_write_entry
+);
+
+  typedef enum logic [1:0] {
+    SLOT_EMPTY,
+    SLOT_WRITE,
+    SLOT_ALLOC
+  } slot_state_t;
+
+  localparam int FREE_PTR_BITS = $clog2(FREE_LIST_DEPTH);
+
+  slot_state_t slot_state [BANKS];
+  logic [BP_BITS-1:0] slot_entry [BANKS];
+  bp_entry_t slot_data [BANKS];
+
+  logic active;
+  logic init_pending;
+
+  logic [BP_BITS-1:0] free_mem [FREE_LIST_DEPTH];
+  logic [FREE_PTR_BITS-1:0] free_rd_ptr;
+  logic [FREE_PTR_BITS-1:0] free_wr_ptr;
+  logic [FREE_PTR_BITS:0] free_count;
+  logic free_pop;
+
+  logic [BANKS-1:0] write_sel;
+  logic [BANKS-1:0] alloc_sel;
+  logic [BANKS-1:0] grant_sel;
+  logic [BANKS-1:0] grant_hold;
+  logic [$clog2(BANKS)-1:0] grant_next;
+
+  logic sram_ce;
+  logic sram_we;
+  logic [BP_BITS-1:0] sram_addr;
+  bp_entry_t sram_wdata;
+  logic [38:0] sram_rdata;
+
+  // pick the allocation write, lowest bank first
+  always_comb begin
+    write_sel = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (slot_state[b] == SLOT_WRITE && write_sel == '0) begin
+        write_sel[b] = 1'b1;
+      end
+    end
+  end
+
+  // pick the ALLOC operation, lowest bank first
+  always_comb begin
+    alloc_sel = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (slot_state[b] == SLOT_ALLOC && alloc_sel == '0) begin
+        alloc_sel[b] = 1'b1;
+      end
+    end
+  end
+
+  // arbitrate the single SRAM port
+  always_comb begin
+    sram_ce = 1'b0;
+    sram_we = 1'b0;
+    sram_addr = '0;
+    sram_wdata = '0;
+    stab_rd_grant = 1'b0;
+    sweep_rd_grant = 1'b0;
+    if (init_pending) begin
+      sram_ce = 1'b1;
+      sram_we = 1'b1;
+    end else if (write_sel != '0) begin
+      sram_ce = 1'b1;
+      sram_we = 1'b1;
+      for (int b = 0; b < BANKS; b++) begin
+        if (write_sel[b]) begin
+          sram_addr = slot_entry[b];
+          sram_wdata = slot_data[b];
+        end
+      end
+    end else if (stab_rd_valid) begin
+      sram_ce = 1'b1;
+      sram_addr = stab_rd_entry;
+      stab_rd_grant = 1'b1;
+    end else if (sweep_rd_valid) begin
+      sram_ce = 1'b1;
+      sram_addr = sweep_rd_entry;
+      sweep_rd_grant = 1'b1;
+    end
+  end
+
+  assign bp_write = sram_ce && sram_we;
+  assign bp_write_entry = sram_addr;
+
+  sram_2048x39 u_sram (
+    .clk(clk),
+    .test_en(test_en),
+    .ce(sram_ce),
+    .we(sram_we),
+    .addr(sram_addr),
+    .wdata(sram_wdata),
+    .rdata(sram_rdata)
+  );
+
+  assign bp_rdata = sram_rdata;
+
+  // mark the cycle in which read data is valid
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stab_rd_done <= 1'b0;
+      sweep_rd_done <= 1'b0;
+    end else begin
+      stab_rd_done <= stab_rd_grant;
+      sweep_rd_done <= sweep_rd_grant;
+    end
+  end
+
+  // track the stream and the root write
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+      init_pending <= 1'b0;
+    end else begin
+      if (stream_start) begin
+        active <= 1'b1;
+      end else if (stream_stop) begin
+        active <= 1'b0;
+      end
+      init_pending <= stream_start;
+    end
+  end
+
+  // hold each bank's allocation until it is written and sent on
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (rst) begin
+        slot_state[b] <= SLOT_EMPTY;
+      end else if (alloc_valid[b]) begin
+        slot_state[b] <= SLOT_WRITE;
+      end else if (write_sel[b] && !init_pending) begin
+        slot_state[b] <= SLOT_ALLOC;
+      end else if (alloc_sel[b] && ref_alloc_ready) begin
+        slot_state[b] <= SLOT_EMPTY;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (alloc_valid[b]) begin
+        slot_entry[b] <= alloc_entry[b];
+        slot_data[b].word <= alloc_word[b];
+        slot_data[b].parent <= alloc_parent[b];
+        slot_data[b].end_frame <= frame;
+      end
+    end
+  end
+
+  // The ALLOC operation leaves at least one cycle after the SRAM write, so a
+  // sweeper visit that read the entry before the write sees the write first.
+  always_comb begin
+    ref_alloc_valid = alloc_sel != '0;
+    ref_alloc_entry = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (alloc_sel[b]) begin
+        ref_alloc_entry = slot_entry[b];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      alloc_ready[b] = slot_state[b] == SLOT_EMPTY;
+    end
+  end
+
+  always_comb begin
+    alloc_busy = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (slot_state[b] != SLOT_EMPTY) begin
+        alloc_busy = 1'b1;
+      end
+    end
+  end
+
+  // grant prefetches round robin
+  always_comb begin
+    grant_sel = '0;
+    for (int i = 0; i < BANKS; i++) begin
+      if (grant_sel == '0 && pf_req[grant_next + i[1:0]] && !grant_hold[grant_next + i[1:0]]) begin
+        grant_sel[grant_next + i[1:0]] = 1'b1;
+      end
+    end
+    if (free_count == '0 || !active) begin
+      grant_sel = '0;
+    end
+  end
+
+  assign free_pop = grant_sel != '0;
+
+  // A bank sees its grant one cycle late and may take one more cycle to drop
+  // pf_req, so it is not granted again for two cycles.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pf_grant <= '0;
+      grant_hold <= '0;
+      grant_next <= '0;
+    end else begin
+      pf_grant <= grant_sel;
+      grant_hold <= grant_sel | pf_grant;
+      for (int b = 0; b < BANKS; b++) begin
+        if (grant_sel[b]) begin
+          grant_next <= 2'(b + 1);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (grant_sel[b]) begin
+        pf_entry[b] <= free_mem[free_rd_ptr];
+      end
+    end
+  end
+
+  // free list
+  always_ff @(posedge clk) begin
+    if (rst || stream_start || stream_stop) begin
+      free_rd_ptr <= '0;
+      free_wr_ptr <= '0;
+      free_count <= '0;
+    end else begin
+      if (free_push) begin
+        free_wr_ptr <= free_wr_ptr + 1'b1;
+      end
+      if (free_pop) begin
+        free_rd_ptr <= free_rd_ptr + 1'b1;
+      end
+      if (free_push && !free_pop) begin
+        free_count <= free_count + 1'b1;
+      end else if (free_pop && !free_push) begin
+        free_count <= free_count - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (free_push) begin
+      free_mem[free_wr_ptr] <= free_push_entry;
+    end
+  end
+
+  assign free_full = free_count == (FREE_PTR_BITS + 1)'(FREE_LIST_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pool_exhausted <= 1'b0;
+    end else begin
+      pool_exhausted <= active && !stream_stop && free_count == '0 && sweep_lap_clean;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // check the handshakes of the banks and the sweeper
+  for (genvar b = 0; b < BANKS; b++) begin : g_check
+    a_alloc_slot: assert property (@(posedge clk) disable iff (rst) alloc_valid[b] |-> slot_state[b] == SLOT_EMPTY)
+      else $error("bank %0d allocated with its write slot busy", b);
+  end
+  a_push_room: assert property (@(posedge clk) disable iff (rst) free_push |-> !free_full)
+    else $error("free list push while full");
+`endif
+
+endmodule

@@ -1,0 +1,581 @@
+// History stabilizer
+
+module stabilizer
+  import wfst_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic stream_start,
+  input  logic stream_stop,
+  input  logic [FRAME_BITS-1:0] frame,
+
+  // frame control
+  input  logic stab_begin,
+  input  logic [BP_BITS-1:0] best_bp_prev,
+  input  logic forced_active,
+  input  logic scan_finished,
+  output logic stab_done,
+  output logic force_req,
+  output logic [BP_BITS-1:0] force_bp,
+
+  // survivors
+  input  logic surv_valid,
+  input  logic [BP_BITS-1:0] surv_bp,
+  output logic surv_ready,
+
+  // end of stream
+  input  logic final_req,
+  input  logic [BP_BITS-1:0] final_bp,
+  input  logic final_empty,
+  output logic final_done,
+
+  // published to the sweeper
+  output logic [BP_BITS-1:0] stable_entry,
+  output logic [FRAME_BITS-1:0] horizon,
+
+  // backpointer reads
+  output logic stab_rd_valid,
+  output logic [BP_BITS-1:0] stab_rd_entry,
+  input  logic stab_rd_grant,
+  input  logic stab_rd_done,
+  input  bp_entry_t bp_rdata,
+
+  // committed words
+  output logic rec_valid,
+  output word_record_t rec_data,
+  input  logic rec_ready
+);
+
+  typedef enum logic [3:0] {
+    PH_IDLE,
+    PH_CHAIN,
+    PH_SURV,
+    PH_TOP,
+    PH_TOP_WALK,
+    PH_HORIZON,
+    PH_FORCE,
+    PH_EMIT_WALK,
+    PH_EMIT_OUT,
+    PH_FINAL_EMPTY,
+    PH_FINISH
+  } phase_t;
+
+  typedef enum logic [1:0] {
+    WK_LOOK,
+    WK_REQ,
+    WK_DATA
+  } step_t;
+
+  localparam logic [1:0] TAG_NONE = 2'd0;
+  localparam logic [1:0] TAG_VISITED = 2'd1;
+  localparam logic [1:0] TAG_CHAIN = 2'd2;
+  localparam logic [1:0] TAG_HIT = 2'd3;
+
+  localparam int SURV_DEPTH = 4;
+  localparam int RING_DEPTH = 8;
+
+  phase_t phase;
+  step_t step;
+
+  // per-entry walk state
+  logic [BP_ENTRIES-1:0][1:0] tag;
+  logic [1:0] look_tag;
+  logic tag_clear;
+  logic tag_we;
+  logic [1:0] tag_wvalue;
+
+  // frame results
+  logic [BP_BITS-1:0] stable_q;
+  logic [FRAME_BITS-1:0] horizon_q;
+  logic [FRAME_BITS-1:0] stab_frame;
+  logic [BP_BITS-1:0] best_q;
+  logic forced_q;
+  logic scan_seen;
+
+  // walks
+  logic [BP_BITS-1:0] walk_entry;
+  logic walking;
+  logic [FRAME_BITS-1:0] chain_len;
+  logic [FRAME_BITS-1:0] steps;
+  logic [FRAME_BITS-1:0] child_end;
+  logic child_valid;
+  logic s_hit;
+  logic chain_hit_any;
+  logic [FRAME_BITS-1:0] max_age;
+  logic max_age_valid;
+  logic cur_hit;
+  logic seen_hit;
+  logic [FRAME_BITS-1:0] prev_end;
+  logic [BP_BITS-1:0] top_entry;
+  logic [FRAME_BITS-1:0] below_end;
+  logic below_valid;
+
+  // horizon and forced move
+  logic [FRAME_BITS-1:0] entry_age;
+  logic [FRAME_BITS-1:0] below_age;
+  logic [FRAME_BITS-1:0] total_age;
+  logic total_valid;
+  logic [FRAME_BITS-1:0] new_horizon;
+  logic [FRAME_BITS-1:0] horizon_age;
+  logic forced_now;
+  logic [BP_BITS-1:0] force_target;
+  logic force_next;
+
+  // emission
+  logic [BP_BITS-1:0] target;
+  logic first_pass;
+  logic final_mode;
+  logic [FRAME_BITS-1:0] idx;
+  logic [FRAME_BITS-1:0] rem;
+  logic [WORD_BITS-1:0] ring_word [RING_DEPTH];
+  logic [FRAME_BITS-1:0] ring_end [RING_DEPTH];
+  logic [$clog2(RING_DEPTH)-1:0] ring_wp;
+  logic [$clog2(RING_DEPTH):0] ring_count;
+  logic [$clog2(RING_DEPTH)-1:0] ring_top;
+  logic pass_end_req;
+  logic pass_end_data;
+  logic pass_end;
+
+  // end of stream
+  logic final_pending;
+  logic [BP_BITS-1:0] final_bp_q;
+  logic final_empty_q;
+
+  // survivor queue
+  logic [BP_BITS-1:0] surv_mem [SURV_DEPTH];
+  logic [$clog2(SURV_DEPTH)-1:0] surv_rd;
+  logic [$clog2(SURV_DEPTH)-1:0] surv_wr;
+  logic [$clog2(SURV_DEPTH):0] surv_count;
+  logic surv_pop;
+  logic surv_stop;
+
+  assign stable_entry = stable_q;
+  assign horizon = horizon_q;
+
+  // queue survivors
+  assign surv_ready = surv_count != ($clog2(SURV_DEPTH) + 1)'(SURV_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (rst || stream_start || stream_stop) begin
+      surv_rd <= '0;
+      surv_wr <= '0;
+      surv_count <= '0;
+    end else begin
+      if (surv_valid && surv_ready) begin
+        surv_wr <= surv_wr + 1'b1;
+      end
+      if (surv_pop) begin
+        surv_rd <= surv_rd + 1'b1;
+      end
+      if (surv_valid && surv_ready && !surv_pop) begin
+        surv_count <= surv_count + 1'b1;
+      end else if (surv_pop && !(surv_valid && surv_ready)) begin
+        surv_count <= surv_count - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (surv_valid && surv_ready) begin
+      surv_mem[surv_wr] <= surv_bp;
+    end
+  end
+
+  // look up the walked entry
+  assign look_tag = tag[walk_entry];
+
+  // A survivor walk ends at the stable entry, a chain entry or a visited one.
+  assign surv_stop = forced_q || walk_entry == stable_q || look_tag != TAG_NONE;
+
+  always_comb begin
+    surv_pop = 1'b0;
+    if (phase == PH_SURV && surv_count != '0) begin
+      surv_pop = !walking || (step == WK_LOOK && surv_stop);
+    end
+  end
+
+  // mark chain, hit and visited entries
+  always_comb begin
+    tag_clear = phase == PH_IDLE && stab_begin;
+    tag_we = 1'b0;
+    tag_wvalue = TAG_NONE;
+    if (phase == PH_CHAIN && step == WK_LOOK && walk_entry != stable_q && look_tag == TAG_NONE) begin
+      tag_we = 1'b1;
+      tag_wvalue = TAG_CHAIN;
+    end else if (phase == PH_SURV && walking && step == WK_LOOK && !forced_q && walk_entry != stable_q) begin
+      if (look_tag == TAG_CHAIN) begin
+        tag_we = 1'b1;
+        tag_wvalue = TAG_HIT;
+      end else if (look_tag == TAG_NONE) begin
+        tag_we = 1'b1;
+        tag_wvalue = TAG_VISITED;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || tag_clear) begin
+      tag <= '0;
+    end else if (tag_we) begin
+      tag[walk_entry] <= tag_wvalue;
+    end
+  end
+
+  // end an emission pass
+  always_comb begin
+    pass_end_req = 1'b0;
+    pass_end_data = 1'b0;
+    if (phase == PH_EMIT_WALK && step == WK_REQ) begin
+      pass_end_req = (first_pass && walk_entry == stable_q) || (!first_pass && idx == rem) || idx == FRAME_BITS'(BP_ENTRIES - 1);
+    end
+    if (phase == PH_EMIT_WALK && step == WK_DATA && stab_rd_done) begin
+      pass_end_data = bp_rdata.parent == walk_entry;
+    end
+    pass_end = pass_end_req || pass_end_data;
+  end
+
+  // read backpointers
+  always_comb begin
+    stab_rd_valid = 1'b0;
+    if (step == WK_REQ) begin
+      case (phase)
+        PH_CHAIN: stab_rd_valid = 1'b1;
+        PH_SURV: stab_rd_valid = walking;
+        PH_TOP_WALK: stab_rd_valid = 1'b1;
+        PH_EMIT_WALK: stab_rd_valid = !pass_end_req;
+        default: stab_rd_valid = 1'b0;
+      endcase
+    end
+  end
+
+  assign stab_rd_entry = walk_entry;
+
+  // age of the entry being read
+  assign entry_age = stab_frame - bp_rdata.end_frame;
+
+  // combine the ages below the new stable entry
+  always_comb begin
+    below_age = stab_frame - below_end;
+    total_valid = max_age_valid || below_valid;
+    total_age = max_age;
+    if (below_valid && (!max_age_valid || below_age > max_age)) begin
+      total_age = below_age;
+    end
+  end
+
+  // test the horizon for the forced move
+  always_comb begin
+    horizon_age = frame - new_horizon;
+    forced_now = horizon_age >= FRAME_BITS'(1024);
+    force_target = forced_now ? best_q : top_entry;
+  end
+
+  // present the newest ring entry
+  assign ring_top = ring_wp - 1'b1;
+
+  always_comb begin
+    rec_valid = 1'b0;
+    rec_data = '0;
+    if (phase == PH_EMIT_OUT) begin
+      rec_valid = 1'b1;
+      rec_data.word = ring_word[ring_top];
+      rec_data.end_frame = ring_end[ring_top];
+      rec_data.final_word = final_mode && rem == FRAME_BITS'(1);
+    end else if (phase == PH_FINAL_EMPTY) begin
+      rec_valid = 1'b1;
+      rec_data.end_frame = frame;
+      rec_data.final_word = 1'b1;
+    end
+  end
+
+  // fill the ring during an emission walk
+  always_ff @(posedge clk) begin
+    if (phase == PH_EMIT_WALK && step == WK_DATA && stab_rd_done && !pass_end_data) begin
+      ring_word[ring_wp] <= bp_rdata.word;
+      ring_end[ring_wp] <= bp_rdata.end_frame;
+    end
+  end
+
+  // hold an end-of-stream request until the frame work is done
+  always_ff @(posedge clk) begin
+    if (rst || stream_start || stream_stop) begin
+      final_pending <= 1'b0;
+    end else if (final_req) begin
+      final_pending <= 1'b1;
+    end else if (phase == PH_IDLE && !stab_begin) begin
+      final_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (final_req) begin
+      final_bp_q <= final_bp;
+      final_empty_q <= final_empty;
+    end
+  end
+
+  // walk, resolve and emit
+  always_ff @(posedge clk) begin
+    if (rst || stream_start || stream_stop) begin
+      phase <= PH_IDLE;
+      step <= WK_LOOK;
+      stable_q <= '0;
+      horizon_q <= '0;
+      stab_done <= 1'b1;
+      force_req <= 1'b0;
+      final_done <= 1'b0;
+      walking <= 1'b0;
+      forced_q <= 1'b0;
+      scan_seen <= 1'b0;
+    end else begin
+      final_done <= 1'b0;
+      if (scan_finished) begin
+        scan_seen <= 1'b1;
+      end
+      case (phase)
+        PH_IDLE: begin
+          if (stab_begin) begin
+            stab_done <= 1'b0;
+            force_req <= 1'b0;
+            stab_frame <= frame;
+            best_q <= best_bp_prev;
+            forced_q <= forced_active;
+            scan_seen <= scan_finished;
+            chain_len <= '0;
+            child_valid <= 1'b0;
+            s_hit <= 1'b0;
+            chain_hit_any <= 1'b0;
+            max_age_valid <= 1'b0;
+            walking <= 1'b0;
+            walk_entry <= best_bp_prev;
+            step <= WK_LOOK;
+            phase <= forced_active ? PH_SURV : PH_CHAIN;
+          end else if (final_pending) begin
+            final_mode <= 1'b1;
+            target <= final_bp_q;
+            walk_entry <= final_bp_q;
+            first_pass <= 1'b1;
+            idx <= '0;
+            ring_count <= '0;
+            step <= WK_REQ;
+            phase <= final_empty_q || final_bp_q == stable_q ? PH_FINAL_EMPTY : PH_EMIT_WALK;
+          end
+        end
+
+        PH_CHAIN: begin
+          case (step)
+            WK_LOOK: begin
+              if (walk_entry == stable_q || look_tag != TAG_NONE) begin
+                phase <= PH_SURV;
+              end else begin
+                chain_len <= chain_len + 1'b1;
+                step <= WK_REQ;
+              end
+            end
+            WK_REQ: begin
+              if (stab_rd_grant) begin
+                step <= WK_DATA;
+              end
+            end
+            default: begin
+              if (stab_rd_done) begin
+                if (bp_rdata.parent == stable_q) begin
+                  child_end <= bp_rdata.end_frame;
+                  child_valid <= 1'b1;
+                end
+                if (bp_rdata.parent == walk_entry) begin
+                  phase <= PH_SURV;
+                end else begin
+                  walk_entry <= bp_rdata.parent;
+                end
+                step <= WK_LOOK;
+              end
+            end
+          endcase
+        end
+
+        PH_SURV: begin
+          if (!walking) begin
+            if (surv_count != '0) begin
+              walk_entry <= surv_mem[surv_rd];
+              walking <= 1'b1;
+              step <= WK_LOOK;
+            end else if (scan_seen) begin
+              new_horizon <= stab_frame;
+              target <= stable_q;
+              force_next <= 1'b0;
+              phase <= forced_q ? PH_FINISH : PH_TOP;
+            end
+          end else begin
+            case (step)
+              WK_LOOK: begin
+                if (surv_stop) begin
+                  if (!forced_q && walk_entry == stable_q) begin
+                    s_hit <= 1'b1;
+                  end
+                  if (!forced_q && walk_entry != stable_q && look_tag[1]) begin
+                    chain_hit_any <= 1'b1;
+                  end
+                  if (surv_count != '0) begin
+                    walk_entry <= surv_mem[surv_rd];
+                  end else begin
+                    walking <= 1'b0;
+                  end
+                end else begin
+                  step <= WK_REQ;
+                end
+              end
+              WK_REQ: begin
+                if (stab_rd_grant) begin
+                  step <= WK_DATA;
+                end
+              end
+              default: begin
+                if (stab_rd_done) begin
+                  if (!max_age_valid || entry_age > max_age) begin
+                    max_age <= entry_age;
+                  end
+                  max_age_valid <= 1'b1;
+                  if (bp_rdata.parent == walk_entry) begin
+                    s_hit <= 1'b1;
+                    walking <= 1'b0;
+                  end else begin
+                    walk_entry <= bp_rdata.parent;
+                  end
+                  step <= WK_LOOK;
+                end
+              end
+            endcase
+          end
+        end
+
+        PH_TOP: begin
+          if (chain_len == '0 || s_hit || !chain_hit_any) begin
+            top_entry <= stable_q;
+            below_end <= child_end;
+            below_valid <= chain_hit_any && child_valid;
+            phase <= PH_HORIZON;
+          end else begin
+            walk_entry <= best_q;
+            steps <= '0;
+            seen_hit <= 1'b0;
+            top_entry <= stable_q;
+            below_valid <= 1'b0;
+            step <= WK_REQ;
+            phase <= PH_TOP_WALK;
+          end
+        end
+
+        PH_TOP_WALK: begin
+          if (step == WK_REQ) begin
+            if (stab_rd_grant) begin
+              cur_hit <= look_tag == TAG_HIT;
+              step <= WK_DATA;
+            end
+          end else if (stab_rd_done) begin
+            if (cur_hit) begin
+              top_entry <= walk_entry;
+              below_end <= prev_end;
+              below_valid <= seen_hit;
+              seen_hit <= 1'b1;
+            end
+            prev_end <= bp_rdata.end_frame;
+            steps <= steps + 1'b1;
+            walk_entry <= bp_rdata.parent;
+            step <= WK_REQ;
+            if (steps + 1'b1 == chain_len || bp_rdata.parent == walk_entry) begin
+              phase <= PH_HORIZON;
+            end
+          end
+        end
+
+        PH_HORIZON: begin
+          new_horizon <= total_valid ? stab_frame - total_age : stab_frame;
+          phase <= PH_FORCE;
+        end
+
+        PH_FORCE: begin
+          target <= force_target;
+          force_next <= forced_now;
+          final_mode <= 1'b0;
+          walk_entry <= force_target;
+          first_pass <= 1'b1;
+          idx <= '0;
+          ring_count <= '0;
+          step <= WK_REQ;
+          phase <= force_target == stable_q ? PH_FINISH : PH_EMIT_WALK;
+        end
+
+        PH_EMIT_WALK: begin
+          if (pass_end) begin
+            if (first_pass) begin
+              rem <= idx;
+              first_pass <= 1'b0;
+            end
+            if (first_pass && idx == '0) begin
+              phase <= final_mode ? PH_FINAL_EMPTY : PH_FINISH;
+            end else begin
+              phase <= PH_EMIT_OUT;
+            end
+          end else if (step == WK_REQ) begin
+            if (stab_rd_grant) begin
+              step <= WK_DATA;
+            end
+          end else if (stab_rd_done) begin
+            ring_wp <= ring_wp + 1'b1;
+            if (ring_count != ($clog2(RING_DEPTH) + 1)'(RING_DEPTH)) begin
+              ring_count <= ring_count + 1'b1;
+            end
+            idx <= idx + 1'b1;
+            walk_entry <= bp_rdata.parent;
+            step <= WK_REQ;
+          end
+        end
+
+        PH_EMIT_OUT: begin
+          if (rec_ready) begin
+            ring_wp <= ring_top;
+            ring_count <= ring_count - 1'b1;
+            rem <= rem - 1'b1;
+            if (rem == FRAME_BITS'(1)) begin
+              final_done <= final_mode;
+              phase <= final_mode ? PH_IDLE : PH_FINISH;
+            end else if (ring_count == ($clog2(RING_DEPTH) + 1)'(1)) begin
+              walk_entry <= target;
+              idx <= '0;
+              step <= WK_REQ;
+              phase <= PH_EMIT_WALK;
+            end
+          end
+        end
+
+        PH_FINAL_EMPTY: begin
+          if (rec_ready) begin
+            final_done <= 1'b1;
+            phase <= PH_IDLE;
+          end
+        end
+
+        PH_FINISH: begin
+          stable_q <= target;
+          horizon_q <= new_horizon;
+          force_req <= force_next;
+          force_bp <= best_q;
+          stab_done <= 1'b1;
+          phase <= PH_IDLE;
+        end
+
+        default: begin
+          phase <= PH_IDLE;
+        end
+      endcase
+    end
+  end
+
+`ifndef SYNTHESIS
+  // check the frame handshake
+  a_begin_idle: assert property (@(posedge clk) disable iff (rst) stab_begin |-> phase == PH_IDLE)
+    else $error("stab_begin while the stabilizer is busy");
+`endif
+
+endmodule
