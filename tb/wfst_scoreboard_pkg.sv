@@ -1,0 +1,163 @@
+// Scoreboard for arc requests and committed words
+
+package wfst_scoreboard_pkg;
+  import wfst_model_pkg::*;
+  import wfst_stim_pkg::*;
+
+  class wfst_scoreboard;
+    int               errors;
+    int               printed;
+    wfst_plan         plan;
+    bit               active;
+    int               frame;
+    bit               collecting;
+    int               emit_seen;
+    bit               expected[int unsigned];
+    bit               seen[int unsigned];
+    bit               eps_seen[int unsigned];
+    wfst_frame_result current;
+    int               word_index;
+    bit               final_seen;
+    int               requests;
+    longint           first_cycle[$];
+    longint           first_beats[$];
+
+    function void error(string text);
+      errors++;
+      if (printed < 20)
+        $display("BENCH FAIL %s", text);
+      else if (printed == 20)
+        $display("BENCH FAIL further errors not shown");
+      printed++;
+    endfunction
+
+    function void start(wfst_plan p);
+      plan = p;
+      active = 1;
+      frame = -1;
+      collecting = 0;
+      emit_seen = 0;
+      current = p.start_result;
+      expected.delete();
+      seen.delete();
+      eps_seen.delete();
+      word_index = 0;
+      final_seen = 0;
+      requests = 0;
+      first_cycle = {};
+      first_beats = {};
+    endfunction
+
+    function void abandon();
+      active = 0;
+    endfunction
+
+    function string where();
+      return (frame < 0) ? {plan.name, " start pass"} : $sformatf("%s frame %0d", plan.name, frame);
+    endfunction
+
+    // every epsilon request that the final beam needs was made
+    function void close_epsilon();
+      foreach (current.eps_required[s])
+        if (!eps_seen.exists(s))
+          error($sformatf("%s: no epsilon request for state %06h, which holds a token inside the beam", where(), s));
+    endfunction
+
+    function void on_request(longint cycle, longint beats, bit [47:0] data);
+      int unsigned lane;
+      bit          pass;
+      int unsigned state;
+      int unsigned bank;
+      int unsigned slot;
+      lane = data[47:46];
+      pass = data[45];
+      state = data[44:21];
+      bank = data[20:19];
+      slot = data[18:11];
+      requests++;
+      if (!active) begin
+        error($sformatf("arc request for state %06h with no stream running", state));
+        return;
+      end
+      if (lane > 1 || data[10:0] != 0)
+        error($sformatf("%s: malformed request %012h", where(), data));
+      if (bank != state_bank(state) || ((slot - state_home(state)) & 'hFF) >= PROBE_MAX)
+        error($sformatf("%s: request for %06h tags bank %0d slot %0d, hash gives bank %0d home %0d",
+                        where(), state, bank, slot, state_bank(state), state_home(state)));
+
+      if (!pass) begin
+        if (!collecting) begin
+          close_epsilon();
+          if (frame + 1 >= plan.frames) begin
+            error($sformatf("%s: emitting request for %06h after the last planned frame", where(), state));
+            return;
+          end
+          frame++;
+          current = plan.results[frame];
+          expected.delete();
+          foreach (current.requests[i])
+            expected[current.requests[i]] = 1;
+          seen.delete();
+          eps_seen.delete();
+          emit_seen = 0;
+          collecting = 1;
+          first_cycle.push_back(cycle);
+          first_beats.push_back(beats);
+        end
+        if (!expected.exists(state))
+          error($sformatf("%s: emitting request for %06h, which the model does not keep", where(), state));
+        else if (seen.exists(state))
+          error($sformatf("%s: second emitting request for %06h", where(), state));
+        seen[state] = 1;
+        emit_seen++;
+        if (emit_seen >= current.requests.size())
+          collecting = 0;
+      end else begin
+        if (collecting)
+          error($sformatf("%s: epsilon request for %06h before the %0d emitting requests were made (%0d seen)",
+                          where(), state, current.requests.size(), emit_seen));
+        else if (!current.eps_allowed.exists(state))
+          error($sformatf("%s: epsilon request for %06h, which never holds a listed token", where(), state));
+        eps_seen[state] = 1;
+      end
+    endfunction
+
+    function void on_word(bit [31:0] data);
+      word_rec_t w;
+      if (!active) begin
+        error($sformatf("word record %08h with no stream running", data));
+        return;
+      end
+      if (data[2:0] != 0)
+        error($sformatf("%s: word record %08h has reserved bits set", where(), data));
+      if (final_seen) begin
+        error($sformatf("%s: word record %08h after the final record", where(), data));
+        return;
+      end
+      if (word_index >= plan.words.size()) begin
+        error($sformatf("%s: unexpected word record %08h", where(), data));
+        return;
+      end
+      w = plan.words[word_index];
+      if (data[31:16] != w.word || data[15:4] != w.end_frame || data[3] != w.last)
+        error($sformatf("%s: word record %0d is word %0d end %0d final %0d, model gives word %0d end %0d final %0d",
+                        where(), word_index, data[31:16], data[15:4], data[3], w.word, w.end_frame, w.last));
+      word_index++;
+      if (data[3]) begin
+        final_seen = 1;
+        if (collecting || frame != plan.frames - 1)
+          error($sformatf("%s: final record before the last frame's requests were all made", where()));
+        close_epsilon();
+      end
+    endfunction
+
+    function void finish();
+      if (!final_seen)
+        error($sformatf("%s: no final record", where()));
+      if (word_index != plan.words.size())
+        error($sformatf("%s: %0d word records received, model gives %0d", where(), word_index, plan.words.size()));
+      active = 0;
+    endfunction
+  endclass
+
+endpackage

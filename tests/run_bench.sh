@@ -1,0 +1,55 @@
+#!/bin/sh
+# Build the testbench once and run every run, or the runs given as arguments
+# (plusargs of one run joined by commas, as in test=resets,seed=2)
+root=$(cd "$(dirname "$0")/.." && pwd)
+out=$root/build/tb/bench
+mkdir -p "$out"
+cd "$root"
+
+runs="test=workload test=r1_stale_slot test=r2_overflow test=r3_slot_race test=r5_pool test=r6_one_bank
+test=r7_wrap test=end_of_stream test=resets test=ahb"
+if [ $# -gt 0 ]; then
+  runs="$*"
+fi
+
+# sources: package first, then every other RTL file, then macro and clock-gate models
+# (EXTRA_MODELS names model files that sim/ does not hold)
+rtl="rtl/wfst_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/wfst_pkg.sv$')"
+sim="$(ls sim/*.sv 2>/dev/null) $EXTRA_MODELS"
+bench="model/wfst_model.sv tb/wfst_stim_pkg.sv tb/wfst_scoreboard_pkg.sv tb/wfst_arc_fetch.sv
+tb/wfst_score_source.sv tb/wfst_word_sink.sv tb/wfst_ahb_master.sv tb/wfst_tb.sv"
+
+# build
+echo "building testbench in $out"
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+    --top-module wfst_tb --Mdir "$out/obj" -o wfst_tb $rtl $sim $bench > "$out/build.log" 2>&1; then
+  grep -E '%Error' "$out/build.log" | head -20
+  echo "build failed, see $out/build.log"
+  exit 1
+fi
+
+# run, and judge each run by its last line
+status=0
+total=0
+for run in $runs; do
+  name=$(echo "$run" | tr -d '+')
+  args=$(echo "$run" | sed 's/^+*/+/; s/,+*/ +/g')
+  log="$out/$name.log"
+  start=$(date +%s.%N)
+  "$out/obj/wfst_tb" $args +period_ns=1.176 > "$log" 2>&1
+  rc=$?
+  end=$(date +%s.%N)
+  seconds=$(echo "$end - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
+  last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -1)
+  grep '^FIGURE' "$log"
+  if [ $rc -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q -E 'BENCH FAIL|%Error|Assertion failed|\$error' "$log"; then
+    status=1
+    grep -E 'BENCH FAIL|%Error|Assertion|error' "$log" | head -5
+    printf '%-24s FAIL  %6.2f s  %s\n' "$name" "$seconds" "$last"
+  else
+    printf '%-24s PASS  %6.2f s  %s\n' "$name" "$seconds" "$last"
+  fi
+done
+printf 'all runs: %.2f s\n' "$total"
+exit $status
