@@ -1,0 +1,96 @@
+# Flow settings
+
+# Design and kit
+set design wfst_decoder
+set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
+set lib_dir $platform/lib/NLDM
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set flavors {LVT SLVT RVT}
+set macro_masters {fakeram_256x64 fakeram_256x128 fakeram7_2048x39 fakeregfile_128x64}
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+
+# RVT is read for the port driver and the clock gates that the RTL names.
+# DFFHQx4 has no scan twin.
+set dont_use {*_ASAP7_75t_R DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFL* DHL* DLL*}
+
+# Floorplan
+set die_area {0 0 205 205}
+set core_area {2 2 203 203}
+set site asap7sc7p5t
+set macro_halo 2.0
+set utilization_max 70.0
+
+# Macro places by region: master, instance pattern, lower left x y, orientation.
+# Within a column the instances stack upward in the order of their paths. The
+# LEF puts every macro's pins on its west edge, so MY turns them to face east.
+set macro_places {
+  {fakeram7_2048x39   u_bp_store.*          2.0    36.0   MY}
+  {fakeregfile_128x64 u_ref_counter.*       47.0   80.0   R0}
+  {fakeregfile_128x64 u_ref_counter.*       47.0   134.0  R0}
+  {fakeram_256x64     gen_bank?0?.u_bank.*  96.0   20.0   MY}
+  {fakeram_256x64     gen_bank?0?.u_bank.*  96.0   62.0   MY}
+  {fakeram_256x64     gen_bank?1?.u_bank.*  96.0   104.0  MY}
+  {fakeram_256x64     gen_bank?1?.u_bank.*  96.0   146.0  MY}
+  {fakeram_256x64     gen_bank?2?.u_bank.*  142.0  20.0   R0}
+  {fakeram_256x64     gen_bank?2?.u_bank.*  142.0  62.0   R0}
+  {fakeram_256x64     gen_bank?3?.u_bank.*  142.0  104.0  R0}
+  {fakeram_256x64     gen_bank?3?.u_bank.*  142.0  146.0  R0}
+  {fakeram_256x128    gen_lane?0?.u_lane.*  158.72 20.0   MY}
+  {fakeram_256x128    gen_lane?1?.u_lane.*  158.72 104.0  MY}
+}
+
+# Pins by edge: pattern, edge, start and end along the edge in um
+set pin_places {
+  {{arc0_*}                    right  20  98}
+  {{arcreq_*}                  right  98  110}
+  {{arc1_*}                    right  110 188}
+  {{score_*}                   top    96  203}
+  {{word_*}                    bottom 24  94}
+  {{hclk hresetn ahb_*}        bottom 98  170}
+  {{scan_en test_mode scan_*}  bottom 172 202}
+  {{rst_n}                     bottom 6   12}
+}
+set clock_pin {clk bottom 3.0}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Routing layers. Signals may use M1 to M7, and the router starts at M2
+# because M1 holds the cells' own pins.
+set signal_layers M1-M7
+set clock_layers M4-M7
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Power grid: rails, then straps by layer as width, pitch and offset in um
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {0.12 5.4 0.3}
+set strap_m6 {0.288 5.4 0.513}
+set strap_m7 {0.544 10.8 1.0}
+set strap_m8_m9_width 1.6
+set strap_pair_offset 4.0
+set bump_pitch 50.0
+set bump_origin {25.0 25.0}
+set bump_file flow/bumps.csv
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# Scan
+set scan_chains_core 7
+set scan_chains_fabric 1
+set scan_async_inputs {rst_n hresetn}
+set scan_strip 10.0
+set scan_enable_fanout 48
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_root BUFx12f_ASAP7_75t_L
+
+# Placement
+set place_density 0.72
+set place_seed 1
+set timing_repair_setup_margin 0
