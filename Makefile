@@ -1,0 +1,48 @@
+# Wadi-WFST build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+
+include flow/flow.mk
+
+SIGNOFF_CONFIG := signoff/wfst_decoder.toml
+FLOW_HOME ?= /opt/orfs/flow
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: ci lint unit model-test bench signoff-function check-tools
+
+# Everything that runs on every landing
+ci: lint unit model-test signoff-function ci-place equiv early
+
+# Lint the RTL with the macro and cell models
+lint:
+	verilator --lint-only -Wall -Wno-fatal -Wno-UNUSEDPARAM --top-module wfst_decoder \
+	  $(RTL_FILES) $(sort $(wildcard sim/*.sv)) $(CELL_MODELS) > $(FLOW_OUT)/lint.log 2>&1 \
+	  || { grep -E '%Error' $(FLOW_OUT)/lint.log | head -20; exit 1; }
+	@echo "lint: $$(grep -c '%Warning' $(FLOW_OUT)/lint.log) warnings, no errors"
+
+# Unit testbenches
+unit:
+	tests/unit/run_token_bank.sh
+	tests/unit/run_search.sh
+	tests/unit/run_history.sh
+	tests/unit/run_infra.sh
+
+# Reference model self-test
+model-test:
+	tests/model/run_model_selftest.sh
+
+# Top-level testbench, all runs
+bench:
+	EXTRA_MODELS=$(CELL_MODELS) tests/run_bench.sh
+
+# Sign-off's function group on the RTL: lock, design, bench and mutants
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# Installed tools that the project needs
+check-tools:
+	@for tool in make verilator signoff sha256sum $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(VIEWER); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "check-tools: every tool found"
