@@ -19,3 +19,13 @@ VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
 
 # Equivalence: netlist, synthesis stages, output folder, then the RTL in order
 EQUIV_RUN = tools/equiv.sh
+
+# The GDS is merged by the open layout viewer, in batch mode
+GDS_RUN = klayout -zz
+
+# Project checks: a testbench with top tb from a file list, then the seed.
+# Netlists run from X on the kit's cell models, with timing left out.
+CHECK_THREADS := 4
+SIM_TB_RUN = $(SIM) sim --threads $(CHECK_THREADS) --top tb -f
+SIM_TB_SEED = --seed
+SIM_GATE_FLAGS = -nospecify
