@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 include flow/flow.mk
+include flow/checks.mk
 
 SIGNOFF_CONFIG := signoff/wfst_decoder.toml
 FLOW_HOME ?= /opt/orfs/flow

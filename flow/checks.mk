@@ -1,0 +1,74 @@
+# Project checks
+
+ifndef SIM
+include tools/tools.mk
+endif
+
+FLOW_OUT ?= build/flow
+CHECKS_OUT := build/checks
+SEED ?= 1
+CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+
+SCAN_NETLIST ?= $(FLOW_OUT)/3_4_place_detail.v
+VT_INPUT ?= $(FLOW_OUT)/3_4_place_detail.def
+IR_REPORT ?= build/signoff/wfst_decoder/report.json
+
+SIM_ENV = SIM_TB_RUN='$(SIM_TB_RUN)' SIM_TB_SEED='$(SIM_TB_SEED)' SIM_GATE_FLAGS='$(SIM_GATE_FLAGS)' SEED=$(SEED)
+
+.PHONY: own-checks own-checks-bad scan-shift scan-shift-bad xcheck xcheck-bad check-vt check-vt-bad ir-report ir-report-cases
+
+# Run every check, then fail if any failed
+own-checks:
+	@failed=""; \
+	for check in scan-shift xcheck check-vt ir-report; do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check; then result=PASS; else result=FAIL; failed="$$failed $$check"; fi; \
+	  echo "own-checks: $$check $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"
+
+# Each check must fail on its bad case
+own-checks-bad: scan-shift-bad xcheck-bad check-vt-bad ir-report-cases
+
+# Scan shift through every chain of the netlist
+scan-shift:
+	$(SIM_ENV) SCAN_OUT=$(CHECKS_OUT)/scan tests/scan/run_scan_shift.sh $(SCAN_NETLIST)
+
+# A scan flop whose SE is tied low must break its chain
+scan-shift-bad:
+	mkdir -p $(CHECKS_OUT)/scan_bad
+	tests/cases/scan_broken_enable.py $(SCAN_NETLIST) $(CHECKS_OUT)/scan_bad/broken_enable.v 10000
+	! $(SIM_ENV) SCAN_OUT=$(CHECKS_OUT)/scan_bad tests/scan/run_scan_shift.sh $(CHECKS_OUT)/scan_bad/broken_enable.v
+	@echo "scan-shift-bad: failed as it must"
+
+# Control outputs known after reset, RTL from X
+xcheck:
+	$(SIM_ENV) XCHECK_OUT=$(CHECKS_OUT)/xcheck tests/xcheck/run_xcheck.sh rtl
+
+# An unreset word FIFO count must leave word_valid unknown
+xcheck-bad:
+	tests/cases/xcheck_unreset.sh $(CHECKS_OUT)/xcheck_bad/rtl
+	! $(SIM_ENV) XCHECK_OUT=$(CHECKS_OUT)/xcheck_bad tests/xcheck/run_xcheck.sh $(CHECKS_OUT)/xcheck_bad/rtl
+	@echo "xcheck-bad: failed as it must"
+
+# SLVT share of the standard cells
+check-vt:
+	tclsh flow/check_vt.tcl $(VT_INPUT)
+
+check-vt-bad:
+	! tclsh flow/check_vt.tcl tests/cases/vt_slvt_heavy.def
+	@echo "check-vt-bad: failed as it must"
+
+# IR drop at 1.25 times the workload's power, from the sign-off report
+ir-report:
+	python3 flow/ir_report.py $(IR_REPORT)
+
+# The script passes a report within the limit, and fails one over it, one
+# without drop figures and a missing file
+ir-report-cases:
+	python3 flow/ir_report.py tests/cases/ir_report_pass.json
+	! python3 flow/ir_report.py tests/cases/ir_report_over.json
+	! python3 flow/ir_report.py tests/cases/ir_report_no_drop.json
+	! python3 flow/ir_report.py $(CHECKS_OUT)/no_such_report.json
+	@echo "ir-report-cases: each case gave the result it must"
