@@ -32,11 +32,13 @@ module wfst_ahb_master (
     hwrite <= 0;
   endfunction
 
-  // single transfer from the next hclk edge
+  // single transfer from the next hclk edge, driven 100 ps after the edge so
+  // that no flop of the slave can take a new value on the edge itself
   task automatic transfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                           output bit [31:0] rdata);
     rdata = '0;
     @(posedge hclk);
+    #(100ps);
     hsel <= 1;
     haddr <= addr;
     htrans <= 2'b10;
@@ -47,6 +49,7 @@ module wfst_ahb_master (
     do
       @(posedge hclk);
     while (!hready && hresetn);
+    #(100ps);
     idle();
     if (write)
       hwdata <= wdata;

@@ -417,8 +417,11 @@ module wfst_tb;
   endtask
 
   // resets
+  // Drive 100 ps after the edge, because the simulator may let a flop on the
+  // same edge see a value written right after that edge's event control.
   task automatic core_reset(int cycles);
     @(posedge clk);
+    #(100ps);
     rst_n <= 0;
     sb.abandon();
     observe = 0;
@@ -426,13 +429,16 @@ module wfst_tb;
     u_fetch.flush_request = 1;
     u_scores.flush_request = 1;
     repeat (cycles) @(posedge clk);
+    #(100ps);
     rst_n <= 1;
   endtask
 
   task automatic ahb_reset(int cycles);
     @(posedge hclk);
+    #(100ps);
     hresetn <= 0;
     repeat (cycles) @(posedge hclk);
+    #(100ps);
     hresetn <= 1;
   endtask
 
@@ -1071,8 +1077,10 @@ module wfst_tb;
 
     // both resets from time 0
     repeat (20) @(posedge hclk);
+    #(100ps);
     hresetn = 1;
     repeat (20) @(posedge clk);
+    #(100ps);
     rst_n = 1;
     reset_acted = 1;
     u_fetch.enabled = 1;
