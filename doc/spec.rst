@@ -563,10 +563,10 @@ needs about two arcs per kept token.
 
 The sustained rate must be at least 0.6 arcs per lane per cycle, 1.2 with two
 lanes. It is measured by the testbench's workload as the arc beats accepted
-on all arc streams divided by the cycles, counted over the full-beam frames
-from the first request of a frame to the end of its epsilon pass. That window
-leaves out the cutoff, swap and stabilizer wait, so the figure is at least
-what the fixed cost above predicts. The workload uses a graph-fetch latency of
+on all arc streams divided by the cycles, counted over the full-beam frames,
+each from its first emitting request to the first emitting request of the
+next frame. The window therefore holds the whole fixed cost, the cutoff, the
+swap and any wait for the stabilizer. The workload uses a graph-fetch latency of
 at least 32 cycles. At the peak each lane takes one request every two cycles,
 so a latency of 32 cycles keeps about 16 requests outstanding per lane, and
 the 32-entry FIFOs cover a latency of up to 64 cycles.
