@@ -77,22 +77,46 @@ module arc_lane
   logic                  s0_last;
   logic                  s0_empty;
   logic                  s0_dest_eps;
+  logic                  accept_last;
   logic                  request_open;
+  logic                  ready_q;
 
-  // A head that is being popped this cycle no longer counts as open.
-  assign request_open = (s0_valid && s0_last) ? req_more : req_valid;
-  assign arc_ready = accept_ok && request_open && (scores_ready || req_head.pass);
+  // Register ready for the next cycle. A request stays open then unless its
+  // last beat is popped now or taken now, and the outstanding count is only
+  // known up to two, so a third pending request is not counted on. Requests
+  // of one lane never mix passes, so the head's pass holds for the next beat.
+  assign accept_last = arc_valid && ready_q && beat_in.last;
+
+  always_comb begin
+    case ({s0_valid && s0_last, accept_last})
+      2'b00: request_open = req_valid;
+      2'b11: request_open = 1'b0;
+      default: request_open = req_more;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= accept_ok && request_open && (scores_ready || req_head.pass);
+    end
+  end
+
+  // The synchronized reset closes the port before it reaches the flops, so
+  // no beat is taken at that edge.
+  assign arc_ready = ready_q && !rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s0_valid <= 1'b0;
     end else begin
-      s0_valid <= arc_valid && arc_ready;
+      s0_valid <= arc_valid && ready_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (arc_valid && arc_ready) begin
+    if (arc_valid && ready_q) begin
       s0_dest <= beat_in.dest;
       s0_pdf <= beat_in.pdf;
       s0_word <= beat_in.word;
@@ -260,33 +284,32 @@ module arc_lane
   assign idle = !(s0_valid || s1_valid || s2_valid);
   assign beats_accepted = s0_valid;
 
-`ifndef SYNTHESIS
-  // Check the eight-cycle bound on every accepted beat
-  // Beats leave in order, so no beat is older than eight cycles while the
-  // lane holds no more beats than it accepted in the last eight.
-  logic [7:0] accept_history;
-  logic [4:0] occupancy;
+  // Hold the checks off until the first synchronized reset has acted
+  logic reset_done;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      accept_history <= '0;
-      occupancy <= '0;
-    end else begin
-      accept_history <= {accept_history[6:0], arc_valid && arc_ready};
-      occupancy <= occupancy + {4'd0, arc_valid && arc_ready} - {4'd0, s2_valid};
-    end
+  initial begin
+    reset_done = 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert ({27'd0, occupancy} <= $countones(accept_history))
-        else $error("arc_lane %0d: a beat stayed in the lane over 8 cycles", LANE);
+    if (rst) begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  // Check the eight-cycle bound on every accepted beat. The lane never
+  // stalls, so a beat reaches the crossbar stage three cycles after its
+  // transfer, and the queue one cycle later.
+  a_eight_cycles: assert property (@(posedge clk) disable iff (rst || !reset_done) $past(arc_valid && arc_ready, 3) |-> s2_valid)
+    else $error("arc_lane %0d: a beat stayed in the lane over 8 cycles", LANE);
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_done) begin
       assert (!(sc_we && s0_reads))
         else $error("arc_lane %0d: score write during a score read", LANE);
       assert (!(s0_valid && !req_valid))
         else $error("arc_lane %0d: beat without an outstanding request", LANE);
     end
   end
-`endif
 
 endmodule

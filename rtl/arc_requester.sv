@@ -48,6 +48,12 @@ module arc_requester
   localparam int LANE_DEPTH = 32;
   localparam int LANE_POINTER_BITS = $clog2(LANE_DEPTH);
   localparam int LANE_COUNT_BITS = LANE_POINTER_BITS + 1;
+  localparam int COMMIT_DEPTH = 16;
+  localparam int COMMIT_POINTER_BITS = $clog2(COMMIT_DEPTH);
+  localparam int COMMIT_COUNT_BITS = COMMIT_POINTER_BITS + 1;
+  localparam int SURVIVOR_DEPTH = 32;
+  localparam int SURVIVOR_POINTER_BITS = $clog2(SURVIVOR_DEPTH);
+  localparam int SURVIVOR_COUNT_BITS = SURVIVOR_POINTER_BITS + 1;
 
   // Handshake controls, resolved further down
   logic test_free;
@@ -179,12 +185,12 @@ module arc_requester
   end
 
   // Hold the issue until every hand-off has room
-  logic [1:0] request_count;
-  logic [1:0] commit_count;
-  logic [1:0] survivor_count;
-  logic       outputs_free;
+  logic [1:0]                     request_count;
+  logic [COMMIT_COUNT_BITS-1:0]   commit_count;
+  logic [SURVIVOR_COUNT_BITS-1:0] survivor_count;
+  logic                           outputs_free;
 
-  assign outputs_free = (request_count != 2'd2) && (issue_pass || ((commit_count != 2'd2) && (survivor_count != 2'd2)));
+  assign outputs_free = (request_count != 2'd2) && (issue_pass || ((commit_count != COMMIT_COUNT_BITS'(COMMIT_DEPTH)) && (survivor_count != SURVIVOR_COUNT_BITS'(SURVIVOR_DEPTH))));
   assign issue_go = issue_valid && outputs_free && (chosen_count != LANE_COUNT_BITS'(LANE_DEPTH));
   assign issue_free = !issue_valid || issue_go;
 
@@ -247,7 +253,7 @@ module arc_requester
   assign request_new.bank = issue_bank;
   assign request_new.slot = issue_slot;
   assign request_new.reserved = '0;
-  assign request_pop = arcreq_valid && arcreq_ready;
+  assign request_pop = (request_count != '0) && arcreq_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -271,16 +277,20 @@ module arc_requester
     end
   end
 
-  assign arcreq_valid = (request_count != '0);
+  // Withdraw the request as soon as the synchronized reset rises, so that no
+  // transfer is made at the edge at which the reset reaches the flops.
+  assign arcreq_valid = (request_count != '0) && !rst;
   assign arcreq_data = request_entries[request_read];
 
-  // Commit buffer
-  logic [BP_BITS-1:0] commit_bp_entries [2];
-  logic [BP_BITS-1:0] commit_parent_entries [2];
-  logic               commit_write;
-  logic               commit_read;
-  logic               commit_push;
-  logic               commit_pop;
+  // Commit queue
+  // The commits and survivors are queued deeply, so the scan runs on while
+  // the reference pipeline and the stabilizer's walks catch up.
+  logic [BP_BITS-1:0]           commit_bp_entries [COMMIT_DEPTH];
+  logic [BP_BITS-1:0]           commit_parent_entries [COMMIT_DEPTH];
+  logic [COMMIT_POINTER_BITS-1:0] commit_write;
+  logic [COMMIT_POINTER_BITS-1:0] commit_read;
+  logic                         commit_push;
+  logic                         commit_pop;
 
   assign commit_push = issue_go && !issue_pass;
   assign commit_pop = commit_valid && commit_ready;
@@ -288,15 +298,15 @@ module arc_requester
   always_ff @(posedge clk) begin
     if (rst) begin
       commit_count <= '0;
-      commit_write <= 1'b0;
-      commit_read <= 1'b0;
+      commit_write <= '0;
+      commit_read <= '0;
     end else begin
-      commit_count <= commit_count + 2'(commit_push) - 2'(commit_pop);
+      commit_count <= commit_count + COMMIT_COUNT_BITS'(commit_push) - COMMIT_COUNT_BITS'(commit_pop);
       if (commit_push) begin
-        commit_write <= !commit_write;
+        commit_write <= commit_write + COMMIT_POINTER_BITS'(1);
       end
       if (commit_pop) begin
-        commit_read <= !commit_read;
+        commit_read <= commit_read + COMMIT_POINTER_BITS'(1);
       end
     end
   end
@@ -312,26 +322,26 @@ module arc_requester
   assign commit_bp = commit_bp_entries[commit_read];
   assign commit_parent = commit_parent_entries[commit_read];
 
-  // Survivor buffer
-  logic [BP_BITS-1:0] survivor_entries [2];
-  logic               survivor_write;
-  logic               survivor_read;
-  logic               survivor_pop;
+  // Survivor queue
+  logic [BP_BITS-1:0]               survivor_entries [SURVIVOR_DEPTH];
+  logic [SURVIVOR_POINTER_BITS-1:0] survivor_write;
+  logic [SURVIVOR_POINTER_BITS-1:0] survivor_read;
+  logic                             survivor_pop;
 
   assign survivor_pop = surv_valid && surv_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       survivor_count <= '0;
-      survivor_write <= 1'b0;
-      survivor_read <= 1'b0;
+      survivor_write <= '0;
+      survivor_read <= '0;
     end else begin
-      survivor_count <= survivor_count + 2'(commit_push) - 2'(survivor_pop);
+      survivor_count <= survivor_count + SURVIVOR_COUNT_BITS'(commit_push) - SURVIVOR_COUNT_BITS'(survivor_pop);
       if (commit_push) begin
-        survivor_write <= !survivor_write;
+        survivor_write <= survivor_write + SURVIVOR_POINTER_BITS'(1);
       end
       if (survivor_pop) begin
-        survivor_read <= !survivor_read;
+        survivor_read <= survivor_read + SURVIVOR_POINTER_BITS'(1);
       end
     end
   end
@@ -357,13 +367,27 @@ module arc_requester
     end
   end
 
+  // The hand-off queues may still drain after the last request, so they are
+  // reported apart from the request side.
   assign handoff_idle = !test_valid && !issue_valid && (commit_count == '0) && (survivor_count == '0);
-  assign idle = handoff_idle && (request_count == '0) && lanes_empty;
+  assign idle = !test_valid && !issue_valid && (request_count == '0) && lanes_empty;
 
-`ifndef SYNTHESIS
+  // Hold the checks off until the first synchronized reset has acted
+  logic reset_done;
+
+  initial begin
+    reset_done = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_done <= 1'b1;
+    end
+  end
+
   // Check the lane records against their pops
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_done) begin
       for (int lane = 0; lane < LANES; lane++) begin
         assert (!(req_pop[lane] && (lane_count[lane] == '0)))
           else $error("arc_requester: lane %0d popped with no outstanding request", lane);
@@ -372,6 +396,5 @@ module arc_requester
         else $error("arc_requester: bank offered an empty slot");
     end
   end
-`endif
 
 endmodule

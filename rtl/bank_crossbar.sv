@@ -50,7 +50,6 @@ module bank_crossbar
 
   logic [CREDIT_BITS-1:0] credit_need;
   logic [BANKS-1:0] room_ok;
-  logic accept_ok_q;
 
   // take the start token in place of lane 0, which is idle whenever a stream starts
   always_comb begin
@@ -99,7 +98,7 @@ module bank_crossbar
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       q_valid[b] = count_q[b] != '0;
-      q_cand[b] = queue_q[b][rd_ptr_q[b]];
+      q_cand[b] = queue_q[b][(rd_ptr_q[b] < PTR_BITS'(QUEUE_DEPTH)) ? rd_ptr_q[b] : '0];
       pop[b] = q_valid[b] & q_ready[b];
     end
   end
@@ -129,15 +128,8 @@ module bank_crossbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      accept_ok_q <= 1'b0;
-    end else begin
-      accept_ok_q <= &room_ok;
-    end
-  end
-
-  assign accept_ok = accept_ok_q;
+  // Each lane registers its ready from this check, which the rule allows for.
+  assign accept_ok = &room_ok;
 
   always_comb begin
     queues_empty = 1'b1;
@@ -148,14 +140,25 @@ module bank_crossbar
     end
   end
 
-`ifndef SYNTHESIS
+  // Hold the checks off until the first synchronized reset has acted
+  logic reset_done;
+
+  initial begin
+    reset_done = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_done <= 1'b1;
+    end
+  end
+
   // the start token never meets a lane 0 candidate
-  a_start_alone: assert property (@(posedge clk) disable iff (rst) start_valid |-> !cand_valid[0]);
+  a_start_alone: assert property (@(posedge clk) disable iff (rst || !reset_done) start_valid |-> !cand_valid[0]);
 
   // no queue overflows
   for (genvar b = 0; b < BANKS; b++) begin : g_queue_check
-    a_no_overflow: assert property (@(posedge clk) disable iff (rst) (32'(count_q[b]) + 32'(push_count[b]) - 32'(pop[b])) <= QUEUE_DEPTH);
+    a_no_overflow: assert property (@(posedge clk) disable iff (rst || !reset_done) (32'(count_q[b]) + 32'(push_count[b]) - 32'(pop[b])) <= QUEUE_DEPTH);
   end
-`endif
 
 endmodule

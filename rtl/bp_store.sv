@@ -135,8 +135,20 @@ module bp_store
     end
   end
 
+  // Take the written entry from the write choice alone, so that the
+  // sweeper's compare does not wait for the read arbitration.
   assign bp_write = sram_ce && sram_we;
-  assign bp_write_entry = sram_addr;
+
+  always_comb begin
+    bp_write_entry = '0;
+    if (!init_pending) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (write_sel[b]) begin
+          bp_write_entry = slot_entry[b];
+        end
+      end
+    end
+  end
 
   sram_2048x39 u_sram (
     .clk(clk),
@@ -307,14 +319,25 @@ module bp_store
     end
   end
 
-`ifndef SYNTHESIS
+  // Hold the checks off until the first synchronized reset has acted
+  logic reset_done;
+
+  initial begin
+    reset_done = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_done <= 1'b1;
+    end
+  end
+
   // check the handshakes of the banks and the sweeper
   for (genvar b = 0; b < BANKS; b++) begin : g_check
-    a_alloc_slot: assert property (@(posedge clk) disable iff (rst) alloc_valid[b] |-> slot_state[b] == SLOT_EMPTY)
+    a_alloc_slot: assert property (@(posedge clk) disable iff (rst || !reset_done) alloc_valid[b] |-> slot_state[b] == SLOT_EMPTY)
       else $error("bank %0d allocated with its write slot busy", b);
   end
-  a_push_room: assert property (@(posedge clk) disable iff (rst) free_push |-> !free_full)
+  a_push_room: assert property (@(posedge clk) disable iff (rst || !reset_done) free_push |-> !free_full)
     else $error("free list push while full");
-`endif
 
 endmodule

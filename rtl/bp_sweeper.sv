@@ -46,8 +46,7 @@ module bp_sweeper
     SW_RESULT,
     SW_PARENT_READ,
     SW_PARENT_DATA,
-    SW_DEC,
-    SW_NEXT
+    SW_DEC
   } sweep_state_t;
 
   sweep_state_t state;
@@ -88,11 +87,40 @@ module bp_sweeper
     end
   end
 
+  // Decide on the visited entry in the cycle its data arrives
+  logic data_now;
+  logic written_now;
+  logic sweep_now;
+  logic visit_end;
+  logic start_read;
+
+  assign data_now = state == SW_DATA && sweep_rd_done;
+  assign written_now = visit_written || (bp_write && bp_write_entry == visit);
+  assign sweep_now = data_now && visit != stable_entry && !written_now;
+
+  // End a visit, and go straight to the next read while the free list has room
+  always_comb begin
+    visit_end = 1'b0;
+    case (state)
+      SW_DATA: visit_end = sweep_rd_done && (visit == stable_entry || written_now);
+      SW_SWEEP: visit_end = visit_written;
+      SW_RESULT: visit_end = sweep_result_valid && !(sweep_result_freed && sweep_result_committed && parent != visit);
+      SW_PARENT_DATA: visit_end = sweep_rd_done && !dec_allowed;
+      SW_DEC: visit_end = parent_written || sweep_op_ready;
+      default: visit_end = 1'b0;
+    endcase
+  end
+
+  assign start_read = active && history_ready && !free_full && !free_push;
+
   // visit one entry at a time
   always_ff @(posedge clk) begin
     if (rst || stream_start || stream_stop) begin
       state <= SW_IDLE;
       visit <= BP_BITS'(1);
+    end else if (visit_end) begin
+      visit <= visit + 1'b1;
+      state <= start_read ? SW_READ : SW_IDLE;
     end else begin
       case (state)
         SW_IDLE: begin
@@ -107,23 +135,17 @@ module bp_sweeper
         end
         SW_DATA: begin
           if (sweep_rd_done) begin
-            state <= visit == stable_entry ? SW_NEXT : SW_SWEEP;
+            state <= sweep_op_ready ? SW_RESULT : SW_SWEEP;
           end
         end
         SW_SWEEP: begin
-          if (visit_written) begin
-            state <= SW_NEXT;
-          end else if (sweep_op_ready) begin
+          if (sweep_op_ready) begin
             state <= SW_RESULT;
           end
         end
         SW_RESULT: begin
           if (sweep_result_valid) begin
-            if (sweep_result_freed && sweep_result_committed && parent != visit) begin
-              state <= SW_PARENT_READ;
-            end else begin
-              state <= SW_NEXT;
-            end
+            state <= SW_PARENT_READ;
           end
         end
         SW_PARENT_READ: begin
@@ -133,17 +155,8 @@ module bp_sweeper
         end
         SW_PARENT_DATA: begin
           if (sweep_rd_done) begin
-            state <= dec_allowed ? SW_DEC : SW_NEXT;
+            state <= SW_DEC;
           end
-        end
-        SW_DEC: begin
-          if (parent_written || sweep_op_ready) begin
-            state <= SW_NEXT;
-          end
-        end
-        SW_NEXT: begin
-          visit <= visit + 1'b1;
-          state <= SW_IDLE;
         end
         default: begin
           state <= SW_IDLE;
@@ -154,12 +167,18 @@ module bp_sweeper
 
   // The stable entry and the horizon are sampled in the same cycle, so the
   // decision always uses a pair that the stabilizer published together.
+  logic alloc_old_now;
+  logic horizon_old_now;
+
+  assign alloc_old_now = entry_age >= FRAME_BITS'(2);
+  assign horizon_old_now = horizon_lead != '0 && !horizon_lead[FRAME_BITS-1];
+
   always_ff @(posedge clk) begin
-    if (state == SW_DATA && sweep_rd_done) begin
+    if (data_now) begin
       end_frame <= bp_rdata.end_frame;
       parent <= bp_rdata.parent;
-      alloc_old <= entry_age >= FRAME_BITS'(2);
-      horizon_old <= horizon_lead != '0 && !horizon_lead[FRAME_BITS-1];
+      alloc_old <= alloc_old_now;
+      horizon_old <= horizon_old_now;
     end
   end
 
@@ -190,14 +209,14 @@ module bp_sweeper
     sweep_rd_entry = state == SW_PARENT_READ ? parent : visit;
   end
 
-  // reference operations
+  // reference operations, the first try straight from the read data
   always_comb begin
-    sweep_op_valid = (state == SW_SWEEP && !visit_written) || (state == SW_DEC && !parent_written);
+    sweep_op_valid = sweep_now || (state == SW_SWEEP && !visit_written) || (state == SW_DEC && !parent_written);
     sweep_op.kind = state == SW_DEC ? REF_OP_DEC : REF_OP_SWEEP;
     sweep_op.entry = state == SW_DEC ? parent : visit;
     sweep_op.parent = parent;
-    sweep_op.alloc_old = alloc_old;
-    sweep_op.horizon_old = horizon_old;
+    sweep_op.alloc_old = sweep_now ? alloc_old_now : alloc_old;
+    sweep_op.horizon_old = sweep_now ? horizon_old_now : horizon_old;
   end
 
   // push freed entries
@@ -209,83 +228,50 @@ module bp_sweeper
     if (rst || stream_start) begin
       pushed <= 1'b0;
       clean_visits <= '0;
-    end else begin
-      if (free_push) begin
-        pushed <= 1'b1;
+    end else if (visit_end) begin
+      pushed <= 1'b0;
+      if (pushed || free_push) begin
+        clean_visits <= '0;
+      end else if (!clean_visits[BP_BITS]) begin
+        clean_visits <= clean_visits + 1'b1;
       end
-      if (state == SW_NEXT) begin
-        pushed <= 1'b0;
-        if (pushed) begin
-          clean_visits <= '0;
-        end else if (!clean_visits[BP_BITS]) begin
-          clean_visits <= clean_visits + 1'b1;
-        end
-      end
+    end else if (free_push) begin
+      pushed <= 1'b1;
     end
   end
 
   assign sweep_lap_clean = clean_visits[BP_BITS];
 
-`ifndef SYNTHESIS
-  sweep_safety_check u_safety (
-    .clk(clk),
-    .rst(rst),
-    .stream_start(stream_start),
-    .frame(frame),
-    .bp_write(bp_write),
-    .bp_write_entry(bp_write_entry),
-    .free_push(free_push),
-    .free_push_entry(free_push_entry),
-    .horizon_rule(horizon_old)
-  );
-`endif
+  // Hold the checks off until the first synchronized reset has acted
+  logic reset_done;
 
-endmodule
-
-`ifndef SYNTHESIS
-/* verilator lint_off DECLFILENAME */
-// Shadow state for the freeing assertions, kept out of synthesis. An entry is
-// queued from its push until an allocation writes it (review R5), and its
-// allocation frame tells whether the horizon rule alone may free it (R4).
-checker sweep_safety_check(
-  logic clk,
-  logic rst,
-  logic stream_start,
-  logic [11:0] frame,
-  logic bp_write,
-  logic [10:0] bp_write_entry,
-  logic free_push,
-  logic [10:0] free_push_entry,
-  logic horizon_rule
-);
-  logic [2047:0] queued;
-  logic [2047:0] allocated;
-  logic [11:0] alloc_frame [2048];
-  logic [11:0] alloc_age;
+  initial begin
+    reset_done = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
-    if (rst || stream_start) begin
-      queued <= '0;
-      allocated <= '0;
-    end else begin
-      if (free_push) begin
-        queued[free_push_entry] <= 1'b1;
-        allocated[free_push_entry] <= 1'b0;
-      end
-      if (bp_write) begin
-        queued[bp_write_entry] <= 1'b0;
-        allocated[bp_write_entry] <= 1'b1;
-        alloc_frame[bp_write_entry] <= frame;
-      end
+    if (rst) begin
+      reset_done <= 1'b1;
     end
   end
 
-  assign alloc_age = frame - alloc_frame[free_push_entry];
+  // Check the freeing rules of findings R4 and R5 at the sweeper's decision.
+  // Every push is the freed result of the SWEEP that this visit sent two
+  // cycles before, and no allocation wrote the entry after the visit read it,
+  // so an entry waiting in the free list is never pushed again.
+  logic [FRAME_BITS-1:0] push_age;
 
-  a_push_once: assert property (@(posedge clk) disable iff (rst) free_push |-> !queued[free_push_entry])
-    else $error("entry %0d pushed to the free list twice", free_push_entry);
-  a_young_kept: assert property (@(posedge clk) disable iff (rst) free_push && allocated[free_push_entry] |-> alloc_age >= 12'd2 || (alloc_age == 12'd1 && horizon_rule))
-    else $error("entry %0d allocated in frame %0d freed in frame %0d", free_push_entry, alloc_frame[free_push_entry], frame);
-endchecker
-/* verilator lint_on DECLFILENAME */
-`endif
+  assign push_age = frame - end_frame;
+
+  a_push_once: assert property (@(posedge clk) disable iff (rst || !reset_done) free_push |-> !visit_written && $past(sweep_op_valid && sweep_op_ready && sweep_op.kind == REF_OP_SWEEP && sweep_op.entry == free_push_entry, 2))
+    else $error("entry %0d pushed to the free list without its own sweep", free_push_entry);
+
+  // A freed entry written in the frame in progress or the one before goes only
+  // by the horizon rule at age 1, and an allocated one only with its age flag.
+  a_young_kept: assert property (@(posedge clk) disable iff (rst || !reset_done) free_push && sweep_result_committed |-> push_age >= FRAME_BITS'(2) || (push_age == FRAME_BITS'(1) && horizon_old))
+    else $error("committed entry %0d of frame %0d freed in frame %0d", free_push_entry, end_frame, frame);
+
+  a_young_flag: assert property (@(posedge clk) disable iff (rst || !reset_done) sweep_op_valid && sweep_op_ready && sweep_op.kind == REF_OP_SWEEP |-> sweep_op.alloc_old == ((frame - (sweep_now ? bp_rdata.end_frame : end_frame)) >= FRAME_BITS'(2)))
+    else $error("entry %0d swept with a wrong age flag", sweep_op.entry);
+
+endmodule

@@ -119,14 +119,16 @@ module frame_sequencer
 
   // A pass with few arcs still waits for its frame's last score beat, so
   // every frame's scores are taken before the stream can end.
-  assign emit_drained = pipes_idle && (&bank_scan_done) && scan_handed && scores_ready;
+  assign emit_drained = pipes_idle && (&bank_scan_done) && scores_ready;
   assign drain_now = (state == SEQ_EMIT_PASS) ? emit_drained : eps_drained;
 
   // The sweeper shares the reference pipeline, so its idle flag is only
   // required on the cycle the drain is declared, not for the whole hold.
   // The dwell term keeps a count left over from the emitting pass from
   // ending the epsilon pass on its first cycle.
-  assign drained = (drain_count == DRAIN_HOLD) && (dwell >= MIN_DWELL) && drain_now && ref_idle;
+  // The commits and survivors of the scan may still be queued when the
+  // emitting pass drains, so the epsilon pass waits for their hand-over.
+  assign drained = (drain_count == DRAIN_HOLD) && (dwell >= MIN_DWELL) && drain_now && (ref_idle || state == SEQ_EMIT_PASS) && (scan_handed || state == SEQ_EMIT_PASS);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -214,6 +216,7 @@ module frame_sequencer
             dwell <= '0;
             frame <= '0;
             first_swap <= 1'b1;
+            scan_handed <= 1'b1;
             stream_start <= 1'b1;
             pass_start <= 1'b1;
             beam <= cfg_beam;
@@ -246,6 +249,10 @@ module frame_sequencer
         end
 
         SEQ_EPS_PASS: begin
+          if (scan_complete && !scan_handed) begin
+            scan_handed <= 1'b1;
+            scan_finished <= 1'b1;
+          end
           if (drained) begin
             state <= SEQ_CUTOFF;
             cutoff_start <= 1'b1;
@@ -355,18 +362,29 @@ module frame_sequencer
   assign final_bp = best_bp_prev;
   assign final_empty = !best_valid_prev;
 
-`ifndef SYNTHESIS
+  // Hold the checks off until the first synchronized reset has acted
+  logic reset_done;
+
+  initial begin
+    reset_done = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_done <= 1'b1;
+    end
+  end
+
   // Check that a drained pass stays drained until the tables swap
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_done) begin
       assert (!(state == SEQ_CUTOFF && !eps_drained))
         else $error("frame_sequencer: activity after the epsilon pass was declared drained");
-      assert (!(state == SEQ_EMIT_PASS && drained && !scan_handed))
-        else $error("frame_sequencer: emitting pass drained before the scan was handed over");
+      assert (!(state == SEQ_CUTOFF && !scan_handed))
+        else $error("frame_sequencer: frame ended before the scan was handed over");
       assert (!(state == SEQ_FRAME_WAIT && !pipes_idle))
         else $error("frame_sequencer: activity between frames");
     end
   end
-`endif
 
 endmodule

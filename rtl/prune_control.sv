@@ -30,7 +30,8 @@ module prune_control
 
   localparam int BIN_BITS = 6;
   localparam int COUNT_BITS = 10;
-  localparam int SETTLE_CYCLES = 7;
+  localparam int SETTLE_CYCLES = 4;
+  localparam int SCAN_WIDTH = 1;
 
   // Map a cost to its histogram bin
   function automatic logic [BIN_BITS-1:0] cost_bin(
@@ -182,14 +183,47 @@ module prune_control
   logic [COST_BITS:0]   inside_bins;
   logic [BIN_BITS:0]    least_cut_bin;
 
-  logic                 bin_inside;
-  logic [COUNT_BITS:0]  sum_next;
+  logic [SCAN_WIDTH-1:0] group_inside;
+  logic [SCAN_WIDTH-1:0] group_over;
+  logic [COUNT_BITS:0]  group_sum [SCAN_WIDTH];
+  logic                 group_leave;
+  logic                 group_found;
+  logic [BIN_BITS-1:0]  group_bin;
   logic [BIN_BITS:0]    cut_bin;
 
-  // Bin b is inside when ((b + 1) << shift) - 1 <= limit, that is when b is
-  // below (limit + 1) >> shift, so the scan compares indexes alone.
-  assign bin_inside = (scan_bin != '1) && ({{(COST_BITS + 1 - BIN_BITS){1'b0}}, scan_bin} < inside_bins);
-  assign sum_next = scan_sum + {1'b0, counts[scan_bin]};
+  // Test SCAN_WIDTH bins a cycle, in order. Bin b is inside when
+  // ((b + 1) << shift) - 1 <= limit, that is when b is below
+  // (limit + 1) >> shift, so the scan compares indexes alone.
+  always_comb begin
+    logic [BIN_BITS:0] bin;
+    logic [COUNT_BITS:0] sum;
+    sum = scan_sum;
+    for (int j = 0; j < SCAN_WIDTH; j++) begin
+      bin = {1'b0, scan_bin} + (BIN_BITS + 1)'(j);
+      group_inside[j] = (bin < (BIN_BITS + 1)'(HIST_BINS - 1)) && ({{(COST_BITS - BIN_BITS){1'b0}}, bin} < inside_bins);
+      sum = sum + (group_inside[j] ? {1'b0, counts[bin[BIN_BITS-1:0]]} : '0);
+      group_sum[j] = sum;
+      group_over[j] = sum > {1'b0, max_active};
+    end
+  end
+
+  // Take the first bin that leaves the beam or passes MAX_ACTIVE
+  always_comb begin
+    group_leave = 1'b0;
+    group_found = 1'b0;
+    group_bin = scan_bin;
+    for (int j = SCAN_WIDTH - 1; j >= 0; j--) begin
+      if (!group_inside[j]) begin
+        group_leave = 1'b1;
+        group_found = 1'b0;
+      end else if (group_over[j]) begin
+        group_leave = 1'b0;
+        group_found = 1'b1;
+        group_bin = scan_bin + BIN_BITS'(j);
+      end
+    end
+  end
+
   assign cut_bin = ({1'b0, found_bin} > least_cut_bin) ? {1'b0, found_bin} : least_cut_bin;
 
   always_ff @(posedge clk) begin
@@ -234,13 +268,13 @@ module prune_control
         end
 
         CUT_SCAN: begin
-          scan_sum <= sum_next;
-          scan_bin <= scan_bin + 6'd1;
-          found_bin <= scan_bin;
-          if (!bin_inside) begin
+          scan_sum <= group_sum[SCAN_WIDTH-1];
+          scan_bin <= scan_bin + BIN_BITS'(SCAN_WIDTH);
+          found_bin <= group_bin;
+          if (group_leave) begin
             cut_state <= CUT_IDLE;
             cutoff_done <= 1'b1;
-          end else if (sum_next > {1'b0, max_active}) begin
+          end else if (group_found) begin
             cut_state <= CUT_FINISH;
           end
         end
@@ -259,10 +293,22 @@ module prune_control
     end
   end
 
-`ifndef SYNTHESIS
+  // Hold the checks off until the first synchronized reset has acted
+  logic reset_done;
+
+  initial begin
+    reset_done = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_done <= 1'b1;
+    end
+  end
+
   // Check the histogram counts never wrap
   always_ff @(posedge clk) begin
-    if (!rst && !swap && !pass_start) begin
+    if (!rst && reset_done && !swap && !pass_start) begin
       for (int bin = 0; bin < HIST_BINS; bin++) begin
         assert ({1'b0, counts[bin]} + {8'd0, bin_increments[bin]} >= {8'd0, bin_decrements[bin]})
           else $error("prune_control: histogram bin %0d would go below zero", bin);
@@ -273,11 +319,10 @@ module prune_control
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_done) begin
       assert (!(cutoff_start && cut_state != CUT_IDLE))
         else $error("prune_control: cutoff started while one is running");
     end
   end
-`endif
 
 endmodule

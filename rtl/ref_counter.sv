@@ -36,6 +36,7 @@ module ref_counter
 );
 
   localparam int ROW_BITS = 7;
+  localparam int RECENT_COMMITS = 8;
 
   // commit queue
   ref_op_t commit_mem [2];
@@ -76,12 +77,83 @@ module ref_counter
   logic [ROW_BITS-1:0] raddr;
   logic [63:0] rdata [2];
   logic [1:0] wen;
-  logic [ROW_BITS-1:0] waddr;
+  logic [ROW_BITS-1:0] waddr [2];
   logic [63:0] wdata [2];
-  logic [63:0] wmask;
+  logic [63:0] wmask [2];
+
+  // write stage, one per count SRAM
+  logic w_valid;
+  logic [BP_BITS-1:0] w_entry;
+  logic w_forward;
+  ref_byte_t earlier_byte;
+  logic [1:0] write_enable;
+  logic [1:0] write_clear;
+  logic [ROW_BITS-1:0] write_row [2];
+  logic [2:0] write_slot [2];
+  ref_byte_t write_byte [2];
 
   // queue commits
   assign commit_ready = commit_count != 2'd2 && !clearing;
+
+  // Drop a commit of an entry already committed in this frame, since a second
+  // COMMIT of one entry in one frame leaves its byte as the first one did.
+  // The list keeps the most recent entries first, and a repeat moves back to
+  // the front, so the stable entry that most tokens hold stays listed.
+  logic [BP_BITS-1:0] recent_entry [RECENT_COMMITS];
+  logic [RECENT_COMMITS-1:0] recent_valid;
+  logic [FRAME_BITS-1:0] recent_frame;
+  logic [RECENT_COMMITS-1:0] recent_hit;
+  logic [RECENT_COMMITS-1:0] recent_shift;
+  logic commit_repeat;
+  logic commit_take;
+  logic commit_seen;
+
+  always_comb begin
+    for (int i = 0; i < RECENT_COMMITS; i++) begin
+      recent_hit[i] = recent_valid[i] && recent_entry[i] == commit_bp && recent_frame == frame;
+    end
+  end
+
+  // shift the entries in front of the hit, or all of them on a miss
+  always_comb begin
+    for (int i = 0; i < RECENT_COMMITS; i++) begin
+      recent_shift[i] = 1'b1;
+      for (int j = 0; j < i; j++) begin
+        if (recent_hit[j]) begin
+          recent_shift[i] = 1'b0;
+        end
+      end
+      if (recent_hit[i]) begin
+        recent_shift[i] = 1'b1;
+      end
+    end
+  end
+
+  assign commit_repeat = |recent_hit;
+  assign commit_seen = commit_valid && commit_ready;
+  assign commit_take = commit_seen && !commit_repeat;
+
+  always_ff @(posedge clk) begin
+    if (rst || stream_start) begin
+      recent_valid <= '0;
+    end else if (commit_seen && recent_frame != frame) begin
+      recent_valid <= RECENT_COMMITS'(1);
+    end else if (commit_take) begin
+      recent_valid <= {recent_valid[RECENT_COMMITS-2:0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_seen) begin
+      recent_frame <= frame;
+      recent_entry[0] <= commit_bp;
+      for (int i = 1; i < RECENT_COMMITS; i++) begin
+        if (recent_shift[i]) begin
+          recent_entry[i] <= recent_entry[i - 1];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || stream_start) begin
@@ -89,22 +161,22 @@ module ref_counter
       commit_wr_ptr <= 1'b0;
       commit_count <= '0;
     end else begin
-      if (commit_valid && commit_ready) begin
+      if (commit_take) begin
         commit_wr_ptr <= !commit_wr_ptr;
       end
       if (commit_pop) begin
         commit_rd_ptr <= !commit_rd_ptr;
       end
-      if (commit_valid && commit_ready && !commit_pop) begin
+      if (commit_take && !commit_pop) begin
         commit_count <= commit_count + 1'b1;
-      end else if (commit_pop && !(commit_valid && commit_ready)) begin
+      end else if (commit_pop && !commit_take) begin
         commit_count <= commit_count - 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (commit_valid && commit_ready) begin
+    if (commit_take) begin
       commit_mem[commit_wr_ptr].kind <= REF_OP_COMMIT;
       commit_mem[commit_wr_ptr].entry <= commit_bp;
       commit_mem[commit_wr_ptr].parent <= commit_parent;
@@ -120,7 +192,7 @@ module ref_counter
     ref_alloc_ready = 1'b0;
     commit_pop = 1'b0;
     sweep_op_ready = 1'b0;
-    if (clearing) begin
+    if (clearing || (|write_clear)) begin
       r_valid = 1'b0;
     end else if (inc_valid) begin
       r_valid = 1'b1;
@@ -157,21 +229,36 @@ module ref_counter
     end
   end
 
-  // A read in the cycle of a write to the same row returns the old byte, so
-  // the operation right behind one on the same entry takes its result.
+  // Each byte is written one cycle after its modify stage, and a read in the
+  // cycle of a write to the same row returns the old byte. The two operations
+  // behind one on the same entry therefore take its result, the nearer first.
   always_ff @(posedge clk) begin
     m_op <= r_op;
     m_forward <= m_valid && m_op.entry == r_op.entry;
+    w_forward <= w_valid && w_entry == r_op.entry;
     m_tag_now <= frame[1:0];
     m_tag_prev <= frame[1:0] - 2'd1;
     last_byte <= new_byte;
+    earlier_byte <= last_byte;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || stream_start) begin
+      w_valid <= 1'b0;
+    end else begin
+      w_valid <= m_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    w_entry <= m_op.entry;
   end
 
   // select the byte
   always_comb begin
     row_data = m_op.entry[0] ? rdata[1] : rdata[0];
     sram_byte = row_data[8 * m_op.entry[3:1] +: 8];
-    old_byte = m_forward ? last_byte : sram_byte;
+    old_byte = m_forward ? last_byte : (w_forward ? earlier_byte : sram_byte);
   end
 
   // decide a sweep
@@ -252,24 +339,43 @@ module ref_counter
     sweep_result_committed <= old_byte.state[2];
   end
 
-  // write the byte back, or a cleared row
+  // Register the write of each count SRAM apart, so that the byte from the
+  // modify stage drives only its own SRAM's pins, through a flop.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (rst || stream_start) begin
+        write_enable[b] <= 1'b0;
+        write_clear[b] <= 1'b0;
+      end else begin
+        write_enable[b] <= (m_valid && m_op.entry[0] == b[0]) || (clearing && !m_valid);
+        write_clear[b] <= clearing && !m_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (m_valid) begin
+        write_row[b] <= m_op.entry[BP_BITS-1:4];
+        write_slot[b] <= m_op.entry[3:1];
+        write_byte[b] <= new_byte;
+      end else begin
+        write_row[b] <= clear_row;
+      end
+    end
+  end
+
+  // A cleared row is all FREE, except that entry 0 is the committed root.
   always_comb begin
-    wen = '0;
-    waddr = m_op.entry[BP_BITS-1:4];
-    wmask = 64'hff << (8 * m_op.entry[3:1]);
-    wdata[0] = {8{new_byte}};
-    wdata[1] = {8{new_byte}};
-    if (m_valid) begin
-      wen[0] = !m_op.entry[0];
-      wen[1] = m_op.entry[0];
-    end else if (clearing) begin
-      wen = 2'b11;
-      waddr = clear_row;
-      wmask = '1;
-      wdata[0] = '0;
-      wdata[1] = '0;
-      if (clear_row == '0) begin
-        wdata[0] = {56'd0, REF_COMMITTED, 5'd0};
+    for (int b = 0; b < 2; b++) begin
+      wen[b] = write_enable[b];
+      waddr[b] = write_row[b];
+      if (write_clear[b]) begin
+        wmask[b] = '1;
+        wdata[b] = (b == 0 && write_row[b] == '0) ? {56'd0, REF_COMMITTED, 5'd0} : '0;
+      end else begin
+        wmask[b] = 64'hff << (8 * write_slot[b]);
+        wdata[b] = {8{write_byte[b]}};
       end
     end
   end
@@ -295,9 +401,9 @@ module ref_counter
       .raddr(raddr),
       .rdata(rdata[s]),
       .wen(wen[s]),
-      .waddr(waddr),
+      .waddr(waddr[s]),
       .wdata(wdata[s]),
-      .wmask(wmask)
+      .wmask(wmask[s])
     );
   end
 
@@ -307,17 +413,30 @@ module ref_counter
       history_ready <= 1'b0;
       ref_idle <= 1'b0;
     end else begin
-      history_ready <= !clearing && !stream_start;
-      ref_idle <= !clearing && !m_valid && !inc_valid && !first_commit && commit_count == '0 && !commit_valid && !alloc_busy;
+      history_ready <= !clearing && !(|write_clear) && !stream_start;
+      ref_idle <= !clearing && !(|write_clear) && !m_valid && !w_valid && !inc_valid && !first_commit && commit_count == '0 && !commit_valid && !alloc_busy;
     end
   end
 
-`ifndef SYNTHESIS
+  // Hold the checks off until the first synchronized reset has acted
+  logic reset_done;
+
+  initial begin
+    reset_done = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_done <= 1'b1;
+    end
+  end
+
   // check that commits meet allocated or committed entries only
-  a_commit_state: assert property (@(posedge clk) disable iff (rst) m_valid && m_op.kind == REF_OP_COMMIT |-> old_byte.state == REF_ALLOCATED || old_byte.state[2])
+  a_commit_state: assert property (@(posedge clk) disable iff (rst || !reset_done) m_valid && m_op.kind == REF_OP_COMMIT |-> old_byte.state == REF_ALLOCATED || old_byte.state[2])
     else $error("commit of entry %0d in state %0d", m_op.entry, old_byte.state);
-  a_op_state: assert property (@(posedge clk) disable iff (rst) m_valid |-> old_byte.state != 3'd3)
+  a_queued_kept: assert property (@(posedge clk) disable iff (rst || !reset_done) m_valid && m_op.kind == REF_OP_SWEEP && old_byte.state == REF_QUEUED |-> !sweep_free)
+    else $error("queued entry %0d freed again", m_op.entry);
+  a_op_state: assert property (@(posedge clk) disable iff (rst || !reset_done) m_valid |-> old_byte.state != 3'd3)
     else $error("entry %0d in the unused state", m_op.entry);
-`endif
 
 endmodule

@@ -35,6 +35,7 @@ module score_loader
   logic       take_new_frame;
   logic       start_frame;
   logic       accept;
+  logic       ready_q;
 
   assign fill_full = (fill_count == FRAME_BEATS);
 
@@ -44,7 +45,7 @@ module score_loader
   assign take_next = !fill_current && !fill_full && load_allowed && !emit_pass;
   assign take_new_frame = fill_current && fill_full && load_allowed && !emit_pass;
   assign start_frame = fill_current && fill_full;
-  assign accept = score_valid && score_ready;
+  assign accept = score_valid && ready_q;
 
   always_ff @(posedge clk) begin
     if (rst || !stream_active) begin
@@ -82,11 +83,14 @@ module score_loader
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      score_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      score_ready <= ready_next;
+      ready_q <= ready_next;
     end
   end
+
+  // close the port as soon as the synchronized reset rises
+  assign score_ready = ready_q && !rst;
 
   // Write the beat into every lane's score SRAM
   always_ff @(posedge clk) begin
@@ -117,16 +121,27 @@ module score_loader
     end
   end
 
-`ifndef SYNTHESIS
+  // Hold the checks off until the first synchronized reset has acted
+  logic reset_done;
+
+  initial begin
+    reset_done = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_done <= 1'b1;
+    end
+  end
+
   // Check that no row is written while the lanes may read it
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_done) begin
       assert (!(sc_we && scores_ready))
         else $error("score_loader: score write while the lanes read scores");
       assert (!(accept && emit_pass && !take_missing && !frame_begin))
         else $error("score_loader: beat of the next frame taken in the emitting pass");
     end
   end
-`endif
 
 endmodule

@@ -71,7 +71,8 @@ module stabilizer
   localparam logic [1:0] TAG_CHAIN = 2'd2;
   localparam logic [1:0] TAG_HIT = 2'd3;
 
-  localparam int SURV_DEPTH = 4;
+  localparam int SURV_DEPTH = 8;
+  localparam int RECENT_SURVIVORS = 8;
   localparam int RING_DEPTH = 8;
 
   phase_t phase;
@@ -148,9 +149,68 @@ module stabilizer
   logic [$clog2(SURV_DEPTH):0] surv_count;
   logic surv_pop;
   logic surv_stop;
+  logic look_read;
 
   assign stable_entry = stable_q;
   assign horizon = horizon_q;
+
+  // Filter survivors on arrival
+  // A survivor that holds the stable entry, or an entry already taken in this
+  // frame, would end its walk at once, so it is settled here without a queue
+  // entry. The list keeps the latest entries first, and a repeat moves back to
+  // the front.
+  logic [BP_BITS-1:0] recent_entry [RECENT_SURVIVORS];
+  logic [RECENT_SURVIVORS-1:0] recent_valid;
+  logic [RECENT_SURVIVORS-1:0] recent_hit;
+  logic [RECENT_SURVIVORS-1:0] recent_shift;
+  logic surv_take;
+  logic surv_stable;
+  logic surv_repeat;
+  logic surv_push;
+
+  always_comb begin
+    for (int i = 0; i < RECENT_SURVIVORS; i++) begin
+      recent_hit[i] = recent_valid[i] && recent_entry[i] == surv_bp;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < RECENT_SURVIVORS; i++) begin
+      recent_shift[i] = 1'b1;
+      for (int j = 0; j < i; j++) begin
+        if (recent_hit[j]) begin
+          recent_shift[i] = 1'b0;
+        end
+      end
+      if (recent_hit[i]) begin
+        recent_shift[i] = 1'b1;
+      end
+    end
+  end
+
+  assign surv_take = surv_valid && surv_ready;
+  assign surv_stable = forced_q || surv_bp == stable_q;
+  assign surv_repeat = |recent_hit;
+  assign surv_push = surv_take && !surv_stable && !surv_repeat;
+
+  always_ff @(posedge clk) begin
+    if (rst || stream_start || stream_stop || stab_begin) begin
+      recent_valid <= '0;
+    end else if (surv_push) begin
+      recent_valid <= {recent_valid[RECENT_SURVIVORS-2:0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (surv_take && !surv_stable) begin
+      recent_entry[0] <= surv_bp;
+      for (int i = 1; i < RECENT_SURVIVORS; i++) begin
+        if (recent_shift[i]) begin
+          recent_entry[i] <= recent_entry[i - 1];
+        end
+      end
+    end
+  end
 
   // queue survivors
   assign surv_ready = surv_count != ($clog2(SURV_DEPTH) + 1)'(SURV_DEPTH);
@@ -161,22 +221,22 @@ module stabilizer
       surv_wr <= '0;
       surv_count <= '0;
     end else begin
-      if (surv_valid && surv_ready) begin
+      if (surv_push) begin
         surv_wr <= surv_wr + 1'b1;
       end
       if (surv_pop) begin
         surv_rd <= surv_rd + 1'b1;
       end
-      if (surv_valid && surv_ready && !surv_pop) begin
+      if (surv_push && !surv_pop) begin
         surv_count <= surv_count + 1'b1;
-      end else if (surv_pop && !(surv_valid && surv_ready)) begin
+      end else if (surv_pop && !surv_push) begin
         surv_count <= surv_count - 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (surv_valid && surv_ready) begin
+    if (surv_push) begin
       surv_mem[surv_wr] <= surv_bp;
     end
   end
@@ -235,8 +295,11 @@ module stabilizer
   end
 
   // read backpointers
+  // A walk step that goes on reads in its look cycle, so a step takes two cycles.
+  assign look_read = step == WK_LOOK && ((phase == PH_CHAIN && walk_entry != stable_q && look_tag == TAG_NONE) || (phase == PH_SURV && walking && !surv_stop));
+
   always_comb begin
-    stab_rd_valid = 1'b0;
+    stab_rd_valid = look_read;
     if (step == WK_REQ) begin
       case (phase)
         PH_CHAIN: stab_rd_valid = 1'b1;
@@ -327,6 +390,7 @@ module stabilizer
       walking <= 1'b0;
       forced_q <= 1'b0;
       scan_seen <= 1'b0;
+      ring_wp <= '0;
     end else begin
       final_done <= 1'b0;
       if (scan_finished) begin
@@ -369,7 +433,7 @@ module stabilizer
                 phase <= PH_SURV;
               end else begin
                 chain_len <= chain_len + 1'b1;
-                step <= WK_REQ;
+                step <= stab_rd_grant ? WK_DATA : WK_REQ;
               end
             end
             WK_REQ: begin
@@ -422,7 +486,7 @@ module stabilizer
                     walking <= 1'b0;
                   end
                 end else begin
-                  step <= WK_REQ;
+                  step <= stab_rd_grant ? WK_DATA : WK_REQ;
                 end
               end
               WK_REQ: begin
@@ -569,13 +633,29 @@ module stabilizer
           phase <= PH_IDLE;
         end
       endcase
+
+      // settle survivors that hold the stable entry
+      if (surv_take && !forced_q && surv_bp == stable_q) begin
+        s_hit <= 1'b1;
+      end
     end
   end
 
-`ifndef SYNTHESIS
+  // Hold the checks off until the first synchronized reset has acted
+  logic reset_done;
+
+  initial begin
+    reset_done = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_done <= 1'b1;
+    end
+  end
+
   // check the frame handshake
-  a_begin_idle: assert property (@(posedge clk) disable iff (rst) stab_begin |-> phase == PH_IDLE)
+  a_begin_idle: assert property (@(posedge clk) disable iff (rst || !reset_done) stab_begin |-> phase == PH_IDLE)
     else $error("stab_begin while the stabilizer is busy");
-`endif
 
 endmodule

@@ -707,31 +707,42 @@ module token_bank
 
   assign idle = ~clear_busy_q & ~clear_write_q & (buf_count_q == 2'd0) & ~issue_valid_q & ~cmp_valid_q & ~nt_ce_q & ~scan_active_q & ~ct_ce_q & ~scan_cmp_q & (scan_count_q == 2'd0) & ~pick_valid_q & (eps_count_q == 2'd0);
 
-`ifndef SYNTHESIS
+  // Hold the checks off until the first synchronized reset has acted
+  logic reset_done;
+
+  initial begin
+    reset_done = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_done <= 1'b1;
+    end
+  end
+
   // a compare-stage write reaches the SRAM in the next cycle, so the one forwarding register covers every write in flight
-  a_write_next: assert property (@(posedge clk) disable iff (flush) cmp_write |=> (nt_ce_q && nt_we_q && nt_addr_q == $past(cmp_slot_q)));
+  a_write_next: assert property (@(posedge clk) disable iff (flush || !reset_done) cmp_write |=> (nt_ce_q && nt_we_q && nt_addr_q == $past(cmp_slot_q)));
 
   // the compare stage always follows a read of its own slot
-  a_read_before_compare: assert property (@(posedge clk) disable iff (flush) issue_valid_q |-> (nt_ce_q && !nt_we_q));
+  a_read_before_compare: assert property (@(posedge clk) disable iff (flush || !reset_done) issue_valid_q |-> (nt_ce_q && !nt_we_q));
 
   // a listed slot holds a valid token with its pending flag set
-  a_served_token: assert property (@(posedge clk) disable iff (flush) cmp_eps |-> (res_token.valid && res_token.eps_pending));
+  a_served_token: assert property (@(posedge clk) disable iff (flush || !reset_done) cmp_eps |-> (res_token.valid && res_token.eps_pending));
 
   // the work list mirrors the pending flags, so a slot is never listed twice
-  a_list_once: assert property (@(posedge clk) disable iff (flush || swap) nt_list_q |-> !listed_q[nt_addr_q]);
+  a_list_once: assert property (@(posedge clk) disable iff (flush || swap || !reset_done) nt_list_q |-> !listed_q[nt_addr_q]);
 
   // the crossbar routes only this bank's states here
-  a_bank_route: assert property (@(posedge clk) disable iff (flush) ins_valid |-> ins_hash[1:0] == BANK_INDEX);
+  a_bank_route: assert property (@(posedge clk) disable iff (flush || !reset_done) ins_valid |-> ins_hash[1:0] == BANK_INDEX);
 
-  a_resident_cap: assert property (@(posedge clk) disable iff (flush) resident_count_q <= 8'(BANK_CAP));
+  a_resident_cap: assert property (@(posedge clk) disable iff (flush || !reset_done) resident_count_q <= 8'(BANK_CAP));
 
-  a_grant_when_empty: assert property (@(posedge clk) disable iff (flush) pf_grant |-> !pf_valid_q);
+  a_grant_when_empty: assert property (@(posedge clk) disable iff (flush || !reset_done) pf_grant |-> !pf_valid_q);
 
-  a_buffer_bound: assert property (@(posedge clk) disable iff (flush) buf_count_q <= 2'd2);
+  a_buffer_bound: assert property (@(posedge clk) disable iff (flush || !reset_done) buf_count_q <= 2'd2);
 
-  a_eps_buffer_bound: assert property (@(posedge clk) disable iff (flush) !(eps_push && eps_count_q == 2'd2));
+  a_eps_buffer_bound: assert property (@(posedge clk) disable iff (flush || !reset_done) !(eps_push && eps_count_q == 2'd2));
 
-  a_scan_buffer_bound: assert property (@(posedge clk) disable iff (flush) !(scan_hit && scan_count_q == 2'd2));
-`endif
+  a_scan_buffer_bound: assert property (@(posedge clk) disable iff (flush || !reset_done) !(scan_hit && scan_count_q == 2'd2));
 
 endmodule

@@ -31,10 +31,12 @@ module word_output
 
   assign rec_ready = count != (PTR_BITS + 1)'(WORD_FIFO_DEPTH);
   assign push = rec_valid && rec_ready;
-  assign pop = word_valid && word_ready;
+  assign pop = count != '0 && word_ready;
 
   // hold the head until it is taken
-  assign word_valid = count != '0;
+  // A record is withdrawn as soon as the synchronized reset rises, so it is
+  // not taken at the edge at which the reset reaches the flops.
+  assign word_valid = count != '0 && !rst;
   assign word_data = fifo_mem[rd_ptr];
 
   always_ff @(posedge clk) begin

@@ -188,11 +188,14 @@ module arc_lane_tb;
     end
   end
 
-  // Check the acceptance rules
+  // Check the acceptance rules. The lane registers its ready from the credit
+  // check, so ready needs the credit of the cycle before.
+  logic credit_before = 1'b0;
+
   always @(posedge clk) begin
     if (!rst && arc_ready) begin
-      if (!accept_ok) begin
-        $display("ERROR: ready without accept_ok");
+      if (!credit_before) begin
+        $display("ERROR: ready without the credit of the cycle before");
         errors++;
       end
       if (!scores_ready && !req_head.pass) begin
@@ -204,6 +207,7 @@ module arc_lane_tb;
         errors++;
       end
     end
+    credit_before = accept_ok;
   end
 
   // Present queued beats, holding each until it is taken
