@@ -1053,6 +1053,7 @@ module wfst_tb;
     configure(empty);
     sb.start(empty);
     observe = 1;
+    u_fetch.graph = empty.graph;
     stream_allowed = 1;
     reg_write(REG_CTRL, 32'h3);
     wait_final(empty);
