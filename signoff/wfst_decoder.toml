@@ -1,6 +1,6 @@
 # Wadi-WFST sign-off configuration
 
-include = "signoff/wfst_decoder.limits.toml"
+include = ["signoff/wfst_decoder.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]
@@ -52,3 +52,27 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Resets: each pin goes only into its two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "both edges of each reset pass through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "test_mode holds both synchronized resets inactive in shift mode"
+
+# Four-phase handshakes between clk and hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings_cdc.request", "u_settings_cdc.acknowledge", "u_status_cdc.request", "u_status_cdc.acknowledge"]
+reason = "request and acknowledge of the settings and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings_cdc.held_data", "u_status_cdc.held_data"]
+reason = "held data, captured only while the synchronized request is high and stable"
