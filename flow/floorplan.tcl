@@ -57,9 +57,11 @@ foreach group $pin_places {
   set_io_pin_constraint -pin_names $names -region $edge:$low-$high
 }
 
-# Put the core clock at the southwest corner, where the clock spine arrives
+# Put the core clock at the southwest corner, where the clock spine arrives.
+# The location is the pin's centre, so it is raised by half the pin's length
+# to keep the whole pin inside the die.
 lassign $clock_pin clock_name clock_edge clock_x
-place_pin -pin_name $clock_name -layer $pin_layer_vertical -location [list $clock_x 0] -pin_size {0.024 0.5}
+place_pin -pin_name $clock_name -layer $pin_layer_vertical -location [list $clock_x 0.25] -pin_size {0.024 0.5}
 
 # Spread the other pins within their regions
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical

@@ -1,4 +1,4 @@
-# Synthesis and placement of wfst_decoder
+# Synthesis, placement and routing of wfst_decoder
 
 include tools/tools.mk
 
@@ -13,13 +13,17 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILES)
 
 PNR_STAGE = FLOW_OUT=$(FLOW_OUT) FLOW_NETLIST=$(NETLIST) THREADS=$(THREADS) $(PNR_RUN)
 
-.PHONY: synth floorplan place ci-place check-floorplan-bad equiv early FORCE
+.PHONY: synth floorplan place ci-place check-floorplan-bad equiv early cts route final clock-report clock-report-bad FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_OUT)/2_4_scan.odb
 place: $(FLOW_OUT)/3_4_place_detail.odb $(FLOW_OUT)/3_4_place_detail.png $(STAMPS)/check_placed.done
 ci-place: $(STAMPS)/ci_place.done
 equiv: $(STAMPS)/equiv.done
+cts: $(FLOW_OUT)/4_1_cts.odb $(STAMPS)/clock_4_1_cts.done
+route: $(FLOW_OUT)/5_2_detailed_route.odb
+final: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.png $(FLOW_OUT)/6_final_clock.png $(STAMPS)/clock_6_final.done
+clock-report: $(STAMPS)/clock_4_1_cts.done $(STAMPS)/clock_6_final.done
 early: $(STAMPS)/early.done
 
 $(STAMPS) $(LOGS):
@@ -42,6 +46,14 @@ $(eval $(call stamp,place_global,$(FLOW_OUT)/2_4_scan.odb flow/place_global.tcl 
 $(eval $(call stamp,scan_stitch,$(FLOW_OUT)/3_1_place_global.odb flow/scan_stitch.tcl flow/scan.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,repair,$(FLOW_OUT)/3_2_scan_stitch.odb flow/repair.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,place_detail,$(FLOW_OUT)/3_3_repair.odb flow/place_detail.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,cts,$(FLOW_OUT)/3_4_place_detail.odb flow/cts.tcl flow/scan.tcl flow/corners.tcl tools/pnr.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,route_global,$(FLOW_OUT)/4_1_cts.odb flow/route_global.tcl flow/corners.tcl tools/pnr.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,route_detail,$(FLOW_OUT)/5_1_global_route.odb flow/route_detail.tcl flow/corners.tcl tools/pnr.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,fill,$(FLOW_OUT)/5_2_detailed_route.odb flow/fill.tcl flow/corners.tcl tools/pnr.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,gds,$(FLOW_OUT)/6_final.def flow/gds_merge.py flow/settings.tcl))
+$(eval $(call stamp,image_final,$(FLOW_OUT)/6_final.def flow/image.tcl flow/settings.tcl))
+$(eval $(call stamp,clock_4_1_cts,$(FLOW_OUT)/4_1_cts.odb flow/clock_report.tcl flow/corners.tcl tools/pnr.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,clock_6_final,$(FLOW_OUT)/6_final.odb flow/clock_report.tcl flow/corners.tcl tools/pnr.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,image,$(FLOW_OUT)/3_4_place_detail.def flow/image.tcl flow/settings.tcl))
 $(eval $(call stamp,check_placed,$(FLOW_OUT)/3_4_place_detail.def flow/check_floorplan.tcl flow/scan.tcl flow/settings.tcl))
 $(eval $(call stamp,equiv,$(FLOW_OUT)/3_2_scan_stitch.v $(NETLIST) $(RTL_FILES) $(EQUIV_RUN)))
@@ -70,10 +82,43 @@ $(eval $(call pnr_stage,scan_stitch,3_2_scan_stitch))
 $(FLOW_OUT)/3_2_scan_stitch.v: $(FLOW_OUT)/3_2_scan_stitch.odb
 $(eval $(call pnr_stage,repair,3_3_repair))
 $(eval $(call pnr_stage,place_detail,3_4_place_detail))
+$(eval $(call pnr_stage,cts,4_1_cts))
+$(eval $(call pnr_stage,route_global,5_1_global_route))
+$(eval $(call pnr_stage,route_detail,5_2_detailed_route))
+$(eval $(call pnr_stage,fill,6_final))
 
 # Picture of the placed layout
 $(FLOW_OUT)/3_4_place_detail.png: $(STAMPS)/image.sha
 	IMAGE_DEF=$(FLOW_OUT)/3_4_place_detail.def IMAGE_PNG=$@ $(VIEWER_RUN) flow/image.tcl > $(LOGS)/image.log 2>&1 || (tail -20 $(LOGS)/image.log; exit 1)
+
+# GDS from the kit's cell layouts, and a picture of the routed layout
+$(FLOW_OUT)/6_final.gds: $(STAMPS)/gds.sha
+	$(GDS_RUN) -rd def_file=$(FLOW_OUT)/6_final.def -rd gds_file=$@ -r flow/gds_merge.py > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
+	@grep -E "^gds_merge: wrote" $(LOGS)/gds.log
+$(FLOW_OUT)/6_final.png: $(STAMPS)/image_final.sha
+	IMAGE_DEF=$(FLOW_OUT)/6_final.def IMAGE_PNG=$@ $(VIEWER_RUN) flow/image.tcl > $(LOGS)/image_final.log 2>&1 || (tail -20 $(LOGS)/image_final.log; exit 1)
+$(FLOW_OUT)/6_final_clock.png: $(STAMPS)/image_final.sha
+	IMAGE_DEF=$(FLOW_OUT)/6_final.def IMAGE_PNG=$@ IMAGE_CLOCK=1 $(VIEWER_RUN) flow/image.tcl > $(LOGS)/image_clock.log 2>&1 || (tail -20 $(LOGS)/image_clock.log; exit 1)
+
+# Clock insertion, skew and slew in both modes at both corners
+define clock_report
+$(STAMPS)/clock_$(1).done: $(STAMPS)/clock_$(1).sha
+	for mode in func shift; do for corner in SS FF; do \
+	  CLOCK_DB=$(FLOW_OUT)/$(1).odb CLOCK_SDC=constraints/$$$$mode.sdc CLOCK_CORNER=$$$$corner FLOW_OUT=$(FLOW_OUT) \
+	    $(PNR_RUN) flow/clock_report.tcl > $(LOGS)/clock_$(1)_$$$${mode}_$$$$corner.log 2>&1 \
+	    || { grep -E "^(FAIL|clock_report)" $(LOGS)/clock_$(1)_$$$${mode}_$$$$corner.log; exit 1; }; \
+	  grep -E "^clock_report: $$$$mode" $(LOGS)/clock_$(1)_$$$${mode}_$$$$corner.log; \
+	done; done
+	@touch $$@
+endef
+$(eval $(call clock_report,4_1_cts))
+$(eval $(call clock_report,6_final))
+
+# The clock report must fail on a skew limit that no tree meets
+clock-report-bad: $(FLOW_OUT)/4_1_cts.odb
+	! CLOCK_DB=$(FLOW_OUT)/4_1_cts.odb CLOCK_SDC=constraints/func.sdc CLOCK_CORNER=SS CLOCK_SKEW_MAX=5 FLOW_OUT=$(FLOW_OUT) \
+	  $(PNR_RUN) flow/clock_report.tcl > $(LOGS)/clock_bad.log 2>&1
+	@grep -E "^(FAIL|clock_report)" $(LOGS)/clock_bad.log
 
 # Floorplan and scan targets on the placed design
 $(STAMPS)/check_placed.done: $(STAMPS)/check_placed.sha

@@ -52,7 +52,9 @@ set pin_places {
   {{scan_en test_mode scan_*}  bottom 172 202}
   {{rst_n}                     bottom 6   12}
 }
-set clock_pin {clk bottom 3.0}
+# The core clock's pin sits on an M5 track (12 nm plus a multiple of 48 nm),
+# because the router flags a pin off its layer's tracks.
+set clock_pin {clk bottom 3.036}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
@@ -94,3 +96,48 @@ set scan_enable_root BUFx12f_ASAP7_75t_L
 set place_density 0.72
 set place_seed 1
 set timing_repair_setup_margin 0
+
+# Clock tree. The core clock runs east on a trunk in the south band, climbs
+# the store channel, the bank channel and the lane strip on risers, and the
+# tree builder takes over at a tap on top of each riser. Risers are given by
+# name, x and the west edge of the strip that their tap serves, in um. The
+# clock buffers are SLVT, which took about 30 ps off the insertion delay at
+# the slow corner against LVT.
+set clock_root {4.0 4.0}
+set clock_trunk_y 10.0
+set clock_tap_y 110.0
+set clock_risers {{store 34.5 0.0} {bank 127.4 96.0} {lane 189.0 158.72}}
+set clock_trunk_layers M6-M7
+set clock_riser_layers M7-M7
+set clock_trunk_buffer BUFx24_ASAP7_75t_SL
+set clock_tap_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set sram_clock_gate ICGx5_ASAP7_75t_L
+set clock_pad_buffer BUFx4_ASAP7_75t_SL
+set clock_pad_least 20
+set clock_pad_rounds 4
+set clock_estimate_layer M5
+set clock_max_skew 40
+set clock_max_slew 50
+set hold_margin 10
+
+# Clock limits of the specification, in ps. Sign-off holds the clock pins'
+# slew to 60 ps at the typical corner, and the clock report holds it so at
+# every corner that it reads, the slow one included.
+set clock_insertion_max 350
+set clock_skew_max 80
+set clock_slew_max 60
+
+# Routing. Global routing keeps back a share of each layer's tracks for the
+# detailed router, the most on M2 and M3, where the cells' pins are reached.
+set global_route_adjustments {M2 0.5 M3 0.35 M4 0.15 M5 0.2 M6 0.1 M7 0.15}
+set global_route_iterations 100
+set route_seed 0
+set routed_hold_margin 5
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# Layout stream. The kit ships no layout for its SRAM and register file
+# models, so those cells stay empty in the GDS.
+set cell_gds [list $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds \
+                   $platform/gds/asap7sc7p5t_28_R_220121a.gds]
+set gds_empty_cells {fakeram.* fakeregfile.*}

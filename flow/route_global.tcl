@@ -1,0 +1,53 @@
+# Global route
+
+source flow/corners.tcl
+read_clocked_stage 4_1_cts
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+foreach {layer share} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# Count the overflowing edges that a congestion report lists, and stop on any
+proc check_overflow {file} {
+  set overflows 0
+  if {[file exists $file]} {
+    set report [open $file]
+    while {[gets $report line] >= 0} {
+      if {[string match "violation type*" $line]} {
+        incr overflows
+      }
+    }
+    close $report
+  }
+  puts "[file tail $file]: $overflows overflowing gcell edges"
+  if {$overflows} {
+    error "global route overflows on $overflows gcell edges, see $file"
+  }
+}
+
+# Route without an early end to the rounds that remove overflow
+set reports $out/reports
+file mkdir $reports
+file delete $reports/congestion.rpt $reports/congestion_repaired.rpt
+global_route -verbose -congestion_iterations $global_route_iterations -congestion_report_file $reports/congestion.rpt
+check_overflow $reports/congestion.rpt
+estimate_parasitics -global_routing
+report_corners 5_1_routed
+
+# Mend setup and hold on the routed estimate, and route the changed nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $timing_repair_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+check_overflow $reports/congestion_repaired.rpt
+
+save_stage 5_1_global_route
+write_guides $out/5_1_global_route.guide
+
+estimate_parasitics -global_routing
+report_corners 5_1_global_route
+report_size 5_1_global_route
+report_clock_latency -clock clk
