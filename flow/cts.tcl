@@ -65,7 +65,8 @@ set root [place_clock_buffer clock_root $clock_trunk_buffer $root_x $root_y]
 set trunk [odb::dbNet_create $block clock_trunk]
 [$root findITerm Y] connect $trunk
 
-# Put a riser at each channel from the trunk up to its tap
+# Put a riser at each channel from the trunk up to its tap. Nets take a
+# _net suffix, since a netlist reader refuses a cell and a net of one name.
 set tap_nets {}
 set strip_edges {}
 set hand_built [list $root]
@@ -73,8 +74,8 @@ foreach riser $clock_risers {
   lassign $riser name x west
   set foot [place_clock_buffer clock_riser_$name $clock_trunk_buffer $x $clock_trunk_y]
   set tap [place_clock_buffer clock_tap_$name $clock_tap_buffer $x $clock_tap_y]
-  set riser_net [odb::dbNet_create $block clock_riser_$name]
-  set tap_net [odb::dbNet_create $block clock_tap_$name]
+  set riser_net [odb::dbNet_create $block clock_riser_${name}_net]
+  set tap_net [odb::dbNet_create $block clock_tap_${name}_net]
   [$foot findITerm A] connect $trunk
   [$foot findITerm Y] connect $riser_net
   [$tap findITerm A] connect $riser_net
@@ -113,13 +114,13 @@ detailed_placement
 create_ndr -name clock_trunk -width *1 -spacing *2
 set trunk_nets [list clock_trunk]
 foreach riser $clock_risers {
-  lappend trunk_nets clock_riser_[lindex $riser 0]
+  lappend trunk_nets clock_riser_[lindex $riser 0]_net
 }
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
 keep_routing_layers [get_nets clock_trunk] $clock_trunk_layers
-keep_routing_layers [get_nets clock_riser_*] $clock_riser_layers
+keep_routing_layers [get_nets clock_riser_*_net] $clock_riser_layers
 foreach inst $hand_built {
   set_dont_touch [get_cells [$inst getName]]
 }
@@ -182,7 +183,7 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
     set tap [$block findInst clock_tap_$name]
     lassign [$tap getLocation] x y
     set pad [place_clock_buffer clock_pad_${name}_$pads $clock_pad_buffer [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    set pad_net [odb::dbNet_create $block clock_pad_${name}_$pads]
+    set pad_net [odb::dbNet_create $block clock_pad_${name}_${pads}_net]
     set riser_net [[$tap findITerm A] getNet]
     unset_dont_touch [get_cells [$tap getName]]
     unset_dont_touch [get_nets [$riser_net getName]]
