@@ -5,6 +5,44 @@ read_clocked_stage 5_1_global_route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 read_guides $out/5_1_global_route.guide
 
+# Keep V4 and M5 out of a band in front of the register files' pins. A via
+# dropped onto a pin needs a minimum-area patch that runs into the macro's own
+# M4 supply stripes 24 nm away, so the router must reach each pin on M4 from
+# outside. The band ends at the pins' inner end, clear of the macro grid's vias.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set band [ord::microns_to_dbu $pin_band_width]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $pin_band_masters} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set x0 [lindex $xs 0]
+  set x1 [lindex $xs end]
+  set y0 [lindex $ys 0]
+  set y1 [lindex $ys end]
+  if {$x0 == [[$inst getBBox] xMin]} {
+    set x0 [expr {$x0 - $band}]
+  } else {
+    set x1 [expr {$x1 + $band}]
+  }
+  foreach name $pin_band_layers {
+    odb::dbObstruction_create $block [$tech findLayer $name] $x0 $y0 $x1 $y1
+  }
+  puts [format "pin band of %s on %s: x %.3f to %.3f, y %.3f to %.3f" [$inst getName] $pin_band_layers \
+    [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $y1]]
+}
+
 # Route on the tracks of M2 to M7 and write what is left over
 set reports $out/reports
 file mkdir $reports

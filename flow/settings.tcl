@@ -25,20 +25,23 @@ set utilization_max 70.0
 # Macro places by region: master, instance pattern, lower left x y, orientation.
 # Within a column the instances stack upward in the order of their paths. The
 # LEF puts every macro's pins on its west edge, so MY turns them to face east.
+# Stacked SRAMs stand 0.48 um (ten M4 tracks) apart, because their end pins lie
+# 48 nm inside the outline and a wire on one would break the 72 nm spacing to
+# the wide obstruction of an abutting neighbour.
 set macro_places {
   {fakeram7_2048x39   u_bp_store.*          2.0    36.0   MY}
   {fakeregfile_128x64 u_ref_counter.*       47.0   80.0   R0}
   {fakeregfile_128x64 u_ref_counter.*       47.0   134.0  R0}
   {fakeram_256x64     gen_bank?0?.u_bank.*  96.0   20.0   MY}
-  {fakeram_256x64     gen_bank?0?.u_bank.*  96.0   62.0   MY}
-  {fakeram_256x64     gen_bank?1?.u_bank.*  96.0   104.0  MY}
-  {fakeram_256x64     gen_bank?1?.u_bank.*  96.0   146.0  MY}
+  {fakeram_256x64     gen_bank?0?.u_bank.*  96.0   62.48  MY}
+  {fakeram_256x64     gen_bank?1?.u_bank.*  96.0   104.96 MY}
+  {fakeram_256x64     gen_bank?1?.u_bank.*  96.0   147.44 MY}
   {fakeram_256x64     gen_bank?2?.u_bank.*  142.0  20.0   R0}
-  {fakeram_256x64     gen_bank?2?.u_bank.*  142.0  62.0   R0}
-  {fakeram_256x64     gen_bank?3?.u_bank.*  142.0  104.0  R0}
-  {fakeram_256x64     gen_bank?3?.u_bank.*  142.0  146.0  R0}
+  {fakeram_256x64     gen_bank?2?.u_bank.*  142.0  62.48  R0}
+  {fakeram_256x64     gen_bank?3?.u_bank.*  142.0  104.96 R0}
+  {fakeram_256x64     gen_bank?3?.u_bank.*  142.0  147.44 R0}
   {fakeram_256x128    gen_lane?0?.u_lane.*  158.72 20.0   MY}
-  {fakeram_256x128    gen_lane?1?.u_lane.*  158.72 104.0  MY}
+  {fakeram_256x128    gen_lane?1?.u_lane.*  158.72 104.48 MY}
 }
 
 # Pins by edge: pattern, edge, start and end along the edge in um
@@ -132,6 +135,11 @@ set clock_slew_max 60
 # detailed router, the most on M2 and M3, where the cells' pins are reached.
 set global_route_adjustments {M2 0.5 M3 0.35 M4 0.15 M5 0.2 M6 0.1 M7 0.15}
 set global_route_iterations 100
+# Register files whose pins get a band without V4 and M5 in front of them, and
+# the band's reach out from the pins in um
+set pin_band_masters {fakeregfile_128x64}
+set pin_band_layers {V4 M5}
+set pin_band_width 0.3
 set route_seed 0
 set routed_hold_margin 5
 set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
