@@ -244,7 +244,10 @@ which means that the free list is empty and the sweeper has completed a full
 lap since its last push. A winning word insert with entry ``e`` sets the
 token's backpointer to ``e`` and its parent to the candidate's source
 backpointer, writes entry ``e`` with the word, that parent and the current
-frame, and sends ALLOC(e) together with or after that write. When the pool is
+frame, and sends ALLOC(e) together with or after that write. The
+backpointer store holds up to two such allocations per bank until their
+SRAM writes and ALLOC operations are done, and a bank starts a word candidate
+only while one of its two places is free. When the pool is
 exhausted the word is lost and counted, and the token keeps the source's
 backpointer and parent. A losing word candidate uses nothing.
 
@@ -372,8 +375,11 @@ that reaches an entry whose parent is itself (the root as written at START)
 without meeting ``S`` is treated as meeting at ``S``. Once entry 0 has been
 freed and allocated again it is an ordinary entry, and a walk does not stop
 at it because of its number. A small cache of resolved backpointers keeps the
-walks short when survivors share histories. The next frame's emitting pass
-waits for the stabilizer to finish.
+walks short when survivors share histories. While a walk waits for a
+backpointer read, the survivor at the head of the stabilizer's queue is
+settled at once if its entry was already visited or hit, because its walk
+would end there without a change. The next frame's emitting pass waits for
+the stabilizer to finish.
 
 End of stream
 -------------
@@ -451,15 +457,25 @@ Sizes and margins
      - 160 tokens
      - `Probe bound and resident cap`_
    * - Bank queue depth
-     - 12 candidates
+     - 16 candidates
      - `Bank queues and credits`_
    * - Outstanding requests per lane
      - 32
      - `Frame cost and sustained rate`_
    * - Free list
-     - 16 entries
-     - Refills the four prefetched entries and covers a burst of word arcs
-       between sweeper pushes
+     - 64 entries
+     - Refills the four prefetched entries through an emitting pass, in which
+       the stabilizer takes most backpointer SRAM cycles and the sweeper
+       pushes few entries
+   * - Survivor queue (request issue to stabilizer)
+     - 128 entries
+     - Lets the scan run ahead of the stabilizer, whose walks take two cycles
+       for each backpointer read and can fall about 200 survivors behind the
+       scan in a full-beam frame. When the queue is full the scan waits.
+   * - Allocations held in the backpointer store
+     - 2 per bank
+     - A bank can win its next word insert while the previous allocation
+       still waits for the SRAM write or for the reference pipeline
    * - Word FIFO
      - 16 records
      - Decouples the stabilizer from word-stream back-pressure
@@ -536,9 +552,9 @@ emitting arc flows, and this gap is the frame's fixed cost.
    * - Part
      - Cycles
      - Notes
-   * - Drain of the emitting pass (4 lane stages, one full bank queue of 12
+   * - Drain of the emitting pass (4 lane stages, one full bank queue of 16
        candidates at about 3 accesses each)
-     - about 40
+     - about 50
      - No arcs flow
    * - Score reload of the next frame (256 beats, one a cycle, which may
        start only after that drain)
@@ -645,9 +661,13 @@ which is ``2 x LANES``. The rule holds even when all of those beats go
 to one bank that takes nothing from its queue, so no queue can overflow.
 
 At full rate with an empty queue the rule needs ``3 x LANES + 2 x LANES = 5 x
-LANES`` free entries, 10 with two lanes. The depth of 12 leaves one entry per
-lane, so a queue that holds two candidates does not throttle the lanes. Each
-stage added to a lane adds ``LANES`` to the depth that full rate needs.
+LANES`` free entries, 10 with two lanes. The depth of 16 leaves three entries
+per lane, so a queue that holds six candidates does not throttle the lanes.
+A bank whose head waits for its prefetched entry, or whose port is taken by
+a run of long probes, therefore stalls both lanes only after six candidates
+have gathered in its queue. With a depth of 12 the lanes stopped at the third
+candidate, and the credit stalls cost about 70 cycles of a full-beam frame.
+Each stage added to a lane adds ``LANES`` to the depth that full rate needs.
 
 Units
 =====
@@ -734,7 +754,9 @@ Queues and lists
 
 The bank queues, lane FIFOs, free list and word FIFO are sized in `Sizes and
 margins`_. Each bank's epsilon work list is a pending flag per slot with a
-search for the next flagged slot, so it can hold all 256 slots. The backpointer
+search for the next flagged slot, so it can hold all 256 slots. Each bank's
+scan holds up to four tokens, counting the reads still in flight, so it keeps
+reading while the request side serves the other banks. The backpointer
 SRAM takes allocation writes first and gives its other cycles to the
 stabilizer and the sweeper in turn.
 

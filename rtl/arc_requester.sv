@@ -51,7 +51,7 @@ module arc_requester
   localparam int COMMIT_DEPTH = 16;
   localparam int COMMIT_POINTER_BITS = $clog2(COMMIT_DEPTH);
   localparam int COMMIT_COUNT_BITS = COMMIT_POINTER_BITS + 1;
-  localparam int SURVIVOR_DEPTH = 32;
+  localparam int SURVIVOR_DEPTH = 128;
   localparam int SURVIVOR_POINTER_BITS = $clog2(SURVIVOR_DEPTH);
   localparam int SURVIVOR_COUNT_BITS = SURVIVOR_POINTER_BITS + 1;
 
@@ -326,6 +326,9 @@ module arc_requester
   logic [BP_BITS-1:0]               survivor_entries [SURVIVOR_DEPTH];
   logic [SURVIVOR_POINTER_BITS-1:0] survivor_write;
   logic [SURVIVOR_POINTER_BITS-1:0] survivor_read;
+  logic [SURVIVOR_POINTER_BITS-1:0] survivor_read_after;
+  logic [BP_BITS-1:0]               survivor_stay;
+  logic [BP_BITS-1:0]               survivor_after;
   logic                             survivor_pop;
 
   assign survivor_pop = surv_valid && surv_ready;
@@ -352,8 +355,18 @@ module arc_requester
     end
   end
 
+  // Hold the head in a register of its own, which keeps the deep read mux
+  // off the stabilizer's arrival filter. Both possible heads are formed ahead
+  // of the pop.
+  assign survivor_read_after = survivor_read + SURVIVOR_POINTER_BITS'(1);
+  assign survivor_stay = (commit_push && survivor_write == survivor_read) ? issue_record.bp : survivor_entries[survivor_read];
+  assign survivor_after = (commit_push && survivor_write == survivor_read_after) ? issue_record.bp : survivor_entries[survivor_read_after];
+
+  always_ff @(posedge clk) begin
+    surv_bp <= survivor_pop ? survivor_after : survivor_stay;
+  end
+
   assign surv_valid = (survivor_count != '0);
-  assign surv_bp = survivor_entries[survivor_read];
 
   // Report activity
   logic lanes_empty;

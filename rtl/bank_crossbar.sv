@@ -43,7 +43,7 @@ module bank_crossbar
   logic [RANK_BITS-1:0] push_count [BANKS];
   logic [BANKS-1:0] pop;
 
-  candidate_t queue_q [BANKS][QUEUE_DEPTH];
+  candidate_t queue_head [BANKS];
   logic [PTR_BITS-1:0] wr_ptr_q [BANKS];
   logic [PTR_BITS-1:0] rd_ptr_q [BANKS];
   logic [COUNT_BITS-1:0] count_q [BANKS];
@@ -83,22 +83,26 @@ module bank_crossbar
     end
   end
 
-  // write the queues
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
+  // write the queues, one memory per bank
+  for (genvar b = 0; b < BANKS; b++) begin : g_queue
+    candidate_t entries [QUEUE_DEPTH];
+
+    always_ff @(posedge clk) begin
       for (int s = 0; s < SOURCES; s++) begin
         if (push_hit[b][s]) begin
-          queue_q[b][wrap_add(wr_ptr_q[b], push_rank[b][s])] <= source_cand[s];
+          entries[wrap_add(wr_ptr_q[b], push_rank[b][s])] <= source_cand[s];
         end
       end
     end
+
+    assign queue_head[b] = entries[rd_ptr_q[b]];
   end
 
   // pop toward the banks
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       q_valid[b] = count_q[b] != '0;
-      q_cand[b] = queue_q[b][(rd_ptr_q[b] < PTR_BITS'(QUEUE_DEPTH)) ? rd_ptr_q[b] : '0];
+      q_cand[b] = queue_head[b];
       pop[b] = q_valid[b] & q_ready[b];
     end
   end

@@ -58,10 +58,14 @@ module bp_store
   } slot_state_t;
 
   localparam int FREE_PTR_BITS = $clog2(FREE_LIST_DEPTH);
+  localparam int SLOTS_PER_BANK = 2;
+  localparam int SLOTS = SLOTS_PER_BANK * BANKS;
 
-  slot_state_t slot_state [BANKS];
-  logic [BP_BITS-1:0] slot_entry [BANKS];
-  bp_entry_t slot_data [BANKS];
+  // slot s belongs to bank s / SLOTS_PER_BANK
+  slot_state_t slot_state [SLOTS];
+  logic [BP_BITS-1:0] slot_entry [SLOTS];
+  bp_entry_t slot_data [SLOTS];
+  logic [SLOTS-1:0] slot_fill;
 
   logic active;
   logic init_pending;
@@ -72,8 +76,8 @@ module bp_store
   logic [FREE_PTR_BITS:0] free_count;
   logic free_pop;
 
-  logic [BANKS-1:0] write_sel;
-  logic [BANKS-1:0] alloc_sel;
+  logic [SLOTS-1:0] write_sel;
+  logic [SLOTS-1:0] alloc_sel;
   logic [BANKS-1:0] grant_sel;
   logic [BANKS-1:0] grant_hold;
   logic [$clog2(BANKS)-1:0] grant_next;
@@ -87,9 +91,9 @@ module bp_store
   // pick the allocation write, lowest bank first
   always_comb begin
     write_sel = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      if (slot_state[b] == SLOT_WRITE && write_sel == '0) begin
-        write_sel[b] = 1'b1;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_state[s] == SLOT_WRITE && write_sel == '0) begin
+        write_sel[s] = 1'b1;
       end
     end
   end
@@ -97,9 +101,9 @@ module bp_store
   // pick the ALLOC operation, lowest bank first
   always_comb begin
     alloc_sel = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      if (slot_state[b] == SLOT_ALLOC && alloc_sel == '0) begin
-        alloc_sel[b] = 1'b1;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_state[s] == SLOT_ALLOC && alloc_sel == '0) begin
+        alloc_sel[s] = 1'b1;
       end
     end
   end
@@ -118,10 +122,10 @@ module bp_store
     end else if (write_sel != '0) begin
       sram_ce = 1'b1;
       sram_we = 1'b1;
-      for (int b = 0; b < BANKS; b++) begin
-        if (write_sel[b]) begin
-          sram_addr = slot_entry[b];
-          sram_wdata = slot_data[b];
+      for (int s = 0; s < SLOTS; s++) begin
+        if (write_sel[s]) begin
+          sram_addr = slot_entry[s];
+          sram_wdata = slot_data[s];
         end
       end
     end else if (stab_rd_valid) begin
@@ -142,9 +146,9 @@ module bp_store
   always_comb begin
     bp_write_entry = '0;
     if (!init_pending) begin
-      for (int b = 0; b < BANKS; b++) begin
-        if (write_sel[b]) begin
-          bp_write_entry = slot_entry[b];
+      for (int s = 0; s < SLOTS; s++) begin
+        if (write_sel[s]) begin
+          bp_write_entry = slot_entry[s];
         end
       end
     end
@@ -188,28 +192,42 @@ module bp_store
     end
   end
 
-  // hold each bank's allocation until it is written and sent on
-  always_ff @(posedge clk) begin
+  // fill the first empty slot of the bank
+  always_comb begin
     for (int b = 0; b < BANKS; b++) begin
+      for (int k = 0; k < SLOTS_PER_BANK; k++) begin
+        slot_fill[SLOTS_PER_BANK * b + k] = alloc_valid[b] && slot_state[SLOTS_PER_BANK * b + k] == SLOT_EMPTY;
+        for (int j = 0; j < k; j++) begin
+          if (slot_state[SLOTS_PER_BANK * b + j] == SLOT_EMPTY) begin
+            slot_fill[SLOTS_PER_BANK * b + k] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // hold each allocation until it is written and sent on
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
       if (rst) begin
-        slot_state[b] <= SLOT_EMPTY;
-      end else if (alloc_valid[b]) begin
-        slot_state[b] <= SLOT_WRITE;
-      end else if (write_sel[b] && !init_pending) begin
-        slot_state[b] <= SLOT_ALLOC;
-      end else if (alloc_sel[b] && ref_alloc_ready) begin
-        slot_state[b] <= SLOT_EMPTY;
+        slot_state[s] <= SLOT_EMPTY;
+      end else if (slot_fill[s]) begin
+        slot_state[s] <= SLOT_WRITE;
+      end else if (write_sel[s] && !init_pending) begin
+        slot_state[s] <= SLOT_ALLOC;
+      end else if (alloc_sel[s] && ref_alloc_ready) begin
+        slot_state[s] <= SLOT_EMPTY;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (alloc_valid[b]) begin
-        slot_entry[b] <= alloc_entry[b];
-        slot_data[b].word <= alloc_word[b];
-        slot_data[b].parent <= alloc_parent[b];
-        slot_data[b].end_frame <= frame;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_fill[s]) begin
+        slot_entry[s] <= alloc_entry[s / SLOTS_PER_BANK];
+        slot_data[s].word <= alloc_word[s / SLOTS_PER_BANK];
+        slot_data[s].parent <= alloc_parent[s / SLOTS_PER_BANK];
+        slot_data[s].end_frame <= frame;
       end
     end
   end
@@ -219,23 +237,26 @@ module bp_store
   always_comb begin
     ref_alloc_valid = alloc_sel != '0;
     ref_alloc_entry = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      if (alloc_sel[b]) begin
-        ref_alloc_entry = slot_entry[b];
+    for (int s = 0; s < SLOTS; s++) begin
+      if (alloc_sel[s]) begin
+        ref_alloc_entry = slot_entry[s];
       end
     end
   end
 
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      alloc_ready[b] = slot_state[b] == SLOT_EMPTY;
+    alloc_ready = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_state[s] == SLOT_EMPTY) begin
+        alloc_ready[s / SLOTS_PER_BANK] = 1'b1;
+      end
     end
   end
 
   always_comb begin
     alloc_busy = 1'b0;
-    for (int b = 0; b < BANKS; b++) begin
-      if (slot_state[b] != SLOT_EMPTY) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_state[s] != SLOT_EMPTY) begin
         alloc_busy = 1'b1;
       end
     end
@@ -334,7 +355,7 @@ module bp_store
 
   // check the handshakes of the banks and the sweeper
   for (genvar b = 0; b < BANKS; b++) begin : g_check
-    a_alloc_slot: assert property (@(posedge clk) disable iff (rst || !reset_done) alloc_valid[b] |-> slot_state[b] == SLOT_EMPTY)
+    a_alloc_slot: assert property (@(posedge clk) disable iff (rst || !reset_done) alloc_valid[b] |-> alloc_ready[b])
       else $error("bank %0d allocated with its write slot busy", b);
   end
   a_push_room: assert property (@(posedge clk) disable iff (rst || !reset_done) free_push |-> !free_full)

@@ -150,6 +150,10 @@ module stabilizer
   logic surv_pop;
   logic surv_stop;
   logic look_read;
+  logic [BP_BITS-1:0] surv_head;
+  logic head_fresh;
+  logic peek_slot;
+  logic peek_stop;
 
   assign stable_entry = stable_q;
   assign horizon = horizon_q;
@@ -241,8 +245,34 @@ module stabilizer
     end
   end
 
+  // Copy the head of the queue into a register of its own, which keeps the
+  // queue's read mux off the look-up of the tags. The copy is taken before
+  // the pop is known, so it is stale for one cycle after a pop.
+  always_ff @(posedge clk) begin
+    if (surv_push && surv_wr == surv_rd) begin
+      surv_head <= surv_bp;
+    end else begin
+      surv_head <= surv_mem[surv_rd];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || stream_start || stream_stop) begin
+      head_fresh <= 1'b0;
+    end else begin
+      head_fresh <= !surv_pop;
+    end
+  end
+
   // look up the walked entry
   assign look_tag = tag[walk_entry];
+
+  // Settle a queued survivor while the walk waits for its read
+  // The survivor is dropped when its entry is visited or hit, which bit 0 of
+  // the tag tells. Such a survivor would end its walk at once and change no
+  // tag or flag, so only this one bit needs a second look-up.
+  assign peek_slot = phase == PH_SURV && walking && step != WK_LOOK && surv_count != '0 && head_fresh;
+  assign peek_stop = peek_slot && (forced_q || tag[surv_head][0]);
 
   // A survivor walk ends at the stable entry, a chain entry or a visited one.
   assign surv_stop = forced_q || walk_entry == stable_q || look_tag != TAG_NONE;
@@ -250,7 +280,7 @@ module stabilizer
   always_comb begin
     surv_pop = 1'b0;
     if (phase == PH_SURV && surv_count != '0) begin
-      surv_pop = !walking || (step == WK_LOOK && surv_stop);
+      surv_pop = !walking || (step == WK_LOOK && surv_stop) || peek_stop;
     end
   end
 

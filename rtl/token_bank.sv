@@ -48,6 +48,7 @@ module token_bank
   localparam int GROUPS = SLOTS / 16;
   localparam logic [1:0] BANK_INDEX = 2'(BANK);
   localparam logic [2:0] PROBE_LAST = 3'(PROBE_MAX - 1);
+  localparam int SCAN_DEPTH = 4;
 
   // find the lowest set bit of sixteen
   function automatic logic [3:0] lowest_one(input logic [15:0] bits);
@@ -201,10 +202,10 @@ module token_bank
   logic scan_credit;
   logic scan_issue;
   logic scan_finish;
-  bank_token_t scan_buf_q [2];
-  logic scan_buf_rd_q;
-  logic scan_buf_wr_q;
-  logic [1:0] scan_count_q;
+  bank_token_t scan_buf_q [SCAN_DEPTH];
+  logic [1:0] scan_buf_rd_q;
+  logic [1:0] scan_buf_wr_q;
+  logic [2:0] scan_count_q;
   logic scan_pop;
 
   // reports
@@ -577,7 +578,7 @@ module token_bank
   assign scan_read = ct_ce_q & ~ct_we_q;
   assign scan_wb = ct_ce_q & ct_we_q;
   assign scan_hit = scan_cmp_q & cur_rdata.valid;
-  assign scan_credit = (3'(scan_count_q) + 3'(scan_read) + 3'(scan_cmp_q)) < 3'd2;
+  assign scan_credit = (3'(scan_count_q) + 3'(scan_read) + 3'(scan_cmp_q)) < 3'(SCAN_DEPTH);
   assign scan_pop = scan_valid & scan_ready;
 
   always_comb begin
@@ -600,7 +601,7 @@ module token_bank
     end
   end
 
-  assign scan_finish = scan_active_q & scan_ptr_q[SLOT_BITS] & ~scan_read & ~scan_cmp_q & ~scan_wb & (scan_count_q == 2'd0);
+  assign scan_finish = scan_active_q & scan_ptr_q[SLOT_BITS] & ~scan_read & ~scan_cmp_q & ~scan_wb & (scan_count_q == 3'd0);
 
   always_ff @(posedge clk) begin
     if (flush) begin
@@ -638,7 +639,7 @@ module token_bank
   assign scan_done = scan_done_q;
 
   // offer scanned tokens
-  assign scan_valid = scan_count_q != 2'd0;
+  assign scan_valid = scan_count_q != 3'd0;
   assign scan_token = scan_buf_q[scan_buf_rd_q];
 
   always_ff @(posedge clk) begin
@@ -654,12 +655,12 @@ module token_bank
       scan_count_q <= '0;
     end else begin
       if (scan_hit) begin
-        scan_buf_wr_q <= ~scan_buf_wr_q;
+        scan_buf_wr_q <= scan_buf_wr_q + 2'd1;
       end
       if (scan_pop) begin
-        scan_buf_rd_q <= ~scan_buf_rd_q;
+        scan_buf_rd_q <= scan_buf_rd_q + 2'd1;
       end
-      scan_count_q <= scan_count_q + 2'(scan_hit) - 2'(scan_pop);
+      scan_count_q <= scan_count_q + 3'(scan_hit) - 3'(scan_pop);
     end
   end
 
@@ -705,7 +706,7 @@ module token_bank
   assign alloc_word = alloc_word_q;
   assign alloc_parent = alloc_parent_q;
 
-  assign idle = ~clear_busy_q & ~clear_write_q & (buf_count_q == 2'd0) & ~issue_valid_q & ~cmp_valid_q & ~nt_ce_q & ~scan_active_q & ~ct_ce_q & ~scan_cmp_q & (scan_count_q == 2'd0) & ~pick_valid_q & (eps_count_q == 2'd0);
+  assign idle = ~clear_busy_q & ~clear_write_q & (buf_count_q == 2'd0) & ~issue_valid_q & ~cmp_valid_q & ~nt_ce_q & ~scan_active_q & ~ct_ce_q & ~scan_cmp_q & (scan_count_q == 3'd0) & ~pick_valid_q & (eps_count_q == 2'd0);
 
   // Hold the checks off until the first synchronized reset has acted
   logic reset_done;
@@ -743,6 +744,6 @@ module token_bank
 
   a_eps_buffer_bound: assert property (@(posedge clk) disable iff (flush || !reset_done) !(eps_push && eps_count_q == 2'd2));
 
-  a_scan_buffer_bound: assert property (@(posedge clk) disable iff (flush || !reset_done) !(scan_hit && scan_count_q == 2'd2));
+  a_scan_buffer_bound: assert property (@(posedge clk) disable iff (flush || !reset_done) !(scan_hit && scan_count_q == 3'(SCAN_DEPTH)));
 
 endmodule

@@ -14,7 +14,7 @@ package wfst_pkg;
   localparam int PDF_BITS = 12;
   localparam int PROBE_MAX = 8;
   localparam int BANK_CAP = 160;
-  localparam int QUEUE_DEPTH = 12;
+  localparam int QUEUE_DEPTH = 16;
   localparam int HIST_BINS = 64;
   localparam int SCAN_CHAINS = 8;
 
@@ -104,7 +104,7 @@ package wfst_pkg;
 
   // history side sizes
   localparam int BP_ENTRIES = 2048;
-  localparam int FREE_LIST_DEPTH = 16;
+  localparam int FREE_LIST_DEPTH = 64;
   localparam int WORD_FIFO_DEPTH = 16;
 
   // committed reference state, tag in the low two bits
