@@ -165,7 +165,7 @@ while {[llength $loads] > $scan_enable_fanout} {
     set members [lrange $keyed $first [expr {$first + $scan_enable_fanout - 1}]]
     set name "scan_en_tree_${level}_$group"
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     set sum_x 0
     set sum_y 0
     foreach item $members {
