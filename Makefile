@@ -17,6 +17,7 @@ ci: lint unit model-test signoff-function ci-place equiv early
 
 # Lint the RTL with the macro and cell models
 lint:
+	mkdir -p $(FLOW_OUT)
 	verilator --lint-only -Wall -Wno-fatal -Wno-UNUSEDPARAM --top-module wfst_decoder \
 	  $(RTL_FILES) $(sort $(wildcard sim/*.sv)) $(CELL_MODELS) > $(FLOW_OUT)/lint.log 2>&1 \
 	  || { grep -E '%Error' $(FLOW_OUT)/lint.log | head -20; exit 1; }
