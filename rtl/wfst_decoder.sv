@@ -62,6 +62,7 @@ module wfst_decoder
   logic scan_start;
   logic pass_eps;
   logic clear_start;
+  logic bank_clear;
   logic start_valid;
   candidate_t start_cand;
   logic pass_start;
@@ -455,7 +456,13 @@ module wfst_decoder
     .queues_empty(queues_empty)
   );
 
+  // Clear the banks again at START, so that a backpointer entry prefetched
+  // after the last stream's clear is dropped before the reference bytes are
+  // set free.
+  assign bank_clear = clear_start | stream_start;
+
   // token banks
+
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
     token_bank #(
       .BANK(b)
@@ -466,7 +473,7 @@ module wfst_decoder
       .swap(swap),
       .scan_start(scan_start),
       .pass_eps(pass_eps),
-      .clear_start(clear_start),
+      .clear_start(bank_clear),
       .ins_valid(q_valid[b]),
       .ins_cand(q_cand[b]),
       .ins_ready(q_ready[b]),
