@@ -77,7 +77,9 @@
       "+test=r7_wrap +seed=7",
       "+test=end_of_stream +seed=8",
       "+test=resets +seed=9",
-      "+test=ahb +seed=10"
+      "+test=ahb +seed=10",
+      "+test=words +seed=11",
+      "+test=restart +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

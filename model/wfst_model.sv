@@ -216,6 +216,7 @@ package wfst_model_pkg;
     int          residents;
     bit          cutoff_valid;
     int unsigned cutoff;
+    int          cut_tokens;
     bit          forced;
     int unsigned stable_node;
     int unsigned horizon;
@@ -716,6 +717,13 @@ package wfst_model_pkg;
       r.best = best;
       r.best_node = best_node;
       r.cutoff_valid = hist_cutoff(counts, best, beam, max_active, hist_shift, r.cutoff);
+
+      // tokens inside the beam that only the cutoff removes
+      r.cut_tokens = 0;
+      if (r.cutoff_valid)
+        foreach (next_table[i])
+          if (next_table[i].valid && next_table[i].cost <= limit && next_table[i].cost >= r.cutoff)
+            r.cut_tokens++;
       if (best == COST_MAX)
         r.problems.push_back("empty token table");
 

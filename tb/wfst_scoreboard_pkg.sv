@@ -4,6 +4,8 @@ package wfst_scoreboard_pkg;
   import wfst_model_pkg::*;
   import wfst_stim_pkg::*;
 
+  localparam int WORD_FIFO_DEPTH = 16;
+
   class wfst_scoreboard;
     int               errors;
     int               printed;
@@ -15,12 +17,15 @@ package wfst_scoreboard_pkg;
     bit               expected[int unsigned];
     bit               seen[int unsigned];
     bit               eps_seen[int unsigned];
+    int               eps_count[int unsigned];
+    int               eps_inserts[int unsigned];
     wfst_frame_result current;
     int               word_index;
     bit               final_seen;
     int               requests;
     longint           first_cycle[$];
     longint           first_beats[$];
+    int               words_through[$];
 
     function void error(string text);
       errors++;
@@ -41,11 +46,17 @@ package wfst_scoreboard_pkg;
       expected.delete();
       seen.delete();
       eps_seen.delete();
+      eps_count.delete();
+      eps_inserts.delete();
+      eps_inserts[p.start_state] = 1;
       word_index = 0;
       final_seen = 0;
       requests = 0;
       first_cycle = {};
       first_beats = {};
+      words_through = {};
+      foreach (p.results[k])
+        words_through.push_back(((k == 0) ? 0 : words_through[k - 1]) + p.results[k].words.size());
     endfunction
 
     function void abandon();
@@ -61,6 +72,17 @@ package wfst_scoreboard_pkg;
       foreach (current.eps_required[s])
         if (!eps_seen.exists(s))
           error($sformatf("%s: no epsilon request for state %06h, which holds a token inside the beam", where(), s));
+    endfunction
+
+    // Only a winning insert lists a slot, so the candidates that reached a state bound its epsilon requests.
+    function void count_inserts(int unsigned state, bit eps_pass);
+      wfst_arc_list l;
+      l = plan.graph.arcs_of(state, eps_pass);
+      if (l == null)
+        return;
+      foreach (l.arcs[i])
+        if (l.arcs[i].dest_eps)
+          eps_inserts[l.arcs[i].dest] = eps_inserts.exists(l.arcs[i].dest) ? eps_inserts[l.arcs[i].dest] + 1 : 1;
     endfunction
 
     function void on_request(longint cycle, longint beats, bit [47:0] data);
@@ -99,10 +121,19 @@ package wfst_scoreboard_pkg;
             expected[current.requests[i]] = 1;
           seen.delete();
           eps_seen.delete();
+          eps_count.delete();
+          eps_inserts.delete();
+          foreach (current.requests[i])
+            count_inserts(current.requests[i], 0);
           emit_seen = 0;
           collecting = 1;
           first_cycle.push_back(cycle);
           first_beats.push_back(beats);
+
+          // the previous frame's stable words are in the word FIFO before this emitting pass starts
+          if (frame > 0 && word_index + WORD_FIFO_DEPTH < words_through[frame - 1])
+            error($sformatf("%s: first emitting request with %0d word records received, the stable words up to frame %0d make %0d and the word FIFO holds %0d",
+                            where(), word_index, frame - 1, words_through[frame - 1], WORD_FIFO_DEPTH));
         end
         if (!expected.exists(state))
           error($sformatf("%s: emitting request for %06h, which the model does not keep", where(), state));
@@ -118,7 +149,12 @@ package wfst_scoreboard_pkg;
                           where(), state, current.requests.size(), emit_seen));
         else if (!current.eps_allowed.exists(state))
           error($sformatf("%s: epsilon request for %06h, which never holds a listed token", where(), state));
+        eps_count[state] = eps_count.exists(state) ? eps_count[state] + 1 : 1;
+        if (!eps_inserts.exists(state) || eps_count[state] > eps_inserts[state])
+          error($sformatf("%s: epsilon request %0d for %06h, but only %0d candidates with epsilon arcs reached it",
+                          where(), eps_count[state], state, eps_inserts.exists(state) ? eps_inserts[state] : 0));
         eps_seen[state] = 1;
+        count_inserts(state, 1);
       end
     endfunction
 
@@ -139,6 +175,11 @@ package wfst_scoreboard_pkg;
         return;
       end
       w = plan.words[word_index];
+
+      // a word is stable only once every survivor descends from it
+      if (frame + 1 < plan.frames && word_index >= words_through[frame + 1])
+        error($sformatf("%s: word record %0d (word %0d end %0d) arrives before the frame in which the model makes it stable",
+                        where(), word_index, data[31:16], data[15:4]));
       if (data[31:16] != w.word || data[15:4] != w.end_frame || data[3] != w.last)
         error($sformatf("%s: word record %0d is word %0d end %0d final %0d, model gives word %0d end %0d final %0d",
                         where(), word_index, data[31:16], data[15:4], data[3], w.word, w.end_frame, w.last));

@@ -791,6 +791,210 @@ module wfst_tb;
     run_stream(p, 0);
   endtask
 
+  // end one stream and start the next as soon as STATUS shows it inactive
+  task automatic restart_stream(wfst_plan p, wfst_plan next);
+    bit [31:0] status;
+    bit inactive;
+    wait_clk_until_scores_done(p);
+    reg_write(REG_CTRL, 32'h2);
+    wait_final(p);
+
+    // no swap follows the final record, so the next settings cannot reach this stream
+    configure(next);
+    repeat (40) @(posedge hclk);
+    reg_expect(REG_DROPS, {16'(p.drops_probe), 16'(p.drops_cap)}, {p.name, " DROPS"});
+    reg_expect(REG_LOST_WORDS, 32'h0, {p.name, " LOST_WORDS"});
+    reg_expect(REG_WORDS, {16'h0, 16'(p.word_count)}, {p.name, " WORDS"});
+    inactive = 0;
+    for (int i = 0; i < 4000 && !inactive; i++) begin
+      reg_read(REG_STATUS, status);
+      inactive = !status[0] && !status[2];
+    end
+    if (!inactive || status[27:16] != p.end_frame)
+      fail($sformatf("%s: STATUS %08h at the restart, expected inactive at frame %0d", p.name, status, p.end_frame));
+    sb.finish();
+    $display("stream %s done at cycle %0d, restarting", p.name, cycle);
+    begin_stream(next, 0);
+  endtask
+
+  // one hypothesis that crosses 24 words a frame through an epsilon chain
+  function automatic wfst_plan chain_plan(string name, int unsigned graph_seed);
+    wfst_rng gr;
+    wfst_graph_builder gb;
+    wfst_hash_scores flat;
+    wfst_plan p;
+    int unsigned chain_state[24];
+    gr = new(graph_seed);
+    gb = new(gr);
+    foreach (chain_state[i])
+      chain_state[i] = gb.new_state();
+    for (int i = 0; i + 1 < $size(chain_state); i++)
+      gb.graph.add_arc(chain_state[i], 1, arc(chain_state[i + 1], 0, 'h0E01 + i, 1));
+    gb.graph.add_arc(chain_state[$size(chain_state) - 1], 0, arc(chain_state[0], 1, 'h0E00, 2));
+    gb.finish();
+    flat = new(0, 0);
+    p = new(name, gb.graph, flat);
+    p.start_state = chain_state[0];
+    p.frames = 30;
+    void'(build_plan(p));
+    if (p.word_count < 512 || p.word_count > 1023)
+      fail($sformatf("%s: plan gives %0d words, built for 512 to 1023", name, p.word_count));
+    return p;
+  endfunction
+
+  // a parent whose 40 children leave the beam one by one while a rival floods the pool, taken
+  // in the start pass or, with a lead state, at parent_frame
+  function automatic wfst_plan fan_plan(string name, int unsigned graph_seed, int parent_frame);
+    wfst_rng gr;
+    wfst_graph_builder gb;
+    wfst_gate_scores scores;
+    wfst_plan p;
+    int unsigned root;
+    int unsigned lead;
+    int unsigned parent;
+    int unsigned rival;
+    int unsigned crossing[40];
+    int unsigned child[40];
+    int unsigned leaf[60];
+    int kept_children;
+    gr = new(graph_seed);
+    gb = new(gr);
+    root = gb.new_state();
+    lead = gb.new_state();
+    parent = gb.new_state();
+    rival = gb.new_state();
+    foreach (child[i]) begin
+      crossing[i] = gb.new_state();
+      child[i] = gb.new_state();
+    end
+    foreach (leaf[i])
+      leaf[i] = gb.new_state();
+    gb.graph.add_arc(root, 1, arc(rival, 0, 0, 5));
+    if (parent_frame > 0) begin
+      gb.graph.add_arc(root, 1, arc(lead, 0, 0, 0));
+      gb.graph.add_arc(lead, 0, arc(lead, 4, 0, 0));
+      gb.graph.add_arc(lead, 0, arc(parent, 3, 'h0A01, 0));
+    end else begin
+      gb.graph.add_arc(root, 1, arc(parent, 0, 'h0A01, 0));
+    end
+
+    // each child crosses its word on an emitting arc and is reached by an epsilon arc without one,
+    // and the best child crosses a word in every frame, so its history hangs on reference counts
+    foreach (child[i]) begin
+      gb.graph.add_arc(parent, 0, arc(crossing[i], 1, 'h0B00 + i, i));
+      gb.graph.add_arc(crossing[i], 1, arc(child[i], 0, 0, 1));
+      gb.graph.add_arc(child[i], 0, arc(child[i], 1, (i == 0) ? 'h0C00 : 0, (i == 0) ? 0 : 6 + i % 5));
+    end
+    gb.graph.add_arc(rival, 0, arc(rival, 1, 0, 1));
+    foreach (leaf[i])
+      gb.graph.add_arc(rival, 0, arc(leaf[i], 2, 'h0D00 + i, 10 + i));
+    gb.finish();
+
+    // the lead loops until parent_frame, where it crosses into the parent
+    scores = new;
+    scores.gate(3, 255);
+    scores.gate(4, 255);
+    for (int k = 0; k < parent_frame; k++)
+      scores.open(k, 4);
+    if (parent_frame > 0)
+      scores.open(parent_frame, 3);
+    p = new(name, gb.graph, scores);
+    p.beam = 150;
+    p.start_state = root;
+    p.frames = 110;
+    void'(build_plan(p));
+
+    // the parent's word must wait for the end, after its saturated count has outlived most children
+    kept_children = 0;
+    foreach (child[i])
+      foreach (p.results[p.frames - 1].requests[r])
+        if (p.results[p.frames - 1].requests[r] == child[i])
+          kept_children++;
+    if (p.words.size() < 40 || p.words[0].word != 'h0A01 || p.words[0].end_frame != ((parent_frame > 0) ? parent_frame : 0) || kept_children > 8)
+      fail($sformatf("%s: plan sends %0d words, the first %0h at frame %0d, with %0d children kept at the end",
+                     name, p.words.size(), p.words[0].word, p.words[0].end_frame, kept_children));
+    return p;
+  endfunction
+
+  // histogram cutoff in one-unit bins, on a graph without words
+  function automatic wfst_plan histogram_plan(string name, int unsigned graph_seed);
+    wfst_rng gr;
+    wfst_graph_shape shape;
+    wfst_graph_builder gb;
+    wfst_hash_scores scores;
+    wfst_plan p;
+    int unsigned start;
+    int cut_frames;
+    gr = new(graph_seed);
+    shape = new;
+    shape.states = 300;
+    shape.arcs_min = 2;
+    shape.arcs_max = 3;
+    shape.weight_max = 12;
+    shape.word_percent = 0;
+    shape.eps_state_percent = 10;
+    shape.eps_word_percent = 0;
+    shape.eps_weight_min = 2;
+    shape.eps_weight_max = 12;
+    shape.start_eps_arcs = 30;
+    gb = random_graph(gr, shape, start);
+    scores = new(graph_seed * 11 + 7, 10);
+    p = new(name, gb.graph, scores);
+    p.beam = 40;
+    p.max_active = 190;
+    p.hist_shift = 0;
+    p.start_state = start;
+    p.frames = 12;
+    p.retries = 100;
+    void'(build_plan(p));
+    cut_frames = 0;
+    foreach (p.results[k])
+      if (p.results[k].cut_tokens > 0)
+        cut_frames++;
+    if (cut_frames * 2 < p.frames)
+      fail($sformatf("%s: the cutoff removes tokens in only %0d of %0d frames", name, cut_frames, p.frames));
+    return p;
+  endfunction
+
+  // many words, held histories under pool pressure, and histogram pruning
+  task automatic test_words();
+    wfst_plan fan;
+    wfst_plan chain;
+    wfst_plan hist;
+    fan = fan_plan("words fan", seed + 42, 40);
+    chain = chain_plan("words chain", seed + 41);
+    hist = histogram_plan("words histogram", seed + 43);
+    if (errors > 0)
+      return;
+    foreach (hist.results[k])
+      $display("words histogram frame %0d: %0d tokens in the beam, cutoff %0d at %0d removes %0d",
+               k, hist.results[k].tokens, hist.results[k].cutoff_valid, hist.results[k].cutoff, hist.results[k].cut_tokens);
+    watchdog_cycles = 400000;
+    u_fetch.latency_max = 48;
+    u_words.ready_percent = 70;
+    run_stream(fan, 0);
+    u_words.ready_percent = 1;
+    begin_stream(chain, 1);
+    restart_stream(chain, hist);
+    finish_stream(hist, 0);
+  endtask
+
+  // a stream started at once after one that allocated nothing
+  task automatic test_restart();
+    wfst_plan hist;
+    wfst_plan fan;
+    hist = histogram_plan("restart histogram", seed + 51);
+    fan = fan_plan("restart fan", seed + 52, 0);
+    if (errors > 0)
+      return;
+    watchdog_cycles = 300000;
+    u_fetch.latency_max = 48;
+    u_words.ready_percent = 70;
+    begin_stream(hist, 1);
+    restart_stream(hist, fan);
+    finish_stream(fan, 0);
+  endtask
+
   // end of stream with nothing outstanding, then new streams on the same block
   task automatic test_end_of_stream();
     wfst_plan first;
@@ -1007,6 +1211,24 @@ module wfst_tb;
     foreach (rw_addr[i])
       reg_expect(rw_addr[i], values[i] & rw_mask[i], "settings after unmapped writes");
 
+    // every other word address of the 12-bit space, then every register
+    $display("ahb: all unmapped word addresses");
+    for (int addr = 'h028; addr < 'h1000; addr += 4)
+      reg_write(12'(addr), 32'hFFFF_FFFF ^ addr);
+    reg_expect(REG_ID, ID_VALUE, "ID after writes to all unmapped addresses");
+    reg_expect(REG_CTRL, 32'h0, "CTRL after writes to all unmapped addresses");
+    foreach (rw_addr[i])
+      reg_expect(rw_addr[i], values[i] & rw_mask[i], "settings after writes to all unmapped addresses");
+    reg_expect(REG_DROPS, 32'h0, "DROPS after writes to all unmapped addresses");
+    reg_expect(REG_LOST_WORDS, 32'h0, "LOST_WORDS after writes to all unmapped addresses");
+    reg_expect(REG_WORDS, 32'h0, "WORDS after writes to all unmapped addresses");
+    for (int addr = 'h028; addr < 'h1000; addr += 4)
+      reg_expect(12'(addr), 32'h0, "unmapped address after writes to all unmapped addresses");
+    repeat (500) @(posedge clk);
+    reg_read(REG_STATUS, data);
+    if (data[0] || !data[1] || data[3])
+      fail($sformatf("STATUS after writes to all unmapped addresses reads %08h", data));
+
     // settings crossing shows pending, then clears
     $display("ahb: settings crossing");
     reg_write(REG_BEAM, 32'd321);
@@ -1099,6 +1321,8 @@ module wfst_tb;
       "end_of_stream": test_end_of_stream();
       "resets":        test_resets();
       "ahb":           test_ahb();
+      "words":         test_words();
+      "restart":       test_restart();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 

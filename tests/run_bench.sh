@@ -6,7 +6,7 @@ out=$root/build/tb/bench
 mkdir -p "$out"
 cd "$root"
 
-runs="test=workload test=r1_stale_slot test=r2_overflow test=r3_slot_race test=r5_pool test=r6_one_bank
+runs="test=workload test=r1_stale_slot test=r2_overflow test=r3_slot_race test=r5_pool test=r6_one_bank test=words,seed=11 test=restart,seed=12
 test=r7_wrap test=end_of_stream test=resets test=ahb"
 if [ $# -gt 0 ]; then
   runs="$*"
