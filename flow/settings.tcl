@@ -91,7 +91,7 @@ set scan_chains_core 7
 set scan_chains_fabric 1
 set scan_async_inputs {rst_n hresetn}
 set scan_strip 10.0
-set scan_enable_fanout 48
+set scan_enable_fanout 32
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_root BUFx12f_ASAP7_75t_L
 

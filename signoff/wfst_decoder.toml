@@ -76,3 +76,15 @@ reason = "request and acknowledge of the settings and status handshakes"
 scheme = "qualified"
 from = ["u_settings_cdc.held_data", "u_status_cdc.held_data"]
 reason = "held data, captured only while the synchronized request is high and stable"
+
+# The AHB slave never inserts wait states and never answers with an error
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "every transfer completes at once with an OKAY response"
+
+# Inputs that the interface defines but the block does not use
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "arc0_data[0]", "arc1_data[0]"]
+reason = "word-aligned 32-bit registers with 24 bits at most, NONSEQ and SEQ treated alike, and the arc beat's reserved bit"
