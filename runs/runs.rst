@@ -41,10 +41,64 @@ reached.
      - -
      - 86,635 placed, 6,184 taps and end caps
      - 26,271 um2, 65%
+   * - r03 (first route)
+     - d55e87a
+     - GDS
+     - +122.2
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 600 router markers
+     - 99,026
+     - 67.3%
+   * - r04 (first sign-off)
+     - d55e87a
+     - whole sign-off, stopped
+     - +122.2
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 600 router markers
+     - 99,026
+     - 67.3%
+   * - r05 (clean route)
+     - ea515cd
+     - GDS
+     - +100.3
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - about 99,000
+     - 67%
+   * - r06 (throughput)
+     - 4fe8e22
+     - bench, synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 98,115 after synthesis
+     - -
+   * - r07 (whole sign-off)
+     - 8d59f33
+     - whole sign-off
+     - +86.1
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 109,004 placed
+     - 74.2%
 
-Records:
 
-.. toctree::
+Records, one a run:
 
-   r01_lane_count
-   r02_first_placement
+- r01_lane_count.rst
+- r02_first_placement.rst
+- r03_first_route.rst
+- r04_first_signoff.rst
+- r05_clean_route.rst
+- r06_throughput.rst
+- r07_signoff.rst
