@@ -278,6 +278,15 @@ and the bench run (by its plusarg), assertion or flow check that covers it.
      - Fixed. The grid's effective resistance is held to 81 mOhm per rail,
        which keeps 2.4% at the top of the estimate.
      - Sign-off's power and ir checks at SS with the real bump map
+   * - F7 A prefetched entry survives into the next stream
+     - Serious
+     - A bank takes a prefetched backpointer entry after END has cleared the
+       tables and before the stream stops. START then sets every reference
+       byte free and refills the free list with that entry too, so it is
+       handed out twice and a surviving history takes another word's entry.
+     - Fixed. START clears the banks as END does, which drops the
+       prefetched entry.
+     - ``test=restart``, a stream started right after another one ends
 
 The review also found sound the score SRAM addressing, the count SRAMs'
 capacity of 2048 bytes, the highest meeting point as the deepest common entry,

@@ -472,6 +472,11 @@ Sizes and margins
      - Lets the scan run ahead of the stabilizer, whose walks take two cycles
        for each backpointer read and can fall about 200 survivors behind the
        scan in a full-beam frame. When the queue is full the scan waits.
+   * - Commit queue (request issue to reference counter)
+     - 16 entries
+     - Lets the scan run on while the reference pipeline serves the sweeper.
+       A commit of an entry already committed in the same frame is dropped,
+       since it leaves the byte unchanged.
    * - Allocations held in the backpointer store
      - 2 per bank
      - A bank can win its next word insert while the previous allocation
@@ -691,7 +696,8 @@ Units
        outstanding requests in order, and sends commits and survivors.
    * - ``bank_crossbar``
      - Routes lane candidates and the start token into four bank queues and
-       computes the registered credit check.
+       computes the credit check, which each lane registers into its
+       ``ready``.
    * - ``token_bank`` (x 4)
      - Holds the current and next tables, inserts with bounded linear
        probing and in-flight forwarding, keeps the epsilon work list and the

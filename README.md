@@ -8,43 +8,56 @@ reference counts and a sweeper, and a stabilizer that emits a word as soon as
 every surviving hypothesis agrees on it. It is one flat level,
 `wfst_decoder`, in ASAP7 at 850 MHz with 13 SRAM macros.
 
-![Placed layout, run r02](runs/r02_placed.png)
+![Routed layout, run r07](runs/r07_routed.png)
 
-The design is **not signed off**. The figures below come from commit 5f2e741
-(layout, run r02) and from the testbench at the same RTL.
+The design is **not signed off**. The figures below come from the whole
+sign-off run r07 of commit 8d59f33 and from the testbench at that RTL.
+Figures that rest on the SRAM power figures of the requirements are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV, setup | 1176 ps, WNS >= 0 | +61.5 ps after placement, ideal clocks | r02 |
-| Hold at SS and FF | >= 0 | not measured (no clock tree yet) | |
-| Clock insertion / skew at SS | 350 ps / 80 ps | not measured (no clock tree yet) | |
-| SLVT share | at most 35% of cells | 0.8% | r02 |
-| Sustained rate, full-beam frames | 1.2 arcs per cycle (0.6 per lane) | 0.871 | bench `test=workload` |
-| Static IR drop per rail | 3% at 1.25 x workload power (2.4% at it) | not measured | |
-| Standard cells | about 50,000 planned, 100,000 limit | 81,599 after synthesis | r01 |
-| Utilization at RTL freeze | 53% | 65% on the first 205 um outline | r02 |
-| Signal layers | M1 to M7 | M1 to M7 | r02 |
+| Core clock, setup, SS with 5% OCV | 1176 ps, slack >= 0 | +86 ps (func), +975 ps (shift) | r07 |
+| Hold, SS and FF | slack >= 0 | +9.6 ps (FF), +28.4 ps (SS) | r07 |
+| Clock insertion / skew, SS | 350 ps / 80 ps | 246 ps mean arrival, 35 ps skew (sign-off); 280 ps / 53 ps at the slowest pin (project script) | r07 |
+| SLVT share | at most 35% of cells | 0.7% of 109,004 cells (project script on the final DEF) | r07 |
+| Sustained rate, full-beam frames | 1.2 arcs per cycle (0.6 per lane) | 1.220 (0.61 per lane) | bench `test=workload` |
+| Static IR drop per rail at the workload's power | 2.4% (3% at 1.25 times) | 4.17% VDD, 4.95% VSS at 71.2 mW (estimate) | r07 |
+| Power, peak workload | | 71.2 mW, 37.7 mW of it in the SRAMs (estimate) | r07 |
+| Standard cells | about 50,000 planned, 100,000 limit | 98,102 after synthesis | r07 |
+| Utilization at RTL freeze | 53% | 74.2% on the first 205 um outline | r07 |
+| Router markers, DRC, LVS | none | 0, 0, clean | r07 |
+| Coverage, lines / branches | 90% / 90% | 98.5% / 95.4% | r07 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 23 / 19 with the current bench (18 / 18 in r07) | bench of commit 6c1958a |
 
 ## Status
 
 Closed:
 - The specification (`doc/spec.rst`), the interface (`doc/interface.rst`)
-  and the review table (`doc/design_review.rst`).
+  and the review table (`doc/design_review.rst`), with the cases of the
+  second review (S1 to S6) settled.
 - The full RTL at two lanes with all 13 macros, the reference model, the
-  top-level testbench with ten runs, and unit benches.
-- Constraints for the `func` and `shift` modes, synthesis, and the layout
-  flow through detailed placement with eight scan chains.
+  top-level testbench with twelve runs (all passing), and unit benches.
+- Constraints for the `func` and `shift` modes, synthesis, floorplan, grid,
+  scan (eight chains), clock tree on the planned trunk and risers, routing
+  and the GDS. Setup and hold are met in both modes at SS, TT and FF.
 - The lane count (r01): no count comes near 50,000, and two lanes stay.
+- The project's own checks: scan shift through every chain, the four-state
+  reset simulation, the SLVT share, the clock insertion and skew report and
+  the IR drop at 1.25 times the workload's power (`make own-checks`).
 
-Open:
-- Sustained rate 0.871 arcs per cycle against 1.2.
-- Bench runs `test=ahb` (START and END in one transfer) and one seed of
-  `test=resets` fail.
-- Review findings F4 and F5 (`doc/design_review.rst`) are open.
-- Clock tree, routing, GDS and the whole sign-off have not run.
-- Utilization is 65%; the outline is set again at RTL freeze.
-
-The open items with their figures are in `signoff/pending`.
+Open (each stands in `signoff/pending` with its figure):
+- Static IR drop is 4.2% and 5.0% against 2.4%. The grid needs M8 straps
+  between the bump rows and out to the north and south edges (r07).
+- The mutant check catches 23 of 30 against 26.
+- The sustained rate meets the goal on the workload's seed only; seeds 2
+  to 5 give 1.106 to 1.224 (r06).
+- Review findings F4 and F5 are open.
+- Utilization is 74%; the outline is to be set again from 53% at RTL
+  freeze, which has not been declared.
+- No whole sign-off run has been recorded with `--record`.
+- The hand-off views (LEF abstract, Liberty timing model, SPEF and the
+  hand-off SDC) have no make target yet; the GDS and netlist are built.
 
 ## Use
 
@@ -57,13 +70,22 @@ sign-off command's function checks (lock, design, bench and mutants) on the
 RTL, and runs the flow through global placement with its constraint, macro,
 supply, floorplan and scan checks, the equivalence proof of that netlist
 against the RTL, and the sign-off command's early checks on the placed
-design. `make place` runs the flow through detailed placement, and
-`make bench` the top-level testbench alone.
+design. Other targets:
 
-The project needs the installed `signoff` command, which is its sign-off,
-Verilator, OpenROAD, and the synthesis, place-and-route, simulation and
-equivalence tools named in `tools/README.rst`, with the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`.
+| Target | What it does |
+|---|---|
+| `make place` | Synthesis through detailed placement |
+| `make final` (in `flow/flow.mk`) | Clock tree, routing, fill, GDS, pictures and the clock report |
+| `make bench` | The top-level testbench, all runs |
+| `make own-checks` | The project's own checks on the latest layout |
+| `make signoff-function` | The sign-off command's lock, design, bench and mutant checks |
+
+The whole sign-off is `signoff run signoff/wfst_decoder.toml` on a
+built layout. The project needs the installed `signoff` command, which is
+its sign-off, Verilator, OpenROAD and KLayout, and the synthesis,
+place-and-route, simulation and equivalence tools named in
+`tools/README.rst`, with the ASAP7 platform of OpenROAD-flow-scripts under
+`$FLOW_HOME`.
 
 ## Layout of the repository
 
@@ -71,10 +93,10 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 |---|---|
 | `rtl/` | The RTL, one module per file; `sim/` holds the macro models |
 | `model/`, `tb/` | Reference model and top-level testbench |
-| `tests/` | Unit benches, the model self-test and test cases |
+| `tests/` | Unit benches, the model self-test, the scan and four-state checks and test cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Layout stages, settings, bump map and checks |
 | `tools/` | Tool include, synthesis script and tool notes |
-| `signoff/` | Sign-off configuration, locked limits and open items |
+| `signoff/` | Sign-off configuration, locked limits, bump feed points and open items |
 | `doc/` | Specification, interface and review table |
 | `runs/` | Table of runs and a record of each run that decided something |
