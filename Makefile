@@ -48,3 +48,13 @@ check-tools:
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 	@echo "check-tools: every tool found"
+
+# Every stage to the GDS, the whole sign-off, then the project's own checks
+# on the final layout. The sign-off verdict is kept, so the own checks run
+# even when it fails, and the target fails if either does.
+.PHONY: signoff
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/wfst_decoder; echo $$? > build/signoff/verdict.rc
+	$(MAKE) own-checks clock-report SCAN_NETLIST=$(FLOW_OUT)/6_final.v VT_INPUT=$(FLOW_OUT)/6_final.def \
+	  IR_REPORT=build/signoff/wfst_decoder/report.json
+	@test "$$(cat build/signoff/verdict.rc)" = 0
