@@ -20,7 +20,10 @@ set die_area {0 0 205 205}
 set core_area {2 2 203 203}
 set site asap7sc7p5t
 set macro_halo 2.0
-set utilization_max 70.0
+# Utilization ceiling of the first outline, which routed without a marker at
+# 74% (run r07). The 53% target belongs to the outline that is set at RTL
+# freeze and is not checked here yet.
+set utilization_max 75.0
 
 # Macro places by region: master, instance pattern, lower left x y, orientation.
 # Within a column the instances stack upward in the order of their paths. The
