@@ -91,7 +91,16 @@ reached.
      - 0 router markers, 0 DRC
      - 109,004 placed
      - 74.2%
-
+   * - r08 (whole sign-off)
+     - d083a85
+     - whole sign-off, recorded
+     - +113.8
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 107,428 placed
+     - 74.0%
 
 Records, one a run:
 
@@ -102,3 +111,4 @@ Records, one a run:
 - r05_clean_route.rst
 - r06_throughput.rst
 - r07_signoff.rst
+- r08_signoff.rst

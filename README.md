@@ -8,27 +8,29 @@ reference counts and a sweeper, and a stabilizer that emits a word as soon as
 every surviving hypothesis agrees on it. It is one flat level,
 `wfst_decoder`, in ASAP7 at 850 MHz with 13 SRAM macros.
 
-![Routed layout, run r07](runs/r07_routed.png)
+![Routed layout, run r08](runs/r08_routed.png)
 
 The design is **not signed off**. The figures below come from the whole
-sign-off run r07 of commit 8d59f33 and from the testbench at that RTL.
+sign-off run r08 of commit d083a85 and from the testbench at that RTL.
+Later commits change only documents, run records and the floorplan check's
+utilization ceiling.
 Figures that rest on the SRAM power figures of the requirements are
 estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, SS with 5% OCV | 1176 ps, slack >= 0 | +86 ps (func), +975 ps (shift) | r07 |
-| Hold, SS and FF | slack >= 0 | +9.6 ps (FF), +28.4 ps (SS) | r07 |
-| Clock insertion / skew, SS | 350 ps / 80 ps | 246 ps mean arrival, 35 ps skew (sign-off); 280 ps / 53 ps at the slowest pin (project script) | r07 |
-| SLVT share | at most 35% of cells | 0.7% of 109,004 cells (project script on the final DEF) | r07 |
+| Core clock, setup, SS with 5% OCV | 1176 ps, slack >= 0 | +114 ps (func), +1008 ps (shift) | r08 |
+| Hold, SS and FF | slack >= 0 | +8.2 ps (FF), +12.9 ps (SS) | r08 |
+| Clock insertion / skew, SS | 350 ps / 80 ps | 264 ps mean arrival, 27 ps skew (sign-off); 288 ps / 35 ps at the slowest pin (project script) | r08 |
+| SLVT share | at most 35% of cells | 0.9% of 107,428 cells (project script on the final DEF) | r08 |
 | Sustained rate, full-beam frames | 1.2 arcs per cycle (0.6 per lane) | 1.220 (0.61 per lane) | bench `test=workload` |
-| Static IR drop per rail at the workload's power | 2.4% (3% at 1.25 times) | 4.17% VDD, 4.95% VSS at 71.2 mW (estimate) | r07 |
-| Power, peak workload | | 71.2 mW, 37.7 mW of it in the SRAMs (estimate) | r07 |
-| Standard cells | about 50,000 planned, 100,000 limit | 98,102 after synthesis | r07 |
-| Utilization at RTL freeze | 53% | 74.2% on the first 205 um outline | r07 |
-| Router markers, DRC, LVS | none | 0, 0, clean | r07 |
-| Coverage, lines / branches | 90% / 90% | 98.5% / 95.4% | r07 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 23 / 19 with the current bench (18 / 18 in r07) | bench of commit 6c1958a |
+| Static IR drop per rail at the workload's power | 2.4% (3% at 1.25 times) | 4.03% VDD, 5.01% VSS at 71.4 mW (estimate) | r08 |
+| Power, peak workload | | 71.4 mW, 37.9 mW of it in the SRAMs (estimate) | r08 |
+| Standard cells | about 50,000 planned, 100,000 limit | 97,544 after synthesis | r08 |
+| Utilization at RTL freeze | 53% | 74.0% on the first 205 um outline | r08 |
+| Router markers, DRC, LVS | none | 0, 0, clean | r08 |
+| Coverage, lines / branches | 90% / 90% | 99.0% / 96.7% | r08 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 24 / 19 | r08 |
 
 ## Status
 
@@ -47,15 +49,14 @@ Closed:
   the IR drop at 1.25 times the workload's power (`make own-checks`).
 
 Open (each stands in `signoff/pending` with its figure):
-- Static IR drop is 4.2% and 5.0% against 2.4%. The grid needs M8 straps
-  between the bump rows and out to the north and south edges (r07).
-- The mutant check catches 23 of 30 against 26.
+- Static IR drop is 4.0% and 5.0% against 2.4%. The grid needs M8 straps
+  between the bump rows and out to the north and south edges (r07, r08).
+- The mutant check catches 24 of 30 against 26.
 - The sustained rate meets the goal on the workload's seed only; seeds 2
   to 5 give 1.106 to 1.224 (r06).
 - Review findings F4 and F5 are open.
 - Utilization is 74%; the outline is to be set again from 53% at RTL
   freeze, which has not been declared.
-- No whole sign-off run has been recorded with `--record`.
 - The hand-off views (LEF abstract, Liberty timing model, SPEF and the
   hand-off SDC) have no make target yet; the GDS and netlist are built.
 
