@@ -843,14 +843,14 @@ module wfst_tb;
   endfunction
 
   // a parent whose 40 children leave the beam one by one while a rival floods the pool, taken
-  // in the start pass or, with a lead state, at parent_frame
+  // in the start pass or, with an approach state, at parent_frame
   function automatic wfst_plan fan_plan(string name, int unsigned graph_seed, int parent_frame);
     wfst_rng gr;
     wfst_graph_builder gb;
     wfst_gate_scores scores;
     wfst_plan p;
     int unsigned root;
-    int unsigned lead;
+    int unsigned approach;
     int unsigned parent;
     int unsigned rival;
     int unsigned crossing[40];
@@ -860,7 +860,7 @@ module wfst_tb;
     gr = new(graph_seed);
     gb = new(gr);
     root = gb.new_state();
-    lead = gb.new_state();
+    approach = gb.new_state();
     parent = gb.new_state();
     rival = gb.new_state();
     foreach (child[i]) begin
@@ -871,9 +871,9 @@ module wfst_tb;
       leaf[i] = gb.new_state();
     gb.graph.add_arc(root, 1, arc(rival, 0, 0, 5));
     if (parent_frame > 0) begin
-      gb.graph.add_arc(root, 1, arc(lead, 0, 0, 0));
-      gb.graph.add_arc(lead, 0, arc(lead, 4, 0, 0));
-      gb.graph.add_arc(lead, 0, arc(parent, 3, 'h0A01, 0));
+      gb.graph.add_arc(root, 1, arc(approach, 0, 0, 0));
+      gb.graph.add_arc(approach, 0, arc(approach, 4, 0, 0));
+      gb.graph.add_arc(approach, 0, arc(parent, 3, 'h0A01, 0));
     end else begin
       gb.graph.add_arc(root, 1, arc(parent, 0, 'h0A01, 0));
     end
@@ -890,7 +890,7 @@ module wfst_tb;
       gb.graph.add_arc(rival, 0, arc(leaf[i], 2, 'h0D00 + i, 10 + i));
     gb.finish();
 
-    // the lead loops until parent_frame, where it crosses into the parent
+    // the approach loops until parent_frame, where it crosses into the parent
     scores = new;
     scores.gate(3, 255);
     scores.gate(4, 255);
