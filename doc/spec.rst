@@ -104,7 +104,10 @@ the 8-bit score of frame ``f``. The candidate passes the running beam test
 when its cost is at most ``sat(running_best + BEAM)`` and is discarded
 otherwise. ``running_best`` is the lowest cost of a winning insert so far in
 the frame. It is 0xFFFF when the emitting pass starts, and it may lag the
-banks by a few cycles, which only loosens the test. A candidate that passes
+banks by a few cycles, which only loosens the test. A candidate whose sum
+before saturation is 0xFFFF or more is discarded whatever the beam, so no
+table ever holds the cost 0xFFFF and a source that improves always gives its
+destinations a strictly lower candidate. A candidate that passes
 goes to the queue of its bank with its state, its cost, the source's
 backpointer and parent, the output word and the flag that says whether the
 destination has epsilon arcs.
@@ -122,8 +125,8 @@ list unless the slot is already there, so a slot is listed at most once.
 The pass takes a listed slot, reads its token (cost ``c``, backpointer and
 parent), clears the pending flag and sends a request for the epsilon arcs of
 the token's state. Each beat of the answer gives a candidate of cost
-``sat(c + weight)``, which goes through the same running beam test and
-insert. A token that improves during the pass is listed again, so the pass
+``sat(c + weight)``, which goes through the same running beam and
+saturation tests and insert. A token that improves during the pass is listed again, so the pass
 ends at the shortest-path epsilon closure within the beam. The pass ends when
 the work lists are empty and nothing is in flight. The order in which listed
 slots are taken is free.
@@ -349,9 +352,10 @@ All survivors descend from ``S``, so no entry below ``S`` that a survivor
 holds can be older than ``H``, which is the oldest end frame below ``S``. The
 horizon rule also frees saturated entries, whose counts cannot return to 0.
 The modular comparisons are exact while the live end frames span less than
-2048 frames. The forced move at 1024 frames keeps them within that window
-with 1023 frames to spare, and a sweeper lap takes a few thousand cycles,
-which is far shorter than one frame in real time.
+2048 frames. The forced move, taken one frame after the horizon is 1024
+frames old, keeps them within that window with 1022 frames to spare, and a
+sweeper lap takes a few thousand cycles, which is far shorter than one frame
+in real time.
 
 Stabilization
 -------------
@@ -421,14 +425,24 @@ the pool for one sweeper lap at most.
 Forced move
 -----------
 
-If ``age(H) >= 1024`` at the end of a frame's stabilization, the stabilizer
-moves ``S`` to ``best_bp`` and sends the words on the path from the old ``S``
-down to ``best_bp``. The next emitting scan then keeps only the tokens whose
-backpointer equals ``best_bp``, on top of the beam and cutoff tests. The
-sweeper keeps the old horizon until that scan and its stabilization are
+If ``age(H) >= 1024`` at the end of a frame's stabilization, a forced move is
+pending. The next emitting scan then keeps only the tokens whose backpointer
+equals ``best_bp`` as recorded at the swap just before that scan, on top of
+the beam and cutoff tests. The best token of that table holds this entry and
+passes both tests, so at least one token is kept. The stabilization that
+follows finds every survivor on that entry, so it moves ``S`` down to it and
+sends the words on the path as in an ordinary frame. START and END clear a
+pending move.
+
+The sweeper keeps the old horizon until that scan and its stabilization are
 complete, and the new horizon comes from that stabilization. The old horizon
 protects the entries that tokens not yet dropped still hold, so no such entry
 is freed and reused under a token that the scan would then keep.
+
+Note that the move is taken one frame after the horizon reaches 1024 frames.
+Taken at once, with ``best_bp`` of the frame just stabilized, it can keep no
+token at all, because that entry's token can lose its state to a cheaper
+token while its other successors all cross word arcs.
 
 Resets
 ------
