@@ -892,15 +892,21 @@ Floorplan and clocking
 Outline
 -------
 
-The first outline is 205 by 205 um, with the core from (2, 2) to (203, 203),
-which is 40,401 um2. The macros take 12,376 um2 (8 x 16.72 x 42, 2 x 16.72 x
-84, 20.33 x 166.6 and 2 x 8.36 x 33.6). About 9,000 um2 of cells after scan
-and repair gives ``(12,376 + 9,037) / 40,401 = 53%`` utilization. The outline
-is set again at RTL freeze from the placed design's figures at 53%
-utilization.
+The outline was set at RTL freeze from the placed design of run r08 (commit
+d083a85) on the first 205 by 205 um outline. After detailed placement that
+design held 29,482 um2 of cells and macros (12,376 um2 of macros, 8 x 16.72 x
+42, 2 x 16.72 x 84, 20.33 x 166.6 and 2 x 8.36 x 33.6, and 17,106 um2 of
+cells with scan, taps and repair buffers). At 53% utilization it needs a core
+of ``29,482 / 0.53 = 55,626`` um2, a square of 235.9 um. The core is
+therefore 236 by 236 um, from (2, 2) to (238, 238), and the die is 240 by 240
+um (57,600 um2). The rows snap the core to 55,610 um2.
 
 Macros stand upright, with their pins (all on the left edge, on M4) facing the
-logic they serve. The token-table and score macros of a column abut. A channel
+logic they serve. The macros of a column stand 0.48 um apart, so that no wire
+on an end pin comes within the spacing rule of the neighbour's obstruction,
+and the two banks of a column stand 2.4 um apart, because their end pins
+overflowed a narrower slot in global routing. Global routing keeps the
+0.48 um slots free on M2 to M4, and M5 to M7 cross the macros. A channel
 between columns, or between a macro and logic that it does not serve, is at
 least 20 um wide.
 
@@ -912,42 +918,43 @@ least 20 um wide.
      - Place (x, y in um)
      - Contents
    * - West edge
-     - x 2 to 22.33, y 36 to 202.6
+     - x 2 to 22.33, y 40 to 206.6
      - Backpointer SRAM, mirrored so its pins face east
    * - Store channel
-     - x 22.33 to 47
+     - x 22.33 to 54
      - ``bp_store``, ``ref_counter``, ``bp_sweeper``
    * - Count SRAMs
-     - x 47 to 55.36, y 80 to 113.6 and 134 to 167.6
+     - x 54 to 62.36, y 86 to 119.6 and 140 to 173.6
      - Both count SRAMs, pins facing west into the channel
    * - South-west band
-     - x 22.33 to 96, y 2 to 36
+     - x 22.33 to 112, y 2 to 40
      - ``stabilizer``, ``word_output``, word pins
    * - South band
-     - x 96 to 203, y 2 to 20
+     - x 112 to 238, y 2 to 30
      - ``ahb_regs``, crossings, AHB and test pins, clock trunk
    * - Center
-     - x 55.36 to 96
+     - x 62.36 to 112
      - ``frame_sequencer``, ``prune_control``, ``arc_requester``
    * - Bank column A
-     - x 96 to 112.72, y 20 to 188
-     - Banks 0 and 1 (current over next, abutting), pins facing east
+     - x 112 to 128.72, y 30 to 201.36
+     - Bank 0 at y 30 to 114.48 and bank 1 at y 116.88 to 201.36, each
+       current over next, pins facing east
    * - Bank channel
-     - x 112.72 to 142
+     - x 128.72 to 164
      - Four ``token_bank`` pipelines and ``bank_crossbar``
    * - Bank column B
-     - x 142 to 158.72, y 20 to 188
-     - Banks 2 and 3, pins facing west
+     - x 164 to 180.72, y 30 to 201.36
+     - Banks 2 and 3, placed as in column A, pins facing west
    * - Score column
-     - x 158.72 to 175.44, abutting column B
-     - Lane 0's score SRAM at y 20 to 104, lane 1's at y 104 to 188, pins
-       facing east
+     - x 180.72 to 197.44, abutting column B
+     - Lane 0's score SRAM at y 30 to 114, lane 1's at y 114.48 to 198.48,
+       pins facing east
    * - Lane strip
-     - x 175.44 to 203
+     - x 197.44 to 238
      - Lane 0 in the south half, lane 1 in the north, arc pins on the east
        edge
    * - North band
-     - y 188 to 203, east of x 96
+     - y 201.36 to 238, east of x 112
      - ``score_loader``, score pins on the north edge
 
 The arc ports are on the east edge, the score stream on the north edge, and
@@ -959,11 +966,11 @@ Clock tree
 ----------
 
 The clock enters at the southwest corner and must reach the lanes and banks on
-the far side, about 200 um east and up to 190 um north. The south band below
-y 20 is kept free of macros for the trunk, which runs east in M6 and M7 with a
+the far side, about 215 um east and up to 236 um north. The south band below
+y 30 is kept free of macros for the trunk, which runs east in M6 and M7 with a
 double-width, double-space rule. M7 risers climb the store channel, the bank
-channel and the lane strip to about y 110, and the taps sit there, so the
-tree builder climbs no more than about 90 um. The tree is built from the
+channel and the lane strip to y 120, the middle of the core, and the taps sit
+there, so the tree builder reaches no more than about 118 um up or down. The tree is built from the
 root with the trunk as its top level, and taps near the root are padded to
 match the far ones. The SRAM clock pins join the register tree after the
 trunk is built. The ``hclk`` tree stays in the south band.
@@ -978,13 +985,13 @@ split as follows.
    * - Part
      - Budget
      - Basis
-   * - Trunk (root buffer and about 190 um east)
+   * - Trunk (root buffer and about 215 um east)
      - 120 ps
      - Repeaters about every 50 um on wide M7
-   * - Riser (about 90 um north to the tap)
+   * - Riser (about 110 um north to the tap)
      - 70 ps
      - Two repeaters and the tap buffer
-   * - Leaves (tap to register or macro pin, up to 90 um)
+   * - Leaves (tap to register or macro pin, up to 118 um)
      - 160 ps
      - Three buffer levels and the clock gate
    * - Insertion

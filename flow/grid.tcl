@@ -44,15 +44,18 @@ foreach layer {M5 M6 M7} {
 # Put a VDD and a VSS strap under every bump row (M8) and column (M9), the
 # VDD strap on the low side of the bump centre and the VSS strap on the high
 # side, so that each bump of the checkerboard lands on a strap of its own net.
-# Stripe offsets count to the strap's centre line from the core's corner.
+# Three more pairs lie between bump rows and between bump columns, because a
+# pair at the bump pitch alone left the mesh too resistive between the bumps
+# and beyond the outer ones. Stripe offsets count to the strap's centre line
+# from the core's corner, and start with the lowest pair inside the core.
 set core [[ord::get_db_block] getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
 set pair_spacing [expr {2 * $strap_pair_offset - $strap_m8_m9_width}]
-set m8_offset [expr {$origin_y - $strap_pair_offset - $core_y}]
-set m9_offset [expr {$origin_x - $strap_pair_offset - $core_x}]
-add_pdn_stripe -grid core -layer M8 -width $strap_m8_m9_width -spacing $pair_spacing -pitch $bump_pitch -offset $m8_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $strap_m8_m9_width -spacing $pair_spacing -pitch $bump_pitch -offset $m9_offset -starts_with POWER
+set m8_offset [expr {fmod($origin_y - $strap_pair_offset - $core_y, $strap_m8_m9_pitch)}]
+set m9_offset [expr {fmod($origin_x - $strap_pair_offset - $core_x, $strap_m8_m9_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width $strap_m8_m9_width -spacing $pair_spacing -pitch $strap_m8_m9_pitch -offset $m8_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $strap_m8_m9_width -spacing $pair_spacing -pitch $strap_m8_m9_pitch -offset $m9_offset -starts_with POWER
 
 # Join the layers. The cut pitches above M6 keep the via arrays within the
 # kit's cut spacing, which the default arrays break.

@@ -7,6 +7,41 @@ foreach {layer share} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
 
+# Close the slots between stacked macros to global routing below M5, short of
+# the pin edge. Wires that crossed a column through a 0.48 um slot overflowed
+# there, and M5 to M7 cross the macros with room to spare.
+set block [ord::get_db_block]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set slots 0
+foreach lower $macros {
+  foreach upper $macros {
+    set low [$lower getBBox]
+    set high [$upper getBBox]
+    set gap [expr {[$high yMin] - [$low yMax]}]
+    if {[$low xMin] != [$high xMin] || [$low xMax] != [$high xMax] || $gap <= 0 || $gap > [ord::microns_to_dbu $slot_gap_max]} {
+      continue
+    }
+    set x_min [ord::dbu_to_microns [$low xMin]]
+    set x_max [ord::dbu_to_microns [$low xMax]]
+    if {[string match *Y [$lower getOrient]]} {
+      set x_max [expr {$x_max - $slot_pin_clearance}]
+    } else {
+      set x_min [expr {$x_min + $slot_pin_clearance}]
+    }
+    set region [list $x_min [ord::dbu_to_microns [$low yMax]] $x_max [ord::dbu_to_microns [$high yMin]]]
+    foreach layer $slot_layers {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+    }
+    incr slots
+  }
+}
+puts "closed $slots slots between stacked macros on $slot_layers"
+
 # Count the overflowing edges that a congestion report lists, and stop on any
 proc check_overflow {file} {
   set overflows 0

@@ -16,14 +16,14 @@ set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/
 set dont_use {*_ASAP7_75t_R DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFL* DHL* DLL*}
 
 # Floorplan
-set die_area {0 0 205 205}
-set core_area {2 2 203 203}
+set die_area {0 0 240 240}
+set core_area {2 2 238 238}
 set site asap7sc7p5t
 set macro_halo 2.0
-# Utilization ceiling of the first outline, which routed without a marker at
-# 74% (run r07). The 53% target belongs to the outline that is set at RTL
-# freeze and is not checked here yet.
-set utilization_max 75.0
+# The outline comes from 53% utilization of the placed cells and macros at
+# RTL freeze. The ceiling leaves room for the growth that repair and the tree
+# add after placement.
+set utilization_max 58.0
 
 # Macro places by region: master, instance pattern, lower left x y, orientation.
 # Within a column the instances stack upward in the order of their paths. The
@@ -31,31 +31,33 @@ set utilization_max 75.0
 # Stacked SRAMs stand 0.48 um (ten M4 tracks) apart, because their end pins lie
 # 48 nm inside the outline and a wire on one would break the 72 nm spacing to
 # the wide obstruction of an abutting neighbour.
+# The two banks of a column stand 2.4 um apart, because the pins at the ends
+# of both overflowed the 0.48 um slot between them in global routing.
 set macro_places {
-  {fakeram7_2048x39   u_bp_store.*          2.0    36.0   MY}
-  {fakeregfile_128x64 u_ref_counter.*       47.0   80.0   R0}
-  {fakeregfile_128x64 u_ref_counter.*       47.0   134.0  R0}
-  {fakeram_256x64     gen_bank?0?.u_bank.*  96.0   20.0   MY}
-  {fakeram_256x64     gen_bank?0?.u_bank.*  96.0   62.48  MY}
-  {fakeram_256x64     gen_bank?1?.u_bank.*  96.0   104.96 MY}
-  {fakeram_256x64     gen_bank?1?.u_bank.*  96.0   147.44 MY}
-  {fakeram_256x64     gen_bank?2?.u_bank.*  142.0  20.0   R0}
-  {fakeram_256x64     gen_bank?2?.u_bank.*  142.0  62.48  R0}
-  {fakeram_256x64     gen_bank?3?.u_bank.*  142.0  104.96 R0}
-  {fakeram_256x64     gen_bank?3?.u_bank.*  142.0  147.44 R0}
-  {fakeram_256x128    gen_lane?0?.u_lane.*  158.72 20.0   MY}
-  {fakeram_256x128    gen_lane?1?.u_lane.*  158.72 104.48 MY}
+  {fakeram7_2048x39   u_bp_store.*          2.0    40.0   MY}
+  {fakeregfile_128x64 u_ref_counter.*       54.0   86.0   R0}
+  {fakeregfile_128x64 u_ref_counter.*       54.0   140.0  R0}
+  {fakeram_256x64     gen_bank?0?.u_bank.*  112.0  30.0   MY}
+  {fakeram_256x64     gen_bank?0?.u_bank.*  112.0  72.48  MY}
+  {fakeram_256x64     gen_bank?1?.u_bank.*  112.0  116.88 MY}
+  {fakeram_256x64     gen_bank?1?.u_bank.*  112.0  159.36 MY}
+  {fakeram_256x64     gen_bank?2?.u_bank.*  164.0  30.0   R0}
+  {fakeram_256x64     gen_bank?2?.u_bank.*  164.0  72.48  R0}
+  {fakeram_256x64     gen_bank?3?.u_bank.*  164.0  116.88 R0}
+  {fakeram_256x64     gen_bank?3?.u_bank.*  164.0  159.36 R0}
+  {fakeram_256x128    gen_lane?0?.u_lane.*  180.72 30.0   MY}
+  {fakeram_256x128    gen_lane?1?.u_lane.*  180.72 114.48 MY}
 }
 
 # Pins by edge: pattern, edge, start and end along the edge in um
 set pin_places {
-  {{arc0_*}                    right  20  98}
-  {{arcreq_*}                  right  98  110}
-  {{arc1_*}                    right  110 188}
-  {{score_*}                   top    96  203}
-  {{word_*}                    bottom 24  94}
-  {{hclk hresetn ahb_*}        bottom 98  170}
-  {{scan_en test_mode scan_*}  bottom 172 202}
+  {{arc0_*}                    right  30  114}
+  {{arcreq_*}                  right  114 126}
+  {{arc1_*}                    right  126 210}
+  {{score_*}                   top    112 238}
+  {{word_*}                    bottom 26  110}
+  {{hclk hresetn ahb_*}        bottom 114 200}
+  {{scan_en test_mode scan_*}  bottom 202 237}
   {{rst_n}                     bottom 6   12}
 }
 # The core clock's pin sits on an M5 track (12 nm plus a multiple of 48 nm),
@@ -82,8 +84,9 @@ set strap_m5 {0.12 5.4 0.3}
 set strap_m6 {0.288 5.4 0.513}
 set strap_m7 {0.544 10.8 1.0}
 set strap_m8_m9_width 1.6
-set strap_pair_offset 4.0
+set strap_pair_offset 3.12
 set bump_pitch 50.0
+set strap_m8_m9_pitch 12.5
 set bump_origin {25.0 25.0}
 set bump_file flow/bumps.csv
 set cut_pitch_m6_m7 0.078
@@ -99,7 +102,7 @@ set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_root BUFx12f_ASAP7_75t_L
 
 # Placement
-set place_density 0.72
+set place_density 0.65
 set place_seed 1
 set timing_repair_setup_margin 0
 
@@ -111,8 +114,8 @@ set timing_repair_setup_margin 0
 # the slow corner against LVT.
 set clock_root {4.0 4.0}
 set clock_trunk_y 10.0
-set clock_tap_y 110.0
-set clock_risers {{store 34.5 0.0} {bank 127.4 96.0} {lane 189.0 158.72}}
+set clock_tap_y 120.0
+set clock_risers {{store 38.2 0.0} {bank 146.4 112.0} {lane 217.7 180.72}}
 set clock_trunk_layers M6-M7
 set clock_riser_layers M7-M7
 set clock_trunk_buffer BUFx24_ASAP7_75t_SL
@@ -138,6 +141,11 @@ set clock_slew_max 60
 # detailed router, the most on M2 and M3, where the cells' pins are reached.
 set global_route_adjustments {M2 0.5 M3 0.35 M4 0.15 M5 0.2 M6 0.1 M7 0.15}
 set global_route_iterations 100
+# Slots between stacked macros (up to this gap in um) that global routing
+# keeps off on these layers, up to this distance from the pin edge in um
+set slot_gap_max 1.0
+set slot_layers {M2 M3 M4}
+set slot_pin_clearance 1.0
 # Register files whose pins get a band without V4 and M5 in front of them, and
 # the band's reach out from the pins in um
 set pin_band_masters {fakeregfile_128x64}
