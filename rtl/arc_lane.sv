@@ -191,12 +191,18 @@ module arc_lane
   // registered here before the saturating add. The threshold may lag.
   logic [COST_BITS-1:0] best_near;
   logic [COST_BITS-1:0] beam_near;
+  logic [COST_BITS-1:0] beam_limit;
   logic [COST_BITS-1:0] threshold;
 
+  assign beam_limit = cost_add(best_near, beam_near);
+
+  // Hold the threshold below the saturated cost. A sum of 0xFFFF or more is
+  // discarded whatever the beam, and the cap folds that test into the beam
+  // compare instead of adding an all-ones test behind the sum.
   always_ff @(posedge clk) begin
     best_near <= running_best;
     beam_near <= beam;
-    threshold <= cost_add(best_near, beam_near);
+    threshold <= (beam_limit == COST_MAX) ? COST_MAX - 16'd1 : beam_limit;
   end
 
   // Select the label's score byte
@@ -224,12 +230,14 @@ module arc_lane
   assign majority = (operand_cost & operand_weight) | (operand_cost & operand_score) | (operand_weight & operand_score);
   assign save_carry = {majority, 1'b0};
 
-  // Resolve the sum and saturate
+  // Resolve the sum
+  // A candidate that passes the compare has a sum below 0xFFFF, so the
+  // candidate takes the low bits without a saturating select.
   logic [DIFF_BITS-1:0] full_sum;
   logic [COST_BITS-1:0] s1_total;
 
   assign full_sum = lookahead_add({1'b0, save_sum}, {1'b0, save_carry}, 1'b0);
-  assign s1_total = (full_sum[DIFF_BITS-1:COST_BITS] != '0) ? COST_MAX : full_sum[COST_BITS-1:0];
+  assign s1_total = full_sum[COST_BITS-1:0];
 
   // Test threshold minus sum in parallel with the sum
   // The difference adds the inverted save words, so their two correction ones
@@ -251,8 +259,7 @@ module arc_lane
   assign compare_carry = {compare_majority, 1'b1};
   assign difference = lookahead_add(compare_sum, compare_carry, 1'b1);
 
-  // A saturated sum passes only a saturated threshold.
-  assign within_beam = !difference[DIFF_BITS-1] || (threshold == COST_MAX);
+  assign within_beam = !difference[DIFF_BITS-1];
 
   // Stage 2: hand-off to the crossbar
   logic s2_valid;
@@ -309,6 +316,8 @@ module arc_lane
         else $error("arc_lane %0d: score write during a score read", LANE);
       assert (!(s0_valid && !req_valid))
         else $error("arc_lane %0d: beat without an outstanding request", LANE);
+      assert (!(s1_valid && within_beam && full_sum >= DIFF_BITS'(COST_MAX)))
+        else $error("arc_lane %0d: sum %0h passed the beam test", LANE, full_sum);
     end
   end
 

@@ -407,6 +407,8 @@ module arc_requester
       end
       assert (!(take && (source_token[grant_index].token.valid == 1'b0)))
         else $error("arc_requester: bank offered an empty slot");
+      assert (!(issue_go && !issue_pass && forced && (issue_record.bp != forced_bp)))
+        else $error("arc_requester: forced scan kept a token off entry %0d", forced_bp);
     end
   end
 

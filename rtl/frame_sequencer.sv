@@ -49,7 +49,6 @@ module frame_sequencer
   output logic [COST_BITS-1:0]  cutoff,
   output logic                  cutoff_valid,
   output logic                  forced,
-  output logic [BP_BITS-1:0]    forced_bp,
 
   output logic                  load_allowed,
   output logic                  emit_pass,
@@ -60,12 +59,10 @@ module frame_sequencer
   input  logic                  history_ready,
   input  logic                  stab_done,
   input  logic                  force_req,
-  input  logic [BP_BITS-1:0]    force_bp,
   input  logic                  final_done,
   input  logic                  ref_idle,
   output logic                  stab_begin,
   output logic [BP_BITS-1:0]    best_bp_prev,
-  output logic                  forced_active,
   output logic                  scan_finished,
   output logic                  final_req,
   output logic [BP_BITS-1:0]    final_bp,
@@ -191,7 +188,6 @@ module frame_sequencer
       cutoff <= '0;
       cutoff_valid <= 1'b0;
       forced <= 1'b0;
-      forced_bp <= '0;
     end else begin
       stream_start <= 1'b0;
       swap <= 1'b0;
@@ -285,6 +281,8 @@ module frame_sequencer
           end
         end
 
+        // Take a pending forced move into the next scan. That scan keeps only
+        // the tokens on best_bp_prev, which the swap has just taken.
         SEQ_FRAME_WAIT: begin
           if (stab_done && next_started) begin
             state <= SEQ_EMIT_PASS;
@@ -295,7 +293,6 @@ module frame_sequencer
             frame_begin <= 1'b1;
             stab_begin <= 1'b1;
             forced <= force_req;
-            forced_bp <= force_bp;
           end else if (stab_done && end_pending) begin
             state <= SEQ_END_CHECK;
             dwell <= '0;
@@ -358,7 +355,6 @@ module frame_sequencer
   assign pass_eps = (state == SEQ_EPS_PASS);
   assign emit_pass = (state == SEQ_EMIT_PASS);
   assign load_allowed = (state == SEQ_START_WAIT) || (state == SEQ_START_INSERT) || (state == SEQ_EPS_PASS) || (state == SEQ_CUTOFF) || (state == SEQ_SWAP_SETTLE) || (state == SEQ_FRAME_WAIT);
-  assign forced_active = forced;
   assign final_bp = best_bp_prev;
   assign final_empty = !best_valid_prev;
 
@@ -384,6 +380,8 @@ module frame_sequencer
         else $error("frame_sequencer: frame ended before the scan was handed over");
       assert (!(state == SEQ_FRAME_WAIT && !pipes_idle))
         else $error("frame_sequencer: activity between frames");
+      assert (!(state == SEQ_FRAME_WAIT && stab_done && next_started && forced && force_req))
+        else $error("frame_sequencer: forced move pending again right after a forced scan");
     end
   end
 

@@ -12,11 +12,9 @@ module stabilizer
   // frame control
   input  logic stab_begin,
   input  logic [BP_BITS-1:0] best_bp_prev,
-  input  logic forced_active,
   input  logic scan_finished,
   output logic stab_done,
   output logic force_req,
-  output logic [BP_BITS-1:0] force_bp,
 
   // survivors
   input  logic surv_valid,
@@ -90,7 +88,6 @@ module stabilizer
   logic [FRAME_BITS-1:0] horizon_q;
   logic [FRAME_BITS-1:0] stab_frame;
   logic [BP_BITS-1:0] best_q;
-  logic forced_q;
   logic scan_seen;
 
   // walks
@@ -119,7 +116,6 @@ module stabilizer
   logic [FRAME_BITS-1:0] new_horizon;
   logic [FRAME_BITS-1:0] horizon_age;
   logic forced_now;
-  logic [BP_BITS-1:0] force_target;
   logic force_next;
 
   // emission
@@ -193,7 +189,7 @@ module stabilizer
   end
 
   assign surv_take = surv_valid && surv_ready;
-  assign surv_stable = forced_q || surv_bp == stable_q;
+  assign surv_stable = surv_bp == stable_q;
   assign surv_repeat = |recent_hit;
   assign surv_push = surv_take && !surv_stable && !surv_repeat;
 
@@ -272,10 +268,10 @@ module stabilizer
   // the tag tells. Such a survivor would end its walk at once and change no
   // tag or flag, so only this one bit needs a second look-up.
   assign peek_slot = phase == PH_SURV && walking && step != WK_LOOK && surv_count != '0 && head_fresh;
-  assign peek_stop = peek_slot && (forced_q || tag[surv_head][0]);
+  assign peek_stop = peek_slot && tag[surv_head][0];
 
   // A survivor walk ends at the stable entry, a chain entry or a visited one.
-  assign surv_stop = forced_q || walk_entry == stable_q || look_tag != TAG_NONE;
+  assign surv_stop = walk_entry == stable_q || look_tag != TAG_NONE;
 
   always_comb begin
     surv_pop = 1'b0;
@@ -292,7 +288,7 @@ module stabilizer
     if (phase == PH_CHAIN && step == WK_LOOK && walk_entry != stable_q && look_tag == TAG_NONE) begin
       tag_we = 1'b1;
       tag_wvalue = TAG_CHAIN;
-    end else if (phase == PH_SURV && walking && step == WK_LOOK && !forced_q && walk_entry != stable_q) begin
+    end else if (phase == PH_SURV && walking && step == WK_LOOK && walk_entry != stable_q) begin
       if (look_tag == TAG_CHAIN) begin
         tag_we = 1'b1;
         tag_wvalue = TAG_HIT;
@@ -356,11 +352,10 @@ module stabilizer
     end
   end
 
-  // test the horizon for the forced move
+  // test the horizon for a pending forced move
   always_comb begin
     horizon_age = frame - new_horizon;
     forced_now = horizon_age >= FRAME_BITS'(1024);
-    force_target = forced_now ? best_q : top_entry;
   end
 
   // present the newest ring entry
@@ -418,7 +413,6 @@ module stabilizer
       force_req <= 1'b0;
       final_done <= 1'b0;
       walking <= 1'b0;
-      forced_q <= 1'b0;
       scan_seen <= 1'b0;
       ring_wp <= '0;
     end else begin
@@ -433,7 +427,6 @@ module stabilizer
             force_req <= 1'b0;
             stab_frame <= frame;
             best_q <= best_bp_prev;
-            forced_q <= forced_active;
             scan_seen <= scan_finished;
             chain_len <= '0;
             child_valid <= 1'b0;
@@ -443,7 +436,7 @@ module stabilizer
             walking <= 1'b0;
             walk_entry <= best_bp_prev;
             step <= WK_LOOK;
-            phase <= forced_active ? PH_SURV : PH_CHAIN;
+            phase <= PH_CHAIN;
           end else if (final_pending) begin
             final_mode <= 1'b1;
             target <= final_bp_q;
@@ -495,19 +488,16 @@ module stabilizer
               walking <= 1'b1;
               step <= WK_LOOK;
             end else if (scan_seen) begin
-              new_horizon <= stab_frame;
-              target <= stable_q;
-              force_next <= 1'b0;
-              phase <= forced_q ? PH_FINISH : PH_TOP;
+              phase <= PH_TOP;
             end
           end else begin
             case (step)
               WK_LOOK: begin
                 if (surv_stop) begin
-                  if (!forced_q && walk_entry == stable_q) begin
+                  if (walk_entry == stable_q) begin
                     s_hit <= 1'b1;
                   end
-                  if (!forced_q && walk_entry != stable_q && look_tag[1]) begin
+                  if (walk_entry != stable_q && look_tag[1]) begin
                     chain_hit_any <= 1'b1;
                   end
                   if (surv_count != '0) begin
@@ -589,15 +579,15 @@ module stabilizer
         end
 
         PH_FORCE: begin
-          target <= force_target;
+          target <= top_entry;
           force_next <= forced_now;
           final_mode <= 1'b0;
-          walk_entry <= force_target;
+          walk_entry <= top_entry;
           first_pass <= 1'b1;
           idx <= '0;
           ring_count <= '0;
           step <= WK_REQ;
-          phase <= force_target == stable_q ? PH_FINISH : PH_EMIT_WALK;
+          phase <= top_entry == stable_q ? PH_FINISH : PH_EMIT_WALK;
         end
 
         PH_EMIT_WALK: begin
@@ -654,7 +644,6 @@ module stabilizer
           stable_q <= target;
           horizon_q <= new_horizon;
           force_req <= force_next;
-          force_bp <= best_q;
           stab_done <= 1'b1;
           phase <= PH_IDLE;
         end
@@ -665,7 +654,7 @@ module stabilizer
       endcase
 
       // settle survivors that hold the stable entry
-      if (surv_take && !forced_q && surv_bp == stable_q) begin
+      if (surv_take && surv_bp == stable_q) begin
         s_hit <= 1'b1;
       end
     end

@@ -74,13 +74,11 @@ module wfst_decoder
   logic [COST_BITS-1:0] cutoff;
   logic cutoff_valid;
   logic forced;
-  logic [BP_BITS-1:0] forced_bp;
   logic load_allowed;
   logic emit_pass;
   logic frame_begin;
   logic stab_begin;
   logic [BP_BITS-1:0] best_bp_prev;
-  logic forced_active;
   logic scan_finished;
   logic final_req;
   logic [BP_BITS-1:0] final_bp;
@@ -191,7 +189,6 @@ module wfst_decoder
   logic [FRAME_BITS-1:0] horizon;
   logic stab_done;
   logic force_req;
-  logic [BP_BITS-1:0] force_bp;
   logic final_done;
   logic rec_valid;
   word_record_t rec_data;
@@ -361,7 +358,6 @@ module wfst_decoder
     .cutoff(cutoff),
     .cutoff_valid(cutoff_valid),
     .forced(forced),
-    .forced_bp(forced_bp),
     .load_allowed(load_allowed),
     .emit_pass(emit_pass),
     .frame_begin(frame_begin),
@@ -370,12 +366,10 @@ module wfst_decoder
     .history_ready(history_ready),
     .stab_done(stab_done),
     .force_req(force_req),
-    .force_bp(force_bp),
     .final_done(final_done),
     .ref_idle(ref_idle),
     .stab_begin(stab_begin),
     .best_bp_prev(best_bp_prev),
-    .forced_active(forced_active),
     .scan_finished(scan_finished),
     .final_req(final_req),
     .final_bp(final_bp),
@@ -522,7 +516,7 @@ module wfst_decoder
     .cutoff(cutoff),
     .cutoff_valid(cutoff_valid),
     .forced(forced),
-    .forced_bp(forced_bp),
+    .forced_bp(best_bp_prev),
     .arcreq_valid(arcreq_valid),
     .arcreq_data(arcreq_data),
     .arcreq_ready(arcreq_ready),
@@ -666,7 +660,6 @@ module wfst_decoder
     .frame(frame),
     .stab_begin(stab_begin),
     .best_bp_prev(best_bp_prev),
-    .forced_active(forced_active),
     .scan_finished(scan_finished),
     .surv_valid(surv_valid),
     .surv_bp(surv_bp),
@@ -681,7 +674,6 @@ module wfst_decoder
     .bp_rdata(bp_rdata),
     .stab_done(stab_done),
     .force_req(force_req),
-    .force_bp(force_bp),
     .final_done(final_done),
     .stable_entry(stable_entry),
     .horizon(horizon),

@@ -109,6 +109,7 @@ module arc_lane_tb;
   int           candidates = 0;
   int           discarded = 0;
   int           saturated = 0;
+  int           at_ceiling = 0;
   int           empties = 0;
   int           worst_latency = 0;
   int           gap_percent = 0;
@@ -140,10 +141,13 @@ module arc_lane_tb;
       item.expected.src_parent = request.parent;
       item.expected.word = arc_beat.word;
       item.expected.dest_eps = arc_beat.dest_eps;
-      item.makes_candidate = !arc_beat.empty && (saturate(total) <= limit);
+      item.makes_candidate = !arc_beat.empty && (total < 32'hFFFF) && (total <= limit);
       item.accepted_at = cycle;
       if (total > 32'hFFFF) begin
         saturated++;
+      end
+      if (total == 32'hFFFF) begin
+        at_ceiling++;
       end
       expectations.push_back(item);
     end
@@ -263,14 +267,12 @@ module arc_lane_tb;
   endtask
 
   // Queue single-beat answers whose sum lands on the beam limit or next to it
-  task automatic run_edge_requests(input int count);
-    string name;
+  task automatic run_edge_requests(input string name, input int count);
     pending_request_t request;
     arc_beat_t beat;
     int unsigned limit;
     int unsigned partial;
     int first_checked;
-    name = "sums at the beam limit";
     first_checked = checked;
     limit = running_best + beam;
     for (int index = 0; index < count; index++) begin
@@ -366,7 +368,13 @@ module arc_lane_tb;
     run_requests("emitting, tight beam", 1'b0, 300, 16'd1500, 16'd1500);
 
     set_beam(16'd900, 16'd700);
-    run_edge_requests(200);
+    run_edge_requests("sums at the beam limit", 200);
+
+    // Sums of 0xFFFF and above go whatever the beam, in both passes
+    set_beam(16'hFF00, 16'h00FF);
+    run_edge_requests("sums at the cost ceiling", 200);
+    set_beam(16'hFFFF, 16'h0000);
+    run_edge_requests("ceiling with no best yet", 200);
 
     set_beam(16'hFFF0, 16'h0100);
     run_requests("emitting, saturated sums", 1'b0, 200, 16'hFFFF, 16'hFFFF);
@@ -395,8 +403,8 @@ module arc_lane_tb;
     wait_drained();
     $display("arc_lane_tb: held beats until the scores were ready");
 
-    $display("arc_lane_tb: %0d candidates, %0d discarded, %0d saturated sums, %0d empty answers, worst latency %0d cycles", candidates, discarded, saturated, empties, worst_latency);
-    if (candidates == 0 || discarded == 0 || saturated == 0 || empties == 0) begin
+    $display("arc_lane_tb: %0d candidates, %0d discarded, %0d saturated sums, %0d sums of 0xFFFF, %0d empty answers, worst latency %0d cycles", candidates, discarded, saturated, at_ceiling, empties, worst_latency);
+    if (candidates == 0 || discarded == 0 || saturated == 0 || at_ceiling == 0 || empties == 0) begin
       $display("ERROR: a case was not exercised");
       errors++;
     end

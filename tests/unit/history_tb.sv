@@ -17,7 +17,6 @@ module history_tb;
   logic [FRAME_BITS-1:0] frame = '0;
   logic stab_begin = 1'b0;
   logic [BP_BITS-1:0] best_bp_prev = '0;
-  logic forced_active = 1'b0;
   logic scan_finished = 1'b0;
   logic final_req = 1'b0;
   logic [BP_BITS-1:0] final_bp = '0;
@@ -78,7 +77,6 @@ module history_tb;
   logic ref_idle;
   logic stab_done;
   logic force_req;
-  logic [BP_BITS-1:0] force_bp;
   logic final_done;
   logic [BP_BITS-1:0] stable_entry;
   logic [FRAME_BITS-1:0] horizon;
@@ -184,11 +182,9 @@ module history_tb;
     .frame(frame),
     .stab_begin(stab_begin),
     .best_bp_prev(best_bp_prev),
-    .forced_active(forced_active),
     .scan_finished(scan_finished),
     .stab_done(stab_done),
     .force_req(force_req),
-    .force_bp(force_bp),
     .surv_valid(surv_valid),
     .surv_bp(surv_bp),
     .surv_ready(surv_ready),
@@ -242,7 +238,6 @@ module history_tb;
   int model_stable = 0;
   int best_bp = 0;
   bit forced_pending = 1'b0;
-  int forced_entry = 0;
 
   // bank model
   bit pf_valid [BANKS];
@@ -273,6 +268,7 @@ module history_tb;
   int lost_words = 0;
   int pushes = 0;
   int forced_moves = 0;
+  int moves_taken = 0;
   int races = 0;
   int ref_ops = 0;
   longint cycle = 0;
@@ -670,10 +666,7 @@ module history_tb;
     if (any_below) begin
       new_horizon = (int'(frame) - oldest) & 12'hfff;
     end
-    if (any_below && oldest >= 1024) begin
-      forced = 1'b1;
-      new_stable = best;
-    end
+    forced = any_below && oldest >= 1024;
   endtask
 
   // queue the words from the stable entry down to an entry
@@ -740,17 +733,17 @@ module history_tb;
     scan_done = 1'b0;
 
     // choose the survivors, the best token first
+    // A pending forced move keeps only the tokens on this table's best entry.
     sorted = old_table;
     sorted.sort(x) with (x.cost);
     best_cost = sorted[0].cost;
     best_bp = sorted[0].bp;
     beam = $urandom_range(10, 60);
     foreach (sorted[i]) begin
-      if (forced_pending) begin
-        if (sorted[i].bp == forced_entry) begin
-          kept.push_back(sorted[i]);
-        end
-      end else if (i == 0 || (!converge && kept.size() < keep_max && sorted[i].cost <= best_cost + beam)) begin
+      if (forced_pending && sorted[i].bp != best_bp) begin
+        continue;
+      end
+      if (i == 0 || (!converge && kept.size() < keep_max && sorted[i].cost <= best_cost + beam)) begin
         kept.push_back(sorted[i]);
       end
     end
@@ -759,21 +752,14 @@ module history_tb;
     end
 
     // predict the stabilizer
-    if (forced_pending) begin
-      new_stable = model_stable;
-      new_horizon = int'(frame);
-      forced = 1'b0;
-    end else begin
-      resolve(best_bp, new_stable, new_horizon, forced);
-      if (new_stable != model_stable) begin
-        expect_path(new_stable, 1'b0);
-      end
+    resolve(best_bp, new_stable, new_horizon, forced);
+    if (new_stable != model_stable) begin
+      expect_path(new_stable, 1'b0);
     end
 
     // scan
     stab_begin = 1'b1;
     best_bp_prev = BP_BITS'(best_bp);
-    forced_active = forced_pending;
     tick();
     stab_begin = 1'b0;
     kept.shuffle();
@@ -795,6 +781,12 @@ module history_tb;
         bit with_word;
         state = converge || steady ? kept[i].state : $urandom_range(0, state_range - 1);
         with_word = !converge && !steady && ($urandom_range(0, 99) < word_percent);
+
+        // Cross a word on every path while a move is pending, so that no
+        // token of the next table holds this frame's best entry.
+        if (steady && forced) begin
+          with_word = 1'b1;
+        end
         if (split_two) begin
           state = c;
           with_word = 1'b1;
@@ -816,13 +808,15 @@ module history_tb;
     end
     if (forced) begin
       forced_moves++;
-      if (int'(force_bp) != best_bp) begin
-        fail($sformatf("force_bp %0d, expected %0d", force_bp, best_bp));
+    end
+    if (forced_pending) begin
+      moves_taken++;
+      if (int'(stable_entry) != best_bp) begin
+        fail($sformatf("forced move took the stable entry to %0d, expected best entry %0d", stable_entry, best_bp));
       end
     end
     model_stable = new_stable;
     forced_pending = forced;
-    forced_entry = best_bp;
     kept.delete();
     old_table.delete();
 
@@ -954,6 +948,7 @@ module history_tb;
 
   initial begin
     int seed;
+    int moves_raised;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -1034,9 +1029,34 @@ module history_tb;
       fail("no forced move after 1100 frames");
     end
     run_frame(1'b0);
+    if (moves_taken == 0) begin
+      fail("pending forced move not taken by the next frame");
+    end
     run_frame(1'b0);
     end_stream();
     report("  end of stream 3");
+
+    // a move still pending when the stream ends
+    $display("stream 4: forced move pending at the end of the stream");
+    pulse_start();
+    split_two = 1'b1;
+    run_frame(1'b0);
+    split_two = 1'b0;
+    steady = 1'b1;
+    moves_raised = forced_moves;
+    for (int f = 0; f < 1100 && forced_moves == moves_raised; f++) begin
+      foreach (new_table[i]) new_table[i].cost = i;
+      run_frame(1'b0);
+    end
+    steady = 1'b0;
+    if (!force_req) begin
+      fail("no forced move pending before the end of stream 4");
+    end
+    end_stream();
+    if (force_req) begin
+      fail("forced move still pending after the end of the stream");
+    end
+    report("  end of stream 4");
 
     // all words taken
     tick(50);
@@ -1044,7 +1064,7 @@ module history_tb;
       fail($sformatf("%0d words never came out", expect_word.size()));
     end
     if (errors == 0) begin
-      $display("PASS history_tb: %0d frames in 3 streams, %0d words, %0d allocations, %0d pushes", frame, words_seen, allocations, pushes);
+      $display("PASS history_tb: %0d frames in 4 streams, %0d words, %0d allocations, %0d pushes", frame, words_seen, allocations, pushes);
     end else begin
       $display("FAIL history_tb: %0d errors", errors);
     end

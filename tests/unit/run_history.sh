@@ -3,7 +3,7 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out="$root/build/history"
+out="${HISTORY_OUT:-$root/build/history}"
 rtl="${HISTORY_RTL:-$root/rtl}"
 seed="${1:-1}"
 mkdir -p "$out/models"

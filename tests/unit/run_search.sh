@@ -1,5 +1,5 @@
 #!/bin/sh
-# Arc lane and prune control unit tests
+# Arc lane, prune control, frame sequencer and arc requester unit tests
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -48,4 +48,5 @@ run_bench() {
 
 run_bench arc_lane_tb "$work/sram_256x128.sv" "$rtl/arc_lane.sv"
 run_bench prune_control_tb "$rtl/prune_control.sv"
+run_bench frame_sequencer_tb "$rtl/frame_sequencer.sv" "$rtl/arc_requester.sv"
 echo "run_search: all unit tests passed"
