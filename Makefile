@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/views.mk
 
 SIGNOFF_CONFIG := signoff/wfst_decoder.toml
 FLOW_HOME ?= /opt/orfs/flow
@@ -49,11 +50,11 @@ check-tools:
 	done
 	@echo "check-tools: every tool found"
 
-# Every stage to the GDS, the whole sign-off, then the project's own checks
-# on the final layout. The sign-off verdict is kept, so the own checks run
-# even when it fails, and the target fails if either does.
+# Every stage to the GDS and the hand-off views, the whole sign-off, then the
+# project's own checks on the final layout. The sign-off verdict is kept, so
+# the own checks run even when it fails, and the target fails if either does.
 .PHONY: signoff
-signoff: final
+signoff: final views
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/wfst_decoder; echo $$? > build/signoff/verdict.rc
 	$(MAKE) own-checks clock-report SCAN_NETLIST=$(FLOW_OUT)/6_final.v VT_INPUT=$(FLOW_OUT)/6_final.def \
 	  IR_REPORT=build/signoff/wfst_decoder/report.json
