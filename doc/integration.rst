@@ -2,7 +2,7 @@
 Wadi-WFST integration
 =====================
 
-Wadi-WFST goes into the chip as one hard block, ``wfst_decoder``, 205 um
+Wadi-WFST goes into the chip as one hard block, ``wfst_decoder``, 240 um
 square in ASAP7. Its signal pins lie on M4 and M5 along the bottom, right and
 top edges, and its supplies are the M9 straps of its own grid. You place the
 block, route to its pins, feed its grid from the bumps and time it with the
@@ -54,10 +54,13 @@ or the folder that you give as ``VIEWS_OUT``).
      - Layout, with the SRAM and register file cells left empty
      - Any
 
-The bump map that the grid is built for is ``flow/bumps.csv``. A VDD strap
-and a VSS strap, 1.6 um wide, run on M8 under every bump row and on M9 under
-every bump column, with the VDD strap 4 um below or left of the bump centre
-and the VSS strap 4 um above or right of it.
+The bump map that the grid is built for is ``flow/bumps.csv``: 25 bumps on a
+50 um grid from (25, 25), VDD and VSS in a checkerboard with VDD at (25, 25).
+A VDD strap and a VSS strap, 1.6 um wide, run in pairs every 12.5 um on M8
+(horizontal) and M9 (vertical). One pair lies under every bump row and
+column, with the VDD strap 3.12 um below or left of the bump centre and the
+VSS strap 3.12 um above or right of it, so each bump lands on a strap of its
+own net, and three more pairs lie between the bumps.
 
 Rebuilding the views
 --------------------
@@ -78,8 +81,8 @@ Abstract
 
 Every layer that the block uses, M1 to M9 and the threshold implants, is
 closed over the whole outline, so nothing of yours can cross the block.
-``VDD`` and ``VSS`` are four M9 straps each, which run over the full height
-of the core, and the bumps above the block land on them.
+``VDD`` and ``VSS`` are the M9 straps of the grid, which run over the full
+height of the core, and the bumps above the block land on them.
 
 You must place the block with its origin on a multiple of 0.048 um in x and
 y, so that its M4 and M5 pins lie on the platform's routing tracks. Off that

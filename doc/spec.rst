@@ -1006,12 +1006,55 @@ Power grid
 ==========
 
 The bumps sit on a 50 um grid aligned to the outline at (25, 25), with VDD and
-VSS alternating in a checkerboard, 16 bumps on the first outline (8 of each).
-M9 straps (vertical) and M8 straps (horizontal) run under each bump column
-and row and carry the current down through M7, M6 and M5 straps to the M1 and
-M2 rails. M5 straps cross each macro so that its M4 supply pins are reached.
-The via stacks from M9 to M1 land in the channels, so the stacks and the
-clock trunk are placed before signals.
+VSS alternating in a checkerboard, 25 bumps on the freeze outline (13 VDD
+and 12 VSS). The grid carries their current down to the M1 and M2 rails
+through the straps below. M5 straps cross each macro so that its M4 supply
+pins are reached. The via stacks from M9 to M1 land in the channels, so the
+stacks and the clock trunk are placed before signals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Layer
+     - Width, um
+     - Pitch of a pair, um
+     - Placement
+   * - M9 (vertical)
+     - 1.6
+     - 12.5
+     - A pair under each bump column, VDD 3.12 um left of the bump centre and
+       VSS 3.12 um right of it, and three more pairs between columns
+   * - M8 (horizontal)
+     - 1.6
+     - 12.5
+     - As M9, under each bump row, VDD below and VSS above the centre
+   * - M7 (vertical)
+     - 0.544
+     - 10.8
+     - Across the core
+   * - M6 (horizontal)
+     - 0.288
+     - 5.4
+     - Across the core
+   * - M5 (vertical)
+     - 0.12
+     - 5.4
+     - Across the core and each macro
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - Rails on every row
+
+Each bump lands on the M9 strap of its own net. Sign-off feeds each bump at
+three points on that strap, 6 um apart, which stand for a pad about 16 um
+wide (``flow/bump_sources.py`` writes them from the bump map). On the first
+outline, with a single pair under each bump row and column, the drop was 4.0%
+(VDD) and 5.0% (VSS) at the workload's power (run r08). It was highest
+between the bumps and beyond the outer rows, where the current crossed up to
+50 um of a single strap. Four pairs per bump pitch bring the mesh's sheet
+resistance down by about four times, and the freeze outline places a bump
+row within 15 um of every edge.
 
 The peak workload is full-beam frames with both lanes streaming, all banks
 busy, and the sweeper and stabilizer running. Each figure below rests on the
