@@ -72,6 +72,13 @@ package wfst_model_pkg;
     return (sum > COST_MAX) ? COST_MAX : int'(sum);
   endfunction
 
+  // candidate cost, or -1 when the sum before saturation reaches COST_MAX
+  function automatic longint candidate_cost(int unsigned a, int unsigned b, int unsigned c = 0);
+    longint sum;
+    sum = longint'(a) + longint'(b) + longint'(c);
+    return (sum >= COST_MAX) ? -1 : sum;
+  endfunction
+
   function automatic int unsigned frame_age(int unsigned now, int unsigned past);
     return (now - past) & 'hFFF;
   endfunction
@@ -218,6 +225,9 @@ package wfst_model_pkg;
     int unsigned cutoff;
     int          cut_tokens;
     bit          forced;
+    bit          force_pending;
+    int          best_prev_holders;
+    int          saturated;
     int unsigned stable_node;
     int unsigned horizon;
     int          live;
@@ -235,8 +245,7 @@ package wfst_model_pkg;
     bit          cutoff_valid;
     int unsigned cutoff;
     int          stable;
-    bit          forced;
-    int          forced_node;
+    bit          force_pending;
     int unsigned frame;
     int          frames_done;
     int          nodes;
@@ -263,8 +272,7 @@ package wfst_model_pkg;
     bit          cutoff_valid;
     int unsigned cutoff;
     int          stable;
-    bit          forced;
-    int          forced_node;
+    bit          force_pending;
     int unsigned frame;
     int          frames_done;
     int          drops_cap;
@@ -293,8 +301,7 @@ package wfst_model_pkg;
       s.cutoff_valid = cutoff_valid;
       s.cutoff = cutoff;
       s.stable = stable;
-      s.forced = forced;
-      s.forced_node = forced_node;
+      s.force_pending = force_pending;
       s.frame = frame;
       s.frames_done = frames_done;
       s.nodes = hist.word.size();
@@ -312,8 +319,7 @@ package wfst_model_pkg;
       cutoff_valid = s.cutoff_valid;
       cutoff = s.cutoff;
       stable = s.stable;
-      forced = s.forced;
-      forced_node = s.forced_node;
+      force_pending = s.force_pending;
       frame = s.frame;
       frames_done = s.frames_done;
       hist.truncate(s.nodes);
@@ -346,8 +352,7 @@ package wfst_model_pkg;
         current[i] = empty;
       hist.clear();
       stable = 0;
-      forced = 0;
-      forced_node = 0;
+      force_pending = 0;
       frame = 0;
       frames_done = 0;
       drops_cap = 0;
@@ -378,6 +383,12 @@ package wfst_model_pkg;
       r.index = index;
       r.frame = frame;
 
+      // a pending forced move keeps only the best token's entry of this table
+      r.forced = force_pending;
+      force_pending = 0;
+      if (r.forced && best_ambiguous_prev)
+        r.problems.push_back("forced move on equal best costs with different histories");
+
       // scan the current table
       limit = sat_add(best_prev, beam);
       for (int i = 0; i < TABLE; i++) begin
@@ -390,7 +401,7 @@ package wfst_model_pkg;
           continue;
         if (cutoff_valid && t.cost >= cutoff)
           continue;
-        if (forced && t.node != forced_node)
+        if (r.forced && t.node != best_node_prev)
           continue;
         t.cost = t.cost - best_prev;
         kept.push_back(t);
@@ -400,7 +411,6 @@ package wfst_model_pkg;
         if (t.ambiguous)
           r.problems.push_back($sformatf("survivor %06h has an order-dependent history", t.state));
       end
-      forced = 0;
       if (kept.size() == 0)
         r.problems.push_back("no survivors");
 
@@ -418,8 +428,12 @@ package wfst_model_pkg;
         end
         r.arcs += l.arcs.size();
         foreach (l.arcs[a]) begin
-          int unsigned c;
-          c = sat_add(sat_add(kept[k].cost, l.arcs[a].weight), scores.score(index, l.arcs[a].pdf & 'hFFF));
+          longint c;
+          c = candidate_cost(kept[k].cost, l.arcs[a].weight, scores.score(index, l.arcs[a].pdf & 'hFFF));
+          if (c < 0) begin
+            r.saturated++;
+            continue;
+          end
           insert(l.arcs[a].dest, c, kept[k].node, kept[k].ambiguous, l.arcs[a].word, l.arcs[a].dest_eps, k, r);
         end
       end
@@ -461,7 +475,7 @@ package wfst_model_pkg;
       stable = best_node_prev;
     endfunction
 
-    // deepest common entry of the survivors, horizon and forced move
+    // deepest common entry of the survivors, horizon and a pending forced move
     function void stabilize(int nodes[$], wfst_frame_result r);
       int paths[$][$];
       int path[$];
@@ -524,17 +538,8 @@ package wfst_model_pkg;
       r.horizon = horizon;
 
       if (frame_age(frame, horizon) >= FORCE_AGE) begin
-        if (best_ambiguous_prev)
-          r.problems.push_back("forced move on equal best costs with different histories");
-        if (!hist.path_from(stable, best_node_prev, path)) begin
-          r.problems.push_back("forced move target does not descend from the stable entry");
-          path = {};
-        end
-        emit_path(path, r);
-        stable = best_node_prev;
-        forced = 1;
-        forced_node = best_node_prev;
-        r.forced = 1;
+        force_pending = 1;
+        r.force_pending = 1;
       end
       r.stable_node = stable;
     endfunction
@@ -650,9 +655,15 @@ package wfst_model_pkg;
           continue;
         end
         r.eps_arcs += l.arcs.size();
-        foreach (l.arcs[a])
-          insert(l.arcs[a].dest, sat_add(t.cost, l.arcs[a].weight), t.node, t.ambiguous,
-                 l.arcs[a].word, l.arcs[a].dest_eps, 1000000 + pops, r);
+        foreach (l.arcs[a]) begin
+          longint c;
+          c = candidate_cost(t.cost, l.arcs[a].weight);
+          if (c < 0) begin
+            r.saturated++;
+            continue;
+          end
+          insert(l.arcs[a].dest, c, t.node, t.ambiguous, l.arcs[a].word, l.arcs[a].dest_eps, 1000000 + pops, r);
+        end
       end
     endfunction
 
@@ -673,6 +684,8 @@ package wfst_model_pkg;
         if (!next_table[i].valid)
           continue;
         r.residents++;
+        if (next_table[i].node == best_node_prev)
+          r.best_prev_holders++;
         if (next_table[i].cost < best) begin
           best = next_table[i].cost;
           best_node = next_table[i].node;

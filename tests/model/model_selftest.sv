@@ -119,6 +119,9 @@ module model_selftest;
     $display("selftest: arithmetic");
     check(sat_add('hFFF0, 'h20) == 'hFFFF, "saturating add");
     check(sat_add(100, 200) == 300, "plain add");
+    check(candidate_cost('hFFF0, 'hE) == 'hFFFE, "candidate just below the saturated cost");
+    check(candidate_cost('hFFF0, 'hF) < 0 && candidate_cost('hFF00, 'hF0, 'hF) < 0, "candidate at the saturated cost");
+    check(candidate_cost('hFFFF, 'hFFFF, 'hFF) < 0, "candidate past the saturated cost");
     check(frame_age(5, 4090) == 11, "modular age");
     check(hist_bin(1000, 3) == 63 && hist_bin(17, 3) == 2, "histogram bins");
 
@@ -229,7 +232,7 @@ module model_selftest;
     r = m.run_frame(sc, 0);
     check(r.problems.size() > 0, "merge stays reported when C is not the best");
 
-    // forced move after 1024 frames of two hypotheses
+    // forced move after 1024 frames of two hypotheses, taken at the scan after the trigger
     $display("selftest: forced move");
     g = new;
     g.add_arc(S0, 0, make_arc(A, 1, 21, 1, 0));
@@ -245,13 +248,85 @@ module model_selftest;
       foreach (r.words[i])
         words.push_back(r.words[i]);
       if (k == 1024)
-        check(r.forced && words_text(r.words) == " 21@0", $sformatf("forced move at frame %0d:%s", k, words_text(r.words)));
+        check(r.force_pending && !r.forced && r.words.size() == 0 && r.requests.size() == 2,
+              $sformatf("forced move armed at frame %0d:%s", k, words_text(r.words)));
       if (k == 1025)
-        check(r.requests.size() == 1 && r.requests[0] == A, "forced scan keeps the best history only");
+        check(r.forced && r.requests.size() == 1 && r.requests[0] == A && words_text(r.words) == " 21@0",
+              $sformatf("forced scan keeps the best history only:%s /%s", states_text(r.requests), words_text(r.words)));
       if (k > 1 && k < 1024)
-        check(r.requests.size() == 2 && !r.forced, $sformatf("frame %0d holds both hypotheses", k));
+        check(r.requests.size() == 2 && !r.forced && !r.force_pending, $sformatf("frame %0d holds both hypotheses", k));
+      if (k > 1025)
+        check(!r.forced && !r.force_pending, $sformatf("frame %0d after the forced move", k));
     end
     check(words_text(words) == " 21@0", $sformatf("words of the forced run:%s", words_text(words)));
+
+    // In the trigger frame the best token of the scanned table loses its state
+    // to a cheaper token and its other arc crosses a word, so no token of the
+    // next table holds its entry. The move then keeps the new best entry.
+    $display("selftest: forced move after the best token's entry is gone");
+    g = new;
+    g.add_arc(S0, 0, make_arc(A, 1, 21, 1, 0));
+    g.add_arc(S0, 0, make_arc(B, 1, 22, 3, 0));
+    g.add_arc(A, 0, make_arc(A, 3, 0, 1, 0));
+    g.add_arc(A, 0, make_arc(C, 4, 23, 0, 0));
+    g.add_arc(B, 0, make_arc(B, 3, 0, 1, 0));
+    g.add_arc(B, 0, make_arc(A, 5, 0, 0, 0));
+    g.add_arc(C, 0, make_arc(A, 1, 0, 0, 0));
+    sc = new;
+    for (int k = 0; k < 1030; k++) begin
+      sc.set(k, 4, (k == 1024) ? 0 : 255);
+      sc.set(k, 5, (k == 1024) ? 0 : 255);
+      sc.set(k, 3, (k == 1024) ? 50 : 0);
+    end
+    m = new(g);
+    m.start_state = S0;
+    void'(m.start_stream());
+    words = {};
+    for (int k = 0; k < 1028; k++) begin
+      r = m.run_frame(sc, k);
+      foreach (r.words[i])
+        words.push_back(r.words[i]);
+      if (k == 1024)
+        check(r.force_pending && r.best_prev_holders == 0 && r.problems.size() == 0,
+              $sformatf("trigger frame leaves %0d holders of the previous best entry", r.best_prev_holders));
+      if (k == 1025)
+        check(r.forced && r.requests.size() == 1 && r.requests[0] == C && r.problems.size() == 0,
+              $sformatf("forced scan keeps the new best token:%s", states_text(r.requests)));
+    end
+    check(words_text(words) == " 21@0 23@1024", $sformatf("words after the forced move:%s", words_text(words)));
+    sc = chain_scores();
+
+    // Saturated candidates are discarded in both passes, whatever the beam.
+    // A first reaches C past 0xFFFF and E at exactly 0xFFFF, then improves
+    // through B with another history.
+    $display("selftest: saturated candidates");
+    g = new;
+    g.add_arc(S0, 0, make_arc(S0, 0, 0, 0, 1));
+    g.add_arc(S0, 0, make_arc(A, 0, 31, 'hFFF0, 1));
+    g.add_arc(S0, 0, make_arc(B, 0, 32, 'hFF00, 1));
+    g.add_arc(S0, 1, make_arc(G, 0, 0, 'hFFFF, 0));
+    g.add_arc(A, 1, make_arc(C, 0, 33, 'h100, 0));
+    g.add_arc(A, 1, make_arc(D, 0, 34, 'hE, 0));
+    g.add_arc(A, 1, make_arc(E, 0, 35, 'hF, 0));
+    g.add_arc(B, 1, make_arc(A, 0, 0, 'hE0, 1));
+    m = new(g);
+    m.start_state = S0;
+    m.beam = 'hFFFF;
+    r = m.start_stream();
+    check(r.saturated == 1 && r.tokens == 1, $sformatf("start pass discards the saturated arc (%0d, %0d tokens)", r.saturated, r.tokens));
+    r = m.run_frame(sc, 0);
+    check(r.saturated == 4 && r.problems.size() == 0, $sformatf("frame 0 discards %0d saturated candidates", r.saturated));
+    r = m.run_frame(sc, 1);
+    check(states_text(r.requests) == states_text('{S0, A, B, D, E}) || (r.requests.size() == 5 && !(C inside {r.requests})),
+          $sformatf("frame 1 keeps no saturated token:%s", states_text(r.requests)));
+    foreach (r.requests[i]) begin
+      if (r.requests[i] == A)
+        check(r.request_cost[i] == 'hFFE0, "A keeps its improved cost");
+      if (r.requests[i] == D)
+        check(r.request_cost[i] == 'hFFEE, "D follows the improved A");
+      if (r.requests[i] == E)
+        check(r.request_cost[i] == 'hFFEF, "E comes from the improved A only");
+    end
 
     // bank cap and probe bound
     $display("selftest: bank cap and probe bound");
