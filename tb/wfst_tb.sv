@@ -654,6 +654,53 @@ module wfst_tb;
     run_stream(p, 0);
   endtask
 
+  // Review finding F4 with BEAM 0xFFFF: x reaches y past 0xFFFF with one
+  // history and again after x improves with another, so y must never hold a
+  // token. y_below and y_at sit just below and at the saturated cost.
+  function automatic wfst_plan saturated_tie_plan(string name, int unsigned graph_seed);
+    wfst_rng gr;
+    wfst_graph_builder gb;
+    wfst_hash_scores flat;
+    wfst_plan p;
+    int unsigned root;
+    int unsigned x;
+    int unsigned z;
+    int unsigned y;
+    int unsigned y_below;
+    int unsigned y_at;
+    bit kept[int unsigned];
+    gr = new(graph_seed);
+    gb = new(gr);
+    root = gb.new_state();
+    x = gb.new_state();
+    z = gb.new_state();
+    y = gb.new_state();
+    y_below = gb.new_state();
+    y_at = gb.new_state();
+    gb.graph.add_arc(root, 0, arc(root, 1, 0, 0));
+    gb.graph.add_arc(root, 0, arc(x, 1, 'h0F01, 'hFFF0));
+    gb.graph.add_arc(root, 0, arc(z, 1, 'h0F02, 'hFF00));
+    gb.graph.add_arc(x, 1, arc(y, 0, 'h0F03, 'h100));
+    gb.graph.add_arc(x, 1, arc(y_below, 0, 'h0F04, 'hE));
+    gb.graph.add_arc(x, 1, arc(y_at, 0, 'h0F05, 'hF));
+    gb.graph.add_arc(z, 1, arc(x, 0, 0, 'hE0));
+    gb.finish();
+    flat = new(0, 0);
+    p = new(name, gb.graph, flat);
+    p.beam = 'hFFFF;
+    p.start_state = root;
+    p.frames = 4;
+    void'(build_plan(p));
+    if (p.results.size() > 1) begin
+      foreach (p.results[1].requests[i])
+        kept[p.results[1].requests[i]] = 1;
+      if (p.results[0].saturated == 0 || kept.exists(y) || !kept.exists(x) || !kept.exists(y_below) || !kept.exists(y_at))
+        fail($sformatf("%s: plan discards %0d saturated candidates and keeps %0d tokens, built to keep all but y",
+                       name, p.results[0].saturated, kept.num()));
+    end
+    return p;
+  endfunction
+
   // many words a frame on a small surviving set, long enough to cycle the pool
   task automatic test_r5_pool();
     wfst_rng gr;
@@ -662,6 +709,7 @@ module wfst_tb;
     int unsigned start;
     wfst_hash_scores scores;
     wfst_plan p;
+    wfst_plan saturated;
     int allocations;
     int live;
     gr = new(seed + 5);
@@ -685,6 +733,7 @@ module wfst_tb;
     p.frames = 200;
     p.retries = 200;
     void'(build_plan(p));
+    saturated = saturated_tie_plan("r5_pool saturated tie", seed + 55);
     if (errors > 0)
       return;
     allocations = 0;
@@ -701,6 +750,7 @@ module wfst_tb;
     u_words.ready_percent = 40;
     u_fetch.latency_max = 48;
     run_stream(p, 0);
+    run_stream(saturated, 0);
   endtask
 
   // every arc of every frame to one bank
@@ -740,7 +790,8 @@ module wfst_tb;
     run_stream(p, 0);
   endtask
 
-  // past the frame counter wrap, a long pause and a forced move
+  // past the frame counter wrap, a long pause and a forced move whose trigger
+  // frame leaves no token on the entry of the previous best token
   task automatic test_r7_wrap();
     wfst_graph g;
     wfst_gate_scores scores;
@@ -751,7 +802,9 @@ module wfst_tb;
     int unsigned hyp_b;
     int unsigned hyp_word;
     int frames;
+    int trigger;
     frames = 4120;
+    trigger = 1064;
     g = new;
     silence = state_at(0, 30, 'h701);
     word_state = state_at(1, 30, 'h702);
@@ -763,20 +816,31 @@ module wfst_tb;
     g.add_arc(silence, 0, arc(hyp_a, 4, 'h0721, 1));
     g.add_arc(silence, 0, arc(hyp_b, 4, 'h0722, 3));
     g.add_arc(word_state, 0, arc(silence, 3, 0, 0));
-    g.add_arc(hyp_a, 0, arc(hyp_a, 5, 0, 1));
+    g.add_arc(hyp_a, 0, arc(hyp_a, 8, 0, 1));
     g.add_arc(hyp_a, 0, arc(hyp_word, 6, 'h0731, 0));
     g.add_arc(hyp_word, 0, arc(hyp_a, 3, 0, 0));
     g.add_arc(hyp_b, 0, arc(hyp_b, 5, 0, 1));
+    g.add_arc(hyp_b, 0, arc(hyp_a, 7, 0, 0));
     scores = new;
     scores.gate(2, 255);
     scores.gate(4, 255);
     scores.gate(6, 255);
+    scores.gate(7, 255);
+    scores.gate(8, 255);
     for (int k = 0; k < 40; k += 5)
       scores.open(k, 2);
     scores.open(40, 4);
     for (int k = 2100; k < frames; k += 40)
       scores.open(k, 6);
     scores.open(frames - 2, 6);
+
+    // In the trigger frame hyp_b takes hyp_a's state and the best token
+    // crosses its word into hyp_word.
+    for (int k = 0; k < frames; k++)
+      if (k != trigger)
+        scores.open(k, 8);
+    scores.open(trigger, 7);
+    scores.open(trigger, 6);
     p = new("r7_wrap", g, scores);
     p.beam = 100;
     p.hist_shift = 3;
@@ -785,8 +849,10 @@ module wfst_tb;
     void'(build_plan(p));
     if (errors > 0)
       return;
-    if (!p.results[1064].forced)
-      fail("r7_wrap: plan has no forced move at frame 1064");
+    if (!p.results[trigger].force_pending || p.results[trigger].best_prev_holders != 0 || !p.results[trigger + 1].forced ||
+        p.results[trigger + 1].requests.size() != 1 || p.results[trigger + 1].requests[0] != hyp_word)
+      fail($sformatf("r7_wrap: plan has no forced move at frame %0d that keeps only %06h after the previous best entry is gone",
+                     trigger + 1, hyp_word));
     watchdog_cycles = 3000000;
     run_stream(p, 0);
   endtask
