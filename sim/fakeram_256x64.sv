@@ -21,4 +21,23 @@ module fakeram_256x64 (
     end
   end
 
+  // check the clock gating
+  // Shift mode opens every gate, so its benches clear gate_check or give
+  // +free_macro_clocks. The first edge is not judged, because the gate's
+  // latch starts from an unknown value.
+  bit gate_check;
+  bit clocked;
+
+  initial begin
+    gate_check = !$test$plusargs("free_macro_clocks");
+    clocked = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (gate_check && clocked && ce_in === 1'b0) begin
+      $error("%m: clk edge with ce_in low");
+    end
+    clocked <= 1'b1;
+  end
+
 endmodule

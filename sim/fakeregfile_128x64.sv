@@ -28,4 +28,32 @@ module fakeregfile_128x64 (
     end
   end
 
+  // check the clock gating of each port
+  // Shift mode opens every gate, so its benches clear gate_check or give
+  // +free_macro_clocks. The first edge of each clock is not judged, because
+  // the gate's latch starts from an unknown value.
+  bit gate_check;
+  bit read_clocked;
+  bit write_clocked;
+
+  initial begin
+    gate_check = !$test$plusargs("free_macro_clocks");
+    read_clocked = 1'b0;
+    write_clocked = 1'b0;
+  end
+
+  always_ff @(posedge rclk) begin
+    if (gate_check && read_clocked && ren_in === 1'b0) begin
+      $error("%m: rclk edge with ren_in low");
+    end
+    read_clocked <= 1'b1;
+  end
+
+  always_ff @(posedge wclk) begin
+    if (gate_check && write_clocked && wen_in === 1'b0) begin
+      $error("%m: wclk edge with wen_in low");
+    end
+    write_clocked <= 1'b1;
+  end
+
 endmodule

@@ -30,8 +30,10 @@ python3 "$root/tests/scan/scan_chains.py" "$netlist" --model "$out/netlist.v" \
   --header "$out/chains.svh" $report_option || exit 1
 
 # list the sources: cell models in place, macro models, netlist, testbench
+# (shift opens every clock gate, so the macro models must not report idle edges)
 {
   echo "+incdir+$out"
+  echo "+free_macro_clocks"
   for flag in $SIM_GATE_FLAGS; do echo "$flag"; done
   for group in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101; do
     echo "$models/asap7sc7p5t_$group.v"

@@ -765,6 +765,13 @@ module cdc_ahb_tb;
     rf_wmask = '0;
   endtask
 
+  function automatic void free_macro_clocks(input bit free);
+    u_sram_256x64.u_macro.gate_check = !free;
+    u_sram_2048x39.u_macro.gate_check = !free;
+    u_sram_256x128.u_macro.gate_check = !free;
+    u_rf_128x64.u_macro.gate_check = !free;
+  endfunction
+
   task automatic test_macros();
     test_name = "macros";
     $display("macros: write replaces the word");
@@ -784,13 +791,17 @@ module cdc_ahb_tb;
     sram_access(1'b0, 8'h21, '0);
     sram_expect(64'h0, "third write");
 
+    // the models report clock edges without an access, which test_en makes on purpose here
     $display("macros: test enable opens the clock without an access");
+    free_macro_clocks(1'b1);
     test_en = 1'b1;
     repeat (4) @(posedge clk);
     sram_expect(64'h0, "held with the gate open");
     sram_access(1'b0, 8'h22, '0);
     sram_expect(64'h1111_2222_3333_4444, "read with the gate open");
     test_en = 1'b0;
+    @(posedge clk);
+    free_macro_clocks(1'b0);
 
     $display("macros: register file mask, read during write");
     rf_cycle(1'b0, 7'd0, 1'b1, 7'd5, 64'hFFFF_FFFF_FFFF_FFFF, 64'hFFFF_FFFF_FFFF_FFFF);
