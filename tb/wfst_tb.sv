@@ -542,11 +542,54 @@ module wfst_tb;
     $display("FIGURE sustained_arcs_per_cycle %0.3f", real'(window_beats) / real'(window_cycles));
   endtask
 
+  // Every slot of every bank takes a token with epsilon arcs once, the even
+  // slots in frame 0 and the odd ones in frame 1, so each slot of each work
+  // list is listed, picked and served. The source of the next frame sits on
+  // a slot of the other parity.
+  function automatic wfst_plan every_slot_plan(string name);
+    wfst_graph g;
+    wfst_hash_scores flat;
+    wfst_plan p;
+    int unsigned source[3];
+    int listed;
+    g = new;
+    source[0] = state_at(2, 77, 'h3A0);
+    source[1] = state_at(0, 201, 'h3A1);
+    source[2] = state_at(0, 50, 'h3A2);
+    for (int k = 0; k < 2; k++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        for (int slot = k; slot < SLOTS; slot += 2) begin
+          arc_t a;
+          int unsigned s;
+          s = state_at(b, slot, 'h1000 + b * SLOTS + slot);
+          a = arc(s, 1, 0, 1);
+          a.dest_eps = 1;
+          g.add_arc(source[k], 0, a);
+          g.add_arc(s, 1, a);
+        end
+      end
+      g.add_arc(source[k], 0, arc(source[k + 1], 1, 0, 0));
+    end
+    g.add_arc(source[2], 0, arc(source[2], 1, 0, 0));
+    flat = new(0, 0);
+    p = new(name, g, flat);
+    p.start_state = source[0];
+    p.frames = 3;
+    void'(build_plan(p));
+    listed = 0;
+    for (int k = 0; k < 2 && k < p.results.size(); k++)
+      listed += p.results[k].eps_required.num();
+    if (listed != BANKS * SLOTS)
+      fail($sformatf("%s: plan lists %0d slots, built for %0d", name, listed, BANKS * SLOTS));
+    return p;
+  endfunction
+
   // a slot left alone for one use of its table must read empty at the next
   task automatic test_r1_stale_slot();
     wfst_graph g;
     wfst_hash_scores scores;
     wfst_plan p;
+    wfst_plan every_slot;
     int unsigned ring[4];
     int unsigned leaf[4];
     g = new;
@@ -565,12 +608,14 @@ module wfst_tb;
     p.start_state = ring[0];
     p.frames = 14;
     void'(build_plan(p));
+    every_slot = every_slot_plan("r1_stale_slot every slot");
     if (errors > 0)
       return;
     u_fetch.latency_max = 60;
     u_fetch.gap_percent = 20;
     u_words.ready_percent = 50;
     run_stream(p, 0);
+    run_stream(every_slot, 0);
   endtask
 
   // a full bank drops its best new token, and the stream keeps its other tokens
