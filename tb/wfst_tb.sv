@@ -16,6 +16,7 @@ module wfst_tb;
   localparam bit [11:0] REG_LOST_WORDS = 12'h020;
   localparam bit [11:0] REG_WORDS = 12'h024;
   localparam bit [31:0] ID_VALUE = 32'h5746_0001;
+  localparam int PARENT_SEGMENTS = 10;
 
   // clocks and resets
   logic clk = 0;
@@ -746,6 +747,59 @@ module wfst_tb;
     return p;
   endfunction
 
+  // Each segment crosses two words and then takes an epsilon arc into bank 1,
+  // so the landing token carries the first word's entry as the parent of its
+  // first commit. It lands on a low slot and is scanned before the token
+  // that crossed the second word. Forty dead-end words a frame cycle the pool,
+  // so the parents take entries all along it, and the root keeps every
+  // history below the stable entry until the end.
+  function automatic wfst_plan epsilon_parent_plan(string name, int unsigned graph_seed);
+    wfst_rng gr;
+    wfst_graph_builder gb;
+    wfst_gate_scores scores;
+    wfst_plan p;
+    int unsigned root;
+    int unsigned dead[40];
+    int unsigned first_word[PARENT_SEGMENTS];
+    int unsigned second_word[PARENT_SEGMENTS];
+    int unsigned landing[PARENT_SEGMENTS];
+    gr = new(graph_seed);
+    gb = new(gr);
+    for (int j = 0; j < PARENT_SEGMENTS; j++) begin
+      second_word[j] = state_at(3, 200 + 4 * j, 'h2C0 + j);
+      landing[j] = state_at(1, 1 + 2 * j, 'h2D0 + j);
+      if (!gb.try_add(second_word[j]) || !gb.try_add(landing[j]))
+        fail($sformatf("%s: segment %0d states do not fit", name, j));
+    end
+    root = gb.new_state();
+    foreach (dead[i])
+      dead[i] = gb.new_state();
+    foreach (first_word[j])
+      first_word[j] = gb.new_state();
+    gb.graph.add_arc(root, 0, arc(root, 0, 0, 1));
+    foreach (dead[i])
+      gb.graph.add_arc(root, 0, arc(dead[i], 0, 'h1000 + i, 10 + i));
+    for (int j = 0; j < PARENT_SEGMENTS; j++) begin
+      gb.graph.add_arc((j == 0) ? root : landing[j - 1], 0, arc(first_word[j], 100 + j, 'h0A00 + 2 * j, 0));
+      gb.graph.add_arc(first_word[j], 0, arc(second_word[j], 0, 'h0A01 + 2 * j, 0));
+      gb.graph.add_arc(second_word[j], 1, arc(landing[j], 0, 0, 0));
+      gb.graph.add_arc(landing[j], 0, arc(landing[j], 0, 0, 1));
+    end
+    gb.finish();
+    scores = new;
+    for (int j = 0; j < PARENT_SEGMENTS; j++) begin
+      scores.gate(100 + j, 255);
+      scores.open(4 + 8 * j, 100 + j);
+    end
+    p = new(name, gb.graph, scores);
+    p.start_state = root;
+    p.frames = 90;
+    void'(build_plan(p));
+    if (p.words.size() != 2 * PARENT_SEGMENTS || p.words[0].word != 'h0A00 || p.words[2 * PARENT_SEGMENTS - 1].word != 'h0A01 + 2 * (PARENT_SEGMENTS - 1))
+      fail($sformatf("%s: plan sends %0d words at the end, built for the %0d words of the segments", name, p.words.size(), 2 * PARENT_SEGMENTS));
+    return p;
+  endfunction
+
   // many words a frame on a small surviving set, long enough to cycle the pool
   task automatic test_r5_pool();
     wfst_rng gr;
@@ -755,6 +809,7 @@ module wfst_tb;
     wfst_hash_scores scores;
     wfst_plan p;
     wfst_plan saturated;
+    wfst_plan parent;
     int allocations;
     int live;
     gr = new(seed + 5);
@@ -779,6 +834,7 @@ module wfst_tb;
     p.retries = 200;
     void'(build_plan(p));
     saturated = saturated_tie_plan("r5_pool saturated tie", seed + 55);
+    parent = epsilon_parent_plan("r5_pool epsilon parent", seed + 56);
     if (errors > 0)
       return;
     allocations = 0;
@@ -791,11 +847,12 @@ module wfst_tb;
     $display("r5_pool: %0d winning word inserts, at most %0d entries below the stable entry", allocations, live);
     if (allocations < 3 * 2048)
       fail($sformatf("r5_pool: only %0d allocations, the pool is not cycled three times", allocations));
-    watchdog_cycles = 200000;
+    watchdog_cycles = 400000;
     u_words.ready_percent = 40;
     u_fetch.latency_max = 48;
     run_stream(p, 0);
     run_stream(saturated, 0);
+    run_stream(parent, 0);
   endtask
 
   // every arc of every frame to one bank
