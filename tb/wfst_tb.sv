@@ -152,6 +152,8 @@ module wfst_tb;
   int             core_release = -1;
   int             ahb_low = 0;
   bit             reset_acted = 0;
+  bit             watch_clearing = 0;
+  longint         final_cycle = 0;
 
   function automatic void fail(string text);
     errors++;
@@ -240,6 +242,8 @@ module wfst_tb;
       sb.on_request(cycle, beats, arcreq_data);
     if (reset_acted && observe && word_valid && word_ready)
       sb.on_word(word_data);
+    if (word_valid && word_ready && word_data[3])
+      final_cycle = cycle;
   end
 
   // outputs are judged only once the synchronized reset has reached the flops
@@ -395,6 +399,26 @@ module wfst_tb;
     reg_write(REG_CTRL, 32'h1);
   endtask
 
+  // After the final record, END clears both token tables, whose 256 rows take
+  // at least 256 cycles, and only then makes the stream inactive. With the
+  // sink always ready the final record leaves as the clearing starts, so
+  // STATUS must show the stream active for the next 150 cycles.
+  task automatic expect_clearing(wfst_plan p);
+    bit [31:0] status;
+    int reads;
+    reads = 0;
+    while (cycle < final_cycle + 150) begin
+      reg_read(REG_STATUS, status);
+      reads++;
+      if (!status[0]) begin
+        fail($sformatf("%s: STATUS shows the stream inactive %0d cycles after the final record, before the token tables can be clear",
+                       p.name, cycle - final_cycle));
+        return;
+      end
+    end
+    $display("%s: stream active in all %0d STATUS reads of the 150 cycles after the final record", p.name, reads);
+  endtask
+
   // end modes: 0 END once every beat is accepted, 1 END after the last frame went idle
   task automatic finish_stream(wfst_plan p, int end_mode);
     bit inactive;
@@ -405,6 +429,8 @@ module wfst_tb;
     end
     reg_write(REG_CTRL, 32'h2);
     wait_final(p);
+    if (watch_clearing)
+      expect_clearing(p);
     wait_stream_inactive(p.name, inactive);
     check_counters(p);
     sb.finish();
@@ -1179,8 +1205,13 @@ module wfst_tb;
     u_fetch.ready_percent = 80;
     u_scores.gap_percent = 20;
     run_stream(first, 1);
+
+    // the sink takes every record at once, so the final record leaves as the clearing starts
+    u_words.ready_percent = 100;
+    watch_clearing = 1;
     run_stream(second, 0);
     run_stream(empty, 0);
+    watch_clearing = 0;
   endtask
 
   // resets alone, together and across the clock crossings
