@@ -16,6 +16,7 @@ module wfst_tb;
   localparam bit [11:0] REG_LOST_WORDS = 12'h020;
   localparam bit [11:0] REG_WORDS = 12'h024;
   localparam bit [31:0] ID_VALUE = 32'h5746_0001;
+  localparam int PARENT_SEGMENTS = 10;
 
   // clocks and resets
   logic clk = 0;
@@ -151,6 +152,8 @@ module wfst_tb;
   int             core_release = -1;
   int             ahb_low = 0;
   bit             reset_acted = 0;
+  bit             watch_clearing = 0;
+  longint         final_cycle = 0;
 
   function automatic void fail(string text);
     errors++;
@@ -239,6 +242,8 @@ module wfst_tb;
       sb.on_request(cycle, beats, arcreq_data);
     if (reset_acted && observe && word_valid && word_ready)
       sb.on_word(word_data);
+    if (word_valid && word_ready && word_data[3])
+      final_cycle = cycle;
   end
 
   // outputs are judged only once the synchronized reset has reached the flops
@@ -394,6 +399,26 @@ module wfst_tb;
     reg_write(REG_CTRL, 32'h1);
   endtask
 
+  // After the final record, END clears both token tables, whose 256 rows take
+  // at least 256 cycles, and only then makes the stream inactive. With the
+  // sink always ready the final record leaves as the clearing starts, so
+  // STATUS must show the stream active for the next 150 cycles.
+  task automatic expect_clearing(wfst_plan p);
+    bit [31:0] status;
+    int reads;
+    reads = 0;
+    while (cycle < final_cycle + 150) begin
+      reg_read(REG_STATUS, status);
+      reads++;
+      if (!status[0]) begin
+        fail($sformatf("%s: STATUS shows the stream inactive %0d cycles after the final record, before the token tables can be clear",
+                       p.name, cycle - final_cycle));
+        return;
+      end
+    end
+    $display("%s: stream active in all %0d STATUS reads of the 150 cycles after the final record", p.name, reads);
+  endtask
+
   // end modes: 0 END once every beat is accepted, 1 END after the last frame went idle
   task automatic finish_stream(wfst_plan p, int end_mode);
     bit inactive;
@@ -404,6 +429,8 @@ module wfst_tb;
     end
     reg_write(REG_CTRL, 32'h2);
     wait_final(p);
+    if (watch_clearing)
+      expect_clearing(p);
     wait_stream_inactive(p.name, inactive);
     check_counters(p);
     sb.finish();
@@ -542,11 +569,54 @@ module wfst_tb;
     $display("FIGURE sustained_arcs_per_cycle %0.3f", real'(window_beats) / real'(window_cycles));
   endtask
 
+  // Every slot of every bank takes a token with epsilon arcs once, the even
+  // slots in frame 0 and the odd ones in frame 1, so each slot of each work
+  // list is listed, picked and served. The source of the next frame sits on
+  // a slot of the other parity.
+  function automatic wfst_plan every_slot_plan(string name);
+    wfst_graph g;
+    wfst_hash_scores flat;
+    wfst_plan p;
+    int unsigned source[3];
+    int listed;
+    g = new;
+    source[0] = state_at(2, 77, 'h3A0);
+    source[1] = state_at(0, 201, 'h3A1);
+    source[2] = state_at(0, 50, 'h3A2);
+    for (int k = 0; k < 2; k++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        for (int slot = k; slot < SLOTS; slot += 2) begin
+          arc_t a;
+          int unsigned s;
+          s = state_at(b, slot, 'h1000 + b * SLOTS + slot);
+          a = arc(s, 1, 0, 1);
+          a.dest_eps = 1;
+          g.add_arc(source[k], 0, a);
+          g.add_arc(s, 1, a);
+        end
+      end
+      g.add_arc(source[k], 0, arc(source[k + 1], 1, 0, 0));
+    end
+    g.add_arc(source[2], 0, arc(source[2], 1, 0, 0));
+    flat = new(0, 0);
+    p = new(name, g, flat);
+    p.start_state = source[0];
+    p.frames = 3;
+    void'(build_plan(p));
+    listed = 0;
+    for (int k = 0; k < 2 && k < p.results.size(); k++)
+      listed += p.results[k].eps_required.num();
+    if (listed != BANKS * SLOTS)
+      fail($sformatf("%s: plan lists %0d slots, built for %0d", name, listed, BANKS * SLOTS));
+    return p;
+  endfunction
+
   // a slot left alone for one use of its table must read empty at the next
   task automatic test_r1_stale_slot();
     wfst_graph g;
     wfst_hash_scores scores;
     wfst_plan p;
+    wfst_plan every_slot;
     int unsigned ring[4];
     int unsigned leaf[4];
     g = new;
@@ -565,12 +635,14 @@ module wfst_tb;
     p.start_state = ring[0];
     p.frames = 14;
     void'(build_plan(p));
+    every_slot = every_slot_plan("r1_stale_slot every slot");
     if (errors > 0)
       return;
     u_fetch.latency_max = 60;
     u_fetch.gap_percent = 20;
     u_words.ready_percent = 50;
     run_stream(p, 0);
+    run_stream(every_slot, 0);
   endtask
 
   // a full bank drops its best new token, and the stream keeps its other tokens
@@ -654,6 +726,106 @@ module wfst_tb;
     run_stream(p, 0);
   endtask
 
+  // Review finding F4 with BEAM 0xFFFF: x reaches y past 0xFFFF with one
+  // history and again after x improves with another, so y must never hold a
+  // token. y_below and y_at sit just below and at the saturated cost.
+  function automatic wfst_plan saturated_tie_plan(string name, int unsigned graph_seed);
+    wfst_rng gr;
+    wfst_graph_builder gb;
+    wfst_hash_scores flat;
+    wfst_plan p;
+    int unsigned root;
+    int unsigned x;
+    int unsigned z;
+    int unsigned y;
+    int unsigned y_below;
+    int unsigned y_at;
+    bit kept[int unsigned];
+    gr = new(graph_seed);
+    gb = new(gr);
+    root = gb.new_state();
+    x = gb.new_state();
+    z = gb.new_state();
+    y = gb.new_state();
+    y_below = gb.new_state();
+    y_at = gb.new_state();
+    gb.graph.add_arc(root, 0, arc(root, 1, 0, 0));
+    gb.graph.add_arc(root, 0, arc(x, 1, 'h0F01, 'hFFF0));
+    gb.graph.add_arc(root, 0, arc(z, 1, 'h0F02, 'hFF00));
+    gb.graph.add_arc(x, 1, arc(y, 0, 'h0F03, 'h100));
+    gb.graph.add_arc(x, 1, arc(y_below, 0, 'h0F04, 'hE));
+    gb.graph.add_arc(x, 1, arc(y_at, 0, 'h0F05, 'hF));
+    gb.graph.add_arc(z, 1, arc(x, 0, 0, 'hE0));
+    gb.finish();
+    flat = new(0, 0);
+    p = new(name, gb.graph, flat);
+    p.beam = 'hFFFF;
+    p.start_state = root;
+    p.frames = 4;
+    void'(build_plan(p));
+    if (p.results.size() > 1) begin
+      foreach (p.results[1].requests[i])
+        kept[p.results[1].requests[i]] = 1;
+      if (p.results[0].saturated == 0 || kept.exists(y) || !kept.exists(x) || !kept.exists(y_below) || !kept.exists(y_at))
+        fail($sformatf("%s: plan discards %0d saturated candidates and keeps %0d tokens, built to keep all but y",
+                       name, p.results[0].saturated, kept.num()));
+    end
+    return p;
+  endfunction
+
+  // Each segment crosses two words and then takes an epsilon arc into bank 1,
+  // so the landing token carries the first word's entry as the parent of its
+  // first commit. It lands on a low slot and is scanned before the token
+  // that crossed the second word. Forty dead-end words a frame cycle the pool,
+  // so the parents take entries all along it, and the root keeps every
+  // history below the stable entry until the end.
+  function automatic wfst_plan epsilon_parent_plan(string name, int unsigned graph_seed);
+    wfst_rng gr;
+    wfst_graph_builder gb;
+    wfst_gate_scores scores;
+    wfst_plan p;
+    int unsigned root;
+    int unsigned dead[40];
+    int unsigned first_word[PARENT_SEGMENTS];
+    int unsigned second_word[PARENT_SEGMENTS];
+    int unsigned landing[PARENT_SEGMENTS];
+    gr = new(graph_seed);
+    gb = new(gr);
+    for (int j = 0; j < PARENT_SEGMENTS; j++) begin
+      second_word[j] = state_at(3, 200 + 4 * j, 'h2C0 + j);
+      landing[j] = state_at(1, 1 + 2 * j, 'h2D0 + j);
+      if (!gb.try_add(second_word[j]) || !gb.try_add(landing[j]))
+        fail($sformatf("%s: segment %0d states do not fit", name, j));
+    end
+    root = gb.new_state();
+    foreach (dead[i])
+      dead[i] = gb.new_state();
+    foreach (first_word[j])
+      first_word[j] = gb.new_state();
+    gb.graph.add_arc(root, 0, arc(root, 0, 0, 1));
+    foreach (dead[i])
+      gb.graph.add_arc(root, 0, arc(dead[i], 0, 'h1000 + i, 10 + i));
+    for (int j = 0; j < PARENT_SEGMENTS; j++) begin
+      gb.graph.add_arc((j == 0) ? root : landing[j - 1], 0, arc(first_word[j], 100 + j, 'h0A00 + 2 * j, 0));
+      gb.graph.add_arc(first_word[j], 0, arc(second_word[j], 0, 'h0A01 + 2 * j, 0));
+      gb.graph.add_arc(second_word[j], 1, arc(landing[j], 0, 0, 0));
+      gb.graph.add_arc(landing[j], 0, arc(landing[j], 0, 0, 1));
+    end
+    gb.finish();
+    scores = new;
+    for (int j = 0; j < PARENT_SEGMENTS; j++) begin
+      scores.gate(100 + j, 255);
+      scores.open(4 + 8 * j, 100 + j);
+    end
+    p = new(name, gb.graph, scores);
+    p.start_state = root;
+    p.frames = 90;
+    void'(build_plan(p));
+    if (p.words.size() != 2 * PARENT_SEGMENTS || p.words[0].word != 'h0A00 || p.words[2 * PARENT_SEGMENTS - 1].word != 'h0A01 + 2 * (PARENT_SEGMENTS - 1))
+      fail($sformatf("%s: plan sends %0d words at the end, built for the %0d words of the segments", name, p.words.size(), 2 * PARENT_SEGMENTS));
+    return p;
+  endfunction
+
   // many words a frame on a small surviving set, long enough to cycle the pool
   task automatic test_r5_pool();
     wfst_rng gr;
@@ -662,6 +834,8 @@ module wfst_tb;
     int unsigned start;
     wfst_hash_scores scores;
     wfst_plan p;
+    wfst_plan saturated;
+    wfst_plan parent;
     int allocations;
     int live;
     gr = new(seed + 5);
@@ -685,6 +859,8 @@ module wfst_tb;
     p.frames = 200;
     p.retries = 200;
     void'(build_plan(p));
+    saturated = saturated_tie_plan("r5_pool saturated tie", seed + 55);
+    parent = epsilon_parent_plan("r5_pool epsilon parent", seed + 56);
     if (errors > 0)
       return;
     allocations = 0;
@@ -697,10 +873,12 @@ module wfst_tb;
     $display("r5_pool: %0d winning word inserts, at most %0d entries below the stable entry", allocations, live);
     if (allocations < 3 * 2048)
       fail($sformatf("r5_pool: only %0d allocations, the pool is not cycled three times", allocations));
-    watchdog_cycles = 200000;
+    watchdog_cycles = 400000;
     u_words.ready_percent = 40;
     u_fetch.latency_max = 48;
     run_stream(p, 0);
+    run_stream(saturated, 0);
+    run_stream(parent, 0);
   endtask
 
   // every arc of every frame to one bank
@@ -740,7 +918,8 @@ module wfst_tb;
     run_stream(p, 0);
   endtask
 
-  // past the frame counter wrap, a long pause and a forced move
+  // past the frame counter wrap, a long pause and a forced move whose trigger
+  // frame leaves no token on the entry of the previous best token
   task automatic test_r7_wrap();
     wfst_graph g;
     wfst_gate_scores scores;
@@ -751,7 +930,9 @@ module wfst_tb;
     int unsigned hyp_b;
     int unsigned hyp_word;
     int frames;
+    int trigger;
     frames = 4120;
+    trigger = 1064;
     g = new;
     silence = state_at(0, 30, 'h701);
     word_state = state_at(1, 30, 'h702);
@@ -763,20 +944,31 @@ module wfst_tb;
     g.add_arc(silence, 0, arc(hyp_a, 4, 'h0721, 1));
     g.add_arc(silence, 0, arc(hyp_b, 4, 'h0722, 3));
     g.add_arc(word_state, 0, arc(silence, 3, 0, 0));
-    g.add_arc(hyp_a, 0, arc(hyp_a, 5, 0, 1));
+    g.add_arc(hyp_a, 0, arc(hyp_a, 8, 0, 1));
     g.add_arc(hyp_a, 0, arc(hyp_word, 6, 'h0731, 0));
     g.add_arc(hyp_word, 0, arc(hyp_a, 3, 0, 0));
     g.add_arc(hyp_b, 0, arc(hyp_b, 5, 0, 1));
+    g.add_arc(hyp_b, 0, arc(hyp_a, 7, 0, 0));
     scores = new;
     scores.gate(2, 255);
     scores.gate(4, 255);
     scores.gate(6, 255);
+    scores.gate(7, 255);
+    scores.gate(8, 255);
     for (int k = 0; k < 40; k += 5)
       scores.open(k, 2);
     scores.open(40, 4);
     for (int k = 2100; k < frames; k += 40)
       scores.open(k, 6);
     scores.open(frames - 2, 6);
+
+    // In the trigger frame hyp_b takes hyp_a's state and the best token
+    // crosses its word into hyp_word.
+    for (int k = 0; k < frames; k++)
+      if (k != trigger)
+        scores.open(k, 8);
+    scores.open(trigger, 7);
+    scores.open(trigger, 6);
     p = new("r7_wrap", g, scores);
     p.beam = 100;
     p.hist_shift = 3;
@@ -785,8 +977,10 @@ module wfst_tb;
     void'(build_plan(p));
     if (errors > 0)
       return;
-    if (!p.results[1064].forced)
-      fail("r7_wrap: plan has no forced move at frame 1064");
+    if (!p.results[trigger].force_pending || p.results[trigger].best_prev_holders != 0 || !p.results[trigger + 1].forced ||
+        p.results[trigger + 1].requests.size() != 1 || p.results[trigger + 1].requests[0] != hyp_word)
+      fail($sformatf("r7_wrap: plan has no forced move at frame %0d that keeps only %06h after the previous best entry is gone",
+                     trigger + 1, hyp_word));
     watchdog_cycles = 3000000;
     run_stream(p, 0);
   endtask
@@ -1011,8 +1205,13 @@ module wfst_tb;
     u_fetch.ready_percent = 80;
     u_scores.gap_percent = 20;
     run_stream(first, 1);
+
+    // the sink takes every record at once, so the final record leaves as the clearing starts
+    u_words.ready_percent = 100;
+    watch_clearing = 1;
     run_stream(second, 0);
     run_stream(empty, 0);
+    watch_clearing = 0;
   endtask
 
   // resets alone, together and across the clock crossings
