@@ -252,9 +252,12 @@ and the bench run (by its plusarg), assertion or flow check that covers it.
        increments p, which no token holds and which stays ALLOCATED. One
        frame later the age rule frees p whatever its count, and p is reused
        under Y's descendants.
-     - Open. Proposed: a candidate whose cost saturates fails the beam test,
-       or the age rule for an allocated entry also needs a count of 0.
-     - A directed case in ``test=r5_pool`` once the rule is settled
+     - Fixed. A candidate whose sum reaches 0xFFFF is discarded whatever the
+       beam, so no token holds 0xFFFF and an improved source always gives
+       its destinations a strictly lower candidate. The lane caps its beam
+       threshold at 0xFFFE, which puts the test into the existing compare.
+     - ``test=r5_pool`` (second stream, BEAM 0xFFFF, fails on the RTL before
+       the fix) and the lane unit bench at the cost ceiling
    * - F5 A forced move can empty the search
      - Serious
      - The horizon is 1024 frames old at the end of frame f's stabilization,
@@ -264,12 +267,14 @@ and the bench run (by its plusarg), assertion or flow check that covers it.
        and takes A with its entry, and T's word arc gives its successor
        a new entry. No token of frame f holds ``best_bp``, so frame f+1's
        scan keeps nothing and the rest of the stream gives no word.
-     - Open. Proposed: take the forced move at the start of the next
-       emitting pass with the backpointer of the best token of the table
-       that scan reads (recorded at the swap just before it). That token
-       always passes the beam and the cutoff, so at least one token is
-       kept. The sweeper keeps the old horizon as in S3.
-     - A directed case in ``test=r7_wrap`` once the rule is settled
+     - Fixed. The move is only made pending, and the next scan keeps the
+       tokens on ``best_bp`` of the table that it reads (recorded at the swap
+       just before it). The best token always holds that entry and passes
+       the beam and the cutoff, so at least one token is kept, and the
+       ordinary stabilization moves the stable entry. The sweeper keeps the
+       old horizon as in S3.
+     - ``test=r7_wrap`` (frame 1064 builds this case and fails on the RTL
+       before the fix), the history and sequencer unit benches
    * - F6 Grid current at the top of the logic estimate
      - Minor
      - With 60 mW of logic the workload draws 117.8 mW, which is 0.187 A at

@@ -20,6 +20,12 @@ time flat, and the whole static IR-drop limit belongs to this level.
 Ports, transfer formats, registers and the behaviour of each reset as seen
 from outside are given in the Wadi-WFST interface document.
 
+The RTL is frozen at commit a6839f2, which took in the last changes that the
+review and the sign-off runs called for (review findings F4 and F5). The
+outline that goes with the freeze is derived in `Outline`_. A later RTL
+change needs a reason from a report, a review finding or a failing test, and
+is listed with it in the review table or the run records.
+
 Numbers
 -------
 
@@ -899,7 +905,8 @@ design held 29,482 um2 of cells and macros (12,376 um2 of macros, 8 x 16.72 x
 cells with scan, taps and repair buffers). At 53% utilization it needs a core
 of ``29,482 / 0.53 = 55,626`` um2, a square of 235.9 um. The core is
 therefore 236 by 236 um, from (2, 2) to (238, 238), and the die is 240 by 240
-um (57,600 um2). The rows snap the core to 55,610 um2.
+um (57,600 um2). The rows snap the core to 55,610 um2. The frozen RTL placed
+on it at 53.3% (29,633 um2 of cells and macros, run r09).
 
 Macros stand upright, with their pins (all on the left edge, on M4) facing the
 logic they serve. The macros of a column stand 0.48 um apart, so that no wire
