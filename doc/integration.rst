@@ -56,11 +56,13 @@ or the folder that you give as ``VIEWS_OUT``).
 
 The bump map that the grid is built for is ``flow/bumps.csv``: 25 bumps on a
 50 um grid from (25, 25), VDD and VSS in a checkerboard with VDD at (25, 25).
-A VDD strap and a VSS strap, 1.6 um wide, run in pairs every 12.5 um on M8
+A VDD strap and a VSS strap, 1.6 um wide, run in pairs every 6.25 um on M8
 (horizontal) and M9 (vertical). One pair lies under every bump row and
-column, with the VDD strap 3.12 um below or left of the bump centre and the
-VSS strap 3.12 um above or right of it, so each bump lands on a strap of its
-own net, and three more pairs lie between the bumps.
+column, with the VDD strap 1.56 um below or left of the bump centre and the
+VSS strap 1.56 um above or right of it, so each bump lands on a strap of its
+own net, and seven more pairs lie between the bumps. A bump pad about 16 um
+wide covers two or three straps of its own net, and the pad's vias must land on
+those alone.
 
 Rebuilding the views
 --------------------

@@ -1029,12 +1029,12 @@ stacks and the clock trunk are placed before signals.
      - Placement
    * - M9 (vertical)
      - 1.6
-     - 12.5
-     - A pair under each bump column, VDD 3.12 um left of the bump centre and
-       VSS 3.12 um right of it, and three more pairs between columns
+     - 6.25
+     - A pair under each bump column, VDD 1.56 um left of the bump centre and
+       VSS 1.56 um right of it, and seven more pairs between columns
    * - M8 (horizontal)
      - 1.6
-     - 12.5
+     - 6.25
      - As M9, under each bump row, VDD below and VSS above the centre
    * - M7 (vertical)
      - 0.544
@@ -1059,9 +1059,11 @@ wide (``flow/bump_sources.py`` writes them from the bump map). On the first
 outline, with a single pair under each bump row and column, the drop was 4.0%
 (VDD) and 5.0% (VSS) at the workload's power (run r08). It was highest
 between the bumps and beyond the outer rows, where the current crossed up to
-50 um of a single strap. Four pairs per bump pitch bring the mesh's sheet
-resistance down by about four times, and the freeze outline places a bump
-row within 15 um of every edge.
+50 um of a single strap. The freeze outline places a bump row within 15 um of
+every edge. With four pairs per bump pitch the drop fell to 2.09% and 2.36%
+(run r09), and a trial with M8 and M9 made ideal left 0.54% on VSS, so those
+two layers still held three quarters of it. Eight pairs per bump pitch, which
+cover about half of M8 and M9, give 1.54% and 1.09% (run r11).
 
 The peak workload is full-beam frames with both lanes streaming, all banks
 busy, and the sweeper and stabilizer running. Each figure below rests on the

@@ -44,9 +44,8 @@ foreach layer {M5 M6 M7} {
 # Put a VDD and a VSS strap under every bump row (M8) and column (M9), the
 # VDD strap on the low side of the bump centre and the VSS strap on the high
 # side, so that each bump of the checkerboard lands on a strap of its own net.
-# Three more pairs lie between bump rows and between bump columns, because a
-# pair at the bump pitch alone left the mesh too resistive between the bumps
-# and beyond the outer ones. Stripe offsets count to the strap's centre line
+# Seven more pairs lie between bump rows and between bump columns, because M8
+# and M9 held most of the drop with fewer pairs. Stripe offsets count to the strap's centre line
 # from the core's corner, and start with the lowest pair inside the core.
 set core [[ord::get_db_block] getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]

@@ -84,9 +84,9 @@ set strap_m5 {0.12 5.4 0.3}
 set strap_m6 {0.288 5.4 0.513}
 set strap_m7 {0.544 10.8 1.0}
 set strap_m8_m9_width 1.6
-set strap_pair_offset 3.12
+set strap_pair_offset 1.56
 set bump_pitch 50.0
-set strap_m8_m9_pitch 12.5
+set strap_m8_m9_pitch 6.25
 set bump_origin {25.0 25.0}
 set bump_file flow/bumps.csv
 set cut_pitch_m6_m7 0.078
