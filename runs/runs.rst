@@ -101,6 +101,26 @@ reached.
      - 0 router markers, 0 DRC
      - 107,428 placed
      - 74.0%
+   * - r09 (freeze outline)
+     - 2d38407
+     - whole sign-off, recorded
+     - +128.9
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 107,617 placed
+     - 53.3%
+   * - r10 (signed off)
+     - b04d95f
+     - whole sign-off, SIGNOFF PASS
+     - +128.9
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 107,617 placed
+     - 53.3%
 
 Records, one a run:
 
@@ -112,3 +132,5 @@ Records, one a run:
 - r06_throughput.rst
 - r07_signoff.rst
 - r08_signoff.rst
+- r09_freeze_outline.rst
+- r10_signoff_pass.rst

@@ -8,57 +8,65 @@ reference counts and a sweeper, and a stabilizer that emits a word as soon as
 every surviving hypothesis agrees on it. It is one flat level,
 `wfst_decoder`, in ASAP7 at 850 MHz with 13 SRAM macros.
 
-![Routed layout, run r08](runs/r08_routed.png)
+![Routed layout of runs r09 and r10](runs/r09_routed.png)
 
-The design is **not signed off**. The figures below come from the whole
-sign-off run r08 of commit d083a85 and from the testbench at that RTL.
-Later commits change only documents, run records and the floorplan check's
-utilization ceiling.
+The design is **signed off**: the whole sign-off run r10 of commit b04d95f
+gave SIGNOFF PASS, with nothing open, and the project's own checks passed on
+the same layout. Later commits change only documents and run records.
 Figures that rest on the SRAM power figures of the requirements are
 estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, SS with 5% OCV | 1176 ps, slack >= 0 | +114 ps (func), +1008 ps (shift) | r08 |
-| Hold, SS and FF | slack >= 0 | +8.2 ps (FF), +12.9 ps (SS) | r08 |
-| Clock insertion / skew, SS | 350 ps / 80 ps | 264 ps mean arrival, 27 ps skew (sign-off); 288 ps / 35 ps at the slowest pin (project script) | r08 |
-| SLVT share | at most 35% of cells | 0.9% of 107,428 cells (project script on the final DEF) | r08 |
+| Core clock, setup, SS with 5% OCV | 1176 ps, slack >= 0 | +128.9 ps (func), +977 ps (shift) | r10 |
+| Hold, SS, TT and FF | slack >= 0 | +6.8 ps (FF), +20.8 ps (SS) | r10 |
+| Port budgets (arc 470 ps, score 590 ps, words 530 ps, AHB 1250 ps) | met | met in both modes at every corner | r10 |
+| Clock insertion / skew, SS | 350 ps / 80 ps | 279 ps mean arrival at the port registers (sign-off); 310 ps / 48 ps at the slowest pin (project script) | r10 |
+| SLVT share | at most 35% of cells | 0.7% of 107,617 cells (project script on the final DEF) | r10 |
 | Sustained rate, full-beam frames | 1.2 arcs per cycle (0.6 per lane) | 1.220 (0.61 per lane) | bench `test=workload` |
-| Static IR drop per rail at the workload's power | 2.4% (3% at 1.25 times) | 4.03% VDD, 5.01% VSS at 71.4 mW (estimate) | r08 |
-| Power, peak workload | | 71.4 mW, 37.9 mW of it in the SRAMs (estimate) | r08 |
-| Standard cells | about 50,000 planned, 100,000 limit | 97,544 after synthesis | r08 |
-| Utilization at RTL freeze | 53% | 74.0% on the first 205 um outline | r08 |
-| Router markers, DRC, LVS | none | 0, 0, clean | r08 |
-| Coverage, lines / branches | 90% / 90% | 99.0% / 96.7% | r08 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 24 / 19 | r08 |
+| Static IR drop per rail at the workload's power | 2.4% (3% at 1.25 times) | 2.09% VDD, 2.36% VSS at 71.3 mW (estimate) | r10 |
+| Static IR drop at 1.25 times the power | 3% | 2.62% VDD, 2.96% VSS (project script, estimate) | r10 |
+| Power, peak workload | | 71.3 mW (estimate) | r10 |
+| Standard cells | about 50,000 planned, 100,000 limit | 97,263 after synthesis | r10 |
+| Outline at RTL freeze, utilization | 53% | 240 x 240 um die, core (2, 2) to (238, 238); 53.3% placed | r10 |
+| Router markers, DRC, LVS | none | 0, 0, clean | r10 |
+| Coverage, lines / branches | 90% / 90% | 98.9% / 96.9% | r10 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 19 | r10 |
 
 ## Status
 
-Closed:
-- The specification (`doc/spec.rst`), the interface (`doc/interface.rst`)
-  and the review table (`doc/design_review.rst`), with the cases of the
-  second review (S1 to S6) settled.
-- The full RTL at two lanes with all 13 macros, the reference model, the
-  top-level testbench with twelve runs (all passing), and unit benches.
-- Constraints for the `func` and `shift` modes, synthesis, floorplan, grid,
-  scan (eight chains), clock tree on the planned trunk and risers, routing
-  and the GDS. Setup and hold are met in both modes at SS, TT and FF.
-- The lane count (r01): no count comes near 50,000, and two lanes stay.
-- The project's own checks: scan shift through every chain, the four-state
-  reset simulation, the SLVT share, the clock insertion and skew report and
-  the IR drop at 1.25 times the workload's power (`make own-checks`).
+The RTL is frozen at commit a6839f2. The outline that goes with the freeze,
+from 53% utilization of the placed cells and macros, is derived in
+`doc/spec.rst` (section Outline). Later RTL changes need a reason from a
+report, a review finding or a failing test.
 
-Open (each stands in `signoff/pending` with its figure):
-- Static IR drop is 4.0% and 5.0% against 2.4%. The grid needs M8 straps
-  between the bump rows and out to the north and south edges (r07, r08).
-- The mutant check catches 24 of 30 against 26.
-- The sustained rate meets the goal on the workload's seed only; seeds 2
-  to 5 give 1.106 to 1.224 (r06).
-- Review findings F4 and F5 are open.
-- Utilization is 74%; the outline is to be set again from 53% at RTL
-  freeze, which has not been declared.
-- The hand-off views (LEF abstract, Liberty timing model, SPEF and the
-  hand-off SDC) have no make target yet; the GDS and netlist are built.
+Closed:
+- The specification (`doc/spec.rst`), the interface (`doc/interface.rst`),
+  the integration notes (`doc/integration.rst`) and the review table
+  (`doc/design_review.rst`), with every finding fixed.
+- The full RTL at two lanes with all 13 macros, the reference model, the
+  top-level testbench with twelve runs and unit benches, all passing.
+- Constraints for the `func` and `shift` modes, synthesis, floorplan, grid,
+  scan (eight chains), clock tree on the planned trunk and risers, routing,
+  the GDS and the hand-off views (`make views`).
+- The whole sign-off (run r10) and the project's own checks on its layout:
+  scan shift through every chain, the four-state reset simulation, the SLVT
+  share, the clock insertion and skew report and the IR drop at 1.25 times
+  the workload's power.
+
+Open and known weaknesses:
+- The sustained rate meets the goal on the workload's seed; seeds 2 to 5
+  gave 1.106 to 1.224 (r06).
+- Margins are thin in two places: VSS drop at 1.25 times the power is
+  2.96% against 3%, and hold at FF is +6.8 ps. Flat timing at a top can
+  read a few ps worse hold than the block alone.
+- Three mutants survive (r10): a stabilizer tag write that changes only
+  cycle timing, a sweeper age fault that shows only near pool exhaustion, and
+  a fault in the top bit of a lane's sum, which no output reads.
+- In the hand-off `shift` SDC, the timer's reference pin for `clk` can be an
+  SRAM clock pin behind a clock gate, and OpenSTA then leaves `scan_in[0]`
+  to `scan_in[6]` untimed when it reads that file. The LEF abstract closes
+  M1 to M9 over the whole block.
 
 ## Use
 
@@ -78,7 +86,9 @@ design. Other targets:
 | `make place` | Synthesis through detailed placement |
 | `make final` (in `flow/flow.mk`) | Clock tree, routing, fill, GDS, pictures and the clock report |
 | `make bench` | The top-level testbench, all runs |
+| `make views` (in `flow/views.mk`) | Hand-off views: LEF abstract, Liberty and SPEF per corner, SDC per mode, netlists, pin order |
 | `make own-checks` | The project's own checks on the latest layout |
+| `make signoff` | Every stage from a clean checkout to the GDS and the views, the whole sign-off and the own checks |
 | `make signoff-function` | The sign-off command's lock, design, bench and mutant checks |
 
 The whole sign-off is `signoff run signoff/wfst_decoder.toml` on a
@@ -96,8 +106,8 @@ place-and-route, simulation and equivalence tools named in
 | `model/`, `tb/` | Reference model and top-level testbench |
 | `tests/` | Unit benches, the model self-test, the scan and four-state checks and test cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | Layout stages, settings, bump map and checks |
+| `flow/` | Layout stages, settings, bump map, hand-off views and checks |
 | `tools/` | Tool include, synthesis script and tool notes |
 | `signoff/` | Sign-off configuration, locked limits, bump feed points and open items |
-| `doc/` | Specification, interface and review table |
+| `doc/` | Specification, interface, integration notes and review table |
 | `runs/` | Table of runs and a record of each run that decided something |
