@@ -121,6 +121,16 @@ reached.
      - 0 router markers, 0 DRC
      - 107,617 placed
      - 53.3%
+   * - r11 (mesh, signed off)
+     - d39f08b
+     - whole sign-off, SIGNOFF PASS, recorded
+     - +126.9
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 107,966 placed
+     - 53.3%
 
 Records, one a run:
 
@@ -134,3 +144,4 @@ Records, one a run:
 - r08_signoff.rst
 - r09_freeze_outline.rst
 - r10_signoff_pass.rst
+- r11_mesh.rst

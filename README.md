@@ -8,30 +8,32 @@ reference counts and a sweeper, and a stabilizer that emits a word as soon as
 every surviving hypothesis agrees on it. It is one flat level,
 `wfst_decoder`, in ASAP7 at 850 MHz with 13 SRAM macros.
 
-![Routed layout of runs r09 and r10](runs/r09_routed.png)
+![Routed layout of run r11](runs/r11_routed.png)
 
-The design is **signed off**: the whole sign-off run r10 of commit b04d95f
+The design is **signed off**: the whole sign-off run r11 of commit d39f08b
 gave SIGNOFF PASS, with nothing open, and the project's own checks passed on
-the same layout. Later commits change only documents and run records.
+the same layout. Later commits change only documents and run records. The
+run before it, r10 of commit b04d95f, also passed, with less margin on the
+grid.
 Figures that rest on the SRAM power figures of the requirements are
 estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, SS with 5% OCV | 1176 ps, slack >= 0 | +128.9 ps (func), +977 ps (shift) | r10 |
-| Hold, SS, TT and FF | slack >= 0 | +6.8 ps (FF), +20.8 ps (SS) | r10 |
-| Port budgets (arc 470 ps, score 590 ps, words 530 ps, AHB 1250 ps) | met | met in both modes at every corner | r10 |
-| Clock insertion / skew, SS | 350 ps / 80 ps | 279 ps mean arrival at the port registers (sign-off); 310 ps / 48 ps at the slowest pin (project script) | r10 |
-| SLVT share | at most 35% of cells | 0.7% of 107,617 cells (project script on the final DEF) | r10 |
+| Core clock, setup, SS with 5% OCV | 1176 ps, slack >= 0 | +126.9 ps (func), +975 ps (shift) | r11 |
+| Hold, SS, TT and FF | slack >= 0 | +9.4 ps (FF), +26.4 ps (SS) | r11 |
+| Port budgets (arc 470 ps, score 590 ps, words 530 ps, AHB 1250 ps) | met | met in both modes at every corner | r11 |
+| Clock insertion / skew, SS | 350 ps / 80 ps | 281 ps mean arrival at the port registers (sign-off); 314 ps / 48 ps at the slowest pin (project script) | r11 |
+| SLVT share | at most 35% of cells | 0.7% of 107,966 cells (project script on the final DEF) | r11 |
 | Sustained rate, full-beam frames | 1.2 arcs per cycle (0.6 per lane) | 1.220 (0.61 per lane) | bench `test=workload` |
-| Static IR drop per rail at the workload's power | 2.4% (3% at 1.25 times) | 2.09% VDD, 2.36% VSS at 71.3 mW (estimate) | r10 |
-| Static IR drop at 1.25 times the power | 3% | 2.62% VDD, 2.96% VSS (project script, estimate) | r10 |
-| Power, peak workload | | 71.3 mW (estimate) | r10 |
-| Standard cells | about 50,000 planned, 100,000 limit | 97,263 after synthesis | r10 |
-| Outline at RTL freeze, utilization | 53% | 240 x 240 um die, core (2, 2) to (238, 238); 53.3% placed | r10 |
-| Router markers, DRC, LVS | none | 0, 0, clean | r10 |
-| Coverage, lines / branches | 90% / 90% | 98.9% / 96.9% | r10 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 19 | r10 |
+| Static IR drop per rail at the workload's power | 2.4% (3% at 1.25 times) | 1.54% VDD, 1.09% VSS at 71.3 mW (estimate) | r11 |
+| Static IR drop at 1.25 times the power | 3% | 1.92% VDD, 1.37% VSS (project script, estimate) | r11 |
+| Power, peak workload | | 71.3 mW (estimate) | r11 |
+| Standard cells | about 50,000 planned, 100,000 limit | 97,263 after synthesis | r11 |
+| Outline at RTL freeze, utilization | 53% | 240 x 240 um die, core (2, 2) to (238, 238); 53.3% placed | r11 |
+| Router markers, DRC, LVS | none | 0, 0, clean | r11 |
+| Coverage, lines / branches | 90% / 90% | 98.9% / 96.9% | r11 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 19 | r11 |
 
 ## Status
 
@@ -49,7 +51,7 @@ Closed:
 - Constraints for the `func` and `shift` modes, synthesis, floorplan, grid,
   scan (eight chains), clock tree on the planned trunk and risers, routing,
   the GDS and the hand-off views (`make views`).
-- The whole sign-off (run r10) and the project's own checks on its layout:
+- The whole sign-off (run r11) and the project's own checks on its layout:
   scan shift through every chain, the four-state reset simulation, the SLVT
   share, the clock insertion and skew report and the IR drop at 1.25 times
   the workload's power.
@@ -57,10 +59,9 @@ Closed:
 Open and known weaknesses:
 - The sustained rate meets the goal on the workload's seed; seeds 2 to 5
   gave 1.106 to 1.224 (r06).
-- Margins are thin in two places: VSS drop at 1.25 times the power is
-  2.96% against 3%, and hold at FF is +6.8 ps. Flat timing at a top can
-  read a few ps worse hold than the block alone.
-- Three mutants survive (r10): a stabilizer tag write that changes only
+- Hold at FF has +9.4 ps of margin. Flat timing at a top can read a few ps
+  worse hold than the block alone.
+- Three mutants survive (r11): a stabilizer tag write that changes only
   cycle timing, a sweeper age fault that shows only near pool exhaustion, and
   a fault in the top bit of a lane's sum, which no output reads.
 - In the hand-off `shift` SDC, the timer's reference pin for `clk` can be an
