@@ -58,12 +58,14 @@ Closed:
 
 Open and known weaknesses:
 - The sustained rate meets the goal on the workload's seed; seeds 2 to 5
-  gave 1.106 to 1.224 (r06).
+  gave 1.106 to 1.224 when last measured (r06), and were not measured
+  again on the frozen RTL.
 - Hold at FF has +9.4 ps of margin. Flat timing at a top can read a few ps
   worse hold than the block alone.
 - Three mutants survive (r11): a stabilizer tag write that changes only
   cycle timing, a sweeper age fault that shows only near pool exhaustion, and
-  a fault in the top bit of a lane's sum, which no output reads.
+  a fault in the top bit of a lane's sum, which by reading of the RTL no
+  output uses (the sign-off's proof did not decide it).
 - In the hand-off `shift` SDC, the timer's reference pin for `clk` can be an
   SRAM clock pin behind a clock gate, and OpenSTA then leaves `scan_in[0]`
   to `scan_in[6]` untimed when it reads that file. The LEF abstract closes
