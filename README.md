@@ -57,9 +57,9 @@ Closed:
   the workload's power.
 
 Open and known weaknesses:
-- The sustained rate meets the goal on the workload's seed; seeds 2 to 5
-  gave 1.106 to 1.224 when last measured (r06), and were not measured
-  again on the frozen RTL.
+- The sustained rate meets the goal on the workload's seed (1.220). The
+  same run with seeds 2 to 5 on the frozen RTL gives 1.106, 1.190, 1.224
+  and 1.168 arcs per cycle; why some seeds fall short was not analysed.
 - Hold at FF has +9.4 ps of margin. Flat timing at a top can read a few ps
   worse hold than the block alone.
 - Three mutants survive (r11): a stabilizer tag write that changes only
