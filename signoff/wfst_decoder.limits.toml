@@ -90,3 +90,9 @@ load_ff = 5.0
 figure = "sustained_arcs_per_lane"
 value = "bench_sustained_arcs_per_cycle / bench_lanes"
 min = 0.6
+
+# outline fixed at RTL freeze from 53% utilization: 240 x 240 um
+[[goal]]
+figure = "die_area_um2"
+min = 57600
+max = 57600
