@@ -5,8 +5,10 @@ Wadi-WFST design review
 The plan of Wadi-WFST was reviewed before design work against the
 requirements alone, by working concrete cases through it and recomputing its
 budgets. Rows R1 to R11 come from that review, rows S1 to S6 from a second
-reading of the plan, and rows F1 to F6 were found while the specification was
-written. Each row gives the case that fails, the fix now in the Wadi-WFST
+reading of the plan, and rows F1 to F7 were found while the specification was
+written. Rows T1 to T7 come from the review of the split epsilon request,
+which was made after RTL freeze, against the requirements and the changed
+specification and interface. Each row gives the case that fails, the fix now in the Wadi-WFST
 specification or interface document (or, for an open row, the proposed fix),
 and the bench run (by its plusarg), assertion or flow check that covers it.
 
@@ -292,6 +294,70 @@ and the bench run (by its plusarg), assertion or flow check that covers it.
      - Fixed. START clears the banks as END does, which drops the
        prefetched entry.
      - ``test=restart``, a stream started right after another one ends
+   * - T1 Frame cost of the split epsilon pass
+     - Serious
+     - The first estimate put a 400-arc epsilon answer at about 250 cycles
+       inside the 256-beat reload and the fixed cost at about 350 cycles.
+       Measured with the split, the epsilon pass takes 316 to 351 cycles,
+       because the other epsilon arcs, the empty parts and a fetch round trip
+       for each closure wave come on top, and the lowest graph's rate is
+       about 1.23, not 1.38. At a graph-fetch latency of 48 cycles it falls
+       below 1.2.
+     - Fixed in the specification, section Frame cost and sustained rate,
+       which now gives the measured parts and states the rate at the
+       32-cycle latency of the workload.
+     - ``test=workload`` (lowest of five graphs), run r12's cycle counts
+   * - T2 Empty beats counted as arcs
+     - Serious
+     - A split answer adds an empty beat for every lane that is dealt no
+       arc. Counted as arcs, they lift the lowest graph's rate from 1.186 to
+       1.213 at a 48-cycle latency, over the goal that the arcs alone miss.
+     - Fixed. The rate counts only beats with ``empty`` at 0.
+     - ``test=workload``, which prints the empty beats of each graph
+   * - T3 The deal's balance was only advised
+     - Serious
+     - Any deal was allowed, so dealing every arc to lane 0 with an empty
+       beat on lane 1 was legal and gave the first rate (1.107). A
+       graph-fetch block built for other lane counts could leave a record
+       that no beat pops, so the epsilon pass never drains.
+     - Fixed. Each lane's part holds ``floor(L / 2)`` or ``ceil(L / 2)`` of
+       the ``L`` arcs, and the graph-fetch block is built for the decoder's
+       two lanes.
+     - Every run deals balanced parts, alternately in ``test=workload`` and
+       at random in the directed runs
+   * - T4 The last flag of a split part
+     - Minor
+     - The field table still defined ``last`` as the last beat of the
+       request's answer. A graph-fetch block that followed it would set
+       ``last`` on one lane only, the other lane would never pop its record,
+       and later beats would take the wrong source's cost.
+     - Fixed. ``last`` ends each lane's part.
+     - Every run with an epsilon pass (a lane that keeps its record stops
+       the pass, which the watchdog reports)
+   * - T5 What the deal can change
+     - Minor
+     - Two new states reached at the best cost from one epsilon source
+       report in deal order, so ``best_bp``, and with it the words at END
+       and at a forced move, can follow the deal. Probe drops in a crowded
+       cluster can too. The first text named only equal-cost merges and
+       full banks.
+     - Fixed. The interface names every rule that arrival order touches.
+     - The model marks such results as order-dependent, and the directed
+       runs deal at random
+   * - T6 FIFO cover in the epsilon pass
+     - Minor
+     - A split request takes an entry in both 32-entry lane FIFOs, so 64
+       one-arc epsilon slots at a latency of 64 cycles stop the issue at the
+       33rd request, against the stated cover of 64 cycles.
+     - Fixed in the sizes table: 32 cycles of cover in the epsilon pass.
+       The pass is not rate-critical there.
+     - ``arc_requester_tb`` (a split request waits for room in both lanes),
+       and the bench run that fills both FIFOs in an epsilon pass
+   * - T7 A cited run that did not exist
+     - Minor
+     - The changed specification cited run r12 before any record of it.
+     - Fixed. Run r12 records the cycle counts before and after the split.
+     - Run r12
 
 The review also found sound the score SRAM addressing, the count SRAMs'
 capacity of 2048 bytes, the highest meeting point as the deepest common entry,

@@ -174,7 +174,9 @@ Arc requests
 ============
 
 The block sends one request for each token kept by the emitting scan and one
-for each slot taken from an epsilon work list.
+for each slot taken from an epsilon work list. An emitting request names the
+lane that takes its answer. An epsilon request is split: it names no lane,
+and every lane takes a part of its answer.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +187,8 @@ for each slot taken from an epsilon work list.
      - Meaning
    * - [47:46]
      - lane
-     - Lane whose arc stream carries the answer (0 or 1)
+     - Lane whose arc stream carries the answer (0 or 1), 0 in a split
+       request
    * - [45]
      - pass
      - 0 for the emitting arcs, 1 for the epsilon arcs
@@ -198,7 +201,11 @@ for each slot taken from an epsilon work list.
    * - [18:11]
      - slot
      - Source slot (for debug, not echoed)
-   * - [10:0]
+   * - [10]
+     - split
+     - 1 when every lane takes a part of the answer (every epsilon request),
+       0 when the lane field names the one lane (every emitting request)
+   * - [9:0]
      - reserved
      - 0
 
@@ -226,10 +233,11 @@ Arc streams
      - Arc weight
    * - [3]
      - last
-     - Last beat of this request's answer
+     - Last beat of this request's answer, or of this lane's part of a
+       split answer
    * - [2]
      - empty
-     - The source state has no arcs of the requested kind
+     - The answer, or this lane's part of a split answer, holds no arc
    * - [1]
      - dest_eps
      - The destination state has epsilon arcs
@@ -244,6 +252,23 @@ epsilon, and an answer to an epsilon request holds its arcs with epsilon
 input. An empty beat is the only beat of its answer and has last 1, and its
 other fields are ignored. ``dest_eps`` describes the destination state, so it
 must be the same on all arcs into one state.
+
+A split request is answered on every lane's stream, and each lane takes its
+part in its own request order, as if the request had named that lane. The
+graph-fetch block is built for the same number of lanes as the decoder (two).
+It deals the ``L`` arcs of the list out over the lanes, every arc exactly
+once, so that each lane's part holds ``floor(L / 2)`` or ``ceil(L / 2)``
+arcs (for example arc ``i`` of the list to lane ``i mod 2``). A lane whose
+part holds no arc takes a single empty beat. The sustained rate rests on this
+balance, because a long list on one lane leaves the other idle.
+
+Which arcs go to which lane is free. It changes only the order in which
+candidates arrive, and, as for any arrival order, that order decides which of
+two equal-cost candidates for one state is kept, which token's backpointer
+becomes ``best_bp`` when two tokens reach the best cost (and so the words of
+a forced move or of the end of the stream), and which new states are dropped
+at a probe bound or a bank's cap. The Wadi-WFST specification, sections
+Insert and Pruning, gives these rules.
 
 A lane takes beats only while it has an outstanding request. It takes the
 beats of an emitting answer only after all 256 score beats of the frame have

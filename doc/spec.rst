@@ -24,7 +24,11 @@ The RTL is frozen at commit a6839f2, which took in the last changes that the
 review and the sign-off runs called for (review findings F4 and F5). The
 outline that goes with the freeze is derived in `Outline`_. A later RTL
 change needs a reason from a report, a review finding or a failing test, and
-is listed with it in the review table or the run records.
+is listed with it in the review table or the run records. One such change has
+been made: every epsilon request is split over both lanes (`Epsilon pass`_),
+because the sustained rate missed its goal on four of the workload's five
+graphs (run r12). The review of that change is in the review table, rows T1
+to T7.
 
 Numbers
 -------
@@ -130,7 +134,11 @@ list unless the slot is already there, so a slot is listed at most once.
 
 The pass takes a listed slot, reads its token (cost ``c``, backpointer and
 parent), clears the pending flag and sends a request for the epsilon arcs of
-the token's state. Each beat of the answer gives a candidate of cost
+the token's state. An epsilon request is split: the graph-fetch block deals
+its arcs out over all lanes, and each lane takes one answer for it, which may
+be a single empty beat. The request is sent only when every lane's
+outstanding-request FIFO has room, and each of those FIFOs records ``c``, the
+backpointer, the parent and the pass. Each beat of each part gives a candidate of cost
 ``sat(c + weight)``, which goes through the same running beam and
 saturation tests and insert. A token that improves during the pass is listed again, so the pass
 ends at the shortest-path epsilon closure within the beam. The pass ends when
@@ -481,7 +489,9 @@ Sizes and margins
      - `Bank queues and credits`_
    * - Outstanding requests per lane
      - 32
-     - `Frame cost and sustained rate`_
+     - `Frame cost and sustained rate`_. A split epsilon request takes an
+       entry in every lane, so in the epsilon pass the FIFOs cover 32 cycles
+       of latency at one request a cycle, and 64 in the emitting pass
    * - Free list
      - 64 entries
      - Refills the four prefetched entries through an emitting pass, in which
@@ -566,9 +576,13 @@ derate, which leaves 1070 ps.
 Frame cost and sustained rate
 -----------------------------
 
-The peak rate is one arc per lane per cycle, two with two lanes. Between the
-last emitting arc of one frame and the first emitting arc of the next, no
-emitting arc flows, and this gap is the frame's fixed cost.
+The peak rate is one arc per lane per cycle, two with two lanes. A frame runs
+its emitting pass, waits for it to drain, runs the epsilon pass, fixes the
+cutoff and swaps the tables, and the next frame's first request then waits
+for the graph-fetch latency. The score reload of the next frame (256 beats,
+one a cycle) may start only after the drain, and the next emitting pass takes
+no beat before it ends. No emitting arc flows from the drain to the next
+frame's first emitting beat, and this gap is the frame's fixed cost ``F``.
 
 .. list-table::
    :header-rows: 1
@@ -577,40 +591,56 @@ emitting arc flows, and this gap is the frame's fixed cost.
    * - Part
      - Cycles
      - Notes
-   * - Drain of the emitting pass (4 lane stages, one full bank queue of 16
-       candidates at about 3 accesses each)
-     - about 50
+   * - Drain of the emitting pass (4 lane stages, the bank queues, the last
+       probes and a four-cycle hold of the idle flags)
+     - 15 to 50
      - No arcs flow
-   * - Score reload of the next frame (256 beats, one a cycle, which may
-       start only after that drain)
-     - 256
-     - The epsilon pass, cutoff and swap run inside it, and epsilon arcs
-       flow in part of it
-   * - Latency of the first request of the frame (below)
-     - 0 to 32
-     - Hidden when the swap comes at least that latency before the last beat
-   * - Fixed cost ``F``
-     - about 300
+   * - Epsilon pass, or the score reload if that is longer
+     - 256 or more
+     - The reload runs inside the pass
+   * - Cutoff and swap
+     - about 30
      -
+   * - Latency of the first request of the frame
+     - about 40
+     - 32 cycles in the graph-fetch block, the rest in the scan and the
+       request port
+   * - Fixed cost ``F``
+     - about 350
+     - With an epsilon pass no longer than the reload
 
-A frame of ``N`` emitting arcs then takes about ``N / 2 + F`` cycles, and
-``N / (N / 2 + F) >= 1.2`` needs ``N >= 3F``, about 900 arcs. Epsilon arcs
-only add to the rate. The full-beam
-frame is therefore about 1000 arcs, which gives ``1000 / 800 = 1.25`` arcs per
-cycle. Its arcs reach about 500 states (two arcs per survivor, with about
-half merging), which sets the next table's load and the reset value of
-MAX_ACTIVE. The request port sends one request per cycle, so the peak also
-needs about two arcs per kept token.
+A frame of ``N`` arcs (emitting and epsilon) that streams at ``R`` arcs per
+cycle while it streams takes about ``N / R + F`` cycles. The emitting pass of
+a full-beam frame streams at about 1.5 arcs per cycle, not 2, because bank
+queue credits and the request side leave one lane or both without a beat in
+about a quarter of its cycles. A frame of 1000 emitting arcs and 400 epsilon
+arcs then takes about ``1000 / 1.5 + 350 = 1017`` cycles, which gives 1.38
+arcs per cycle.
+
+The epsilon pass is short unless one state has many epsilon arcs. A state of
+``L`` epsilon arcs takes about ``L / LANES`` cycles of the lanes, because its
+request is split over all lanes, and about ``L / 2`` bank accesses in each
+bank, so a 400-arc state takes about 250 cycles and stays inside the reload.
+Sent to one lane, the same answer took about 440 cycles, the epsilon pass
+about 490, and the full-beam frame about 1200 cycles (run r12 records the
+counts).
+
+The full-beam frame is about 1000 emitting arcs. Its arcs reach about 500
+states (two arcs per survivor, with about half merging), which sets the next
+table's load and the reset value of MAX_ACTIVE. The request port sends one
+request per cycle, so the peak also needs about two arcs per kept token.
 
 The sustained rate must be at least 0.6 arcs per lane per cycle, 1.2 with two
 lanes. It is measured by the testbench's workload as the arc beats accepted
-on all arc streams divided by the cycles, counted over the full-beam frames,
+on all arc streams that carry an arc (``empty`` is 0) divided by the cycles, counted over the full-beam frames,
 each from its first emitting request to the first emitting request of the
 next frame. The window therefore holds the whole fixed cost, the cutoff, the
-swap and any wait for the stabilizer. The workload uses a graph-fetch latency of
-at least 32 cycles. At the peak each lane takes one request every two cycles,
-so a latency of 32 cycles keeps about 16 requests outstanding per lane, and
-the 32-entry FIFOs cover a latency of up to 64 cycles.
+swap and any wait for the stabilizer. The workload runs five graphs of one
+shape, each with its own scores, and its figure is the lowest of the five
+graphs' rates. The workload uses a graph-fetch latency of at least 32
+cycles. At the peak each lane takes one request every two cycles, so a
+latency of 32 cycles keeps about 16 requests outstanding per lane, and the
+32-entry FIFOs cover a latency of up to 64 cycles.
 
 Bank accesses and table load
 ----------------------------
@@ -712,8 +742,9 @@ Units
        at row ``k``.
    * - ``arc_requester``
      - Takes scanned and epsilon tokens from the banks, applies the keep
-       rules, sends requests, balances the lanes, keeps each lane's
-       outstanding requests in order, and sends commits and survivors.
+       rules, sends requests, balances the lanes, splits each epsilon request
+       over all lanes, keeps each lane's outstanding requests in order, and
+       sends commits and survivors.
    * - ``bank_crossbar``
      - Routes lane candidates and the start token into four bank queues and
        computes the credit check, which each lane registers into its
