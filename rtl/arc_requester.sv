@@ -190,8 +190,20 @@ module arc_requester
   logic [SURVIVOR_COUNT_BITS-1:0] survivor_count;
   logic                           outputs_free;
 
+  // An epsilon request is split over every lane, so it needs room in each
+  logic lanes_free;
+
+  always_comb begin
+    lanes_free = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_count[lane] == LANE_COUNT_BITS'(LANE_DEPTH)) begin
+        lanes_free = 1'b0;
+      end
+    end
+  end
+
   assign outputs_free = (request_count != 2'd2) && (issue_pass || ((commit_count != COMMIT_COUNT_BITS'(COMMIT_DEPTH)) && (survivor_count != SURVIVOR_COUNT_BITS'(SURVIVOR_DEPTH))));
-  assign issue_go = issue_valid && outputs_free && (chosen_count != LANE_COUNT_BITS'(LANE_DEPTH));
+  assign issue_go = issue_valid && outputs_free && (issue_pass ? lanes_free : (chosen_count != LANE_COUNT_BITS'(LANE_DEPTH)));
   assign issue_free = !issue_valid || issue_go;
 
   // Outstanding requests per lane
@@ -202,7 +214,7 @@ module arc_requester
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_push[lane] = issue_go && (chosen_lane == ($clog2(LANES+1))'(lane));
+      lane_push[lane] = issue_go && (issue_pass || (chosen_lane == ($clog2(LANES+1))'(lane)));
     end
   end
 
@@ -247,11 +259,12 @@ module arc_requester
   arc_request_t request_new;
   logic         request_pop;
 
-  assign request_new.lane = 2'(chosen_lane);
+  assign request_new.lane = issue_pass ? 2'd0 : 2'(chosen_lane);
   assign request_new.pass = issue_pass;
   assign request_new.state = issue_state;
   assign request_new.bank = issue_bank;
   assign request_new.slot = issue_slot;
+  assign request_new.split = issue_pass;
   assign request_new.reserved = '0;
   assign request_pop = (request_count != '0) && arcreq_ready;
 

@@ -27,7 +27,8 @@ package wfst_pkg;
     logic [STATE_BITS-1:0] state;
     logic [1:0] bank;
     logic [SLOT_BITS-1:0] slot;
-    logic [10:0] reserved;
+    logic split;
+    logic [9:0] reserved;
   } arc_request_t;
 
   // arc beat, as received on arcN_data

@@ -49,4 +49,5 @@ run_bench() {
 run_bench arc_lane_tb "$work/sram_256x128.sv" "$rtl/arc_lane.sv"
 run_bench prune_control_tb "$rtl/prune_control.sv"
 run_bench frame_sequencer_tb "$rtl/frame_sequencer.sv" "$rtl/arc_requester.sv"
+run_bench arc_requester_tb "$rtl/arc_requester.sv"
 echo "run_search: all unit tests passed"
