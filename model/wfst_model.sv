@@ -3,6 +3,7 @@
 package wfst_model_pkg;
 
   localparam int BANKS = 4;
+  localparam int LANES = 2;
   localparam int SLOTS = 256;
   localparam int TABLE = BANKS * SLOTS;
   localparam int CAP = 160;
@@ -283,6 +284,7 @@ package wfst_model_pkg;
     int          bank_source[BANKS];
     int          bank_sources[BANKS];
     bit          bank_dropped[BANKS];
+    bit          bank_unordered[BANKS];
     int unsigned bank_worst[BANKS];
     int          worklist[$];
 
@@ -338,6 +340,7 @@ package wfst_model_pkg;
         bank_source[b] = -2;
         bank_sources[b] = 0;
         bank_dropped[b] = 0;
+        bank_unordered[b] = 0;
         bank_worst[b] = 0;
       end
       worklist = {};
@@ -365,7 +368,7 @@ package wfst_model_pkg;
       r.stable_node = 0;
       r.horizon = 0;
       clear_next();
-      insert(start_state, 0, 0, 0, 0, 1, -1, r);
+      insert(start_state, 0, 0, 0, 0, 1, -1, 0, r);
       epsilon_pass(r);
       end_of_pass(r);
       return r;
@@ -434,7 +437,7 @@ package wfst_model_pkg;
             r.saturated++;
             continue;
           end
-          insert(l.arcs[a].dest, c, kept[k].node, kept[k].ambiguous, l.arcs[a].word, l.arcs[a].dest_eps, k, r);
+          insert(l.arcs[a].dest, c, kept[k].node, kept[k].ambiguous, l.arcs[a].word, l.arcs[a].dest_eps, k, 0, r);
         end
       end
 
@@ -556,8 +559,10 @@ package wfst_model_pkg;
     endfunction
 
     // bank insert with probing, cap and tie detection
+    // A split source's arcs reach a bank in the order of the deal, not of its
+    // list, so a second candidate of one split source marks the bank unordered.
     function void insert(int unsigned state, int unsigned cost, int src_node, bit src_ambiguous,
-                         int unsigned word, bit dest_eps, int source, wfst_frame_result r);
+                         int unsigned word, bit dest_eps, int source, bit split, wfst_frame_result r);
       int unsigned b;
       int unsigned home;
       int idx;
@@ -566,6 +571,8 @@ package wfst_model_pkg;
       if (bank_source[b] != source) begin
         bank_source[b] = source;
         bank_sources[b]++;
+      end else if (split) begin
+        bank_unordered[b] = 1;
       end
       if (cost > bank_worst[b])
         bank_worst[b] = cost;
@@ -650,11 +657,13 @@ package wfst_model_pkg;
         t = next_table[idx];
         l = graph.arcs_of(t.state, 1);
         pops++;
+
+        // a split answer takes at least one beat on every lane
         if (l == null || l.arcs.size() == 0) begin
-          r.eps_arcs++;
+          r.eps_arcs += LANES;
           continue;
         end
-        r.eps_arcs += l.arcs.size();
+        r.eps_arcs += (l.arcs.size() < LANES) ? LANES : l.arcs.size();
         foreach (l.arcs[a]) begin
           longint c;
           c = candidate_cost(t.cost, l.arcs[a].weight);
@@ -662,7 +671,7 @@ package wfst_model_pkg;
             r.saturated++;
             continue;
           end
-          insert(l.arcs[a].dest, c, t.node, t.ambiguous, l.arcs[a].word, l.arcs[a].dest_eps, 1000000 + pops, r);
+          insert(l.arcs[a].dest, c, t.node, t.ambiguous, l.arcs[a].word, l.arcs[a].dest_eps, 1000000 + pops, 1, r);
         end
       end
     endfunction
@@ -720,9 +729,11 @@ package wfst_model_pkg;
         if (bank_dropped[b]) begin
           if (bank_sources[b] > 1)
             r.problems.push_back($sformatf("bank %0d drops depend on the order of %0d sources", b, bank_sources[b]));
+          else if (bank_unordered[b])
+            r.problems.push_back($sformatf("bank %0d drops depend on the deal of a split answer", b));
           if (bank_worst[b] > limit)
             r.problems.push_back($sformatf("bank %0d drops depend on the running beam", b));
-        end else if (bank_sources[b] > 1 && longest_run(b) > PROBE_MAX) begin
+        end else if ((bank_sources[b] > 1 || bank_unordered[b]) && longest_run(b) > PROBE_MAX) begin
           r.problems.push_back($sformatf("bank %0d may reach the probe bound in another order", b));
         end
       end

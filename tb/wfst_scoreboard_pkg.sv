@@ -5,6 +5,7 @@ package wfst_scoreboard_pkg;
   import wfst_stim_pkg::*;
 
   localparam int WORD_FIFO_DEPTH = 16;
+  localparam int LANE_DEPTH = 32;
 
   class wfst_scoreboard;
     int               errors;
@@ -25,7 +26,14 @@ package wfst_scoreboard_pkg;
     int               requests;
     longint           first_cycle[$];
     longint           first_beats[$];
+    longint           first_empty[$];
     int               words_through[$];
+    longint           lane_answered[2];
+    longint           lane_taken[2];
+    int               lane_outstanding[2];
+    int               lane_peak[2];
+    int               eps_full;
+    longint           eps_full_cycle;
 
     function void error(string text);
       errors++;
@@ -54,6 +62,10 @@ package wfst_scoreboard_pkg;
       requests = 0;
       first_cycle = {};
       first_beats = {};
+      first_empty = {};
+      lane_peak = '{0, 0};
+      eps_full = 0;
+      eps_full_cycle = -1;
       words_through = {};
       foreach (p.results[k])
         words_through.push_back(((k == 0) ? 0 : words_through[k - 1]) + p.results[k].words.size());
@@ -64,7 +76,47 @@ package wfst_scoreboard_pkg;
     endfunction
 
     function string where();
+      if (plan == null)
+        return "no stream";
       return (frame < 0) ? {plan.name, " start pass"} : $sformatf("%s frame %0d", plan.name, frame);
+    endfunction
+
+    // Count the beats queued and taken on each arc stream and the requests
+    // whose part is still unanswered. A lane's FIFO frees its entry only after
+    // the last beat is taken, so more than LANE_DEPTH outstanding at the port
+    // means that the block sent a request into a full FIFO.
+    function void on_answer(int lane, int count, bit split);
+      lane_answered[lane] += count;
+      lane_outstanding[lane]++;
+      if (lane_outstanding[lane] > lane_peak[lane])
+        lane_peak[lane] = lane_outstanding[lane];
+      if (lane_outstanding[lane] > LANE_DEPTH)
+        error($sformatf("%s: %s request leaves %0d requests outstanding on lane %0d, which holds %0d",
+                        where(), split ? "split" : "emitting", lane_outstanding[lane], lane, LANE_DEPTH));
+    endfunction
+
+    // both FIFOs full after a split request
+    function void on_split(longint cycle);
+      if (lane_outstanding[0] < LANE_DEPTH || lane_outstanding[1] < LANE_DEPTH)
+        return;
+      if (eps_full == 0)
+        eps_full_cycle = cycle;
+      eps_full++;
+    endfunction
+
+    function void on_beat(int lane, bit last);
+      lane_taken[lane]++;
+      if (lane_taken[lane] > lane_answered[lane])
+        error($sformatf("%s: lane %0d took beat %0d, but only %0d beats were answered on it",
+                        where(), lane, lane_taken[lane], lane_answered[lane]));
+      if (last)
+        lane_outstanding[lane]--;
+    endfunction
+
+    function void on_flush();
+      lane_answered = '{0, 0};
+      lane_taken = '{0, 0};
+      lane_outstanding = '{0, 0};
     endfunction
 
     // every epsilon request that the final beam needs was made
@@ -85,24 +137,35 @@ package wfst_scoreboard_pkg;
           eps_inserts[l.arcs[i].dest] = eps_inserts.exists(l.arcs[i].dest) ? eps_inserts[l.arcs[i].dest] + 1 : 1;
     endfunction
 
-    function void on_request(longint cycle, longint beats, bit [47:0] data);
+    function void on_request(longint cycle, longint arc_beats, longint empty_beats, bit [47:0] data);
       int unsigned lane;
       bit          pass;
       int unsigned state;
       int unsigned bank;
       int unsigned slot;
+      bit          split;
       lane = data[47:46];
       pass = data[45];
       state = data[44:21];
       bank = data[20:19];
       slot = data[18:11];
+      split = data[10];
       requests++;
       if (!active) begin
         error($sformatf("arc request for state %06h with no stream running", state));
         return;
       end
-      if (lane > 1 || data[10:0] != 0)
-        error($sformatf("%s: malformed request %012h", where(), data));
+      // emitting requests name a lane, epsilon requests are split
+      if (data[9:0] != 0)
+        error($sformatf("%s: request %012h for %06h has reserved bits [9:0] set", where(), data, state));
+      if (split && !pass)
+        error($sformatf("%s: split emitting request %012h for %06h", where(), data, state));
+      if (split && lane != 0)
+        error($sformatf("%s: split request %012h for %06h names lane %0d", where(), data, state, lane));
+      if (!split && pass)
+        error($sformatf("%s: epsilon request %012h for %06h is not split (lane %0d)", where(), data, state, lane));
+      if (!split && lane > 1)
+        error($sformatf("%s: request %012h for %06h names lane %0d", where(), data, state, lane));
       if (bank != state_bank(state) || ((slot - state_home(state)) & 'hFF) >= PROBE_MAX)
         error($sformatf("%s: request for %06h tags bank %0d slot %0d, hash gives bank %0d home %0d",
                         where(), state, bank, slot, state_bank(state), state_home(state)));
@@ -128,7 +191,8 @@ package wfst_scoreboard_pkg;
           emit_seen = 0;
           collecting = 1;
           first_cycle.push_back(cycle);
-          first_beats.push_back(beats);
+          first_beats.push_back(arc_beats);
+          first_empty.push_back(empty_beats);
 
           // the previous frame's stable words are in the word FIFO before this emitting pass starts
           if (frame > 0 && word_index + WORD_FIFO_DEPTH < words_through[frame - 1])
@@ -197,6 +261,10 @@ package wfst_scoreboard_pkg;
         error($sformatf("%s: no final record", where()));
       if (word_index != plan.words.size())
         error($sformatf("%s: %0d word records received, model gives %0d", where(), word_index, plan.words.size()));
+      for (int lane = 0; lane < 2; lane++)
+        if (lane_taken[lane] != lane_answered[lane])
+          error($sformatf("%s: lane %0d took %0d of the %0d beats answered on it by the end of the stream",
+                          where(), lane, lane_taken[lane], lane_answered[lane]));
       active = 0;
     endfunction
   endclass

@@ -33,6 +33,12 @@ package wfst_stim_pkg;
     endfunction
   endclass
 
+  // deal of a split answer over the lanes, always balanced
+  typedef enum int {
+    DEAL_ALTERNATE,
+    DEAL_RANDOM
+  } wfst_deal_e;
+
   function automatic bit [31:0] mix32(bit [31:0] x);
     x ^= x >> 16;
     x *= 32'h7FEB_352D;

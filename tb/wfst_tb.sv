@@ -17,6 +17,7 @@ module wfst_tb;
   localparam bit [11:0] REG_WORDS = 12'h024;
   localparam bit [31:0] ID_VALUE = 32'h5746_0001;
   localparam int PARENT_SEGMENTS = 10;
+  localparam int WORKLOAD_GRAPHS = 5;
 
   // clocks and resets
   logic clk = 0;
@@ -141,7 +142,8 @@ module wfst_tb;
   int             errors = 0;
   longint         cycle = 0;
   longint         hcycle = 0;
-  longint         beats = 0;
+  longint         arc_beats = 0;
+  longint         empty_beats = 0;
   longint         stalls = 0;
   longint         stall_marks[$];
   longint         watchdog_cycles = 200000;
@@ -154,6 +156,7 @@ module wfst_tb;
   bit             reset_acted = 0;
   bit             watch_clearing = 0;
   longint         final_cycle = 0;
+  string          deal_name = "";
 
   function automatic void fail(string text);
     errors++;
@@ -229,17 +232,26 @@ module wfst_tb;
     if (sb.first_cycle.size() > stall_marks.size())
       stall_marks.push_back(stalls);
 
-    // transfers
-    if (arc0_valid && arc0_ready)
-      beats++;
-    if (arc1_valid && arc1_ready)
-      beats++;
+    // transfers, with the beats that carry an arc counted apart from empty ones
+    if (arc0_valid && arc0_ready) begin
+      if (arc0_data[2])
+        empty_beats++;
+      else
+        arc_beats++;
+    end
+    if (arc1_valid && arc1_ready) begin
+      if (arc1_data[2])
+        empty_beats++;
+      else
+        arc_beats++;
+    end
     if (trace && arcreq_valid && arcreq_ready)
-      $display("trace %0d request lane %0d pass %0d state %06h", cycle, arcreq_data[47:46], arcreq_data[45], arcreq_data[44:21]);
+      $display("trace %0d request lane %0d pass %0d split %0d state %06h", cycle, arcreq_data[47:46], arcreq_data[45],
+               arcreq_data[10], arcreq_data[44:21]);
     if (trace && word_valid && word_ready)
       $display("trace %0d word %0d end %0d final %0d", cycle, word_data[31:16], word_data[15:4], word_data[3]);
     if (reset_acted && observe && arcreq_valid && arcreq_ready)
-      sb.on_request(cycle, beats, arcreq_data);
+      sb.on_request(cycle, arc_beats, empty_beats, arcreq_data);
     if (reset_acted && observe && word_valid && word_ready)
       sb.on_word(word_data);
     if (word_valid && word_ready && word_data[3])
@@ -390,6 +402,7 @@ module wfst_tb;
   // start a stream and offer its scores
   task automatic begin_stream(wfst_plan p, bit write_settings);
     sb.start(p);
+    stall_marks = {};
     observe = 1;
     u_fetch.graph = p.graph;
     if (write_settings)
@@ -469,6 +482,17 @@ module wfst_tb;
     hresetn <= 1;
   endtask
 
+  // deal of split answers, unless +deal names one for the whole run
+  function automatic void use_deal(wfst_deal_e d);
+    case (deal_name)
+      "":          u_fetch.deal = d;
+      "alternate": u_fetch.deal = DEAL_ALTERNATE;
+      "random":    u_fetch.deal = DEAL_RANDOM;
+      default:     fail($sformatf("unknown deal %s", deal_name));
+    endcase
+    $display("split answers dealt %s", u_fetch.deal.name());
+  endfunction
+
   // graphs
   function automatic wfst_plan random_plan(string name, int unsigned graph_seed, int states, int frames,
                                            int unsigned beam, int weight_max, int score_max,
@@ -508,20 +532,15 @@ module wfst_tb;
     return a;
   endfunction
 
-  // peak workload and sustained rate
-  task automatic test_workload();
+  // peak workload on one graph seed, with its own scores
+  function automatic wfst_plan workload_plan(string name, int unsigned graph_seed);
     wfst_rng gr;
     wfst_graph_shape shape;
     wfst_graph_builder gb;
     int unsigned start;
     wfst_hash_scores scores;
     wfst_plan p;
-    longint window_cycles;
-    longint window_beats;
-    longint window_stalls;
-    int full_frames;
-
-    gr = new(seed);
+    gr = new(graph_seed);
     shape = new;
     shape.states = 600;
     shape.weight_max = 30;
@@ -531,42 +550,99 @@ module wfst_tb;
     shape.eps_weight_max = 400;
     shape.start_eps_arcs = 400;
     gb = random_graph(gr, shape, start);
-    scores = new(seed * 3 + 11, 100);
-    p = new("workload", gb.graph, scores);
+    scores = new(graph_seed * 3 + 11, 100);
+    p = new(name, gb.graph, scores);
     p.beam = 300;
     p.max_active = 512;
     p.hist_shift = 4;
     p.start_state = start;
     p.frames = 16;
     p.retries = 200;
-    void'(build_plan(p));
+    return build_plan(p);
+  endfunction
+
+  // Measure each graph's sustained rate over its full-beam frames and give the
+  // lowest as the figure. Empty beats carry no arc, so they are shown apart and
+  // left out of the rate.
+  task automatic test_workload();
+    wfst_plan plans[WORKLOAD_GRAPHS];
+    real lowest;
+    int lowest_graph;
+    use_deal(DEAL_ALTERNATE);
+    for (int g = 0; g < WORKLOAD_GRAPHS; g++)
+      plans[g] = workload_plan($sformatf("workload graph %0d", seed + g), seed + g);
     if (errors > 0)
       return;
-    watchdog_cycles = 60000;
-    run_stream(p, 0);
 
-    // frames at full beam, each from its first emitting request to the next one
-    window_cycles = 0;
-    window_beats = 0;
-    window_stalls = 0;
-    full_frames = 0;
-    for (int k = 0; k + 1 < sb.first_cycle.size(); k++) begin
-      if (p.results[k].requests.size() * 4 < p.max_requests * 3)
-        continue;
-      window_cycles += sb.first_cycle[k + 1] - sb.first_cycle[k];
-      window_beats += sb.first_beats[k + 1] - sb.first_beats[k];
-      if (k + 1 < stall_marks.size())
-        window_stalls += stall_marks[k + 1] - stall_marks[k];
-      full_frames++;
+    lowest = 0.0;
+    lowest_graph = -1;
+    for (int g = 0; g < WORKLOAD_GRAPHS; g++) begin
+      wfst_plan p;
+      longint window_cycles;
+      longint window_arcs;
+      longint window_empty;
+      longint window_stalls;
+      int full_frames;
+      int worst_frame;
+      longint worst_cycles;
+      longint worst_arcs;
+      longint worst_empty;
+      real rate;
+      p = plans[g];
+      watchdog_cycles = cycle + 60000;
+      run_stream(p, 0);
+      if (errors > 0)
+        return;
+
+      // frames at full beam, each from its first emitting request to the next one
+      window_cycles = 0;
+      window_arcs = 0;
+      window_empty = 0;
+      window_stalls = 0;
+      full_frames = 0;
+      worst_frame = -1;
+      worst_cycles = 0;
+      worst_arcs = 0;
+      worst_empty = 0;
+      for (int k = 0; k + 1 < sb.first_cycle.size(); k++) begin
+        longint frame_cycles;
+        longint frame_arcs;
+        longint frame_empty;
+        if (p.results[k].requests.size() * 4 < p.max_requests * 3)
+          continue;
+        frame_cycles = sb.first_cycle[k + 1] - sb.first_cycle[k];
+        frame_arcs = sb.first_beats[k + 1] - sb.first_beats[k];
+        frame_empty = sb.first_empty[k + 1] - sb.first_empty[k];
+        window_cycles += frame_cycles;
+        window_arcs += frame_arcs;
+        window_empty += frame_empty;
+        if (k + 1 < stall_marks.size())
+          window_stalls += stall_marks[k + 1] - stall_marks[k];
+        full_frames++;
+        if (worst_frame < 0 || frame_arcs * worst_cycles < worst_arcs * frame_cycles) begin
+          worst_frame = k;
+          worst_cycles = frame_cycles;
+          worst_arcs = frame_arcs;
+          worst_empty = frame_empty;
+        end
+      end
+      if (full_frames == 0 || window_cycles == 0) begin
+        fail($sformatf("%s: no full-beam frame was measured", p.name));
+        return;
+      end
+      rate = real'(window_arcs) / real'(window_cycles);
+      $display("%s: %0d full-beam frames, %0d arc beats and %0d empty beats in %0d cycles, %0.3f arcs per cycle, %0d lane cycles with a beat held off by ready",
+               p.name, full_frames, window_arcs, window_empty, window_cycles, rate, window_stalls);
+      $display("%s: worst full-beam frame %0d, %0d arc beats and %0d empty beats in %0d cycles, %0.3f arcs per cycle",
+               p.name, worst_frame, worst_arcs, worst_empty, worst_cycles, real'(worst_arcs) / real'(worst_cycles));
+      if (lowest_graph < 0 || rate < lowest) begin
+        lowest = rate;
+        lowest_graph = seed + g;
+      end
     end
-    if (full_frames == 0 || window_cycles == 0) begin
-      fail("workload: no full-beam frame was measured");
-      return;
-    end
-    $display("workload: %0d full-beam frames, %0d arc beats in %0d cycles, %0d lane cycles with a beat held off by ready",
-             full_frames, window_beats, window_cycles, window_stalls);
+    $display("workload: lowest sustained rate %0.3f arcs per cycle, on graph %0d", lowest, lowest_graph);
     $display("FIGURE lanes 2");
-    $display("FIGURE sustained_arcs_per_cycle %0.3f", real'(window_beats) / real'(window_cycles));
+    $display("FIGURE sustained_arcs_per_cycle %0.3f", lowest);
   endtask
 
   // Every slot of every bank takes a token with epsilon arcs once, the even
@@ -641,8 +717,21 @@ module wfst_tb;
     u_fetch.latency_max = 60;
     u_fetch.gap_percent = 20;
     u_words.ready_percent = 50;
+    use_deal(DEAL_RANDOM);
     run_stream(p, 0);
+
+    // A latency of 64 cycles or more keeps the answers out while 512 listed
+    // slots are sent at up to one a cycle, so both lane FIFOs fill in the
+    // epsilon pass and a split request must wait for room in each.
+    u_fetch.latency_min = 64;
+    u_fetch.latency_max = 96;
     run_stream(every_slot, 0);
+    if (sb.eps_full == 0)
+      fail($sformatf("%s: the lane FIFOs never held %0d requests each in an epsilon pass (peaks %0d and %0d)",
+                     every_slot.name, LANE_DEPTH, sb.lane_peak[0], sb.lane_peak[1]));
+    else
+      $display("%s: %0d split requests left both lanes with %0d outstanding requests, the first at cycle %0d",
+               every_slot.name, sb.eps_full, LANE_DEPTH, sb.eps_full_cycle);
   endtask
 
   // a full bank drops its best new token, and the stream keeps its other tokens
@@ -684,6 +773,7 @@ module wfst_tb;
     if (p.results[2].requests.size() != 169)
       fail($sformatf("r2_overflow: plan keeps %0d tokens after the overflow, built for 169", p.results[2].requests.size()));
     u_fetch.latency_max = 40;
+    use_deal(DEAL_RANDOM);
     run_stream(p, 0);
   endtask
 
@@ -723,6 +813,7 @@ module wfst_tb;
     if (errors > 0)
       return;
     u_fetch.latency_max = 34;
+    use_deal(DEAL_RANDOM);
     run_stream(p, 0);
   endtask
 
@@ -876,6 +967,7 @@ module wfst_tb;
     watchdog_cycles = 400000;
     u_words.ready_percent = 40;
     u_fetch.latency_max = 48;
+    use_deal(DEAL_RANDOM);
     run_stream(p, 0);
     run_stream(saturated, 0);
     run_stream(parent, 0);
@@ -915,6 +1007,7 @@ module wfst_tb;
     u_fetch.latency_max = 48;
     u_fetch.gap_percent = 10;
     u_fetch.ready_percent = 70;
+    use_deal(DEAL_RANDOM);
     run_stream(p, 0);
   endtask
 
@@ -982,6 +1075,7 @@ module wfst_tb;
       fail($sformatf("r7_wrap: plan has no forced move at frame %0d that keeps only %06h after the previous best entry is gone",
                      trigger + 1, hyp_word));
     watchdog_cycles = 3000000;
+    use_deal(DEAL_RANDOM);
     run_stream(p, 0);
   endtask
 
@@ -1166,6 +1260,7 @@ module wfst_tb;
     watchdog_cycles = 400000;
     u_fetch.latency_max = 48;
     u_words.ready_percent = 70;
+    use_deal(DEAL_RANDOM);
     run_stream(fan, 0);
     u_words.ready_percent = 1;
     begin_stream(chain, 1);
@@ -1184,6 +1279,7 @@ module wfst_tb;
     watchdog_cycles = 300000;
     u_fetch.latency_max = 48;
     u_words.ready_percent = 70;
+    use_deal(DEAL_RANDOM);
     begin_stream(hist, 1);
     restart_stream(hist, fan);
     finish_stream(fan, 0);
@@ -1204,6 +1300,7 @@ module wfst_tb;
     u_fetch.gap_percent = 10;
     u_fetch.ready_percent = 80;
     u_scores.gap_percent = 20;
+    use_deal(DEAL_RANDOM);
     run_stream(first, 1);
 
     // the sink takes every record at once, so the final record leaves as the clearing starts
@@ -1231,6 +1328,7 @@ module wfst_tb;
     watchdog_cycles = 400000;
     u_fetch.latency_max = 50;
     u_words.ready_percent = 70;
+    use_deal(DEAL_RANDOM);
 
     // core reset in the middle of a frame
     $display("resets: core reset during a frame");
@@ -1363,6 +1461,7 @@ module wfst_tb;
     void'(build_plan(empty));
     if (errors > 0)
       return;
+    use_deal(DEAL_RANDOM);
 
     // reset values
     $display("ahb: reset values");
@@ -1491,7 +1590,9 @@ module wfst_tb;
       seed = 1;
     rng = new(seed);
     trace = $test$plusargs("trace");
+    void'($value$plusargs("deal=%s", deal_name));
     sb = new;
+    u_fetch.sb = sb;
     u_fetch.rng = new(seed * 17 + 1);
     u_scores.rng = new(seed * 17 + 2);
     u_words.rng = new(seed * 17 + 3);
@@ -1527,7 +1628,8 @@ module wfst_tb;
 
     repeat (20) @(posedge clk);
     errors += sb.errors + u_ahb.errors;
-    $display("test %s: %0d core cycles, %0d arc beats, %0d requests, %0d errors", test_name, cycle, beats, sb.requests, errors);
+    $display("test %s: %0d core cycles, %0d arc beats, %0d empty beats, %0d requests, %0d errors", test_name, cycle,
+             arc_beats, empty_beats, sb.requests, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -1,13 +1,18 @@
 #!/bin/sh
-# Build the testbench once and run every run, or the runs given as arguments
-# (plusargs of one run joined by commas, as in test=resets,seed=2)
+# Build the testbench once and run every run of design.json, or the runs given
+# as arguments (plusargs of one run joined by commas, as in test=resets,seed=2)
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/tb/bench
+out=${BENCH_OUT:-$root/build/tb/bench}
 mkdir -p "$out"
 cd "$root"
 
-runs="test=workload test=r1_stale_slot test=r2_overflow test=r3_slot_race test=r5_pool test=r6_one_bank test=words,seed=11 test=restart,seed=12
-test=r7_wrap test=end_of_stream test=resets test=ahb"
+# take the runs and the time limit from the bench section of design.json
+runs=$(python3 -c 'import json; print(" ".join(a.replace("+", "").replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+limit=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["seconds"])')
+if [ -z "$runs" ] || [ -z "$limit" ]; then
+  echo "no runs or time limit read from design.json"
+  exit 1
+fi
 if [ $# -gt 0 ]; then
   runs="$*"
 fi
@@ -46,10 +51,14 @@ for run in $runs; do
   if [ $rc -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q -E 'BENCH FAIL|%Error|Assertion failed|\$error' "$log"; then
     status=1
     grep -E 'BENCH FAIL|%Error|Assertion|error' "$log" | head -5
-    printf '%-24s FAIL  %6.2f s  %s\n' "$name" "$seconds" "$last"
+    printf '%-28s FAIL  %6.2f s  %s\n' "$name" "$seconds" "$last"
   else
-    printf '%-24s PASS  %6.2f s  %s\n' "$name" "$seconds" "$last"
+    printf '%-28s PASS  %6.2f s  %s\n' "$name" "$seconds" "$last"
   fi
 done
-printf 'all runs: %.2f s\n' "$total"
+printf 'all runs: %.2f s, limit %s s\n' "$total" "$limit"
+if [ "$(echo "$total > $limit" | bc)" -eq 1 ]; then
+  echo "runs take longer than the limit"
+  status=1
+fi
 exit $status

@@ -89,6 +89,37 @@ module model_selftest;
     return sc;
   endfunction
 
+  function automatic string problems_text(string q[$]);
+    string s;
+    s = "";
+    foreach (q[i])
+      s = {s, " / ", q[i]};
+    return s;
+  endfunction
+
+  // 170 new states for bank 2 and ten on one home slot of bank 1, as emitting or epsilon arcs of S0
+  function automatic wfst_graph drop_graph(bit eps_pass);
+    wfst_graph g;
+    g = new;
+    for (int i = 0; i < 170; i++)
+      g.add_arc(S0, eps_pass, make_arc(state_at(2, i, 3), 0, 0, 10 + i, 0));
+    for (int i = 0; i < 10; i++)
+      g.add_arc(S0, eps_pass, make_arc(state_at(1, 40, 100 + i), 0, 0, 10, 0));
+    return g;
+  endfunction
+
+  // Eight states homed on slot 90 of bank 3 and one on slot 97. In list order
+  // the ninth finds slot 98, but with slot 97 taken first the eighth state
+  // reaches the probe bound.
+  function automatic wfst_graph run_graph(bit eps_pass);
+    wfst_graph g;
+    g = new;
+    for (int i = 0; i < 8; i++)
+      g.add_arc(S0, eps_pass, make_arc(state_at(3, 90, 200 + i), 0, 0, 10, 0));
+    g.add_arc(S0, eps_pass, make_arc(state_at(3, 97, 300), 0, 0, 10, 0));
+    return g;
+  endfunction
+
   initial begin
     wfst_graph g;
     wfst_model m;
@@ -328,22 +359,42 @@ module model_selftest;
         check(r.request_cost[i] == 'hFFEF, "E comes from the improved A only");
     end
 
-    // bank cap and probe bound
+    // An emitting answer reaches its lane in list order, so the drops of one
+    // source are fixed. A split answer reaches the banks in the order of the
+    // deal, so the same arcs as epsilon arcs make the drops unpredictable.
     $display("selftest: bank cap and probe bound");
-    g = new;
-    for (int i = 0; i < 170; i++)
-      g.add_arc(S0, 1, make_arc(state_at(2, i, 3), 0, 0, 10 + i, 0));
-    for (int i = 0; i < 10; i++)
-      g.add_arc(S0, 1, make_arc(state_at(1, 40, 100 + i), 0, 0, 10, 0));
+    g = drop_graph(0);
+    m = new(g);
+    m.start_state = S0;
+    void'(m.start_stream());
+    r = m.run_frame(sc, 0);
+    check(r.drops_cap == 10 && r.drops_probe == 2, $sformatf("emitting drops cap %0d probe %0d", r.drops_cap, r.drops_probe));
+    check(r.problems.size() == 0, $sformatf("drops from one emitting source are predictable:%s", problems_text(r.problems)));
+    r = m.run_frame(sc, 1);
+    check(r.requests.size() == 160 + 8, $sformatf("survivors after drops %0d", r.requests.size()));
+
+    g = drop_graph(1);
     m = new(g);
     m.start_state = S0;
     r = m.start_stream();
-    check(r.drops_cap == 10 && r.drops_probe == 2, $sformatf("drops cap %0d probe %0d", r.drops_cap, r.drops_probe));
-    check(r.problems.size() == 0, "drops from one source are predictable");
-    foreach (r.problems[i])
-      $display("  %s", r.problems[i]);
+    check(r.drops_cap == 10 && r.drops_probe == 2, $sformatf("split drops cap %0d probe %0d", r.drops_cap, r.drops_probe));
+    check(problems_text(r.problems) == " / bank 1 drops depend on the deal of a split answer / bank 2 drops depend on the deal of a split answer",
+          $sformatf("drops from one split source depend on the deal:%s", problems_text(r.problems)));
+
+    $display("selftest: probe bound in another order");
+    g = run_graph(0);
+    m = new(g);
+    m.start_state = S0;
+    void'(m.start_stream());
     r = m.run_frame(sc, 0);
-    check(r.requests.size() == 1 + 160 + 8, $sformatf("survivors after drops %0d", r.requests.size()));
+    check(r.drops_probe == 0 && r.problems.size() == 0,
+          $sformatf("one emitting source fills a run of nine slots without drops:%s", problems_text(r.problems)));
+    g = run_graph(1);
+    m = new(g);
+    m.start_state = S0;
+    r = m.start_stream();
+    check(r.drops_probe == 0 && problems_text(r.problems) == " / bank 3 may reach the probe bound in another order",
+          $sformatf("one split source may reach the probe bound in another deal:%s", problems_text(r.problems)));
 
     if (errors == 0)
       $display("SELFTEST PASS (%0d checks)", checks);

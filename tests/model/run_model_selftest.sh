@@ -2,7 +2,7 @@
 # Build and run the reference model self-test
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/tb/model_selftest
+out=${SELFTEST_OUT:-$root/build/tb/model_selftest}
 mkdir -p "$out"
 
 echo "building model self-test"
