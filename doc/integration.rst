@@ -9,10 +9,13 @@ block, route to its pins, feed its grid from the bumps and time it with the
 views that this document lists. The ports and their budgets are given in the
 Wadi-WFST interface.
 
+The figures in this document come from run r12 unless a row names another
+run.
+
 Hand-off views
 ==============
 
-Every view is written from the final layout of the block. ``make views``
+Every view is written from the final layout of run r12. ``make views``
 writes them into ``views/`` in the flow's output folder (``build/flow/views``,
 or the folder that you give as ``VIEWS_OUT``).
 
@@ -21,17 +24,24 @@ or the folder that you give as ``VIEWS_OUT``).
    :widths: 30 45 25
 
    * - File
-     - Contents
+     - Contents and how it is made
      - Corner and mode
    * - ``wfst_decoder.lef``
-     - Abstract: outline, signal pins, supply pins and obstructions
+     - Abstract: outline, signal pins, supply pins and obstructions, written
+       by the router from the final database
      - Any
    * - ``wfst_decoder_ss.lib``, ``wfst_decoder_ff.lib``
      - Timing model, one cell ``wfst_decoder`` in the library
-       ``wfst_decoder_ss`` or ``wfst_decoder_ff``
+       ``wfst_decoder_ss`` or ``wfst_decoder_ff``, written with the corner's
+       libraries alone from ``wfst_decoder_func_model.sdc``
      - SS or FF, ``func``
+   * - ``wfst_decoder_shift_ss.lib``, ``wfst_decoder_shift_ff.lib``
+     - The same for shift, in the libraries ``wfst_decoder_shift_ss`` and
+       ``wfst_decoder_shift_ff``, from ``wfst_decoder_shift_model.sdc``
+     - SS or FF, ``shift``
    * - ``wfst_decoder_ss.spef``, ``wfst_decoder_ff.spef``
-     - Parasitics of every routed net, with coupling capacitances
+     - Parasitics of every routed net, with coupling capacitances, extracted
+       from the final database
      - SS or FF, any mode
    * - ``wfst_decoder.v``
      - Netlist without supplies, fillers and taps
@@ -41,97 +51,396 @@ or the folder that you give as ``VIEWS_OUT``).
        included
      - Any
    * - ``wfst_decoder_func.sdc``, ``wfst_decoder_shift.sdc``
-     - The block's constraints as the timer reads them
+     - The block's constraints as the timer reads them, with the budgets
+       set against one plain flop of each clock
      - Both corners, ``func`` or ``shift``
-   * - ``wfst_decoder_func_model.sdc``
-     - The ``func`` constraints without ``set_driving_cell``, from which the
+   * - ``wfst_decoder_func_model.sdc``, ``wfst_decoder_shift_model.sdc``
+     - The same constraints without ``set_driving_cell``, from which the
        timing models are made
-     - ``func``
+     - ``func`` or ``shift``
    * - ``wfst_decoder_pins.csv``
-     - Pin order along each edge
+     - Pin order along each edge, from the final DEF
      - Any
    * - ``6_final.gds``, in the flow's output folder (``make final``)
      - Layout, with the SRAM and register file cells left empty
      - Any
 
-The bump map that the grid is built for is ``flow/bumps.csv``: 25 bumps on a
-50 um grid from (25, 25), VDD and VSS in a checkerboard with VDD at (25, 25).
-A VDD strap and a VSS strap, 1.6 um wide, run in pairs every 6.25 um on M8
-(horizontal) and M9 (vertical). One pair lies under every bump row and
-column, with the VDD strap 1.56 um below or left of the bump centre and the
-VSS strap 1.56 um above or right of it, so each bump lands on a strap of its
-own net, and seven more pairs lie between the bumps. A bump pad about 16 um
-wide covers two or three straps of its own net, and the pad's vias must land on
-those alone.
-
-Rebuilding the views
---------------------
+Rebuilding and checking the views
+---------------------------------
 
 To rebuild the views after a new layout, run::
 
     make views
 
 It first brings the final layout up to date, and then reruns a view only
-when the content of its inputs has changed. The layout tool runs once for the
-abstract and both netlists, once for each mode's constraints and once for
-each corner, and the pin order comes from the final DEF. The logs are in
-``views/logs``. At four threads (``THREADS=4``) the whole set takes about a
-minute.
+when the content of its inputs has changed. The router runs once for the
+abstract and both netlists, once for each mode's constraints, once for each
+corner's parasitics and once for each mode and corner's model. The pin order
+comes from the final DEF. The logs are in ``views/logs``. At four threads
+(``THREADS=4``) the whole set takes about a minute.
 
-Abstract
---------
+To write the views from a layout that was built elsewhere, copy
+``6_final.odb``, ``6_final.def`` and ``6_final.v`` into a folder of your own,
+give it as ``FLOW_OUT``, and name the two layout files with ``-o`` so that
+make does not try to build the layout again::
 
-Every layer that the block uses, M1 to M9 and the threshold implants, is
-closed over the whole outline, so nothing of yours can cross the block.
-``VDD`` and ``VSS`` are the M9 straps of the grid, which run over the full
-height of the core, and the bumps above the block land on them.
+    make views FLOW_OUT=DIR -o DIR/6_final.odb -o DIR/6_final.def
 
-You must place the block with its origin on a multiple of 0.048 um in x and
-y, so that its M4 and M5 pins lie on the platform's routing tracks. Off that
-grid the router finds no access to the pins.
+``make views-check`` then checks the views, and writes its results into
+``views/checks``. It takes about four minutes at four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Passes when
+   * - Constraints read alone
+     - The open timer (OpenSTA) reads each hand-off SDC alone with the
+       netlist and one corner's SPEF, every driver with a load has wires,
+       and ``check_setup`` reports nothing, in both modes at both corners
+   * - Models against the block
+     - Each model is read alone under the same clocks, budgets, drivers and
+       loads, and the worst arc of each port group is tabled next to the
+       block's own worst path (``model_vs_block.rst``)
+   * - Pin access
+     - The router finds a way into every signal pin of the abstract, placed
+       in an empty top with 24 um of free area around it, and every way
+       leads out through the pin's own edge of the block
+   * - Supply straps
+     - Every ``VDD`` and ``VSS`` shape of the abstract is an upright M9
+       strap, the bump map is the checkerboard described below, and each
+       bump has its own net's strap beside its centre on that net's side,
+       running on under the whole pad
+
+``make views-check-bad`` shows each check failing on a bad input: an SDC
+without the input delays of ``arc0_data[5]``, an abstract with
+``word_data[3]`` moved 2 um under the obstructions, a bump map with one net
+swapped and an abstract with one M9 strap on the wrong net.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Clock
+     - Period
+     - At the block
+   * - ``clk``
+     - 1176 ps (850 MHz)
+     - Core clock. Its pin is at the southwest corner, on M5 at x 3.036 um
+       on the bottom edge, 0.5 um long, where the chip's clock spine must
+       arrive. Insertion to the latest register or macro pin is 314.1 ps at
+       SS and 220.1 ps at FF, with 48.4 ps and 42.7 ps of skew over 24,012
+       clock pins. The budgets count from the mean arrival at the
+       registers, 275.6 ps at SS and 192.3 ps at FF.
+   * - ``hclk``
+     - 2500 ps (400 MHz), asynchronous to ``clk``
+     - Fabric clock of the AHB-Lite slave. Insertion is 68.5 ps at SS and
+       43.7 ps at FF, with 2.1 ps and 1.9 ps of skew over 213 clock pins,
+       and the mean arrival is 61.6 ps and 39.3 ps.
+   * - Shift
+     - 10 ns (100 MHz) on ``clk`` and ``hclk``
+     - Scan shift. The trees are the same as above.
+
+The models hold the insertion delays, so you time the block with propagated
+clocks and without a latency of your own on its clock pins.
+
+Resets
+======
+
+Each reset is asynchronous at the block's pin and is released through a
+two-flop synchronizer in its own domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Reset
+     - Minimum low time
+     - Effect of the reset alone
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - The stream in progress is lost. The core clears its token tables and
+       reference bytes, which takes 256 cycles after the reset, and its
+       settings return to their reset values. The core then asks the AHB
+       side to send its settings again. The AHB registers keep their values,
+       and commands in flight are lost.
+   * - ``hresetn``
+     - 8 ``hclk`` cycles
+     - The AHB registers return to their reset values and are not sent. The
+       core keeps its settings and its stream. Status reads show 0 until the
+       first status transfer after the reset.
+
+Both clocks must run while their reset is low, the resets may come in any
+order, and at power-up both must be applied. The graph-fetch block and the
+score source must be reset with ``rst_n``. In ``test_mode`` both synchronized
+resets are held inactive.
+
+Crossings
+=========
+
+Settings go from ``hclk`` to ``clk`` and status comes back through
+four-phase handshakes with held data, all inside the block. The block bounds
+each path between the domains to one core period (1176 ps) with
+``set_max_delay -ignore_clock_latency``, with no hold check, and its own
+sign-off meets those bounds. No port path crosses between the clocks: in
+both modes and at both corners every port's worst path starts and ends on
+the same clock. The models leave out the bounds, because they are exceptions
+with ``-to``, and they need none.
+
+What you must constrain at the top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Constraint
+   * - ``rst_n`` and ``hresetn``
+     - Treat both as asynchronous: no hold check into them
+       (``set_false_path -hold``), and a ``set_max_delay
+       -ignore_clock_latency`` of one period of the domain's clock (1176 ps
+       for ``rst_n``, 2500 ps for ``hresetn``) from the reset source to the
+       pin, as the block does from the pin to its synchronizer. The models
+       carry a setup arc to ``clk`` or ``hclk`` on these pins, which you
+       must not take as a synchronous budget.
+   * - Flat timing with the netlist and a hand-off SDC
+     - Keep the four crossing lines of the SDC (two ``set_max_delay`` and
+       two ``set_false_path -hold``), but limit them to the block's own
+       registers, for example with ``-from`` and ``-to`` on its clock and
+       data pins. As written they name the clocks alone and would relax
+       your own crossings between ``clk`` and ``hclk``.
+   * - Your own paths between ``clk`` and ``hclk``
+     - Constrain them yourself. The block adds none at its ports.
+
+Scan
+====
+
+There are eight chains. Chains 0 to 6 hold the ``clk`` domain and chain 7
+the ``hclk`` domain, so each chain shifts on one clock and needs no lockup
+latch. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The scan flop
+of the kit has only an inverted output, so a chain inverts when its length
+is odd.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 20 50
+
+   * - Chain
+     - Clock
+     - Flops
+     - Output
+   * - 0, 1, 2, 4, 5
+     - ``clk``
+     - 3427 each
+     - Inverted
+   * - 3, 6
+     - ``clk``
+     - 3428 each
+     - Not inverted
+   * - 7
+     - ``hclk``
+     - 207
+     - Inverted
+
+Drive ``scan_en`` and ``test_mode`` from the chip's test controller and hold
+both at 0 in functional operation. For shift, hold both at 1. ``scan_en``
+selects the scan input of every flop through a buffer tree inside the block.
+``scan_en`` or ``test_mode`` forces every clock gate open, and ``test_mode``
+also holds both synchronized resets inactive. Neither pin has an arc in
+either model, because each mode holds it constant. Capture with ``scan_en``
+at 0 and ``test_mode`` at 1 is not constrained by the block.
+
+The scan pins lie on the bottom edge: ``scan_en``, ``scan_out[0]`` to
+``scan_out[7]`` and ``test_mode`` from x 202.1 um, and ``scan_in[0]`` to
+``scan_in[7]`` from x 236.3 um. ``wfst_decoder_pins.csv`` gives their exact
+order.
+
+Port budgets
+============
+
+The budgets are given in the Wadi-WFST interface. Each is counted from the
+mean clock arrival at the block's registers, and assumes a
+``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output, in both
+modes. With a model you time the ports against the clock at the block's
+``clk`` or ``hclk`` pin, so the model's arcs already hold the clock
+insertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Ports
+     - ``func``
+     - ``shift``
+     - Clock
+   * - Arc requests and arc streams
+     - 470 ps
+     - 4.0 ns
+     - ``clk``
+   * - Score stream
+     - 590 ps
+     - 4.0 ns
+     - ``clk``
+   * - Committed words
+     - 530 ps
+     - 4.0 ns
+     - ``clk``
+   * - AHB-Lite
+     - 1250 ps
+     - 4.0 ns
+     - ``hclk``
+   * - ``scan_in[0:6]``, ``scan_out[0:6]``
+     - 470 ps
+     - 4.0 ns
+     - ``clk``
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - 1000 ps
+     - 4.0 ns
+     - ``hclk``
 
 Timing models
 -------------
 
-Each model is written with its corner's libraries alone, because with several
-corners loaded the fast model would take the slow clock-to-output delays. The
-ports are driven ideally in the model, so the driver that your netlist puts on
-a port is timed by your own design and not counted twice.
+Each model is written with its corner's libraries alone, because with
+several corners loaded the fast model would take the slow clock-to-output
+delays. The ports are driven ideally in the model, so the driver that your
+netlist puts on a port is timed by your own design and not counted twice.
+Use the ``func`` models for functional timing and the ``shift`` models for
+scan shift.
 
-* The models carry no on-chip variation derate. Apply the derate of your own
-  cells to the block's arcs.
-* The insertion delay of the block's clock trees is in the model, so time the
-  block with propagated clocks.
+* The setup and hold arcs of the inputs already hold the block's on-chip
+  variation derate (5% on cells and wires). The clock-to-output arcs do not:
+  apply the derate of your own cells to the block's delay arcs, which leaves
+  its setup and hold arcs as they are.
 * Early (hold) delays stand in the timing groups that have an ``sdf_cond``,
   late (setup) delays in the others.
 * ``ahb_hreadyout`` is always 1 and ``ahb_hresp`` always 0, so neither has an
-  arc.
-* The model leaves out the bounds of the crossings between ``clk`` and
-  ``hclk``, because they are exceptions with ``-to``. A port path that crosses
-  between the two clocks is therefore timed as a plain path.
+  arc. ``scan_en`` and ``test_mode`` have none either.
+* The kit's scan flop checks its scan input whatever ``scan_en`` holds, so the
+  functional models also carry setup and hold arcs at ``scan_in``, as the
+  block's own timing does. Set a false path to them in functional timing if
+  your scan routing is not timed there.
+* The ``shift`` models differ from the functional ones at the outputs, where
+  ``test_mode`` holds the reset logic: the latest arc and score outputs come
+  189 ps and 87 ps earlier at SS.
+
+Against the block's own worst paths, with the block's derates applied to the
+model, every group agrees within 2 ps except two, where the model is
+pessimistic: the ``word_ready`` setup arc is 4.7 ps (SS) and 2.5 ps (FF)
+larger, and the latest AHB read data 7.1 ps and 7.5 ps later. The table is in
+the run record of run r12.
 
 Constraints and parasitics
 --------------------------
 
 The hand-off SDC files are written by the timer after it has read the
 project's constraints with both corners loaded, the routed wires extracted
-and the clock trees built. Each port budget is set against the clock pin of a
-register near the mean clock arrival of this layout (``-reference_pin``), and
-the file needs no other script. The reasons for the exceptions are not
-carried over, and you find them in the constraint files of the project.
+and the clock trees built. Each port budget is set against the clock pin of
+one plain flop of its clock, not behind a clock gate, whose arrival is the
+closest to the mean arrival that the budgets count from (``-reference_pin``):
 
-The reference pin for ``clk`` can be the clock pin of an SRAM, behind the
-SRAM's clock gate. In ``shift`` mode the gate's test enable is held at 1, and
-OpenSTA passes no clock edge through such a gate, so it leaves the budgets of
-``scan_in[0]`` to ``scan_in[6]`` untimed when it reads
-``wfst_decoder_shift.sdc``.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - Clock
+     - Reference flop
+     - SS, ps (mean)
+     - FF, ps (mean)
+   * - ``clk``
+     - ``u_crossbar.g_queue[0].entries[3][24]$_DFFE_PP_/CLK``
+     - 274.6 (275.6)
+     - 194.3 (192.3)
+   * - ``hclk``
+     - ``u_settings_cdc.held_data[4]$_DFFE_PP_/CLK``
+     - 61.6 (61.6)
+     - 39.3 (39.3)
+
+The port drivers name the cell alone, not its library, so that the file
+reads at either corner. The file needs no other script. The reasons for the
+exceptions are not carried over, and you find them in the constraint files of
+the project.
 
 The kit has one set of extraction rules, so the two SPEF files hold the same
 wires. For flat timing, read the netlist and a SPEF file under the block's
 instance (``read_spef -path``).
 
+Abstract
+========
+
+Every layer that the block uses, M1 to M9 and the threshold implants, is
+closed over the whole outline, so nothing of yours can cross the block.
+``VDD`` and ``VSS`` are the M9 straps of the grid, which run over the full
+height of the core.
+
+You must place the block with its origin on a multiple of 0.048 um in x and
+y, so that its M4 and M5 pins lie on the platform's routing tracks. Off that
+grid the router finds no access to the pins. On that grid, with free area
+around the block, the router reaches all 470 signal pins from outside: the
+bottom and top pins from below and above on M5, the right-hand pins from the
+east on M4. Keep the area just outside each pin free of your own wires on
+the pin's layer.
+
+Bumps, grid and pad keep-outs
+=============================
+
+The bump map that the grid is built for is ``flow/bumps.csv``: 25 bumps on a
+50 um grid from (25, 25), 13 VDD and 12 VSS in a checkerboard with VDD at
+(25, 25).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 20 50
+
+   * - Layer
+     - Width, um
+     - Pitch of a pair, um
+     - Placement
+   * - M9 (vertical)
+     - 1.6
+     - 6.25
+     - A pair under each bump column, centred 1.56 um left (VDD) and right
+       (VSS) of the bump centre, and seven more pairs between columns
+   * - M8 (horizontal)
+     - 1.6
+     - 6.25
+     - As M9, under each bump row, VDD below and VSS above the centre
+
+The two straps of a pair leave a gap of 1.52 um, so a bump centre lies in
+the gap, 0.76 um from each. A bump pad about 16 um wide covers two straps of
+its own net in full and parts of others, and straps of the other net lie
+under it too. The pad's vias must land on its own net's straps alone: under
+a VDD pad the VSS straps are keep-outs for vias, and under a VSS pad the VDD
+straps.
+
+Power and IR drop
+=================
+
+These figures are from run r11 and will be replaced. Each rests on the SRAM
+power figures of the requirements and is an estimate.
+
+The workload's peak power is 71.3 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Static IR drop
+     - VDD
+     - VSS
+   * - At the workload's power (limit 2.4%)
+     - 1.54%
+     - 1.09%
+   * - At 1.25 times that power (limit 3%)
+     - 1.92%
+     - 1.37%
+
 Pin order
----------
+=========
 
 ``wfst_decoder_pins.csv`` has one row for each signal pin. The supply pins
 are not listed.
@@ -155,3 +464,23 @@ are not listed.
    * - ``order``
      - Place along the edge from 1, west to east on the bottom and top
        edges, south to north on the left and right edges
+
+Open items
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - State
+   * - Hold at FF
+     - The block has +9.4 ps of margin (run r11). Flat timing at a top can
+       read a few ps worse hold than the block alone.
+   * - Model residuals
+     - The ``word_ready`` setup arc and the latest AHB read data are a few ps
+       pessimistic against the block, and the cause was not found.
+   * - Scan capture
+     - No mode constrains capture (``scan_en`` 0, ``test_mode`` 1).
+   * - Power and IR figures
+     - From run r11 and estimates, to be replaced by the final run.
