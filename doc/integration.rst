@@ -9,13 +9,13 @@ block, route to its pins, feed its grid from the bumps and time it with the
 views that this document lists. The ports and their budgets are given in the
 Wadi-WFST interface.
 
-The figures in this document come from run r12 unless a row names another
-run.
+The figures in this document come from run r13 (commit 6ffd397), the
+clean-checkout sign-off of release 1.0, unless a row names another run.
 
 Hand-off views
 ==============
 
-Every view is written from the final layout of run r12. ``make views``
+Every view is written from the final layout of run r13. ``make views``
 writes them into ``views/`` in the flow's output folder (``build/flow/views``,
 or the folder that you give as ``VIEWS_OUT``).
 
@@ -132,15 +132,15 @@ Clocks
      - 1176 ps (850 MHz)
      - Core clock. Its pin is at the southwest corner, on M5 at x 3.036 um
        on the bottom edge, 0.5 um long, where the chip's clock spine must
-       arrive. Insertion to the latest register or macro pin is 314.1 ps at
-       SS and 220.1 ps at FF, with 48.4 ps and 42.7 ps of skew over 24,012
+       arrive. Insertion to the latest register or macro pin is 303.1 ps at
+       SS and 226.0 ps at FF, with 64.7 ps and 64.9 ps of skew over 24,012
        clock pins. The budgets count from the mean arrival at the
-       registers, 275.6 ps at SS and 192.3 ps at FF.
+       registers, 253.7 ps at SS and 181.0 ps at FF.
    * - ``hclk``
      - 2500 ps (400 MHz), asynchronous to ``clk``
-     - Fabric clock of the AHB-Lite slave. Insertion is 68.5 ps at SS and
-       43.7 ps at FF, with 2.1 ps and 1.9 ps of skew over 213 clock pins,
-       and the mean arrival is 61.6 ps and 39.3 ps.
+     - Fabric clock of the AHB-Lite slave. Insertion is 73.3 ps at SS and
+       46.9 ps at FF, with 6.0 ps and 5.3 ps of skew over 213 clock pins,
+       and the mean arrival is 65.3 ps and 41.5 ps.
    * - Shift
      - 10 ns (100 MHz) on ``clk`` and ``hclk``
      - Scan shift. The trees are the same as above.
@@ -329,10 +329,10 @@ scan shift.
   189 ps and 87 ps earlier at SS.
 
 Against the block's own worst paths, with the block's derates applied to the
-model, every group agrees within 2 ps except two, where the model is
-pessimistic: the ``word_ready`` setup arc is 4.7 ps (SS) and 2.5 ps (FF)
-larger, and the latest AHB read data 7.1 ps and 7.5 ps later. The table is in
-the run record of run r12.
+model, every group agrees within 2 ps except three, where the model is
+pessimistic: the latest AHB read data is 12.3 ps (SS) and 7.5 ps (FF) later,
+the latest word output 9.5 ps and 6.0 ps later, and the setup arc of the word
+inputs 6.3 ps and 2.4 ps larger. The table is in the record of run r14.
 
 Constraints and parasitics
 --------------------------
@@ -352,13 +352,13 @@ closest to the mean arrival that the budgets count from (``-reference_pin``):
      - SS, ps (mean)
      - FF, ps (mean)
    * - ``clk``
-     - ``u_crossbar.g_queue[0].entries[3][24]$_DFFE_PP_/CLK``
-     - 274.6 (275.6)
-     - 194.3 (192.3)
+     - ``u_stabilizer.tag[797]$_DFFE_PP_/CLK``
+     - 253.8 (253.7)
+     - 180.8 (181.0)
    * - ``hclk``
-     - ``u_settings_cdc.held_data[4]$_DFFE_PP_/CLK``
-     - 61.6 (61.6)
-     - 39.3 (39.3)
+     - ``u_status_cdc.dst_data[8]$_DFFE_PP_/CLK``
+     - 65.3 (65.3)
+     - 41.5 (41.5)
 
 The port drivers name the cell alone, not its library, so that the file
 reads at either corner. The file needs no other script. The reasons for the
@@ -420,10 +420,10 @@ straps.
 Power and IR drop
 =================
 
-These figures are from run r11 and will be replaced. Each rests on the SRAM
-power figures of the requirements and is an estimate.
+These figures are from run r13. Each rests on the SRAM power figures of the
+requirements and is an estimate.
 
-The workload's peak power is 71.3 mW.
+The workload's peak power is 74.3 mW.
 
 .. list-table::
    :header-rows: 1
@@ -433,11 +433,11 @@ The workload's peak power is 71.3 mW.
      - VDD
      - VSS
    * - At the workload's power (limit 2.4%)
-     - 1.54%
-     - 1.09%
+     - 1.61%
+     - 1.16%
    * - At 1.25 times that power (limit 3%)
-     - 1.92%
-     - 1.37%
+     - 2.00%
+     - 1.45%
 
 Pin order
 =========
@@ -475,12 +475,15 @@ Open items
    * - Item
      - State
    * - Hold at FF
-     - The block has +9.4 ps of margin (run r11). Flat timing at a top can
+     - The block has +7.7 ps of margin (run r13). Flat timing at a top can
        read a few ps worse hold than the block alone.
    * - Model residuals
-     - The ``word_ready`` setup arc and the latest AHB read data are a few ps
-       pessimistic against the block, and the cause was not found.
+     - The latest AHB read data, the latest word output and the word inputs'
+       setup are up to 12 ps pessimistic against the block, and the cause
+       was not found.
    * - Scan capture
      - No mode constrains capture (``scan_en`` 0, ``test_mode`` 1).
-   * - Power and IR figures
-     - From run r11 and estimates, to be replaced by the final run.
+   * - Sustained rate
+     - The lowest rate of the workload's five graphs is 1.23 arcs per cycle.
+       Two of ten further graphs of the same shape give 1.192 and 1.074
+       (run r12), when the free list of backpointer entries runs dry.

@@ -132,6 +132,37 @@ reached.
      - 107,966 placed
      - 53.3%
 
+   * - r12 (split epsilon request)
+     - c473347
+     - bench and probe
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 98,474 after synthesis
+     - -
+   * - r13 (release 1.0, signed off)
+     - 6ffd397
+     - clean checkout, whole sign-off and --release, SIGNOFF PASS
+     - +151.1
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 110,076 placed
+     - 53.8%
+   * - r14 (hand-off views)
+     - 6ffd397
+     - views and their checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
 Records, one a run:
 
 - r01_lane_count.rst
@@ -145,3 +176,6 @@ Records, one a run:
 - r09_freeze_outline.rst
 - r10_signoff_pass.rst
 - r11_mesh.rst
+- r12_split_epsilon.rst
+- r13_release.rst
+- r14_views.rst
