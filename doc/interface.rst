@@ -457,10 +457,12 @@ Where requests meet
      - They enter in the order start token, lane 0, lane 1.
    * - All arcs of a frame for one bank
      - The lanes drop ``ready`` by the credit rule, and no candidate is lost.
-   * - A word candidate while the free list is empty
-     - The bank waits, with the candidates behind it, until the sweeper
-       pushes an entry or completes a lap without one. In the second case
-       the pool is exhausted and the word is lost and counted.
+   * - A word candidate while the bank has no prefetched entry to spare
+     - The bank waits, with the candidates behind it, until it is granted an
+       entry or the pool is exhausted (the free list is empty and the
+       sweeper has completed a lap without a push). A winning word insert
+       that finds no prefetched entry at its compare loses its word, which
+       is counted.
    * - A losing word candidate
      - It uses no entry.
    * - Score beats of frame ``f + 1`` during frame ``f``'s emitting pass
@@ -511,7 +513,7 @@ Where requests meet
      - They apply in the order sent.
    * - An allocation and a sweeper visit of one entry
      - If the allocation writes the backpointer entry after the sweeper has
-       read it and before its SWEEP applies, the visit is abandoned.
+       read it and before its SWEEP is sent, the visit is abandoned.
    * - Allocation writes and walk or sweep reads of the backpointer SRAM
      - Allocation writes go first. The order between the stabilizer's and
        the sweeper's reads is free.

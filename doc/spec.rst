@@ -24,11 +24,14 @@ The RTL is frozen at commit a6839f2, which took in the last changes that the
 review and the sign-off runs called for (review findings F4 and F5). The
 outline that goes with the freeze is derived in `Outline`_. A later RTL
 change needs a reason from a report, a review finding or a failing test, and
-is listed with it in the review table or the run records. One such change has
-been made: every epsilon request is split over both lanes (`Epsilon pass`_),
-because the sustained rate missed its goal on four of the workload's five
-graphs (run r12). The review of that change is in the review table, rows T1
-to T7.
+is listed with it in the review table or the run records. Two such changes
+have been made. Every epsilon request is split over both lanes (`Epsilon
+pass`_), because the sustained rate missed its goal on four of the workload's
+five graphs (run r12, review rows T1 to T7). The sweeper overlaps its visits
+and each bank holds two prefetched entries (`Words and histories`_,
+`Liveness`_), because the free list ran dry in word-heavy frames and two of
+25 graphs of the workload's shape missed the goal (run r15, review rows U1
+onwards).
 
 Numbers
 -------
@@ -255,18 +258,26 @@ crosses its first word.
      - Frame in which the word's arc was taken
 
 A candidate whose output word is not 0 needs an entry only if it wins. Each
-bank keeps one prefetched entry taken from the free list. A bank starts a
-word candidate only when it holds a prefetched entry or the pool is exhausted,
-which means that the free list is empty and the sweeper has completed a full
-lap since its last push. A winning word insert with entry ``e`` sets the
-token's backpointer to ``e`` and its parent to the candidate's source
-backpointer, writes entry ``e`` with the word, that parent and the current
-frame, and sends ALLOC(e) together with or after that write. The
-backpointer store holds up to two such allocations per bank until their
-SRAM writes and ALLOC operations are done, and a bank starts a word candidate
-only while one of its two places is free. When the pool is
-exhausted the word is lost and counted, and the token keeps the source's
-backpointer and parent. A losing word candidate uses nothing.
+bank keeps up to two prefetched entries taken from the free list, and asks
+for another whenever it holds fewer than two. The word candidates of a bank
+are those in its input buffer and its insert pipeline, up to the compare that
+decides them. A bank takes a word candidate into its input buffer only while
+its word candidates are fewer than its free allocation places in the
+backpointer store, and either fewer than its prefetched entries or the pool
+is exhausted. The pool is exhausted when the free list is empty and the
+sweeper has completed a full lap since its last push. A bank drops its
+prefetched entries at START and END, and no grant reaches it after either.
+Candidates can pass each other in
+the insert pipeline when one of them probes again, so an entry is not tied to
+a candidate before the compare. A winning word insert takes one of the
+bank's prefetched entries ``e``, sets the token's backpointer to ``e`` and
+its parent to the candidate's source backpointer, writes entry ``e`` with the
+word, that parent and the current frame, and sends ALLOC(e) together with or
+after that write. The backpointer store holds up to two such allocations per
+bank until their SRAM writes and ALLOC operations are done. A winning word
+insert that finds no prefetched entry at its compare loses its word (counted),
+whatever the state of the pool, and the token keeps the source's backpointer
+and parent. A losing word candidate uses nothing.
 
 Reference bytes
 ~~~~~~~~~~~~~~~
@@ -334,15 +345,16 @@ Liveness
 ~~~~~~~~
 
 The sweeper visits entries 0 to 2047 in turn and starts again, for as long as
-a stream is active. It may pause while the free list is full. For entry ``e``
-it reads the backpointer entry (end frame ``a``, parent ``p``) and the
-reference byte, and frees ``e`` when ``e`` is not ``S`` and one of these
-holds.
+a stream is active. For entry ``e`` it reads the backpointer entry (end frame
+``a``, parent ``p``) and the reference byte, and frees ``e`` when ``e`` is not
+``S`` and one of these holds.
 
 * The state is FREE.
-* The state is ALLOCATED and ``age(a) >= 2``. The age comes from the stored
-  12-bit end frame, so an entry that lost or was pruned expires two frames
-  after its allocation.
+* The state is ALLOCATED, ``age(a) >= 2`` and the count is 0. The age comes
+  from the stored 12-bit end frame, so an entry that lost or was pruned
+  expires two frames after its allocation. The count of an ALLOCATED entry
+  is above 0 when its token was replaced after it had expanded a word arc
+  whose child survives, and the child's history still passes through it.
 * The state is COMMITTED, the tag is neither ``frame[1:0]`` nor
   ``(frame - 1)[1:0]``, and the count is 0.
 * The state is ALLOCATED or COMMITTED and ``a`` is older than the horizon,
@@ -350,12 +362,27 @@ holds.
 
 No rule frees a QUEUED entry. If an allocation writes the entry's
 backpointer SRAM word after the sweeper has read it and before its SWEEP
-applies, the visit is abandoned. When a COMMITTED entry is freed, DEC(p) is
+is sent, the visit is abandoned. When a COMMITTED entry is freed, DEC(p) is
 applied if ``p`` ends no later than ``a`` and is not older than ``H``, judged
 from ``end(p)`` read from the backpointer SRAM at that time
 (``(a - end(p)) mod 4096`` in 0 to 2047, and ``(H - end(p)) mod 4096`` not in
 1 to 2047). A parent that was freed and allocated again is therefore left
 alone. Entry 0 is swept like any other once ``S`` has moved away from it.
+
+The sweeper overlaps up to four visits. It reads the backpointer entries
+of the next entries in turn, as the SRAM port allows, and sends their SWEEP
+operations in visiting order, each as soon as its read data has arrived and
+the reference pipeline takes it. Each visit is decided as if it were alone.
+The stable entry, the horizon test and the age test of an ALLOCATED entry use
+the values at the visit's read, which can only keep an entry longer, and the
+state, tag and count tests use the byte and the frame number when the SWEEP
+applies. A visit starts only while the free places in the list exceed the
+visits in flight, so the sweeper pauses while the list is full. At START and
+END the sweeper abandons its visits in flight. A SWEEP already sent may
+still apply, to a byte that START clears again. The DEC of a freed COMMITTED entry needs its parent's end frame,
+so the parent's read takes the sweeper's next read, and the DEC goes ahead of
+the SWEEP operations not yet sent. A lap is complete when 2048 visits have
+ended, abandoned visits included.
 
 In short, the stable entry and queued entries are always live. Any other
 entry is live while it is not older than the horizon and it was allocated in
@@ -430,10 +457,11 @@ Pool exhaustion
 ---------------
 
 When the free list is empty, a bank with a word candidate at the head of its
-queue waits for its prefetched entry, and the candidates behind it wait too.
-The wait ends when the sweeper pushes an entry or completes a full lap
-without one. In the second case the pool is exhausted, and each winning word
-insert loses its word (counted) until the next push. An accepted arc waits on
+queue waits for a prefetched entry to spare, and the candidates behind it
+wait too. The wait ends when the sweeper pushes an entry or completes a full
+lap without one. In the second case the pool is exhausted, and a winning word
+insert that finds no prefetched entry loses its word (counted) until the
+next push. An accepted arc waits on
 the pool for one sweeper lap at most.
 
 Forced move
@@ -494,9 +522,17 @@ Sizes and margins
        of latency at one request a cycle, and 64 in the emitting pass
    * - Free list
      - 64 entries
-     - Refills the four prefetched entries through an emitting pass, in which
-       the stabilizer takes most backpointer SRAM cycles and the sweeper
-       pushes few entries
+     - Refills the eight prefetched entries through a burst of word wins,
+       while the sweeper gets only the reference pipeline's spare cycles
+   * - Prefetched entries per bank
+     - 2
+     - A bank's second word candidate can start while its first is still in
+       the pipeline
+   * - Sweeper visits in flight
+     - 4
+     - Covers the backpointer read and the reference pipeline's two cycles to
+       a sweep result, so the sweeper can send a SWEEP in every spare cycle
+       of the reference pipeline
    * - Survivor queue (request issue to stabilizer)
      - 128 entries
      - Lets the scan run ahead of the stabilizer, whose walks take two cycles

@@ -21,7 +21,7 @@ module bp_store
   input  logic [BP_BITS-1:0] alloc_entry [BANKS],
   input  logic [WORD_BITS-1:0] alloc_word [BANKS],
   input  logic [BP_BITS-1:0] alloc_parent [BANKS],
-  output logic [BANKS-1:0] alloc_ready,
+  output logic [1:0] alloc_room [BANKS],
 
   // ALLOC operations to the reference counter
   output logic ref_alloc_valid,
@@ -32,7 +32,7 @@ module bp_store
   // free list refill
   input  logic free_push,
   input  logic [BP_BITS-1:0] free_push_entry,
-  output logic free_full,
+  output logic [$clog2(FREE_LIST_DEPTH):0] free_level,
   input  logic sweep_lap_clean,
 
   // reads
@@ -75,6 +75,7 @@ module bp_store
   logic [FREE_PTR_BITS-1:0] free_wr_ptr;
   logic [FREE_PTR_BITS:0] free_count;
   logic free_pop;
+  logic free_full;
 
   logic [SLOTS-1:0] write_sel;
   logic [SLOTS-1:0] alloc_sel;
@@ -244,12 +245,20 @@ module bp_store
     end
   end
 
+  // count the free places of each bank
+  logic [BANKS-1:0] alloc_ready;
+
   always_comb begin
-    alloc_ready = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      alloc_room[b] = '0;
+    end
     for (int s = 0; s < SLOTS; s++) begin
       if (slot_state[s] == SLOT_EMPTY) begin
-        alloc_ready[s / SLOTS_PER_BANK] = 1'b1;
+        alloc_room[s / SLOTS_PER_BANK] = alloc_room[s / SLOTS_PER_BANK] + 2'd1;
       end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      alloc_ready[b] = alloc_room[b] != '0;
     end
   end
 
@@ -270,7 +279,7 @@ module bp_store
         grant_sel[grant_next + i[1:0]] = 1'b1;
       end
     end
-    if (free_count == '0 || !active) begin
+    if (free_count == '0 || !active || stream_start || stream_stop) begin
       grant_sel = '0;
     end
   end
@@ -331,6 +340,7 @@ module bp_store
   end
 
   assign free_full = free_count == (FREE_PTR_BITS + 1)'(FREE_LIST_DEPTH);
+  assign free_level = free_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -24,7 +24,7 @@ module bp_sweeper
   input  logic [BP_BITS-1:0] bp_write_entry,
 
   // free list
-  input  logic free_full,
+  input  logic [$clog2(FREE_LIST_DEPTH):0] free_level,
   output logic free_push,
   output logic [BP_BITS-1:0] free_push_entry,
   output logic sweep_lap_clean,
@@ -38,43 +38,66 @@ module bp_sweeper
   input  logic sweep_result_committed
 );
 
-  typedef enum logic [3:0] {
-    SW_IDLE,
-    SW_READ,
-    SW_DATA,
-    SW_SWEEP,
-    SW_RESULT,
-    SW_PARENT_READ,
-    SW_PARENT_DATA,
-    SW_DEC
-  } sweep_state_t;
+  localparam int VISITS = 4;
+  localparam int VISIT_BITS = $clog2(VISITS);
+  localparam int LEVEL_BITS = $clog2(FREE_LIST_DEPTH) + 1;
 
-  sweep_state_t state;
+  typedef enum logic [2:0] {
+    VISIT_EMPTY,
+    VISIT_READ,
+    VISIT_READY,
+    VISIT_SENT,
+    VISIT_RESULT,
+    VISIT_DONE
+  } visit_state_t;
+
+  typedef enum logic [1:0] {
+    DEC_IDLE,
+    DEC_READ,
+    DEC_DATA,
+    DEC_SEND
+  } dec_state_t;
+
   logic active;
-  logic [BP_BITS-1:0] visit;
-  logic [BP_BITS-1:0] parent;
-  logic [FRAME_BITS-1:0] end_frame;
-  logic alloc_old;
-  logic horizon_old;
-  logic visit_written;
-  logic parent_written;
-  logic pushed;
+  logic [BP_BITS-1:0] next_entry;
+
+  // visits in flight, oldest at the head
+  visit_state_t visit_state [VISITS];
+  logic [BP_BITS-1:0] visit_entry [VISITS];
+  logic [BP_BITS-1:0] visit_parent [VISITS];
+  logic [FRAME_BITS-1:0] visit_end [VISITS];
+  logic [VISITS-1:0] visit_alloc_old;
+  logic [VISITS-1:0] visit_horizon_old;
+  logic [VISITS-1:0] visit_written;
+  logic [VISITS-1:0] visit_freed;
+  logic [VISITS-1:0] visit_committed;
+  logic [VISIT_BITS-1:0] head;
+  logic [VISIT_BITS-1:0] send;
+  logic [VISIT_BITS-1:0] tail;
+  logic [VISIT_BITS:0] in_flight;
+  logic [VISIT_BITS-1:0] data_slot;
+  logic data_for_visit;
+
+  // parent decrement of a freed committed entry
+  dec_state_t dec_state;
+  logic [BP_BITS-1:0] dec_parent;
+  logic [FRAME_BITS-1:0] dec_child_end;
+  logic dec_written;
+
+  logic flush;
+  logic read_visit;
+  logic read_dec;
+  logic visit_data;
+  logic send_skip;
+  logic send_op;
+  logic retire;
+  logic retire_push;
+  logic retire_dec;
+  logic [VISIT_BITS-1:0] result_slot;
+  logic result_found;
   logic [BP_BITS:0] clean_visits;
 
-  logic [FRAME_BITS-1:0] entry_age;
-  logic [FRAME_BITS-1:0] horizon_lead;
-  logic [FRAME_BITS-1:0] parent_lead;
-  logic [FRAME_BITS-1:0] parent_behind_horizon;
-  logic dec_allowed;
-
-  // age tests on the entry read this cycle
-  always_comb begin
-    entry_age = frame - bp_rdata.end_frame;
-    horizon_lead = horizon - bp_rdata.end_frame;
-    parent_lead = end_frame - bp_rdata.end_frame;
-    parent_behind_horizon = horizon - bp_rdata.end_frame;
-    dec_allowed = !parent_lead[FRAME_BITS-1] && !(parent_behind_horizon != '0 && !parent_behind_horizon[FRAME_BITS-1]);
-  end
+  assign flush = rst || stream_start || stream_stop;
 
   // run while a stream is active
   always_ff @(posedge clk) begin
@@ -87,156 +110,230 @@ module bp_sweeper
     end
   end
 
-  // Decide on the visited entry in the cycle its data arrives
-  logic data_now;
-  logic written_now;
-  logic sweep_now;
-  logic visit_end;
-  logic start_read;
+  // A visit starts only while the free list has room for a push from every
+  // visit in flight and this one, so a push never meets a full list.
+  logic room;
 
-  assign data_now = state == SW_DATA && sweep_rd_done;
-  assign written_now = visit_written || (bp_write && bp_write_entry == visit);
-  assign sweep_now = data_now && visit != stable_entry && !written_now;
+  assign room = (LEVEL_BITS + 1)'(free_level) + (LEVEL_BITS + 1)'(in_flight) < (LEVEL_BITS + 1)'(FREE_LIST_DEPTH);
 
-  // End a visit, and go straight to the next read while the free list has room
+  // read requests, the parent read of a decrement first
   always_comb begin
-    visit_end = 1'b0;
-    case (state)
-      SW_DATA: visit_end = sweep_rd_done && (visit == stable_entry || written_now);
-      SW_SWEEP: visit_end = visit_written;
-      SW_RESULT: visit_end = sweep_result_valid && !(sweep_result_freed && sweep_result_committed && parent != visit);
-      SW_PARENT_DATA: visit_end = sweep_rd_done && !dec_allowed;
-      SW_DEC: visit_end = parent_written || sweep_op_ready;
-      default: visit_end = 1'b0;
-    endcase
+    read_dec = dec_state == DEC_READ;
+    read_visit = !read_dec && active && history_ready && room && in_flight != (VISIT_BITS + 1)'(VISITS);
+    sweep_rd_valid = read_dec || read_visit;
+    sweep_rd_entry = read_dec ? dec_parent : next_entry;
   end
 
-  assign start_read = active && history_ready && !free_full && !free_push;
-
-  // visit one entry at a time
+  // route each read's data to its requester
   always_ff @(posedge clk) begin
-    if (rst || stream_start || stream_stop) begin
-      state <= SW_IDLE;
-      visit <= BP_BITS'(1);
-    end else if (visit_end) begin
-      visit <= visit + 1'b1;
-      state <= start_read ? SW_READ : SW_IDLE;
+    if (flush) begin
+      data_for_visit <= 1'b0;
     end else begin
-      case (state)
-        SW_IDLE: begin
-          if (active && history_ready && !free_full) begin
-            state <= SW_READ;
-          end
-        end
-        SW_READ: begin
-          if (sweep_rd_grant) begin
-            state <= SW_DATA;
-          end
-        end
-        SW_DATA: begin
-          if (sweep_rd_done) begin
-            state <= sweep_op_ready ? SW_RESULT : SW_SWEEP;
-          end
-        end
-        SW_SWEEP: begin
-          if (sweep_op_ready) begin
-            state <= SW_RESULT;
-          end
-        end
-        SW_RESULT: begin
-          if (sweep_result_valid) begin
-            state <= SW_PARENT_READ;
-          end
-        end
-        SW_PARENT_READ: begin
-          if (sweep_rd_grant) begin
-            state <= SW_PARENT_DATA;
-          end
-        end
-        SW_PARENT_DATA: begin
-          if (sweep_rd_done) begin
-            state <= SW_DEC;
-          end
-        end
-        default: begin
-          state <= SW_IDLE;
-        end
-      endcase
+      data_for_visit <= sweep_rd_grant && !read_dec;
     end
+    data_slot <= tail;
   end
 
-  // The stable entry and the horizon are sampled in the same cycle, so the
-  // decision always uses a pair that the stabilizer published together.
+  assign visit_data = sweep_rd_done && data_for_visit;
+
+  // age tests on the entry read this cycle
+  logic [FRAME_BITS-1:0] entry_age;
+  logic [FRAME_BITS-1:0] horizon_lead;
   logic alloc_old_now;
   logic horizon_old_now;
 
-  assign alloc_old_now = entry_age >= FRAME_BITS'(2);
-  assign horizon_old_now = horizon_lead != '0 && !horizon_lead[FRAME_BITS-1];
+  always_comb begin
+    entry_age = frame - bp_rdata.end_frame;
+    horizon_lead = horizon - bp_rdata.end_frame;
+    alloc_old_now = entry_age >= FRAME_BITS'(2);
+    horizon_old_now = horizon_lead != '0 && !horizon_lead[FRAME_BITS-1];
+  end
 
+  // Send the oldest visit whose data has arrived. The stable entry, and an
+  // entry written by an allocation after its read, end without a SWEEP, and
+  // the send pointer passes them in order.
+  always_comb begin
+    send_skip = visit_state[send] == VISIT_DONE
+             || (visit_state[send] == VISIT_READY && (visit_written[send] || (bp_write && bp_write_entry == visit_entry[send])));
+    send_op = visit_state[send] == VISIT_READY && !send_skip && dec_state != DEC_SEND;
+  end
+
+  // find the visit that a sweep result belongs to: the oldest one sent
+  always_comb begin
+    result_found = 1'b0;
+    result_slot = head;
+    for (int k = 0; k < VISITS; k++) begin
+      if (!result_found && visit_state[VISIT_BITS'(head + VISIT_BITS'(k))] == VISIT_SENT) begin
+        result_found = 1'b1;
+        result_slot = VISIT_BITS'(head + VISIT_BITS'(k));
+      end
+    end
+  end
+
+  // Retire the head in visiting order. A freed committed entry waits while
+  // the previous decrement is still under way.
+  always_comb begin
+    retire_dec = visit_state[head] == VISIT_RESULT && visit_freed[head] && visit_committed[head] && visit_parent[head] != visit_entry[head];
+    retire = (visit_state[head] == VISIT_DONE) || (visit_state[head] == VISIT_RESULT && !(retire_dec && dec_state != DEC_IDLE));
+    retire_push = retire && visit_state[head] == VISIT_RESULT && visit_freed[head];
+  end
+
+  // track each visit
   always_ff @(posedge clk) begin
-    if (data_now) begin
-      end_frame <= bp_rdata.end_frame;
-      parent <= bp_rdata.parent;
-      alloc_old <= alloc_old_now;
-      horizon_old <= horizon_old_now;
+    if (flush) begin
+      for (int k = 0; k < VISITS; k++) begin
+        visit_state[k] <= VISIT_EMPTY;
+      end
+      head <= '0;
+      send <= '0;
+      tail <= '0;
+      in_flight <= '0;
+      next_entry <= BP_BITS'(1);
+    end else begin
+      if (sweep_rd_grant && read_visit) begin
+        visit_state[tail] <= VISIT_READ;
+        visit_entry[tail] <= next_entry;
+        tail <= tail + 1'b1;
+        next_entry <= next_entry + 1'b1;
+      end
+      if (visit_data) begin
+        visit_state[data_slot] <= visit_entry[data_slot] == stable_entry ? VISIT_DONE : VISIT_READY;
+      end
+      if (send_skip) begin
+        visit_state[send] <= VISIT_DONE;
+        send <= send + 1'b1;
+      end else if (send_op && sweep_op_ready) begin
+        visit_state[send] <= VISIT_SENT;
+        send <= send + 1'b1;
+      end
+      if (sweep_result_valid && result_found) begin
+        visit_state[result_slot] <= VISIT_RESULT;
+      end
+      if (retire) begin
+        visit_state[head] <= VISIT_EMPTY;
+        head <= head + 1'b1;
+      end
+      in_flight <= in_flight + (VISIT_BITS + 1)'(sweep_rd_grant && read_visit) - (VISIT_BITS + 1)'(retire);
+    end
+  end
+
+  // keep each visit's read data and sweep result
+  always_ff @(posedge clk) begin
+    if (visit_data) begin
+      visit_parent[data_slot] <= bp_rdata.parent;
+      visit_end[data_slot] <= bp_rdata.end_frame;
+      visit_alloc_old[data_slot] <= alloc_old_now;
+      visit_horizon_old[data_slot] <= horizon_old_now;
+    end
+    if (sweep_result_valid && result_found) begin
+      visit_freed[result_slot] <= sweep_result_freed;
+      visit_committed[result_slot] <= sweep_result_committed;
     end
   end
 
   // An allocation that writes the entry after it was read abandons the visit.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      visit_written <= 1'b0;
-    end else if (sweep_rd_grant && state == SW_READ) begin
-      visit_written <= 1'b0;
-    end else if (bp_write && bp_write_entry == visit) begin
-      visit_written <= 1'b1;
+    for (int k = 0; k < VISITS; k++) begin
+      if (flush) begin
+        visit_written[k] <= 1'b0;
+      end else if (sweep_rd_grant && read_visit && tail == VISIT_BITS'(k)) begin
+        visit_written[k] <= 1'b0;
+      end else if (bp_write && bp_write_entry == visit_entry[k] && visit_state[k] != VISIT_EMPTY) begin
+        visit_written[k] <= 1'b1;
+      end
+    end
+  end
+
+  // decrement the parent of a freed committed entry
+  logic [FRAME_BITS-1:0] parent_lead;
+  logic [FRAME_BITS-1:0] parent_behind_horizon;
+  logic dec_allowed;
+
+  always_comb begin
+    parent_lead = dec_child_end - bp_rdata.end_frame;
+    parent_behind_horizon = horizon - bp_rdata.end_frame;
+    dec_allowed = !parent_lead[FRAME_BITS-1] && !(parent_behind_horizon != '0 && !parent_behind_horizon[FRAME_BITS-1]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      dec_state <= DEC_IDLE;
+    end else begin
+      case (dec_state)
+        DEC_IDLE: begin
+          if (retire && retire_dec) begin
+            dec_state <= DEC_READ;
+          end
+        end
+        DEC_READ: begin
+          if (sweep_rd_grant) begin
+            dec_state <= DEC_DATA;
+          end
+        end
+        DEC_DATA: begin
+          if (sweep_rd_done) begin
+            dec_state <= dec_allowed && !dec_written ? DEC_SEND : DEC_IDLE;
+          end
+        end
+        DEC_SEND: begin
+          if (dec_written || sweep_op_ready) begin
+            dec_state <= DEC_IDLE;
+          end
+        end
+        default: begin
+          dec_state <= DEC_IDLE;
+        end
+      endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      parent_written <= 1'b0;
-    end else if (sweep_rd_grant && state == SW_PARENT_READ) begin
-      parent_written <= 1'b0;
-    end else if (bp_write && bp_write_entry == parent) begin
-      parent_written <= 1'b1;
+    if (retire && retire_dec && dec_state == DEC_IDLE) begin
+      dec_parent <= visit_parent[head];
+      dec_child_end <= visit_end[head];
     end
   end
 
-  // read requests
-  always_comb begin
-    sweep_rd_valid = state == SW_READ || state == SW_PARENT_READ;
-    sweep_rd_entry = state == SW_PARENT_READ ? parent : visit;
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      dec_written <= 1'b0;
+    end else if (dec_state == DEC_READ && sweep_rd_grant) begin
+      dec_written <= 1'b0;
+    end else if (bp_write && bp_write_entry == dec_parent) begin
+      dec_written <= 1'b1;
+    end
   end
 
-  // reference operations, the first try straight from the read data
+  // reference operations, a decrement ahead of the next SWEEP
   always_comb begin
-    sweep_op_valid = sweep_now || (state == SW_SWEEP && !visit_written) || (state == SW_DEC && !parent_written);
-    sweep_op.kind = state == SW_DEC ? REF_OP_DEC : REF_OP_SWEEP;
-    sweep_op.entry = state == SW_DEC ? parent : visit;
-    sweep_op.parent = parent;
-    sweep_op.alloc_old = sweep_now ? alloc_old_now : alloc_old;
-    sweep_op.horizon_old = sweep_now ? horizon_old_now : horizon_old;
+    sweep_op_valid = (dec_state == DEC_SEND && !dec_written) || send_op;
+    sweep_op = '0;
+    if (dec_state == DEC_SEND) begin
+      sweep_op.kind = REF_OP_DEC;
+      sweep_op.entry = dec_parent;
+    end else begin
+      sweep_op.kind = REF_OP_SWEEP;
+      sweep_op.entry = visit_entry[send];
+      sweep_op.parent = visit_parent[send];
+      sweep_op.alloc_old = visit_alloc_old[send];
+      sweep_op.horizon_old = visit_horizon_old[send];
+    end
   end
 
   // push freed entries
-  assign free_push = state == SW_RESULT && sweep_result_valid && sweep_result_freed;
-  assign free_push_entry = visit;
+  assign free_push = retire_push;
+  assign free_push_entry = visit_entry[head];
 
   // count visits since the last push
   always_ff @(posedge clk) begin
     if (rst || stream_start) begin
-      pushed <= 1'b0;
       clean_visits <= '0;
-    end else if (visit_end) begin
-      pushed <= 1'b0;
-      if (pushed || free_push) begin
+    end else if (retire) begin
+      if (retire_push) begin
         clean_visits <= '0;
       end else if (!clean_visits[BP_BITS]) begin
         clean_visits <= clean_visits + 1'b1;
       end
-    end else if (free_push) begin
-      pushed <= 1'b1;
     end
   end
 
@@ -255,23 +352,34 @@ module bp_sweeper
     end
   end
 
+  // Results of SWEEPs sent before a flush still arrive for two cycles.
+  logic [1:0] flush_delay;
+
+  always_ff @(posedge clk) begin
+    flush_delay <= {flush_delay[0], flush};
+  end
+
   // Check the freeing rules of findings R4 and R5 at the sweeper's decision.
-  // Every push is the freed result of the SWEEP that this visit sent two
-  // cycles before, and no allocation wrote the entry after the visit read it,
-  // so an entry waiting in the free list is never pushed again.
+  // A pushed entry had its own SWEEP freed and was not written after its
+  // read, so an entry waiting in the free list is never pushed again.
   logic [FRAME_BITS-1:0] push_age;
 
-  assign push_age = frame - end_frame;
+  assign push_age = frame - visit_end[head];
 
-  a_push_once: assert property (@(posedge clk) disable iff (rst || !reset_done) free_push |-> !visit_written && $past(sweep_op_valid && sweep_op_ready && sweep_op.kind == REF_OP_SWEEP && sweep_op.entry == free_push_entry, 2))
+  a_push_once: assert property (@(posedge clk) disable iff (flush || !reset_done) free_push |-> !visit_written[head] && visit_state[head] == VISIT_RESULT)
     else $error("entry %0d pushed to the free list without its own sweep", free_push_entry);
 
   // A freed entry written in the frame in progress or the one before goes only
   // by the horizon rule at age 1, and an allocated one only with its age flag.
-  a_young_kept: assert property (@(posedge clk) disable iff (rst || !reset_done) free_push && sweep_result_committed |-> push_age >= FRAME_BITS'(2) || (push_age == FRAME_BITS'(1) && horizon_old))
-    else $error("committed entry %0d of frame %0d freed in frame %0d", free_push_entry, end_frame, frame);
+  a_young_kept: assert property (@(posedge clk) disable iff (flush || !reset_done) free_push && visit_committed[head] |-> push_age >= FRAME_BITS'(2) || (push_age == FRAME_BITS'(1) && visit_horizon_old[head]))
+    else $error("committed entry %0d of frame %0d freed in frame %0d", free_push_entry, visit_end[head], frame);
 
-  a_young_flag: assert property (@(posedge clk) disable iff (rst || !reset_done) sweep_op_valid && sweep_op_ready && sweep_op.kind == REF_OP_SWEEP |-> sweep_op.alloc_old == ((frame - (sweep_now ? bp_rdata.end_frame : end_frame)) >= FRAME_BITS'(2)))
+  // The age flag was taken at the read, and ages only grow.
+  a_young_flag: assert property (@(posedge clk) disable iff (flush || !reset_done) sweep_op_valid && sweep_op_ready && sweep_op.kind == REF_OP_SWEEP && sweep_op.alloc_old |-> (frame - visit_end[send]) >= FRAME_BITS'(2))
     else $error("entry %0d swept with a wrong age flag", sweep_op.entry);
+
+  // Every sweep result belongs to a visit that was sent.
+  a_result_owner: assert property (@(posedge clk) disable iff (flush || (|flush_delay) || !reset_done) sweep_result_valid |-> result_found)
+    else $error("sweep result without a visit");
 
 endmodule

@@ -267,7 +267,7 @@ module ref_counter
     if (old_byte.state == REF_FREE) begin
       sweep_free = 1'b1;
     end else if (old_byte.state == REF_ALLOCATED) begin
-      sweep_free = m_op.alloc_old || m_op.horizon_old;
+      sweep_free = (m_op.alloc_old && old_byte.count == '0) || m_op.horizon_old;
     end else if (old_byte.state[2]) begin
       sweep_free = m_op.horizon_old || (old_byte.state[1:0] != m_tag_now && old_byte.state[1:0] != m_tag_prev && old_byte.count == '0);
     end

@@ -40,7 +40,7 @@ module token_bank
   output logic [BP_BITS-1:0] alloc_entry,
   output logic [WORD_BITS-1:0] alloc_word,
   output logic [BP_BITS-1:0] alloc_parent,
-  input  logic alloc_ready,
+  input  logic [1:0] alloc_room,
   output logic clear_busy
 );
 
@@ -117,7 +117,7 @@ module token_bank
   logic [9:0] ins_hash;
   logic ins_is_word;
   logic word_ok;
-  logic word_held_q;
+  logic [1:0] word_count_q;
 
   // SRAM pins
   logic t0_ce;
@@ -164,8 +164,12 @@ module token_bank
 
   // resident count and prefetched entry
   logic [7:0] resident_count_q;
-  logic pf_valid_q;
-  logic [BP_BITS-1:0] pf_entry_q;
+  logic [1:0] pf_valid_q;
+  logic [BP_BITS-1:0] pf_entry_q [2];
+  logic [1:0] pf_count;
+  logic pf_any;
+  logic pf_pick;
+  logic [BP_BITS-1:0] pf_use;
 
   // epsilon work list
   logic [SLOTS-1:0] listed_q;
@@ -291,7 +295,11 @@ module token_bank
   // accept candidates into the input buffer
   assign ins_hash = state_hash(ins_cand.state);
   assign ins_is_word = ins_valid & (|ins_cand.word);
-  assign word_ok = ~word_held_q & ((pf_valid_q & alloc_ready) | pool_exhausted);
+  // A word candidate needs a free allocation place for itself and every word
+  // candidate ahead of it, the one decided last cycle included, and a
+  // prefetched entry likewise unless the pool is exhausted.
+  assign word_ok = ({1'b0, word_count_q} + 3'(alloc_valid_q) < {1'b0, alloc_room})
+                 & ((word_count_q < pf_count) | pool_exhausted);
   assign ins_ready = ~clear_busy_q & ~clear_write_q & (buf_count_q != 2'd2) & (~ins_is_word | word_ok);
   assign buf_push = ins_valid & ins_ready;
 
@@ -318,14 +326,12 @@ module token_bank
     end
   end
 
-  // hold one word candidate at a time, since the bank holds one prefetched entry
+  // count word candidates from the input buffer to their decision
   always_ff @(posedge clk) begin
     if (flush) begin
-      word_held_q <= 1'b0;
-    end else if (buf_push & ins_is_word) begin
-      word_held_q <= 1'b1;
-    end else if (cmp_resolve & cmp_is_word) begin
-      word_held_q <= 1'b0;
+      word_count_q <= '0;
+    end else begin
+      word_count_q <= word_count_q + 2'(buf_push & ins_is_word) - 2'(cmp_resolve & cmp_is_word);
     end
   end
 
@@ -366,8 +372,8 @@ module token_bank
     win_token.cost = cmp_cand_q.cost;
     win_token.bp = cmp_cand_q.src_bp;
     win_token.parent = cmp_cand_q.src_parent;
-    if (cmp_is_word & pf_valid_q) begin
-      win_token.bp = pf_entry_q;
+    if (cmp_is_word & pf_any) begin
+      win_token.bp = pf_use;
       win_token.parent = cmp_cand_q.src_bp;
     end
     win_token.eps_pending = cmp_cand_q.dest_eps | (res_token.valid & res_token.eps_pending);
@@ -482,24 +488,41 @@ module token_bank
     end
   end
 
-  // keep one prefetched backpointer entry
+  // Keep two prefetched backpointer entries. A winning word takes the first
+  // one held, chosen from the registers alone to keep it off the compare, and
+  // a grant fills the first register that was empty.
+  assign pf_count = 2'(pf_valid_q[0]) + 2'(pf_valid_q[1]);
+  assign pf_any = |pf_valid_q;
+  assign pf_pick = ~pf_valid_q[0];
+  assign pf_use = pf_entry_q[pf_pick];
+
+  logic pf_take;
+  logic pf_fill;
+
+  assign pf_take = cmp_insert & win_any & cmp_is_word & pf_any;
+  assign pf_fill = pf_valid_q[0];
+
   always_ff @(posedge clk) begin
     if (flush) begin
-      pf_valid_q <= 1'b0;
-    end else if (cmp_insert & win_any & cmp_is_word & pf_valid_q) begin
-      pf_valid_q <= 1'b0;
-    end else if (pf_grant) begin
-      pf_valid_q <= 1'b1;
+      pf_valid_q <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (pf_take && pf_pick == k[0]) begin
+          pf_valid_q[k] <= 1'b0;
+        end else if (pf_grant && pf_fill == k[0]) begin
+          pf_valid_q[k] <= 1'b1;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pf_grant & ~pf_valid_q) begin
-      pf_entry_q <= pf_entry;
+    if (pf_grant) begin
+      pf_entry_q[pf_fill] <= pf_entry;
     end
   end
 
-  assign pf_req = ~pf_valid_q;
+  assign pf_req = ~&pf_valid_q;
 
   // list slots whose token waits for its epsilon arcs
   // A picked slot leaves the list one cycle after the pick, which keeps the priority encoder off this path.
@@ -676,8 +699,8 @@ module token_bank
       win_valid_q <= cmp_insert & win_any;
       drop_cap_q <= cmp_insert & hit_empty & at_cap;
       drop_probe_q <= cmp_insert & hit_other & probe_last;
-      lost_word_q <= cmp_insert & win_any & cmp_is_word & ~pf_valid_q;
-      alloc_valid_q <= cmp_insert & win_any & cmp_is_word & pf_valid_q;
+      lost_word_q <= cmp_insert & win_any & cmp_is_word & ~pf_any;
+      alloc_valid_q <= pf_take;
     end
   end
 
@@ -687,7 +710,7 @@ module token_bank
       win_bp_q <= win_token.bp;
       win_improved_q <= win_improve;
       win_old_cost_q <= res_token.cost;
-      alloc_entry_q <= pf_entry_q;
+      alloc_entry_q <= pf_use;
       alloc_word_q <= cmp_cand_q.word;
       alloc_parent_q <= cmp_cand_q.src_bp;
     end
@@ -738,7 +761,10 @@ module token_bank
 
   a_resident_cap: assert property (@(posedge clk) disable iff (flush || !reset_done) resident_count_q <= 8'(BANK_CAP));
 
-  a_grant_when_empty: assert property (@(posedge clk) disable iff (flush || !reset_done) pf_grant |-> !pf_valid_q);
+  a_grant_when_room: assert property (@(posedge clk) disable iff (flush || !reset_done) pf_grant |-> !(&pf_valid_q));
+
+  // every word candidate has its allocation place, and its entry outside exhaustion
+  a_word_places: assert property (@(posedge clk) disable iff (flush || !reset_done) {1'b0, word_count_q} + 3'(alloc_valid_q) <= {1'b0, alloc_room});
 
   a_buffer_bound: assert property (@(posedge clk) disable iff (flush || !reset_done) buf_count_q <= 2'd2);
 

@@ -116,7 +116,7 @@ module wfst_decoder
   logic [BP_BITS-1:0] alloc_entry [BANKS];
   logic [WORD_BITS-1:0] alloc_word [BANKS];
   logic [BP_BITS-1:0] alloc_parent [BANKS];
-  logic [BANKS-1:0] alloc_ready;
+  logic [1:0] alloc_room [BANKS];
   logic [BANKS-1:0] clear_busy;
 
   // lanes and crossbar
@@ -164,7 +164,7 @@ module wfst_decoder
   logic alloc_busy;
   logic free_push;
   logic [BP_BITS-1:0] free_push_entry;
-  logic free_full;
+  logic [$clog2(FREE_LIST_DEPTH):0] free_level;
   logic sweep_lap_clean;
   logic stab_rd_valid;
   logic [BP_BITS-1:0] stab_rd_entry;
@@ -496,7 +496,7 @@ module wfst_decoder
       .alloc_entry(alloc_entry[b]),
       .alloc_word(alloc_word[b]),
       .alloc_parent(alloc_parent[b]),
-      .alloc_ready(alloc_ready[b]),
+      .alloc_room(alloc_room[b]),
       .clear_busy(clear_busy[b])
     );
   end
@@ -575,14 +575,14 @@ module wfst_decoder
     .alloc_entry(alloc_entry),
     .alloc_word(alloc_word),
     .alloc_parent(alloc_parent),
-    .alloc_ready(alloc_ready),
+    .alloc_room(alloc_room),
     .ref_alloc_valid(ref_alloc_valid),
     .ref_alloc_entry(ref_alloc_entry),
     .ref_alloc_ready(ref_alloc_ready),
     .alloc_busy(alloc_busy),
     .free_push(free_push),
     .free_push_entry(free_push_entry),
-    .free_full(free_full),
+    .free_level(free_level),
     .sweep_lap_clean(sweep_lap_clean),
     .stab_rd_valid(stab_rd_valid),
     .stab_rd_entry(stab_rd_entry),
@@ -639,7 +639,7 @@ module wfst_decoder
     .bp_rdata(bp_rdata),
     .bp_write(bp_write),
     .bp_write_entry(bp_write_entry),
-    .free_full(free_full),
+    .free_level(free_level),
     .free_push(free_push),
     .free_push_entry(free_push_entry),
     .sweep_lap_clean(sweep_lap_clean),
