@@ -26,7 +26,33 @@ module frame_probe (
   input logic [3:0] bank_word_block,
   input logic [3:0] bank_full_block,
   input logic [3:0] no_prefetch,
-  input logic       free_empty
+  input logic       free_empty,
+  input logic [6:0] free_count,
+  input logic       free_full,
+  input logic       free_push,
+  input logic [3:0] sweep_state,
+  input logic       sweep_active,
+  input logic       sweep_read_valid,
+  input logic       sweep_read_grant,
+  input logic       sweep_op_valid,
+  input logic       sweep_op_ready,
+  input logic       sweep_visit_end,
+  input logic [3:0] prefetch_request,
+  input logic [3:0] prefetch_grant,
+  input logic       pool_exhausted,
+  input logic       alloc_op,
+  input logic [3:0] lost_word,
+  input logic [3:0] word_take,
+  input logic [3:0] word_held_no_prefetch,
+  input logic [3:0] word_held_other,
+  input logic [11:0] frame,
+  input logic [10:0] stable_entry,
+  input logic [11:0] horizon,
+  input logic       ref_busy,
+  input logic       ref_commit,
+  input logic       ref_repeat,
+  input logic       ref_increment,
+  input logic       ref_sweep
 );
 
   localparam logic [3:0] SEQ_EPS_PASS = 4'd3;
@@ -68,6 +94,45 @@ module frame_probe (
   int     no_prefetch_cycles [4];
   int     free_empty_cycles;
 
+  // backpointer pool, counted over the emitting pass unless named otherwise
+  localparam logic [3:0] SWEEP_IDLE = 4'd0;
+  localparam logic [3:0] SWEEP_RESULT = 4'd4;
+
+  int     free_min;
+  longint free_sum;
+  int     free_zero;
+  int     pool_start [4];
+  int     pool_end [4];
+  bit     pool_end_taken;
+  int     sweep_busy;
+  int     sweep_read_wait;
+  int     sweep_ref_wait;
+  int     sweep_result_wait;
+  int     sweep_visits;
+  int     sweep_pushes;
+  int     sweep_full_idle;
+  int     sweep_other_idle;
+  int     frame_visits;
+  int     frame_pushes;
+  int     prefetch_requests;
+  int     prefetch_grants;
+  int     word_heads;
+  int     alloc_ops;
+  int     emit_alloc_ops;
+  int     lost_words;
+  int     exhausted_cycles;
+  int     hold_no_prefetch [4];
+  int     hold_other [4];
+  int     hold_free_empty;
+  int     stall_behind_word;
+  int     ref_busy_cycles;
+  int     ref_commits;
+  int     ref_repeats;
+  int     ref_increments;
+  int     ref_sweeps;
+  int     lane_stall [2];
+  logic [3:0] prefetch_request_last;
+
   task automatic clear_counts();
     first_beat = -1;
     last_emit_beat = -1;
@@ -94,7 +159,43 @@ module frame_probe (
     block_lane = 0;
     starve = 0;
     free_empty_cycles = 0;
+    free_min = -1;
+    free_sum = 0;
+    free_zero = 0;
+    pool_end_taken = 0;
+    sweep_busy = 0;
+    sweep_read_wait = 0;
+    sweep_ref_wait = 0;
+    sweep_result_wait = 0;
+    sweep_visits = 0;
+    sweep_pushes = 0;
+    sweep_full_idle = 0;
+    sweep_other_idle = 0;
+    frame_visits = 0;
+    frame_pushes = 0;
+    prefetch_requests = 0;
+    prefetch_grants = 0;
+    word_heads = 0;
+    alloc_ops = 0;
+    emit_alloc_ops = 0;
+    lost_words = 0;
+    exhausted_cycles = 0;
+    lane_stall[0] = 0;
+    lane_stall[1] = 0;
+    hold_free_empty = 0;
+    stall_behind_word = 0;
+    ref_busy_cycles = 0;
+    ref_commits = 0;
+    ref_repeats = 0;
+    ref_increments = 0;
+    ref_sweeps = 0;
+    for (int k = 0; k < 4; k++) begin
+      pool_start[k] = -1;
+      pool_end[k] = -1;
+    end
     for (int b = 0; b < 4; b++) begin
+      hold_no_prefetch[b] = 0;
+      hold_other[b] = 0;
       bank_inserts[b] = 0;
       bank_backlog[b] = 0;
       word_block[b] = 0;
@@ -125,11 +226,81 @@ module frame_probe (
              no_prefetch_cycles[0], no_prefetch_cycles[1], no_prefetch_cycles[2], no_prefetch_cycles[3], free_empty_cycles);
   endtask
 
+  // Sort every backpointer entry by the liveness rules, from the reference
+  // bytes and end frames in the SRAM models. A byte can lag its operation by
+  // the reference pipeline's three cycles, which does not matter at this
+  // resolution. Counts: live, queued (also live), expired, free.
+  function automatic bit older(logic [11:0] a, logic [11:0] b);
+    logic [11:0] lead;
+    lead = b - a;
+    return lead != '0 && !lead[11];
+  endfunction
+
+  task automatic count_pool(output int counts [4]);
+    logic [63:0] row;
+    logic [7:0]  ref_byte;
+    logic [2:0]  kind;
+    logic [11:0] end_frame;
+    bit          live;
+    for (int k = 0; k < 4; k++)
+      counts[k] = 0;
+    for (int e = 0; e < 2048; e++) begin
+      if (e[0])
+        row = wfst_tb.dut.u_ref_counter.g_count[1].u_count.u_macro.memory[e[10:4]];
+      else
+        row = wfst_tb.dut.u_ref_counter.g_count[0].u_count.u_macro.memory[e[10:4]];
+      ref_byte = row[8 * e[3:1] +: 8];
+      kind = ref_byte[7:5];
+      end_frame = wfst_tb.dut.u_bp_store.u_sram.u_macro.memory[e][11:0];
+      live = 0;
+      if (e == int'(stable_entry) || kind == 3'd1)
+        live = 1;
+      else if ((kind == 3'd2 || kind[2]) && !older(end_frame, horizon))
+        live = (kind == 3'd2 && 12'(frame - end_frame) < 12'd2)
+            || (kind[2] && (kind[1:0] == frame[1:0] || kind[1:0] == 2'(frame[1:0] - 2'd1)))
+            || ref_byte[4:0] != '0;
+      if (live)
+        counts[0]++;
+      else if (kind == 3'd0)
+        counts[3]++;
+      else
+        counts[2]++;
+      if (kind == 3'd1)
+        counts[1]++;
+    end
+  endtask
+
+  task automatic print_pool();
+    $display("PROBE pool frame %0d emit_pass %0d free_min %0d free_sum %0d free_zero %0d live_start %0d queued_start %0d expired_start %0d free_state_start %0d live_end %0d queued_end %0d expired_end %0d free_state_end %0d sweep_busy %0d sweep_read_wait %0d sweep_ref_wait %0d sweep_result_wait %0d sweep_visits %0d sweep_pushes %0d sweep_full_idle %0d sweep_other_idle %0d frame_visits %0d frame_pushes %0d prefetch_requests %0d prefetch_grants %0d word_heads %0d alloc_ops %0d emit_alloc_ops %0d lost_words %0d exhausted %0d hold_no_prefetch %0d %0d %0d %0d hold_other %0d %0d %0d %0d hold_free_empty %0d lane_stall %0d %0d stall_behind_word %0d ref_busy %0d ref_commits %0d ref_repeats %0d ref_increments %0d ref_sweeps %0d",
+             frame_index, emit_cycles, free_min, free_sum, free_zero,
+             pool_start[0], pool_start[1], pool_start[2], pool_start[3], pool_end[0], pool_end[1], pool_end[2], pool_end[3],
+             sweep_busy, sweep_read_wait, sweep_ref_wait, sweep_result_wait, sweep_visits, sweep_pushes,
+             sweep_full_idle, sweep_other_idle, frame_visits, frame_pushes,
+             prefetch_requests, prefetch_grants, word_heads, alloc_ops, emit_alloc_ops, lost_words, exhausted_cycles,
+             hold_no_prefetch[0], hold_no_prefetch[1], hold_no_prefetch[2], hold_no_prefetch[3],
+             hold_other[0], hold_other[1], hold_other[2], hold_other[3], hold_free_empty, lane_stall[0], lane_stall[1],
+             stall_behind_word, ref_busy_cycles, ref_commits, ref_repeats, ref_increments, ref_sweeps);
+  endtask
+
   initial begin
     cycle = 0;
+    prefetch_request_last = '0;
     frame_index = -1;
     frame_start = 0;
     clear_counts();
+  end
+
+  // Set the graph-fetch model's latency from +fetch_latency. The write waits
+  // for the first clock edge, so the testbench's own initial values are
+  // already in place and are overwritten.
+  initial begin
+    int latency;
+    if ($value$plusargs("fetch_latency=%d", latency)) begin
+      @(posedge clk);
+      wfst_tb.u_fetch.latency_min = latency;
+      wfst_tb.u_fetch.latency_max = latency;
+      $display("PROBE fetch latency %0d cycles, set in the graph-fetch model", latency);
+    end
   end
 
   // Count each cycle by the part of the frame it belongs to
@@ -142,11 +313,14 @@ module frame_probe (
       frame_index = -1;
     end
     if (!rst && frame_begin) begin
-      if (frame_index >= 0)
+      if (frame_index >= 0) begin
         print_frame();
+        print_pool();
+      end
       frame_index = frame_index + 1;
       frame_start = cycle;
       clear_counts();
+      count_pool(pool_start);
     end
     if (!rst && frame_index >= 0) begin
       if (seq_state == SEQ_EMIT_PASS)
@@ -158,6 +332,17 @@ module frame_probe (
       end
       if (seq_state == SEQ_CUTOFF || seq_state == SEQ_SWAP_SETTLE)
         cutoff_cycles++;
+      if (seq_state == SEQ_CUTOFF && !pool_end_taken) begin
+        count_pool(pool_end);
+        pool_end_taken = 1;
+      end
+      frame_visits += sweep_visit_end;
+      frame_pushes += free_push;
+      alloc_ops += alloc_op;
+      prefetch_requests += $countones(prefetch_request & ~prefetch_request_last);
+      prefetch_grants += $countones(prefetch_grant);
+      lost_words += $countones(lost_word);
+      word_heads += $countones(word_take);
       if (seq_state == SEQ_FRAME_WAIT)
         wait_cycles++;
       if (sc_we && eps_start >= 0) begin
@@ -191,6 +376,42 @@ module frame_probe (
           no_prefetch_cycles[b] += no_prefetch[b];
         end
         free_empty_cycles += free_empty;
+
+        // free list and sweeper in the emitting pass
+        if (free_min < 0 || free_count < free_min)
+          free_min = free_count;
+        free_sum += free_count;
+        free_zero += free_count == '0;
+        exhausted_cycles += pool_exhausted;
+        if (sweep_state != SWEEP_IDLE)
+          sweep_busy++;
+        else if (sweep_active && free_full)
+          sweep_full_idle++;
+        else
+          sweep_other_idle++;
+        sweep_read_wait += sweep_read_valid && !sweep_read_grant;
+        sweep_ref_wait += sweep_op_valid && !sweep_op_ready;
+        sweep_result_wait += sweep_state == SWEEP_RESULT;
+        sweep_visits += sweep_visit_end;
+        sweep_pushes += free_push;
+        emit_alloc_ops += alloc_op;
+
+        // operations of the reference pipeline
+        ref_busy_cycles += ref_busy;
+        ref_commits += ref_commit;
+        ref_repeats += ref_repeat;
+        ref_increments += ref_increment;
+        ref_sweeps += ref_sweep;
+
+        // word candidates held at the bank queue heads, and lane credits
+        for (int b = 0; b < 4; b++) begin
+          hold_no_prefetch[b] += word_held_no_prefetch[b];
+          hold_other[b] += word_held_other[b];
+        end
+        hold_free_empty += (free_count == '0) ? $countones(word_held_no_prefetch) : 0;
+        lane_stall[0] += arc_valid[0] && !arc_ready[0];
+        lane_stall[1] += arc_valid[1] && !arc_ready[1];
+        stall_behind_word += |(arc_valid & ~arc_ready) && |(word_held_no_prefetch | word_held_other);
         if (!issue_valid && !test_valid && !source_any && last_emit_beat >= 0)
           starve++;
         emit_beats += $countones(beat);
@@ -208,6 +429,7 @@ module frame_probe (
           one_lane_eps_cycles++;
       end
     end
+    prefetch_request_last = prefetch_request;
   end
 
 endmodule
@@ -244,5 +466,37 @@ bind wfst_decoder frame_probe u_frame_probe (
                     gen_bank[1].u_bank.ins_valid & (gen_bank[1].u_bank.buf_count_q == 2'd2),
                     gen_bank[0].u_bank.ins_valid & (gen_bank[0].u_bank.buf_count_q == 2'd2)}),
   .no_prefetch({!gen_bank[3].u_bank.pf_valid_q, !gen_bank[2].u_bank.pf_valid_q, !gen_bank[1].u_bank.pf_valid_q, !gen_bank[0].u_bank.pf_valid_q}),
-  .free_empty(u_bp_store.free_count == '0)
+  .free_empty(u_bp_store.free_count == '0),
+  .free_count(u_bp_store.free_count),
+  .free_full(free_full),
+  .free_push(free_push),
+  .sweep_state(u_sweeper.state),
+  .sweep_active(u_sweeper.active),
+  .sweep_read_valid(sweep_rd_valid),
+  .sweep_read_grant(sweep_rd_grant),
+  .sweep_op_valid(sweep_op_valid),
+  .sweep_op_ready(sweep_op_ready),
+  .sweep_visit_end(u_sweeper.visit_end),
+  .prefetch_request(pf_req),
+  .prefetch_grant(pf_grant),
+  .pool_exhausted(pool_exhausted),
+  .alloc_op(ref_alloc_valid & ref_alloc_ready),
+  .lost_word(lost_word),
+  .word_take({gen_bank[3].u_bank.buf_push & gen_bank[3].u_bank.ins_is_word, gen_bank[2].u_bank.buf_push & gen_bank[2].u_bank.ins_is_word, gen_bank[1].u_bank.buf_push & gen_bank[1].u_bank.ins_is_word, gen_bank[0].u_bank.buf_push & gen_bank[0].u_bank.ins_is_word}),
+  .word_held_no_prefetch({gen_bank[3].u_bank.ins_is_word & !gen_bank[3].u_bank.ins_ready & !gen_bank[3].u_bank.pf_valid_q,
+                          gen_bank[2].u_bank.ins_is_word & !gen_bank[2].u_bank.ins_ready & !gen_bank[2].u_bank.pf_valid_q,
+                          gen_bank[1].u_bank.ins_is_word & !gen_bank[1].u_bank.ins_ready & !gen_bank[1].u_bank.pf_valid_q,
+                          gen_bank[0].u_bank.ins_is_word & !gen_bank[0].u_bank.ins_ready & !gen_bank[0].u_bank.pf_valid_q}),
+  .word_held_other({gen_bank[3].u_bank.ins_is_word & !gen_bank[3].u_bank.ins_ready & gen_bank[3].u_bank.pf_valid_q,
+                    gen_bank[2].u_bank.ins_is_word & !gen_bank[2].u_bank.ins_ready & gen_bank[2].u_bank.pf_valid_q,
+                    gen_bank[1].u_bank.ins_is_word & !gen_bank[1].u_bank.ins_ready & gen_bank[1].u_bank.pf_valid_q,
+                    gen_bank[0].u_bank.ins_is_word & !gen_bank[0].u_bank.ins_ready & gen_bank[0].u_bank.pf_valid_q}),
+  .frame(frame),
+  .stable_entry(stable_entry),
+  .horizon(horizon),
+  .ref_busy(u_ref_counter.r_valid),
+  .ref_commit(u_ref_counter.commit_pop),
+  .ref_repeat(u_ref_counter.commit_seen & u_ref_counter.commit_repeat),
+  .ref_increment(u_ref_counter.r_valid & u_ref_counter.inc_valid),
+  .ref_sweep(sweep_op_valid & sweep_op_ready)
 );

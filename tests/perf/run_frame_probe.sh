@@ -1,7 +1,7 @@
 #!/bin/sh
 # Count each frame's cycles by part, on the workload's graphs
 root=$(cd "$(dirname "$0")/.." && cd .. && pwd)
-out=$root/build/tb/probe
+out=${PROBE_OUT:-$root/build/tb/probe}
 mkdir -p "$out"
 cd "$root"
 seeds=${SEEDS:-1}
