@@ -54,7 +54,7 @@ check-tools:
 # project's own checks on the final layout. The sign-off verdict is kept, so
 # the own checks run even when it fails, and the target fails if either does.
 .PHONY: signoff
-signoff: final views views-check
+signoff: final views views-check capture-timing
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/wfst_decoder; echo $$? > build/signoff/verdict.rc
 	$(MAKE) own-checks clock-report SCAN_NETLIST=$(FLOW_OUT)/6_final.v VT_INPUT=$(FLOW_OUT)/6_final.def \
 	  IR_REPORT=build/signoff/wfst_decoder/report.json

@@ -87,7 +87,9 @@ make does not try to build the layout again::
     make views FLOW_OUT=DIR -o DIR/6_final.odb -o DIR/6_final.def
 
 ``make views-check`` then checks the views, and writes its results into
-``views/checks``. It takes about four minutes at four threads.
+``views/checks``. It takes about four minutes at four threads. As with the
+views, each check runs again only when the content of a file that it reads
+has changed, and a check that failed runs again on the next call.
 
 .. list-table::
    :header-rows: 1
@@ -251,13 +253,115 @@ both at 0 in functional operation. For shift, hold both at 1. ``scan_en``
 selects the scan input of every flop through a buffer tree inside the block.
 ``scan_en`` or ``test_mode`` forces every clock gate open, and ``test_mode``
 also holds both synchronized resets inactive. Neither pin has an arc in
-either model, because each mode holds it constant. Capture with ``scan_en``
-at 0 and ``test_mode`` at 1 is not constrained by the block.
+either model, because each mode holds it constant. Capture is described
+below.
 
 The scan pins lie on the bottom edge: ``scan_en``, ``scan_out[0]`` to
 ``scan_out[7]`` and ``test_mode`` from x 202.1 um, and ``scan_in[0]`` to
 ``scan_in[7]`` from x 236.3 um. ``wfst_decoder_pins.csv`` gives their exact
 order.
+
+Capture
+-------
+
+Stuck-at capture runs with ``scan_en`` at 0 and ``test_mode`` at 1, on
+``clk`` and ``hclk`` at the tester's shift period of 10 ns. The block takes
+both clocks from its pins and has no test clock of its own, and neither the
+specification nor the interface asks for capture at speed, so capture uses
+the shift clocks. Every flop then takes its functional input, every clock
+gate is open and both synchronized resets are held inactive.
+
+In the netlist ``test_mode`` reaches three cells through buffers and
+inverters. Each of them is held constant in capture, as in shift, so no
+timing path runs through any of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Cell
+     - Reaches
+     - Held at
+   * - Test enable of the clock gates (``scan_en | test_mode``)
+     - The test pins of the 15 clock gates
+     - 1
+   * - Reset select of the ``clk`` domain
+     - The D logic of 7,102 flops and 5 outputs
+     - 0
+   * - Reset select of the ``hclk`` domain
+     - The D logic of 207 flops and 1 output
+     - 0
+
+Two groups of capture paths are not timed by ``func`` or ``shift`` at the
+capture clocks:
+
+* Paths into and out of the 13 macros. Each macro is clocked through its own
+  clock gate (a register file through two). The kit's clock gate has only
+  falling delays on its conditional arcs, and OpenSTA drops the unconditional
+  arc once the gate's test pin is held at 1. No rising edge then reaches a
+  macro in ``shift``, and the 1,208 macro input pins are left unconstrained
+  there without a finding from ``check_setup``. ``func`` times these paths at
+  1176 ps with the gates in normal use. The capture constraints hold the
+  gates' test pins at 0 in the timer, so the clock passes on the open gate's
+  own delay.
+* Paths between ``clk`` and ``hclk``. Every mode bounds them as asynchronous
+  crossings with no hold check. If both clocks capture on the same tester
+  edge, hold fails at all 57 endpoints from ``hclk`` to ``clk``, by up to
+  181.2 ps at SS and 151.2 ps at FF, because the ``clk`` tree arrives about
+  190 ps (SS) and 140 ps (FF) later than the ``hclk`` tree. You must
+  therefore pulse ``clk`` and ``hclk`` in separate capture cycles, and the
+  capture constraints keep the crossing bounds of the other modes.
+
+``constraints/capture.sdc`` holds the capture constraints: the shift clocks,
+the two pins held by case analysis, the gates' test pins held at 0 for the
+timer, and the port budgets and crossings of ``shift``. ``make
+capture-timing`` reads ``6_final.v`` with each corner's SPEF and these
+constraints in OpenSTA, one corner a session, and writes its results into
+``views/checks``. It fails on negative slack, on an endpoint without a setup
+check, on a finding of ``check_setup`` and on a ``test_mode`` select that
+the case analysis does not hold. A gate input at which a path ends only
+because another input of the gate is held is counted apart and does not fail
+the check. ``make capture-timing-bad`` shows the check failing with both
+clocks at 500 ps.
+
+These figures come from the release 1.0 layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Capture timing
+     - SS
+     - FF
+   * - Setup, worst slack
+     - +977.8 ps
+     - +1073.4 ps
+   * - Hold, worst slack
+     - +20.4 ps
+     - +8.1 ps
+   * - Endpoints timed
+     - 49,756
+     - 49,756
+   * - Unconstrained endpoints
+     - 0
+     - 0
+   * - Gate inputs blocked by the held selects
+     - 17
+     - 17
+   * - Timed paths through the ``test_mode`` selects
+     - 0
+     - 0
+   * - Paths into the macros, setup and hold
+     - +9029.7 ps, +60.5 ps
+     - +9394.8 ps, +14.6 ps
+   * - Paths out of the macros, setup and hold
+     - +8977.5 ps, +174.1 ps
+     - +9307.8 ps, +164.9 ps
+
+The worst setup path is the bound of one core period on the settings crossing
+(``u_settings_cdc.held_data[45]`` to ``dst_data[45]``). The worst hold paths
+lie within the ``clk`` domain, from ``scan_in[4]`` at SS and between two
+flops of the arc requester at FF.
 
 Port budgets
 ============
@@ -482,7 +586,12 @@ Open items
        setup are up to 12 ps pessimistic against the block, and the cause
        was not found.
    * - Scan capture
-     - No mode constrains capture (``scan_en`` 0, ``test_mode`` 1).
+     - Capture runs at 10 ns on both clocks and is timed by its own
+       constraints (``make capture-timing``), with +20.4 ps (SS) and +8.1 ps
+       (FF) of hold margin on the release 1.0 layout. ``clk`` and ``hclk``
+       must capture in separate cycles, because the paths from ``hclk`` to
+       ``clk`` miss hold by up to 181.2 ps when both clocks capture on the
+       same edge.
    * - Sustained rate
      - The lowest rate of the workload's five graphs is 1.23 arcs per cycle.
        Two of ten further graphs of the same shape give 1.192 and 1.074

@@ -8,7 +8,7 @@ LOGS := $(FLOW_OUT)/logs
 NETLIST := $(FLOW_OUT)/synth/wfst_decoder.v
 
 RTL_FILES := rtl/wfst_pkg.sv $(filter-out rtl/wfst_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+SDC_FILES := $(sort $(filter-out constraints/capture.sdc,$(wildcard constraints/*.sdc)))
 FLOW_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILES)
 
 PNR_STAGE = FLOW_OUT=$(FLOW_OUT) FLOW_NETLIST=$(NETLIST) THREADS=$(THREADS) $(PNR_RUN)

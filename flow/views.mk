@@ -14,7 +14,7 @@ VIEWS_CORNERS := ss ff
 views_model = $(VIEW)_$(if $(filter func,$(1)),,$(1)_)$(2).lib
 VIEWS_MODELS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_model,$(mode),$(corner))))
 
-.PHONY: views views-check views-check-bad
+.PHONY: views views-check views-check-bad capture-timing capture-timing-bad
 
 views: $(VIEW).lef $(VIEW).v $(VIEW)_pg.v $(VIEW)_pins.csv \
   $(foreach mode,$(VIEWS_MODES),$(VIEW)_$(mode).sdc $(VIEW)_$(mode)_model.sdc) \
@@ -72,7 +72,8 @@ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call vi
 $(VIEW)_pins.csv: $(VIEWS_STAMPS)/pin_order.sha
 	python3 flow/pin_order.py $(FLOW_OUT)/6_final.def $@
 
-# Checks of the views. Each result is kept only when its check passes, so a
+# Checks of the views. Each check has a content stamp of the files that it
+# reads, as the views do, and its result is kept only when it passes, so a
 # failed or broken check runs again on the next call.
 VIEWS_CHECKS := $(VIEWS_OUT)/checks
 TIMER := sta
@@ -86,8 +87,10 @@ $(VIEWS_CHECKS) $(VIEWS_CHECKS)/bad:
 
 # Each hand-off SDC read alone in the open timer, with the block's own
 # timing at its ports
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_stamp,check_block_$(mode)_$(corner),\
+  $(VIEW)_$(mode).sdc $(VIEW).v $(VIEW)_$(corner).spef flow/views_timing.tcl flow/views_ports.tcl flow/settings.tcl))))
 define views_timing
-$(VIEWS_CHECKS)/block_$(1)_$(2).tsv: $(VIEW)_$(1).sdc $(VIEW).v $(VIEW)_$(2).spef flow/views_timing.tcl flow/views_ports.tcl flow/settings.tcl | $(VIEWS_CHECKS)
+$(VIEWS_CHECKS)/block_$(1)_$(2).tsv: $(VIEWS_STAMPS)/check_block_$(1)_$(2).sha | $(VIEWS_CHECKS)
 	CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(VIEW)_$(1).sdc CHECK_NAME=block_$(1)_$(2) $(VIEWS_CHECK_ENV) \
 	  $(TIMER_RUN) flow/views_timing.tcl > $(VIEWS_CHECKS)/block_$(1)_$(2).log 2>&1; \
 	  grep -E "^views_timing:" $(VIEWS_CHECKS)/block_$(1)_$(2).log; \
@@ -99,34 +102,39 @@ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call vi
 
 # Each timing model alone, as the top will read it, and again with the
 # block's derates on it
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_stamp,check_model_$(mode)_$(corner),\
+  $(call views_model,$(mode),$(corner)) $(VIEW)_$(mode).sdc flow/views_model.tcl flow/views_ports.tcl flow/settings.tcl))))
 define views_model_timing
-$(VIEWS_CHECKS)/model_$(1)_$(2).tsv: $(call views_model,$(1),$(2)) $(VIEW)_$(1).sdc flow/views_model.tcl flow/views_ports.tcl flow/settings.tcl | $(VIEWS_CHECKS)
+$(VIEWS_CHECKS)/model_$(1)_$(2).tsv $(VIEWS_CHECKS)/derated_$(1)_$(2).tsv &: $(VIEWS_STAMPS)/check_model_$(1)_$(2).sha | $(VIEWS_CHECKS)
 	CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(VIEW)_$(1).sdc CHECK_MODEL=$(call views_model,$(1),$(2)) $(VIEWS_CHECK_ENV) \
 	  $(TIMER_RUN) flow/views_model.tcl > $(VIEWS_CHECKS)/model_$(1)_$(2).log 2>&1; \
 	  grep -E "^views_model:" $(VIEWS_CHECKS)/model_$(1)_$(2).log; \
 	  grep -q "^views_model: $(1) $(2) done" $(VIEWS_CHECKS)/model_$(1)_$(2).log \
 	    || { echo "views_model: $(1) $(2) FAIL, see $(VIEWS_CHECKS)/model_$(1)_$(2).log"; exit 1; }
 	mv $(VIEWS_CHECKS)/derated_$(1)_$(2).tsv.new $(VIEWS_CHECKS)/derated_$(1)_$(2).tsv
-	mv $(VIEWS_CHECKS)/model_$(1)_$(2).tsv.new $$@
+	mv $(VIEWS_CHECKS)/model_$(1)_$(2).tsv.new $(VIEWS_CHECKS)/model_$(1)_$(2).tsv
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model_timing,$(mode),$(corner)))))
 
 # Model arcs against the block's own port paths, by port group
-VIEWS_TIMING_TABLES := $(foreach kind,block model,$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+VIEWS_TIMING_TABLES := $(foreach kind,block model derated,$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
   $(VIEWS_CHECKS)/$(kind)_$(mode)_$(corner).tsv)))
-$(VIEWS_CHECKS)/model_vs_block.rst: $(VIEWS_TIMING_TABLES) flow/views_compare.py
+$(eval $(call views_stamp,check_compare,$(VIEWS_TIMING_TABLES) flow/views_compare.py))
+$(VIEWS_CHECKS)/model_vs_block.rst: $(VIEWS_STAMPS)/check_compare.sha
 	python3 flow/views_compare.py $(VIEWS_CHECKS) $@.new
 	mv $@.new $@
 
 # Pin access of the abstract from an empty top
-$(VIEWS_CHECKS)/pin_access.txt: $(VIEW).lef flow/views_pins.tcl flow/settings.tcl | $(VIEWS_CHECKS)
+$(eval $(call views_stamp,check_pins,$(VIEW).lef flow/views_pins.tcl flow/settings.tcl))
+$(VIEWS_CHECKS)/pin_access.txt: $(VIEWS_STAMPS)/check_pins.sha | $(VIEWS_CHECKS)
 	PINS_LEF=$(VIEW).lef PINS_REPORT=$@.new $(PNR_RUN) flow/views_pins.tcl > $(VIEWS_CHECKS)/pin_access.log 2>&1 \
 	  || { grep -E "^views_pins" $(VIEWS_CHECKS)/pin_access.log; exit 1; }
 	@grep -E "^views_pins" $(VIEWS_CHECKS)/pin_access.log
 	mv $@.new $@
 
 # Supply straps of the abstract under the bump map
-$(VIEWS_CHECKS)/bumps.txt: $(VIEW).lef flow/bumps.csv flow/views_bumps.py flow/settings.tcl | $(VIEWS_CHECKS)
+$(eval $(call views_stamp,check_bumps,$(VIEW).lef flow/bumps.csv flow/views_bumps.py flow/settings.tcl))
+$(VIEWS_CHECKS)/bumps.txt: $(VIEWS_STAMPS)/check_bumps.sha | $(VIEWS_CHECKS)
 	python3 flow/views_bumps.py $(VIEW).lef flow/bumps.csv > $@.new || { cat $@.new; exit 1; }
 	@cat $@.new
 	mv $@.new $@
@@ -149,3 +157,34 @@ views-check-bad: $(VIEW)_func.sdc $(VIEW)_ss.spef $(VIEW).v $(VIEW).lef | $(VIEW
 	python3 tests/cases/lef_swapped_strap.py $(VIEW).lef $(VIEWS_BAD)/swapped_strap.lef 23.44
 	! python3 flow/views_bumps.py $(VIEWS_BAD)/swapped_strap.lef flow/bumps.csv
 	@echo "views-check-bad: each check failed as it must"
+
+# Scan capture (scan_en 0, test_mode 1) on the final netlist, one corner a
+# session. Its result is kept only when it passes, as for the view checks.
+CAPTURE_SDC := constraints/capture.sdc
+CAPTURE_INPUTS := $(FLOW_OUT)/6_final.v $(CAPTURE_SDC) \
+  $(addprefix constraints/,clocks_shift.sdc derates.sdc drivers.sdc ports_shift.sdc crossings.sdc) \
+  /opt/signoff/sdc.tcl flow/capture_timing.tcl flow/settings.tcl
+CAPTURE_RUN = CHECK_OUT=$(VIEWS_CHECKS) CAPTURE_NETLIST=$(FLOW_OUT)/6_final.v $(TIMER_RUN) flow/capture_timing.tcl
+
+capture-timing: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECKS)/capture_$(corner).tsv)
+
+define capture_timing
+$(eval $(call views_stamp,capture_$(1),$(VIEW)_$(1).spef $(CAPTURE_INPUTS)))
+$(VIEWS_CHECKS)/capture_$(1).tsv: $(VIEWS_STAMPS)/capture_$(1).sha | $(VIEWS_CHECKS)
+	CAPTURE_CORNER=$(1) CAPTURE_SDC=$(CAPTURE_SDC) CAPTURE_SPEF=$(VIEW)_$(1).spef CAPTURE_NAME=capture_$(1) \
+	  $(CAPTURE_RUN) > $(VIEWS_CHECKS)/capture_$(1).log 2>&1; \
+	  grep -E "^capture_timing:" $(VIEWS_CHECKS)/capture_$(1).log; \
+	  grep -q "^capture_timing: $(1) pass" $(VIEWS_CHECKS)/capture_$(1).log \
+	    || { echo "capture_timing: $(1) FAIL, see $(VIEWS_CHECKS)/capture_$(1).log"; exit 1; }
+	mv $(VIEWS_CHECKS)/capture_$(1).tsv.new $$@
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call capture_timing,$(corner))))
+
+# The capture check must fail on clocks of 500 ps, at which setup fails
+capture-timing-bad: $(FLOW_OUT)/6_final.v $(VIEW)_ss.spef | $(VIEWS_BAD)
+	python3 tests/cases/sdc_short_period.py $(CAPTURE_SDC) $(VIEWS_BAD)/capture_short_period.sdc 500
+	! CAPTURE_CORNER=ss CAPTURE_SDC=$(VIEWS_BAD)/capture_short_period.sdc CAPTURE_SPEF=$(VIEW)_ss.spef \
+	  CAPTURE_NAME=bad/capture_ss $(CAPTURE_RUN) > $(VIEWS_BAD)/capture.log 2>&1
+	grep -E "^capture_timing:" $(VIEWS_BAD)/capture.log
+	grep -q "^capture_timing: ss setup FAIL" $(VIEWS_BAD)/capture.log
+	@echo "capture-timing-bad: the check failed as it must"
