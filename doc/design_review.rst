@@ -8,7 +8,14 @@ budgets. Rows R1 to R11 come from that review, rows S1 to S6 from a second
 reading of the plan, and rows F1 to F7 were found while the specification was
 written. Rows T1 to T7 come from the review of the split epsilon request,
 which was made after RTL freeze, against the requirements and the changed
-specification and interface. Each row gives the case that fails, the fix now in the Wadi-WFST
+specification and interface. Rows U1 to U8 come from the review of the
+overlapped sweeper and the two prefetched entries per bank, also made after
+RTL freeze, against the requirements and the changed specification. The
+bank's part was reviewed before its RTL was written. The sweeper's overlap,
+which keeps every freeing rule, was written while that review ran. Rows V1 to
+V5 come from a further review of the fix of row U8 (the epsilon pass's source
+COMMIT) and of the epsilon pass's end, made on the changed specification
+while their RTL was written and before it was committed. Each row gives the case that fails, the fix now in the Wadi-WFST
 specification or interface document (or, for an open row, the proposed fix),
 and the bench run (by its plusarg), assertion or flow check that covers it.
 
@@ -358,8 +365,142 @@ and the bench run (by its plusarg), assertion or flow check that covers it.
      - The changed specification cited run r12 before any record of it.
      - Fixed. Run r12 records the cycle counts before and after the split.
      - Run r12
+   * - U1 A visit decided on a stale frame
+     - Serious
+     - The text took each overlapped visit's decision on the frame at its
+       read. An entry read in the last cycle of frame ``f - 1``, held behind a
+       DEC, and committed early in frame ``f`` would then be judged against
+       tags ``f - 1`` and ``f - 2`` and freed while its token lives.
+     - Fixed in the text. The state, tag and count tests use the byte and the
+       frame when the SWEEP applies, as the reference pipeline has always
+       done. Only the age flag of an ALLOCATED entry and the horizon test
+       come from the read, and both can only keep an entry longer.
+     - ``history_tb`` (sweeps across a frame change, checked against its own
+       reference of every byte), the sweeper's assertion ``a_young_flag``
+   * - U2 Exhaustion waived the allocation places
+     - Serious
+     - With the pool exhausted, the text let a bank take word candidates
+       without counting its free allocation places. Two pushes end the
+       exhaustion, two words win with the new entries, and a third wins at
+       once with a third entry while both places are still busy.
+     - Fixed. The place test always applies, and only the entry test is
+       waived when the pool is exhausted.
+     - ``token_bank_tb`` (a word waits for a place with the pool exhausted),
+       the bank's assertion ``a_word_places``
+   * - U3 Prefetched entries across START
+     - Serious
+     - A bank that kept a prefetched entry across START would hold an entry
+       that START sets FREE, so the sweeper could give it to another bank
+       as well and two words would share it.
+     - Fixed. A bank drops its entries at START and END, and the backpointer
+       store gives no grant in either cycle, so none arrives after the
+       flush.
+     - ``test=ahb`` (a START while a stream runs), ``test=restart``, the
+       reference counter's assertion ``a_commit_state``
+   * - U4 The word-loss rule given three ways
+     - Minor
+     - The text said that a winning word without an entry occurs only when
+       the pool is exhausted, and the exhaustion section that every winning
+       word is lost during exhaustion, even one that finds an entry.
+     - Fixed. One rule: a winning word insert that finds no prefetched
+       entry at its compare loses its word, whatever the pool state.
+     - ``token_bank_tb`` (a winning word without an entry is counted as
+       lost and keeps the source's backpointer)
+   * - U5 The free list's room
+     - Minor
+     - "Room for a push from every visit in flight" could be read without
+       the visit being started, so a fourth visit could start with three
+       places left.
+     - Fixed. A visit starts only while the free places exceed the visits
+       in flight.
+     - ``history_tb`` (the free list fills at START with every entry FREE),
+       the store's assertion ``a_push_room``
+   * - U6 Visits in flight at the end of a stream
+     - Minor
+     - The text did not say what becomes of visits in flight at END, nor of
+       a SWEEP already sent when a START follows at once.
+     - Fixed. The sweeper abandons its visits at START and END, and a SWEEP
+       already sent applies to a byte that START clears again.
+     - ``test=end_of_stream``, ``test=restart``, the sweeper's assertion
+       ``a_result_owner``
+   * - U7 The interface's abandonment window
+     - Minor
+     - The interface still ended the window at the SWEEP's application,
+       the specification at its sending. The outcome is the same, because
+       a SWEEP sent before the write finds the entry QUEUED.
+     - Fixed in the interface.
+     - None needed
+   * - U8 An ALLOCATED entry with a committed child
+     - Serious
+     - Found in the released rules. Token X holds entry ``x`` (ALLOCATED),
+       expands a word arc in the epsilon pass to child ``y``, and is then
+       replaced. ``y`` survives and its first commit raises the count of
+       ``x`` to 1, but the age rule freed ``x`` at age 2 while the history
+       of ``y`` still passes through it, so a reused ``x`` could change the
+       committed words.
+     - Fixed. The age rule frees an ALLOCATED entry only with count 0. A
+       DEC from the child's own freeing, or the horizon rule, frees it
+       later. A unit bench then showed that the parent ``p`` of ``x`` was
+       still freed, because ``x`` was never committed and never raised its
+       count. A winning word insert of the epsilon pass therefore also sends
+       COMMIT(x, p) for its source.
+     - ``history_tb`` (an ALLOCATED entry with count 1 swept at age 2 is
+       kept, and an epsilon word win commits its source), which fails on the
+       released units
+   * - V1 A source COMMIT ahead of its entry's ALLOC
+     - Serious
+     - Bank A allocates ``x`` and still holds ALLOC(x) when bank B's word win
+       from token X sends COMMIT(x, p). The pipeline takes the banks'
+       operations in no fixed order, so the COMMIT could meet ``x`` QUEUED,
+       the ALLOC then resets it, and ``p`` is left unprotected as in U8.
+     - Fixed. The store holds a source COMMIT of ``x`` while another of its
+       allocation places still holds the ALLOC of ``x``.
+     - ``history_tb`` (a source COMMIT behind a held ALLOC), the reference
+       counter's assertion ``a_commit_state``
+   * - V2 An INC can meet an ALLOCATED entry
+     - Minor
+     - The changed text claimed that no INC meets an ALLOCATED entry, but a
+       child's COMMIT can pass the scan's COMMIT of its parent, which waits
+       in the commit queue at the start of the epsilon pass.
+     - Fixed in the text. The outcome is harmless, because the age rule
+       keeps an ALLOCATED entry with a count above 0 until its own COMMIT
+       arrives.
+     - ``history_tb`` (an ALLOCATED entry with count 1 is kept)
+   * - V3 What is in flight at the end of the epsilon pass
+     - Minor
+     - The text named only what does not count. A commit, an allocation or
+       an INC that crossed the swap could leave a parent unprotected when a
+       SWEEP of it applies first.
+     - Fixed. The text names the queues, the held allocations and the
+       COMMIT, ALLOC and INC operations that must be empty.
+     - The sequencer's assertion that a drained pass stays drained, every
+       bench run
+   * - V4 Places held for the source COMMIT, and its frame
+     - Minor
+     - The places were said to be held until the write and the ALLOC, and
+       the source COMMIT's frame was not given.
+     - Fixed. A place is held until its source COMMIT is sent, and the
+       COMMIT takes the current frame.
+     - ``token_bank_tb`` (back to back epsilon word wins with the pipeline
+       held)
+   * - V5 The pipeline's cost of source COMMITs
+     - Minor
+     - Each epsilon word win now costs two operations, and repeated COMMITs
+       of one source are not filtered. The commit queue's stated reason no
+       longer matched the order of the pipeline.
+     - The rate was measured again with the change (run r15) and did not
+       move. No filter was added. The commit queue's reason is corrected.
+     - ``make graph-rates``, run r15
 
-The review also found sound the score SRAM addressing, the count SRAMs'
+The second review found sound an allocation during other visits, a parent
+among the visits in flight, a DEC overtaking a SWEEP of its entry, the stable
+entry or horizon changing between a read and its SWEEP, the lap count with
+abandoned visits, word candidates passing each other after a reprobe, back to
+back word wins, and the eight-cycle bound, the one backpointer SRAM, the two
+count register files and the bank's one-cycle forwarding, which the change
+leaves as they were.
+
+The first review also found sound the score SRAM addressing, the count SRAMs'
 capacity of 2048 bytes, the highest meeting point as the deepest common entry,
 the order independence of the running beam apart from equal-cost ties, the
 macro area of 12,376 um2, the pin counts of each edge, both one-cycle paths

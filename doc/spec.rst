@@ -145,7 +145,13 @@ backpointer, the parent and the pass. Each beat of each part gives a candidate o
 ``sat(c + weight)``, which goes through the same running beam and
 saturation tests and insert. A token that improves during the pass is listed again, so the pass
 ends at the shortest-path epsilon closure within the beam. The pass ends when
-the work lists are empty and nothing is in flight. The order in which listed
+the work lists are empty and nothing is in flight, which means no request
+outstanding, no candidate in a lane, queue or bank, no commit queued, no
+allocation held in the backpointer store and no COMMIT, ALLOC or INC in the
+reference pipeline. The sweeper's SWEEP and DEC operations do not count,
+because they never depend on the frame number's change at the swap, and an
+overlapped sweeper could otherwise keep the reference pipeline busy for as
+long as the pool is exhausted. The order in which listed
 slots are taken is free.
 
 Pruning
@@ -273,8 +279,17 @@ a candidate before the compare. A winning word insert takes one of the
 bank's prefetched entries ``e``, sets the token's backpointer to ``e`` and
 its parent to the candidate's source backpointer, writes entry ``e`` with the
 word, that parent and the current frame, and sends ALLOC(e) together with or
-after that write. The backpointer store holds up to two such allocations per
-bank until their SRAM writes and ALLOC operations are done. A winning word
+after that write. In the epsilon pass the source token lives in the table
+being built, so its entry ``x`` may not have been committed yet. A winning
+word insert of the epsilon pass therefore also sends COMMIT(x, p) in the
+current frame after ALLOC(e), with the source's backpointer ``x`` and parent
+``p``. The first commit of ``x`` then raises the count of ``p``, so ``x`` and
+``p`` stay live for as long as the history of ``e`` passes through them, even
+when the source token is replaced later in the pass. The banks' operations
+reach the reference pipeline in no fixed order, so the store holds a source
+COMMIT of ``x`` while it still holds the ALLOC of ``x`` from another bank. The backpointer store holds up to two such allocations per
+bank until their SRAM writes and operations (the ALLOC, and in the epsilon
+pass the source COMMIT) are done. A winning word
 insert that finds no prefetched entry at its compare loses its word (counted),
 whatever the state of the pool, and the token keeps the source's backpointer
 and parent. A losing word candidate uses nothing.
@@ -352,9 +367,9 @@ a stream is active. For entry ``e`` it reads the backpointer entry (end frame
 * The state is FREE.
 * The state is ALLOCATED, ``age(a) >= 2`` and the count is 0. The age comes
   from the stored 12-bit end frame, so an entry that lost or was pruned
-  expires two frames after its allocation. The count of an ALLOCATED entry
-  is above 0 when its token was replaced after it had expanded a word arc
-  whose child survives, and the child's history still passes through it.
+  expires two frames after its allocation. An ALLOCATED entry can take an
+  INC before its own first COMMIT applies, when a child's COMMIT passes the
+  scan's COMMIT of the entry, and it is kept until that COMMIT arrives.
 * The state is COMMITTED, the tag is neither ``frame[1:0]`` nor
   ``(frame - 1)[1:0]``, and the count is 0.
 * The state is ALLOCATED or COMMITTED and ``a`` is older than the horizon,
@@ -540,7 +555,8 @@ Sizes and margins
        scan in a full-beam frame. When the queue is full the scan waits.
    * - Commit queue (request issue to reference counter)
      - 16 entries
-     - Lets the scan run on while the reference pipeline serves the sweeper.
+     - Lets the scan run on while the reference pipeline serves allocations
+       and follow-on increments, which go first.
        A commit of an entry already committed in the same frame is dropped,
        since it leaves the byte unchanged.
    * - Allocations held in the backpointer store
@@ -839,8 +855,9 @@ reads sharing it.
 
 The reference pipeline reads a row, changes one byte and writes the row back,
 and forwards rows in flight so that operations on one entry apply in order.
-Each count SRAM has a pipeline of its own, so an even and an odd entry can be
-changed in one cycle.
+It takes one operation a cycle, in the order follow-on INC, ALLOC and the
+epsilon pass's source COMMIT, COMMIT of the scan, then the sweeper's DEC or
+SWEEP.
 
 Queues and lists
 ----------------

@@ -21,11 +21,15 @@ module bp_store
   input  logic [BP_BITS-1:0] alloc_entry [BANKS],
   input  logic [WORD_BITS-1:0] alloc_word [BANKS],
   input  logic [BP_BITS-1:0] alloc_parent [BANKS],
+  input  logic [BP_BITS-1:0] alloc_source_parent [BANKS],
+  input  logic [BANKS-1:0] alloc_eps,
   output logic [1:0] alloc_room [BANKS],
 
   // ALLOC operations to the reference counter
   output logic ref_alloc_valid,
+  output logic ref_alloc_commit,
   output logic [BP_BITS-1:0] ref_alloc_entry,
+  output logic [BP_BITS-1:0] ref_alloc_parent,
   input  logic ref_alloc_ready,
   output logic alloc_busy,
 
@@ -54,7 +58,8 @@ module bp_store
   typedef enum logic [1:0] {
     SLOT_EMPTY,
     SLOT_WRITE,
-    SLOT_ALLOC
+    SLOT_ALLOC,
+    SLOT_COMMIT
   } slot_state_t;
 
   localparam int FREE_PTR_BITS = $clog2(FREE_LIST_DEPTH);
@@ -65,6 +70,8 @@ module bp_store
   slot_state_t slot_state [SLOTS];
   logic [BP_BITS-1:0] slot_entry [SLOTS];
   bp_entry_t slot_data [SLOTS];
+  logic [BP_BITS-1:0] slot_source_parent [SLOTS];
+  logic [SLOTS-1:0] slot_eps;
   logic [SLOTS-1:0] slot_fill;
 
   logic active;
@@ -99,11 +106,27 @@ module bp_store
     end
   end
 
-  // pick the ALLOC operation, lowest bank first
+  // A source COMMIT waits while another slot still holds the ALLOC of that
+  // entry, because banks send their operations in no fixed order and the
+  // COMMIT must not reach the entry before its ALLOC does.
+  logic [SLOTS-1:0] commit_blocked;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      commit_blocked[s] = 1'b0;
+      for (int t = 0; t < SLOTS; t++) begin
+        if (t != s && (slot_state[t] == SLOT_WRITE || slot_state[t] == SLOT_ALLOC) && slot_entry[t] == slot_data[s].parent) begin
+          commit_blocked[s] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // pick the ALLOC or source COMMIT operation, lowest bank first
   always_comb begin
     alloc_sel = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (slot_state[s] == SLOT_ALLOC && alloc_sel == '0) begin
+      if ((slot_state[s] == SLOT_ALLOC || (slot_state[s] == SLOT_COMMIT && !commit_blocked[s])) && alloc_sel == '0) begin
         alloc_sel[s] = 1'b1;
       end
     end
@@ -217,7 +240,7 @@ module bp_store
       end else if (write_sel[s] && !init_pending) begin
         slot_state[s] <= SLOT_ALLOC;
       end else if (alloc_sel[s] && ref_alloc_ready) begin
-        slot_state[s] <= SLOT_EMPTY;
+        slot_state[s] <= (slot_state[s] == SLOT_ALLOC && slot_eps[s]) ? SLOT_COMMIT : SLOT_EMPTY;
       end
     end
   end
@@ -229,18 +252,27 @@ module bp_store
         slot_data[s].word <= alloc_word[s / SLOTS_PER_BANK];
         slot_data[s].parent <= alloc_parent[s / SLOTS_PER_BANK];
         slot_data[s].end_frame <= frame;
+        slot_source_parent[s] <= alloc_source_parent[s / SLOTS_PER_BANK];
+        slot_eps[s] <= alloc_eps[s / SLOTS_PER_BANK];
       end
     end
   end
 
   // The ALLOC operation leaves at least one cycle after the SRAM write, so a
   // sweeper visit that read the entry before the write sees the write first.
+  // In the epsilon pass the source's entry may still be ALLOCATED, so the
+  // slot then commits it after the ALLOC, which keeps it and its parent live
+  // under the new entry even if the source token is replaced.
   always_comb begin
     ref_alloc_valid = alloc_sel != '0;
+    ref_alloc_commit = 1'b0;
     ref_alloc_entry = '0;
+    ref_alloc_parent = '0;
     for (int s = 0; s < SLOTS; s++) begin
       if (alloc_sel[s]) begin
-        ref_alloc_entry = slot_entry[s];
+        ref_alloc_commit = slot_state[s] == SLOT_COMMIT;
+        ref_alloc_entry = slot_state[s] == SLOT_COMMIT ? slot_data[s].parent : slot_entry[s];
+        ref_alloc_parent = slot_source_parent[s];
       end
     end
   end

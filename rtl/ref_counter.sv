@@ -19,7 +19,9 @@ module ref_counter
 
   // ALLOC from the backpointer store
   input  logic ref_alloc_valid,
+  input  logic ref_alloc_commit,
   input  logic [BP_BITS-1:0] ref_alloc_entry,
+  input  logic [BP_BITS-1:0] ref_alloc_parent,
   output logic ref_alloc_ready,
   input  logic alloc_busy,
 
@@ -200,8 +202,9 @@ module ref_counter
       r_op.entry = inc_entry;
     end else if (ref_alloc_valid) begin
       r_valid = 1'b1;
-      r_op.kind = REF_OP_ALLOC;
+      r_op.kind = ref_alloc_commit ? REF_OP_COMMIT : REF_OP_ALLOC;
       r_op.entry = ref_alloc_entry;
+      r_op.parent = ref_alloc_parent;
       ref_alloc_ready = 1'b1;
     end else if (commit_count != '0) begin
       r_valid = 1'b1;
@@ -242,11 +245,20 @@ module ref_counter
     earlier_byte <= last_byte;
   end
 
+  // Track the operations other than the sweeper's, which the idle flag
+  // waits for. SWEEP and DEC never depend on the frame's change at the swap.
+  logic m_other;
+  logic w_other;
+
+  assign m_other = m_valid && m_op.kind != REF_OP_SWEEP && m_op.kind != REF_OP_DEC;
+
   always_ff @(posedge clk) begin
     if (rst || stream_start) begin
       w_valid <= 1'b0;
+      w_other <= 1'b0;
     end else begin
       w_valid <= m_valid;
+      w_other <= m_other;
     end
   end
 
@@ -414,7 +426,7 @@ module ref_counter
       ref_idle <= 1'b0;
     end else begin
       history_ready <= !clearing && !(|write_clear) && !stream_start;
-      ref_idle <= !clearing && !(|write_clear) && !m_valid && !w_valid && !inc_valid && !first_commit && commit_count == '0 && !commit_valid && !alloc_busy;
+      ref_idle <= !clearing && !(|write_clear) && !m_other && !w_other && !inc_valid && !first_commit && commit_count == '0 && !commit_valid && !alloc_busy;
     end
   end
 

@@ -40,6 +40,8 @@ module token_bank
   output logic [BP_BITS-1:0] alloc_entry,
   output logic [WORD_BITS-1:0] alloc_word,
   output logic [BP_BITS-1:0] alloc_parent,
+  output logic [BP_BITS-1:0] alloc_source_parent,
+  output logic alloc_eps,
   input  logic [1:0] alloc_room,
   output logic clear_busy
 );
@@ -225,6 +227,8 @@ module token_bank
   logic [BP_BITS-1:0] alloc_entry_q;
   logic [WORD_BITS-1:0] alloc_word_q;
   logic [BP_BITS-1:0] alloc_parent_q;
+  logic [BP_BITS-1:0] alloc_source_parent_q;
+  logic alloc_eps_q;
 
   assign flush = rst | clear_start;
 
@@ -713,6 +717,8 @@ module token_bank
       alloc_entry_q <= pf_use;
       alloc_word_q <= cmp_cand_q.word;
       alloc_parent_q <= cmp_cand_q.src_bp;
+      alloc_source_parent_q <= cmp_cand_q.src_parent;
+      alloc_eps_q <= pass_eps;
     end
   end
 
@@ -728,6 +734,8 @@ module token_bank
   assign alloc_entry = alloc_entry_q;
   assign alloc_word = alloc_word_q;
   assign alloc_parent = alloc_parent_q;
+  assign alloc_source_parent = alloc_source_parent_q;
+  assign alloc_eps = alloc_eps_q;
 
   assign idle = ~clear_busy_q & ~clear_write_q & (buf_count_q == 2'd0) & ~issue_valid_q & ~cmp_valid_q & ~nt_ce_q & ~scan_active_q & ~ct_ce_q & ~scan_cmp_q & (scan_count_q == 3'd0) & ~pick_valid_q & (eps_count_q == 2'd0);
 

@@ -116,6 +116,8 @@ module wfst_decoder
   logic [BP_BITS-1:0] alloc_entry [BANKS];
   logic [WORD_BITS-1:0] alloc_word [BANKS];
   logic [BP_BITS-1:0] alloc_parent [BANKS];
+  logic [BP_BITS-1:0] alloc_source_parent [BANKS];
+  logic [BANKS-1:0] alloc_eps;
   logic [1:0] alloc_room [BANKS];
   logic [BANKS-1:0] clear_busy;
 
@@ -159,7 +161,9 @@ module wfst_decoder
 
   // history
   logic ref_alloc_valid;
+  logic ref_alloc_commit;
   logic [BP_BITS-1:0] ref_alloc_entry;
+  logic [BP_BITS-1:0] ref_alloc_parent;
   logic ref_alloc_ready;
   logic alloc_busy;
   logic free_push;
@@ -496,6 +500,8 @@ module wfst_decoder
       .alloc_entry(alloc_entry[b]),
       .alloc_word(alloc_word[b]),
       .alloc_parent(alloc_parent[b]),
+      .alloc_source_parent(alloc_source_parent[b]),
+      .alloc_eps(alloc_eps[b]),
       .alloc_room(alloc_room[b]),
       .clear_busy(clear_busy[b])
     );
@@ -575,9 +581,13 @@ module wfst_decoder
     .alloc_entry(alloc_entry),
     .alloc_word(alloc_word),
     .alloc_parent(alloc_parent),
+    .alloc_source_parent(alloc_source_parent),
+    .alloc_eps(alloc_eps),
     .alloc_room(alloc_room),
     .ref_alloc_valid(ref_alloc_valid),
+    .ref_alloc_commit(ref_alloc_commit),
     .ref_alloc_entry(ref_alloc_entry),
+    .ref_alloc_parent(ref_alloc_parent),
     .ref_alloc_ready(ref_alloc_ready),
     .alloc_busy(alloc_busy),
     .free_push(free_push),
@@ -609,7 +619,9 @@ module wfst_decoder
     .commit_parent(commit_parent),
     .commit_ready(commit_ready),
     .ref_alloc_valid(ref_alloc_valid),
+    .ref_alloc_commit(ref_alloc_commit),
     .ref_alloc_entry(ref_alloc_entry),
+    .ref_alloc_parent(ref_alloc_parent),
     .ref_alloc_ready(ref_alloc_ready),
     .alloc_busy(alloc_busy),
     .sweep_op_valid(sweep_op_valid),
