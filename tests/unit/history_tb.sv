@@ -40,7 +40,9 @@ module history_tb;
   logic [BP_BITS-1:0] alloc_entry [BANKS];
   logic [WORD_BITS-1:0] alloc_word [BANKS];
   logic [BP_BITS-1:0] alloc_parent [BANKS];
-  logic [BANKS-1:0] alloc_ready;
+  logic [BP_BITS-1:0] alloc_source_parent [BANKS];
+  logic [BANKS-1:0] alloc_eps = '0;
+  logic [1:0] alloc_room [BANKS];
 
   // word port
   logic word_valid;
@@ -49,12 +51,14 @@ module history_tb;
 
   // between history units
   logic ref_alloc_valid;
+  logic ref_alloc_commit;
   logic [BP_BITS-1:0] ref_alloc_entry;
+  logic [BP_BITS-1:0] ref_alloc_parent;
   logic ref_alloc_ready;
   logic alloc_busy;
   logic free_push;
   logic [BP_BITS-1:0] free_push_entry;
-  logic free_full;
+  logic [$clog2(FREE_LIST_DEPTH):0] free_level;
   logic sweep_lap_clean;
   logic stab_rd_valid;
   logic [BP_BITS-1:0] stab_rd_entry;
@@ -100,14 +104,18 @@ module history_tb;
     .alloc_entry(alloc_entry),
     .alloc_word(alloc_word),
     .alloc_parent(alloc_parent),
-    .alloc_ready(alloc_ready),
+    .alloc_source_parent(alloc_source_parent),
+    .alloc_eps(alloc_eps),
+    .alloc_room(alloc_room),
     .ref_alloc_valid(ref_alloc_valid),
+    .ref_alloc_commit(ref_alloc_commit),
     .ref_alloc_entry(ref_alloc_entry),
+    .ref_alloc_parent(ref_alloc_parent),
     .ref_alloc_ready(ref_alloc_ready),
     .alloc_busy(alloc_busy),
     .free_push(free_push),
     .free_push_entry(free_push_entry),
-    .free_full(free_full),
+    .free_level(free_level),
     .sweep_lap_clean(sweep_lap_clean),
     .stab_rd_valid(stab_rd_valid),
     .stab_rd_entry(stab_rd_entry),
@@ -133,7 +141,9 @@ module history_tb;
     .commit_parent(commit_parent),
     .commit_ready(commit_ready),
     .ref_alloc_valid(ref_alloc_valid),
+    .ref_alloc_commit(ref_alloc_commit),
     .ref_alloc_entry(ref_alloc_entry),
+    .ref_alloc_parent(ref_alloc_parent),
     .ref_alloc_ready(ref_alloc_ready),
     .alloc_busy(alloc_busy),
     .sweep_op_valid(sweep_op_valid),
@@ -162,7 +172,7 @@ module history_tb;
     .bp_rdata(bp_rdata),
     .bp_write(bp_write),
     .bp_write_entry(bp_write_entry),
-    .free_full(free_full),
+    .free_level(free_level),
     .free_push(free_push),
     .free_push_entry(free_push_entry),
     .sweep_lap_clean(sweep_lap_clean),
@@ -240,13 +250,11 @@ module history_tb;
   bit forced_pending = 1'b0;
 
   // bank model
-  bit pf_valid [BANKS];
-  int pf_held [BANKS];
+  int pf_held [BANKS][$];
   bit [BANKS-1:0] collecting = '0;
   bit [BANKS-1:0] churn = '0;
-  bit churn_pending [BANKS];
+  int churn_queue [BANKS][$];
   bit churn_pulse [BANKS];
-  int churn_entry [BANKS];
 
   // expected words
   int expect_word [$];
@@ -260,6 +268,8 @@ module history_tb;
   int child_max = 3;
   bit split_two = 1'b0;
   bit steady = 1'b0;
+  int eps_percent = 15;
+  int idle_bound = 40;
 
   // results
   int errors = 0;
@@ -271,7 +281,31 @@ module history_tb;
   int moves_taken = 0;
   int races = 0;
   int ref_ops = 0;
+  int abandoned = 0;
+  int source_commits = 0;
+  int commits_held = 0;
   longint cycle = 0;
+
+  // watched entries of the directed cases
+  int watch_entry = -1;
+  int watch_old_sweeps = 0;
+  int watch_frees = 0;
+  int dec_entry = -1;
+  int dec_seen = 0;
+  int race_entry = -1;
+  bit race_written = 1'b0;
+  bit race_swept = 1'b0;
+  int source_watch [2] = '{-1, -1};
+  int source_old_sweeps [2] = '{0, 0};
+  int source_frees = 0;
+
+  // sweeper activity in the reference pipeline
+  int sweep_run = 0;
+  bit sweep_now = 1'b0;
+  bit sweep_last = 1'b0;
+  int sweep_run_max = 0;
+  int idle_waits = 0;
+  int idle_under_sweeps = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -318,6 +352,7 @@ module history_tb;
 
   ref_pending_s ref_queue [$];
   ref_byte_t model_byte [BP_ENTRIES];
+  int commit_frame [BP_ENTRIES];
   int inc_expected = -1;
 
   function automatic ref_byte_t apply_op(input ref_byte_t old_byte, input ref_op_t op, input logic [FRAME_BITS-1:0] op_frame, output bit freed);
@@ -349,7 +384,7 @@ module history_tb;
         if (old_byte.state == REF_FREE) begin
           freed = 1'b1;
         end else if (old_byte.state == REF_ALLOCATED) begin
-          freed = op.alloc_old || op.horizon_old;
+          freed = (op.alloc_old && old_byte.count == 5'd0) || op.horizon_old;
         end else if (old_byte.state[2]) begin
           freed = op.horizon_old || (old_byte.state[1:0] != now && old_byte.state[1:0] != prev && old_byte.count == 5'd0);
         end
@@ -371,11 +406,35 @@ module history_tb;
       end
     end else begin
       if (u_ref.r_valid) begin
-        if (inc_expected >= 0 && !(u_ref.r_op.kind == REF_OP_INC && int'(u_ref.r_op.entry) == inc_expected)) begin
+        ref_op_t op;
+        op = u_ref.r_op;
+        if (inc_expected >= 0 && !(op.kind == REF_OP_INC && int'(op.entry) == inc_expected)) begin
           fail($sformatf("first commit not followed by INC of entry %0d", inc_expected));
         end
         inc_expected = -1;
-        ref_queue.push_back('{op: u_ref.r_op, frame: frame});
+
+        // take the store's operations from its port
+        if (ref_alloc_valid && ref_alloc_ready) begin
+          op = '0;
+          op.kind = ref_alloc_commit ? REF_OP_COMMIT : REF_OP_ALLOC;
+          op.entry = ref_alloc_entry;
+          op.parent = ref_alloc_parent;
+          if (u_ref.r_op.kind != op.kind || u_ref.r_op.entry != op.entry || (ref_alloc_commit && u_ref.r_op.parent != op.parent)) begin
+            fail($sformatf("store operation %0d on entry %0d entered the pipeline as %0d on entry %0d", op.kind, op.entry, u_ref.r_op.kind, u_ref.r_op.entry));
+          end
+        end
+        ref_queue.push_back('{op: op, frame: frame});
+      end
+      // count the cycles in which a SWEEP or DEC holds the modify or write stage
+      sweep_last = sweep_now;
+      sweep_now = u_ref.m_valid && (u_ref.m_op.kind == REF_OP_SWEEP || u_ref.m_op.kind == REF_OP_DEC);
+      if (sweep_now || sweep_last) begin
+        sweep_run++;
+        if (sweep_run > sweep_run_max) begin
+          sweep_run_max = sweep_run;
+        end
+      end else begin
+        sweep_run = 0;
       end
       if (u_ref.m_valid) begin
         ref_pending_s pending;
@@ -384,14 +443,37 @@ module history_tb;
         pending = ref_queue.pop_front();
         expected = apply_op(model_byte[pending.op.entry], pending.op, pending.frame, freed);
         ref_ops++;
+        if (pending.op.kind == REF_OP_COMMIT && model_byte[pending.op.entry].state != REF_ALLOCATED && !model_byte[pending.op.entry].state[2]) begin
+          fail($sformatf("COMMIT of entry %0d in state %0d", pending.op.entry, model_byte[pending.op.entry].state));
+        end
         if (u_ref.new_byte != expected) begin
           fail($sformatf("operation %0d on entry %0d gave byte %02x, expected %02x", pending.op.kind, pending.op.entry, u_ref.new_byte, expected));
         end
         if (pending.op.kind == REF_OP_SWEEP && u_ref.sweep_free != freed) begin
           fail($sformatf("sweep of entry %0d decided %0d, expected %0d", pending.op.entry, u_ref.sweep_free, freed));
         end
+        if (pending.op.kind == REF_OP_SWEEP && int'(pending.op.entry) == watch_entry && pending.op.alloc_old && model_byte[watch_entry].state == REF_ALLOCATED) begin
+          watch_old_sweeps++;
+          if (u_ref.sweep_free) begin
+            watch_frees++;
+          end
+        end
+        if (pending.op.kind == REF_OP_DEC && int'(pending.op.entry) == dec_entry) begin
+          dec_seen++;
+        end
+        for (int w = 0; w < 2; w++) begin
+          if (pending.op.kind == REF_OP_SWEEP && int'(pending.op.entry) == source_watch[w] && ((model_byte[source_watch[w]].state[2] && age_of(commit_frame[source_watch[w]]) >= 2) || (model_byte[source_watch[w]].state == REF_ALLOCATED && pending.op.alloc_old))) begin
+            source_old_sweeps[w]++;
+            if (u_ref.sweep_free) begin
+              source_frees++;
+            end
+          end
+        end
         if (pending.op.kind == REF_OP_COMMIT && model_byte[pending.op.entry].state == REF_ALLOCATED) begin
           inc_expected = int'(pending.op.parent);
+        end
+        if (pending.op.kind == REF_OP_COMMIT && expected.state[2]) begin
+          commit_frame[pending.op.entry] = int'(pending.frame);
         end
         model_byte[pending.op.entry] = expected;
       end
@@ -411,6 +493,140 @@ module history_tb;
         fail($sformatf("entry %0d pushed twice", free_push_entry));
       end
       in_pool[free_push_entry] = 1'b1;
+    end
+  end
+
+  // check the free list level, the allocation places and the grants after START and END
+  bit flush_cycle = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (free_push && free_level >= ($clog2(FREE_LIST_DEPTH) + 1)'(FREE_LIST_DEPTH)) begin
+        fail($sformatf("entry %0d pushed to a full free list", free_push_entry));
+      end
+      if (flush_cycle && pf_grant != '0) begin
+        fail($sformatf("prefetch grant %b in the cycle after START or END", pf_grant));
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        if (alloc_valid[b] && alloc_room[b] == '0) begin
+          fail($sformatf("bank %0d allocated without a free place", b));
+        end
+      end
+    end
+    flush_cycle <= stream_start || stream_stop;
+  end
+
+  // model the store's allocation places and check its operations
+  typedef struct {
+    int bank;
+    int entry;
+    int source;
+    int source_parent;
+    bit eps;
+    bit alloc_sent;
+  } place_s;
+
+  typedef struct {
+    bit commit;
+    int entry;
+    int parent;
+  } port_op_s;
+
+  place_s places [$];
+  port_op_s port_log [$];
+  bit [BANKS-1:0] room_wrong = '0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      places.delete();
+    end else begin
+      int busy [BANKS];
+
+      // every place is busy until its last operation is sent
+      for (int b = 0; b < BANKS; b++) begin
+        busy[b] = 0;
+      end
+      foreach (places[i]) busy[places[i].bank]++;
+      for (int b = 0; b < BANKS; b++) begin
+        if (int'(alloc_room[b]) != 2 - busy[b] && !room_wrong[b]) begin
+          fail($sformatf("bank %0d has %0d free places, expected %0d", b, alloc_room[b], 2 - busy[b]));
+        end
+        room_wrong[b] = int'(alloc_room[b]) != 2 - busy[b];
+      end
+
+      // match the operation sent this cycle
+      if (ref_alloc_valid && ref_alloc_ready) begin
+        int found;
+        found = -1;
+        port_log.push_back('{commit: ref_alloc_commit, entry: int'(ref_alloc_entry), parent: int'(ref_alloc_parent)});
+        if (!ref_alloc_commit) begin
+          foreach (places[i]) begin
+            if (found < 0 && !places[i].alloc_sent && places[i].entry == int'(ref_alloc_entry)) begin
+              found = i;
+            end
+          end
+          if (found < 0) begin
+            fail($sformatf("ALLOC of entry %0d that no bank allocated", ref_alloc_entry));
+          end else begin
+            places[found].alloc_sent = 1'b1;
+            if (!places[found].eps) begin
+              places.delete(found);
+            end
+          end
+        end else begin
+          foreach (places[i]) begin
+            // the store sends the lowest bank's COMMIT first
+            if (places[i].eps && places[i].alloc_sent && places[i].source == int'(ref_alloc_entry) && places[i].source_parent == int'(ref_alloc_parent) && (found < 0 || places[i].bank < places[found].bank)) begin
+              found = i;
+            end
+          end
+          if (found < 0) begin
+            fail($sformatf("COMMIT of entry %0d parent %0d that no epsilon allocation sent its ALLOC for", ref_alloc_entry, ref_alloc_parent));
+          end else begin
+            places.delete(found);
+            source_commits++;
+          end
+          foreach (places[i]) begin
+            if (!places[i].alloc_sent && places[i].entry == int'(ref_alloc_entry)) begin
+              fail($sformatf("COMMIT of entry %0d sent while bank %0d still holds its ALLOC", ref_alloc_entry, places[i].bank));
+            end
+          end
+        end
+      end
+
+      // count the cycles in which a source COMMIT waits for another ALLOC
+      foreach (places[i]) begin
+        if (places[i].eps && places[i].alloc_sent) begin
+          foreach (places[j]) begin
+            if (!places[j].alloc_sent && places[j].entry == places[i].source) begin
+              commits_held++;
+            end
+          end
+        end
+      end
+
+      // take new allocations
+      for (int b = 0; b < BANKS; b++) begin
+        if (alloc_valid[b]) begin
+          places.push_back('{bank: b, entry: int'(alloc_entry[b]), source: int'(alloc_parent[b]), source_parent: int'(alloc_source_parent[b]), eps: alloc_eps[b], alloc_sent: 1'b0});
+        end
+      end
+    end
+  end
+
+  // An allocation that writes an entry during its visit must end the visit
+  // without a SWEEP.
+  always @(posedge clk) begin
+    if (race_entry >= 0) begin
+      if (sweep_op_valid && sweep_op_ready && sweep_op.kind == REF_OP_SWEEP && int'(sweep_op.entry) == race_entry) begin
+        race_swept = 1'b1;
+        if (race_written) begin
+          fail($sformatf("entry %0d swept after an allocation wrote it during its visit", race_entry));
+        end
+      end
+      if (bp_write && int'(bp_write_entry) == race_entry) begin
+        race_written = 1'b1;
+      end
     end
   end
 
@@ -437,32 +653,33 @@ module history_tb;
     end
   end
 
-  // hold prefetched entries like the banks do
+  // hold up to two prefetched entries like the banks do
   always @(negedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (pf_grant[b]) begin
-        if (pf_valid[b]) begin
-          fail($sformatf("bank %0d granted twice", b));
+        if (pf_held[b].size() + churn_queue[b].size() >= 2) begin
+          fail($sformatf("bank %0d granted with two entries held", b));
         end
         if (churn[b]) begin
-          churn_pending[b] = 1'b1;
-          churn_entry[b] = int'(pf_entry[b]);
+          churn_queue[b].push_back(int'(pf_entry[b]));
         end else if (collecting[b]) begin
           if (collected[pf_entry[b]]) begin
             fail($sformatf("entry %0d handed out twice", pf_entry[b]));
           end
           collected[pf_entry[b]] = 1'b1;
         end else begin
-          pf_valid[b] = 1'b1;
-          pf_held[b] = int'(pf_entry[b]);
+          pf_held[b].push_back(int'(pf_entry[b]));
         end
       end
     end
   end
 
-  always_comb begin
+  // Update the requests a little after the falling edge, once every task
+  // that runs at the edge has changed the held entries.
+  always @(negedge clk) begin
+    #0.1;
     for (int b = 0; b < BANKS; b++) begin
-      pf_req[b] = !pf_valid[b] && !churn_pending[b] && !rst;
+      pf_req[b] = pf_held[b].size() + churn_queue[b].size() < 2 && !rst;
     end
   end
 
@@ -473,10 +690,9 @@ module history_tb;
       if (churn_pulse[b]) begin
         alloc_valid[b] = 1'b0;
         churn_pulse[b] = 1'b0;
-      end else if (churn_pending[b] && alloc_ready[b]) begin
+      end else if (churn_queue[b].size() != 0 && alloc_room[b] != '0) begin
         int entry;
-        entry = churn_entry[b];
-        churn_pending[b] = 1'b0;
+        entry = churn_queue[b].pop_front();
         in_pool[entry] = 1'b0;
         tree_word[entry] = $urandom_range(1, 65535);
         tree_parent[entry] = int'(stable_entry);
@@ -486,6 +702,8 @@ module history_tb;
         alloc_entry[b] = BP_BITS'(entry);
         alloc_word[b] = WORD_BITS'(tree_word[entry]);
         alloc_parent[b] = stable_entry;
+        alloc_source_parent[b] = '0;
+        alloc_eps[b] = 1'b0;
         allocations++;
       end
     end
@@ -494,7 +712,7 @@ module history_tb;
   // count unresolved cycles
   initial begin
     #5000000;
-    $display("FAIL history_tb: timeout at cycle %0d", cycle);
+    $display("FAIL history_tb: timeout at cycle %0d, frame %0d, stabilizer done %0d, reference idle %0d, pool exhausted %0d", cycle, frame, stab_done, ref_idle, pool_exhausted);
     $finish;
   end
 
@@ -502,13 +720,39 @@ module history_tb;
     repeat (n) @(negedge clk);
   endtask
 
+  // Wait for the reference pipeline to go idle. It must do so soon after the
+  // last commit, allocation or source COMMIT, whatever the sweeper is doing.
+  task automatic wait_idle();
+    int quiet;
+    bit sweeping;
+    quiet = 0;
+    sweeping = 1'b0;
+    while (!ref_idle) begin
+      sweeping = u_ref.m_valid || u_ref.w_valid;
+      tick();
+      if (alloc_valid != '0 || alloc_busy || commit_valid || ref_alloc_valid) begin
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+      if (quiet > idle_bound) begin
+        fail($sformatf("reference pipeline not idle %0d cycles after the last commit or allocation, sweep run %0d", quiet, sweep_run));
+        break;
+      end
+    end
+    idle_waits++;
+    if (sweeping) begin
+      idle_under_sweeps++;
+    end
+  endtask
+
   task automatic pulse_start();
     stream_start = 1'b1;
     tick();
     stream_start = 1'b0;
     for (int b = 0; b < BANKS; b++) begin
-      pf_valid[b] = 1'b0;
-      churn_pending[b] = 1'b0;
+      pf_held[b].delete();
+      churn_queue[b].delete();
     end
     for (int e = 0; e < BP_ENTRIES; e++) begin
       in_pool[e] = 1'b0;
@@ -530,13 +774,19 @@ module history_tb;
     while (!history_ready) tick();
   endtask
 
-  // allocate an entry for a word, or lose the word
-  task automatic allocate(input int bank, input int word, input int parent, output int entry);
+  // Allocate an entry for a word, or lose the word. A word of the epsilon
+  // pass also names the parent of its source's entry.
+  task automatic allocate(input int bank, input int word, input int parent, output int entry, input bit eps = 1'b0, input int source_parent = 0);
     int waited;
     waited = 0;
     entry = -1;
-    while (!(pf_valid[bank] && alloc_ready[bank])) begin
-      if (pool_exhausted && !pf_valid[bank]) begin
+
+    // a churning bank hands its words to the last bank
+    if (churn[bank]) begin
+      bank = BANKS - 1;
+    end
+    while (!(pf_held[bank].size() != 0 && alloc_room[bank] != '0)) begin
+      if (pool_exhausted && pf_held[bank].size() == 0) begin
         lost_words++;
         return;
       end
@@ -547,9 +797,7 @@ module history_tb;
         return;
       end
     end
-    entry = pf_held[bank];
-
-    pf_valid[bank] = 1'b0;
+    entry = pf_held[bank].pop_front();
     if (!in_pool[entry]) begin
       fail($sformatf("bank %0d holds entry %0d that was never freed", bank, entry));
     end
@@ -561,13 +809,15 @@ module history_tb;
     alloc_entry[bank] = BP_BITS'(entry);
     alloc_word[bank] = WORD_BITS'(word);
     alloc_parent[bank] = BP_BITS'(parent);
+    alloc_source_parent[bank] = BP_BITS'(source_parent);
+    alloc_eps[bank] = eps;
     allocations++;
     tick();
     alloc_valid[bank] = 1'b0;
   endtask
 
   // insert a candidate into the next table
-  task automatic insert(input token_s source, input int state, input int cost, input bit with_word);
+  task automatic insert(input token_s source, input int state, input int cost, input bit with_word, input bit eps = 1'b0);
     int found;
     int entry;
     token_s child;
@@ -582,7 +832,7 @@ module history_tb;
     end
     child = '{state: state, cost: cost, bp: source.bp, parent: source.parent};
     if (with_word) begin
-      allocate(state % BANKS, $urandom_range(1, 65535), source.bp, entry);
+      allocate(state % BANKS, $urandom_range(1, 65535), source.bp, entry, eps, source.parent);
       if (entry >= 0) begin
         child.bp = entry;
         child.parent = source.bp;
@@ -795,6 +1045,18 @@ module history_tb;
       end
     end
 
+    // Expand some tokens of the next table in the epsilon pass, where a
+    // source may still hold an entry allocated in this frame.
+    if (!converge && !steady && !split_two) begin
+      token_s sources [$];
+      sources = new_table;
+      foreach (sources[i]) begin
+        if ($urandom_range(0, 99) < eps_percent) begin
+          insert(sources[i], $urandom_range(0, state_range - 1), sources[i].cost + $urandom_range(0, 10), $urandom_range(0, 3) != 0, 1'b1);
+        end
+      end
+    end
+
     // check the stabilizer
     while (!stab_done) tick();
     if (int'(stable_entry) != new_stable) begin
@@ -821,7 +1083,7 @@ module history_tb;
     old_table.delete();
 
     // swap
-    while (!ref_idle) tick();
+    wait_idle();
     tick($urandom_range(0, 8));
     frame = frame + 1'b1;
     tick();
@@ -855,25 +1117,34 @@ module history_tb;
     tick(4);
   endtask
 
-  // allocate the entry that the sweeper is visiting, between its read and its SWEEP
+  // hand the held entries of banks 0 to 2 over to churning
+  task automatic start_churn();
+    churn = BANKS'(4'b0111);
+    for (int b = 0; b < BANKS - 1; b++) begin
+      while (pf_held[b].size() != 0) begin
+        churn_queue[b].push_back(pf_held[b].pop_front());
+      end
+    end
+  endtask
+
+  task automatic stop_churn();
+    churn = '0;
+    while (churn_queue[0].size() != 0 || churn_queue[1].size() != 0 || churn_queue[2].size() != 0 || churn_pulse[0] || churn_pulse[1] || churn_pulse[2]) tick();
+  endtask
+
+  // Allocate the entry that the sweeper is visiting, between its read and its
+  // SWEEP. The write lands while the read data arrives, or one cycle later.
   task automatic sweep_races(input int count);
     int waited;
     int entry;
-    churn = BANKS'(4'b0111);
-    for (int b = 0; b < BANKS - 1; b++) begin
-      if (pf_valid[b]) begin
-        churn_pending[b] = 1'b1;
-        churn_entry[b] = pf_held[b];
-        pf_valid[b] = 1'b0;
-      end
-    end
+    start_churn();
     for (int r = 0; r < count; r++) begin
-      bit early;
-      while (!pf_valid[BANKS-1]) tick();
-      entry = pf_held[BANKS-1];
-      early = $urandom_range(0, 1);
+      bit late;
+      while (pf_held[BANKS-1].size() == 0) tick();
+      entry = pf_held[BANKS-1][0];
+      late = r[0];
       waited = 0;
-      while (!(int'(u_sweeper.visit) == entry && u_sweeper.state == (early ? u_sweeper.SW_READ : u_sweeper.SW_DATA)) && waited < 200000) begin
+      while (!(sweep_rd_grant && int'(sweep_rd_entry) == entry) && waited < 200000) begin
         tick();
         waited++;
         if (waited % 3000 == 0) begin
@@ -882,9 +1153,17 @@ module history_tb;
       end
       if (waited >= 200000) begin
         fail($sformatf("sweeper never reached entry %0d", entry));
-        r = count;
+        break;
       end
-      pf_valid[BANKS-1] = 1'b0;
+
+      // write the entry while its visit is in flight
+      race_entry = entry;
+      race_written = 1'b0;
+      race_swept = 1'b0;
+      if (late) begin
+        tick();
+      end
+      void'(pf_held[BANKS-1].pop_front());
       in_pool[entry] = 1'b0;
       tree_word[entry] = $urandom_range(1, 65535);
       tree_parent[entry] = new_table[0].bp;
@@ -893,19 +1172,33 @@ module history_tb;
       alloc_entry[BANKS-1] = BP_BITS'(entry);
       alloc_word[BANKS-1] = WORD_BITS'(tree_word[entry]);
       alloc_parent[BANKS-1] = BP_BITS'(new_table[0].bp);
+      alloc_source_parent[BANKS-1] = '0;
+      alloc_eps[BANKS-1] = 1'b0;
       new_table[0].parent = new_table[0].bp;
       new_table[0].bp = entry;
       allocations++;
       races++;
       tick();
       alloc_valid[BANKS-1] = 1'b0;
+
+      // count the visit as abandoned if no SWEEP of it was sent
+      tick(64);
+      if (!race_written) begin
+        fail($sformatf("allocation of entry %0d never written", entry));
+      end
+      if (!race_swept) begin
+        abandoned++;
+      end
+      race_entry = -1;
       run_frame(1'b1);
       run_frame(1'b1);
     end
-    churn = '0;
-    while (churn_pending[0] || churn_pending[1] || churn_pending[2] || churn_pulse[0] || churn_pulse[1] || churn_pulse[2]) tick();
+    stop_churn();
     for (int f = 0; f < 3; f++) begin
       run_frame(1'b1);
+    end
+    if (abandoned == 0) begin
+      fail("no sweeper visit was abandoned by an allocation");
     end
   endtask
 
@@ -915,9 +1208,8 @@ module history_tb;
     int taken;
     collecting = '1;
     for (int b = 0; b < BANKS; b++) begin
-      if (pf_valid[b]) begin
-        collected[pf_held[b]] = 1'b1;
-        pf_valid[b] = 1'b0;
+      while (pf_held[b].size() != 0) begin
+        collected[pf_held[b].pop_front()] = 1'b1;
       end
     end
     while (!pool_exhausted) begin
@@ -941,33 +1233,454 @@ module history_tb;
     $display("  collected %0d entries, %0d missing, stable entry %0d", taken, missing, stable_entry);
   endtask
 
-  // phase summary
-  task automatic report(input string name);
-    $display("%s: frame %0d, allocations %0d, lost words %0d, pushes %0d, words %0d, sweep races %0d, reference operations %0d, errors %0d", name, frame, allocations, lost_words, pushes, words_seen, races, ref_ops, errors);
+  // run frames that keep every token
+  task automatic hold_frames(input int count);
+    for (int f = 0; f < count; f++) begin
+      foreach (new_table[i]) new_table[i].cost = i;
+      run_frame(1'b0);
+    end
   endtask
 
-  initial begin
-    int seed;
-    int moves_raised;
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
-    void'($urandom(seed));
-    $display("history_tb: seed %0d", seed);
-    for (int b = 0; b < BANKS; b++) begin
-      alloc_entry[b] = '0;
-      alloc_word[b] = '0;
-      alloc_parent[b] = '0;
-      pf_valid[b] = 1'b0;
-      churn_pending[b] = 1'b0;
-      churn_pulse[b] = 1'b0;
-    end
-    tick(10);
-    rst = 1'b0;
-    tick(2);
-    while (!history_ready) tick();
+  // tick while frames go on, until a watched count moves or the wait gives up
+  function automatic int watch_count(input bit decrements);
+    return decrements ? dec_seen : watch_old_sweeps;
+  endfunction
 
-    // random trees
+  task automatic wait_for(input bit decrements, input string what);
+    int start;
+    int waited;
+    start = watch_count(decrements);
+    waited = 0;
+    while (watch_count(decrements) == start && waited < 200000) begin
+      tick();
+      waited++;
+      if (waited % 400 == 0) begin
+        hold_frames(1);
+      end
+    end
+    if (watch_count(decrements) == start) begin
+      fail($sformatf("%s never happened", what));
+    end
+  endtask
+
+  // An ALLOCATED entry whose child is committed keeps its count, and a freed
+  // committed entry sends DEC to its parent.
+  task automatic allocated_child();
+    int x;
+    int y;
+    int c;
+    token_s child;
+
+    // two hypotheses that part at the root, so the stable entry stays there
+    keep_max = 4;
+    split_two = 1'b1;
+    run_frame(1'b0);
+    split_two = 1'b0;
+    steady = 1'b1;
+    hold_frames(2);
+
+    // Allocate x and y, y below x, and give y to a new token. The token that
+    // holds the parent of x stays, which keeps that parent committed.
+    allocate(BANKS - 1, $urandom_range(1, 65535), new_table[0].bp, x);
+    allocate(BANKS - 1, $urandom_range(1, 65535), x, y);
+    if (x < 0 || y < 0) begin
+      fail("no entries for the allocated child case");
+      return;
+    end
+    child = '{state: 2, cost: 2, bp: y, parent: x};
+    new_table.push_back(child);
+    watch_entry = x;
+    watch_old_sweeps = 0;
+    watch_frees = 0;
+
+    // the scan commits y, so INC(x) applies while x is ALLOCATED
+    hold_frames(1);
+    if (model_byte[x].state != REF_ALLOCATED || model_byte[x].count != 5'd1) begin
+      fail($sformatf("entry %0d has byte %02x after its child's first commit, expected ALLOCATED with count 1", x, model_byte[x]));
+    end
+    $display("  entry %0d ALLOCATED with count 1, parent %0d, child %0d committed", x, tree_parent[x], y);
+
+    // sweep x at age 2 or more, with the pool recycling under churn
+    start_churn();
+    wait_for(1'b0, $sformatf("a SWEEP of entry %0d with its age flag", x));
+    $display("  entry %0d swept at age %0d, freed %0d times", x, age_of(tree_end[x]), watch_frees);
+    if (watch_frees != 0) begin
+      fail($sformatf("ALLOCATED entry %0d with count 1 freed by the age rule", x));
+    end
+
+    // add a committed child of y, then drop it
+    allocate(BANKS - 1, $urandom_range(1, 65535), y, c);
+    if (c < 0) begin
+      fail("no entry for the committed child");
+      return;
+    end
+    child = '{state: 3, cost: 3, bp: c, parent: y};
+    new_table.push_back(child);
+    hold_frames(1);
+    if (model_byte[y].count != 5'd1) begin
+      fail($sformatf("entry %0d has count %0d after its child's first commit", y, model_byte[y].count));
+    end
+    foreach (new_table[i]) begin
+      if (new_table[i].bp == c) begin
+        new_table.delete(i);
+        break;
+      end
+    end
+    dec_entry = y;
+    dec_seen = 0;
+    wait_for(1'b1, $sformatf("DEC of entry %0d after its child %0d was freed", y, c));
+    tick(8);
+    if (model_byte[y].count != 5'd0) begin
+      fail($sformatf("entry %0d keeps count %0d after the DEC", y, model_byte[y].count));
+    end
+    $display("  child %0d freed, DEC reached entry %0d", c, y);
+    if (watch_frees != 0) begin
+      fail($sformatf("ALLOCATED entry %0d freed while its child lives", x));
+    end
+    stop_churn();
+    steady = 1'b0;
+    watch_entry = -1;
+    dec_entry = -1;
+  endtask
+
+  // find the first token that holds an entry, or -1
+  function automatic int token_of(input int entry);
+    foreach (new_table[i]) begin
+      if (new_table[i].bp == entry) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // wait until the store has sent every held operation
+  task automatic settle_store();
+    int waited;
+    waited = 0;
+    while ((alloc_busy || places.size() != 0 || ref_queue.size() != 0) && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    tick(4);
+    if (places.size() != 0) begin
+      fail($sformatf("store still holds %0d allocations after %0d cycles", places.size(), waited));
+    end
+  endtask
+
+  // true when the port log holds ALLOC(first) ahead of COMMIT(entry, parent)
+  function automatic bit logged_in_order(input int first, input int entry, input int parent);
+    int alloc_at;
+    int commit_at;
+    alloc_at = -1;
+    commit_at = -1;
+    foreach (port_log[i]) begin
+      if (!port_log[i].commit && port_log[i].entry == first && alloc_at < 0) begin
+        alloc_at = i;
+      end
+      if (port_log[i].commit && port_log[i].entry == entry && port_log[i].parent == parent && commit_at < 0) begin
+        commit_at = i;
+      end
+    end
+    return alloc_at >= 0 && commit_at > alloc_at;
+  endfunction
+
+  // Two hypotheses that part at the root, so that the stable entry stays
+  // there while a case builds its own branch.
+  task automatic two_hypotheses();
+    keep_max = 4;
+    split_two = 1'b1;
+    run_frame(1'b0);
+    split_two = 1'b0;
+    steady = 1'b1;
+    hold_frames(2);
+  endtask
+
+  // An epsilon word win from an ALLOCATED source x commits x, which raises
+  // the count of its parent p, so neither is freed while the new entry lives.
+  task automatic source_commit();
+    int p;
+    int x;
+    int e;
+    int slot;
+    int p_count;
+    int waited;
+    two_hypotheses();
+
+    // give p to a token for one frame, so that the scan commits it
+    allocate(BANKS - 1, $urandom_range(1, 65535), new_table[0].bp, p);
+    if (p < 0) begin
+      fail("no entry for p");
+      return;
+    end
+    new_table.push_back('{state: 2, cost: 2, bp: p, parent: new_table[0].bp});
+    hold_frames(1);
+    if (!model_byte[p].state[2] || model_byte[p].count != 5'd0) begin
+      fail($sformatf("entry %0d has byte %02x after its scan, expected COMMITTED with count 0", p, model_byte[p]));
+    end
+
+    // the token of p takes a word to x and leaves the table
+    slot = token_of(p);
+    new_table.delete(slot);
+    allocate(BANKS - 1, $urandom_range(1, 65535), p, x);
+    if (x < 0) begin
+      fail("no entry for x");
+      return;
+    end
+    new_table.push_back('{state: 3, cost: 3, bp: x, parent: p});
+    settle_store();
+    if (model_byte[x].state != REF_ALLOCATED) begin
+      fail($sformatf("entry %0d has byte %02x after its ALLOC", x, model_byte[x]));
+    end
+    p_count = int'(model_byte[p].count);
+
+    // an epsilon word win from x in another bank, then x is replaced
+    port_log.delete();
+    slot = token_of(x);
+    allocate(0, $urandom_range(1, 65535), x, e, 1'b1, p);
+    if (e < 0) begin
+      fail("no entry for e");
+      return;
+    end
+    new_table.push_back('{state: 4, cost: 4, bp: e, parent: x});
+    new_table[slot].bp = new_table[1].bp;
+    new_table[slot].parent = new_table[1].parent;
+    settle_store();
+    if (!logged_in_order(e, x, p)) begin
+      fail($sformatf("store did not send ALLOC(%0d) and then COMMIT(%0d, %0d)", e, x, p));
+    end
+    if (!model_byte[x].state[2]) begin
+      fail($sformatf("source entry %0d has byte %02x after the epsilon win, expected COMMITTED", x, model_byte[x]));
+    end
+    if (int'(model_byte[p].count) != p_count + 1) begin
+      fail($sformatf("parent %0d has count %0d after its child's first commit, expected %0d", p, model_byte[p].count, p_count + 1));
+    end
+    $display("  epsilon win to entry %0d from source %0d with parent %0d: source byte %02x, parent count %0d", e, x, p, model_byte[x], model_byte[p].count);
+
+    // the scan commits e, so its first commit raises x
+    hold_frames(1);
+    if (!model_byte[x].state[2] || model_byte[x].count != 5'd1) begin
+      fail($sformatf("entry %0d has byte %02x after the first commit of %0d, expected COMMITTED with count 1", x, model_byte[x], e));
+    end
+
+    // sweep x and p at age 2 and later, with the pool recycling under churn
+    source_watch = '{x, p};
+    source_old_sweeps = '{0, 0};
+    source_frees = 0;
+    start_churn();
+    waited = 0;
+    while ((source_old_sweeps[0] < 2 || source_old_sweeps[1] < 2) && source_frees == 0 && waited < 200000) begin
+      tick();
+      waited++;
+      if (waited % 400 == 0) begin
+        hold_frames(1);
+      end
+    end
+    stop_churn();
+    $display("  x %0d swept %0d times and p %0d swept %0d times at age 2 or more, freed %0d times, frame %0d", x, source_old_sweeps[0], p, source_old_sweeps[1], source_frees, frame);
+    if (source_old_sweeps[0] < 2 || source_old_sweeps[1] < 2) begin
+      fail($sformatf("entries %0d and %0d not swept twice at age 2 or more", x, p));
+    end
+    if (source_frees != 0 || in_pool[x] || in_pool[p]) begin
+      fail($sformatf("entry %0d or its parent %0d freed while entry %0d lives", x, p, e));
+    end
+    if (token_of(e) < 0) begin
+      fail($sformatf("no token holds entry %0d at the end of the case", e));
+    end
+    source_watch = '{-1, -1};
+    steady = 1'b0;
+  endtask
+
+  // A source COMMIT of x waits while another bank still holds the ALLOC of x.
+  task automatic source_order();
+    int x;
+    int e;
+    int p;
+    int filler;
+    int held_before;
+    int waited;
+    two_hypotheses();
+
+    // fill the lower banks' places ahead of x, so that x waits for the SRAM port
+    waited = 0;
+    while (!(pf_held[0].size() >= 1 && pf_held[1].size() == 2 && pf_held[2].size() == 2 && pf_held[3].size() >= 1 && alloc_busy == 1'b0) && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    if (waited >= 2000) begin
+      fail("banks never held their entries for the order case");
+      return;
+    end
+    p = new_table[0].bp;
+    held_before = commits_held;
+    port_log.delete();
+    for (int c = 0; c < 2; c++) begin
+      for (int b = 1; b < BANKS; b++) begin
+        if (b == BANKS - 1 && c == 1) begin
+          continue;
+        end
+        filler = pf_held[b].pop_front();
+        in_pool[filler] = 1'b0;
+        tree_word[filler] = $urandom_range(1, 65535);
+        tree_parent[filler] = b == BANKS - 1 ? p : int'(stable_entry);
+        tree_end[filler] = int'(frame);
+        alloc_valid[b] = 1'b1;
+        alloc_entry[b] = BP_BITS'(filler);
+        alloc_word[b] = WORD_BITS'(tree_word[filler]);
+        alloc_parent[b] = BP_BITS'(tree_parent[filler]);
+        alloc_source_parent[b] = '0;
+        alloc_eps[b] = 1'b0;
+        allocations++;
+        if (b == BANKS - 1) begin
+          x = filler;
+        end
+      end
+
+      // bank 0 wins a word in the epsilon pass from the token of x
+      if (c == 1) begin
+        e = pf_held[0].pop_front();
+        in_pool[e] = 1'b0;
+        tree_word[e] = $urandom_range(1, 65535);
+        tree_parent[e] = x;
+        tree_end[e] = int'(frame);
+        alloc_valid[0] = 1'b1;
+        alloc_entry[0] = BP_BITS'(e);
+        alloc_word[0] = WORD_BITS'(tree_word[e]);
+        alloc_parent[0] = BP_BITS'(x);
+        alloc_source_parent[0] = BP_BITS'(p);
+        alloc_eps[0] = 1'b1;
+        allocations++;
+      end
+      tick();
+      alloc_valid = '0;
+      alloc_eps = '0;
+    end
+    new_table.push_back('{state: 5, cost: 5, bp: e, parent: x});
+    settle_store();
+
+    // ALLOC(e) must pass ALLOC(x), and COMMIT(x, p) must not
+    begin
+      int alloc_e;
+      int alloc_x;
+      int commit_x;
+      alloc_e = -1;
+      alloc_x = -1;
+      commit_x = -1;
+      foreach (port_log[i]) begin
+        if (!port_log[i].commit && port_log[i].entry == e) alloc_e = i;
+        if (!port_log[i].commit && port_log[i].entry == x) alloc_x = i;
+        if (port_log[i].commit && port_log[i].entry == x && port_log[i].parent == p) commit_x = i;
+      end
+      $display("  port order: ALLOC(%0d) at %0d, ALLOC(%0d) at %0d, COMMIT(%0d, %0d) at %0d, held %0d cycles", e, alloc_e, x, alloc_x, x, p, commit_x, commits_held - held_before);
+      if (alloc_e < 0 || alloc_x < 0 || alloc_e > alloc_x) begin
+        fail($sformatf("ALLOC(%0d) did not pass ALLOC(%0d), so the case did not hold the COMMIT", e, x));
+      end
+      if (commit_x < 0 || commit_x < alloc_x) begin
+        fail($sformatf("COMMIT(%0d, %0d) sent at %0d, ALLOC(%0d) at %0d", x, p, commit_x, x, alloc_x));
+      end
+    end
+    if (!model_byte[x].state[2]) begin
+      fail($sformatf("entry %0d has byte %02x, expected COMMITTED", x, model_byte[x]));
+    end
+
+    // e keeps x live across the frames that follow
+    hold_frames(3);
+    if (!model_byte[x].state[2] || model_byte[x].count != 5'd1 || in_pool[x]) begin
+      fail($sformatf("entry %0d has byte %02x three frames later, expected COMMITTED with count 1", x, model_byte[x]));
+    end
+    steady = 1'b0;
+  endtask
+
+  // With the pool exhausted the sweeper sends SWEEPs back to back, and the
+  // pipeline must still go idle at the end of each frame.
+  task automatic idle_sweeps();
+    int waited;
+    int idle_before;
+    int under_before;
+    for (int f = 0; f < 20; f++) begin
+      run_frame(1'b0);
+    end
+
+    // churn until the pool is exhausted
+    start_churn();
+    waited = 0;
+    while (!pool_exhausted && waited < 60000) begin
+      tick();
+      waited++;
+    end
+    if (!pool_exhausted) begin
+      fail("pool never exhausted under churn");
+    end
+
+    // The sweeper can settle in a phase that leaves two idle cycles in a row.
+    // Shift it with the COMMIT of a live token's entry until its operations
+    // fill the pipeline.
+    for (int k = 0; k < 16; k++) begin
+      token_s token;
+      sweep_run_max = 0;
+      tick(400);
+      if (sweep_run_max >= 300) begin
+        break;
+      end
+      token = new_table[k % new_table.size()];
+      commit_valid = 1'b1;
+      commit_bp = BP_BITS'(token.bp);
+      commit_parent = BP_BITS'(token.parent);
+      while (!commit_ready) tick();
+      tick();
+      commit_valid = 1'b0;
+    end
+    $display("  pool exhausted after %0d cycles, longest sweeper run %0d cycles", waited, sweep_run_max);
+    if (sweep_run_max < 300) begin
+      fail($sformatf("sweeper ran back to back for only %0d cycles with the pool exhausted", sweep_run_max));
+    end
+    if (!ref_idle) begin
+      fail("reference pipeline not idle with only the sweeper's operations in it");
+    end
+
+    // run frames with the churn going on
+    idle_before = idle_waits;
+    under_before = idle_under_sweeps;
+    for (int f = 0; f < 8; f++) begin
+      run_frame(1'b0);
+    end
+    $display("  %0d of %0d frame ends went idle while the sweeper's operations were in the pipeline", idle_under_sweeps - under_before, idle_waits - idle_before);
+    if (idle_under_sweeps == under_before) begin
+      fail("no frame end went idle with the sweeper busy");
+    end
+    stop_churn();
+  endtask
+
+  // The sweeper must return dead entries at half a cycle's rate or better,
+  // and pause without overflow while the list fills.
+  task automatic sweep_rate(input int window);
+    int start;
+    int returned;
+    collecting = '1;
+    while (!free_push) tick();
+    start = pushes;
+    tick(window);
+    returned = pushes - start;
+    $display("  sweeper returned %0d entries in %0d cycles", returned, window);
+    if (2 * returned < window) begin
+      fail($sformatf("sweeper returned %0d entries in %0d cycles, expected at least %0d", returned, window, window / 2));
+    end
+
+    // stop taking entries and let the list fill
+    collecting = '0;
+    tick(window);
+    $display("  free list level %0d after the banks stopped taking entries", free_level);
+    if (free_level != ($clog2(FREE_LIST_DEPTH) + 1)'(FREE_LIST_DEPTH)) begin
+      fail($sformatf("free list holds %0d entries, expected it full", free_level));
+    end
+  endtask
+
+  // phase summary
+  task automatic report(input string name);
+    $display("%s: frame %0d, allocations %0d, source commits %0d held %0d cycles, lost words %0d, pushes %0d, words %0d, sweep races %0d, reference operations %0d, errors %0d", name, frame, allocations, source_commits, commits_held, lost_words, pushes, words_seen, races, ref_ops, errors);
+  endtask
+
+  // random trees, then pool pressure
+  task automatic stream_random();
     $display("stream 1: random trees");
     pulse_start();
     for (int f = 0; f < 200; f++) begin
@@ -989,9 +1702,11 @@ module history_tb;
     end
     end_stream();
     report("  end of stream 1");
+  endtask
 
-    // second stream, then converge and collect the pool
-    $display("stream 2: restart and pool collection");
+  // converge, race the sweeper and collect the pool
+  task automatic stream_collect();
+    $display("stream 2: restart, sweeper races and pool collection");
     word_percent = 40;
     keep_max = 5;
     state_range = 16;
@@ -1008,8 +1723,11 @@ module history_tb;
     collect_all();
     end_stream();
     report("  end of stream 2");
+    $display("  %0d of %0d sweeper races abandoned their visit", abandoned, races);
+  endtask
 
-    // two hypotheses that never agree, for the forced move
+  // two hypotheses that never agree, for the forced move
+  task automatic stream_forced();
     $display("stream 3: forced move after 1024 frames");
     pulse_start();
     keep_max = 2;
@@ -1035,10 +1753,14 @@ module history_tb;
     run_frame(1'b0);
     end_stream();
     report("  end of stream 3");
+  endtask
 
-    // a move still pending when the stream ends
+  // a forced move still pending when the stream ends
+  task automatic stream_pending();
+    int moves_raised;
     $display("stream 4: forced move pending at the end of the stream");
     pulse_start();
+    keep_max = 2;
     split_two = 1'b1;
     run_frame(1'b0);
     split_two = 1'b0;
@@ -1057,6 +1779,122 @@ module history_tb;
       fail("forced move still pending after the end of the stream");
     end
     report("  end of stream 4");
+  endtask
+
+  // an ALLOCATED entry below a committed child, and the DEC of a freed child
+  task automatic stream_allocated();
+    $display("stream 5: allocated entry with a committed child");
+    pulse_start();
+    allocated_child();
+    end_stream();
+    report("  end of stream 5");
+  endtask
+
+  // epsilon word wins and their source COMMITs
+  task automatic stream_source();
+    $display("stream 7: epsilon word win from an ALLOCATED source");
+    pulse_start();
+    source_commit();
+    end_stream();
+    report("  end of stream 7");
+  endtask
+
+  task automatic stream_order();
+    $display("stream 8: source COMMIT behind a held ALLOC");
+    pulse_start();
+    source_order();
+    end_stream();
+    report("  end of stream 8");
+  endtask
+
+  // frame ends with the pool exhausted and the churn running
+  task automatic stream_idle();
+    $display("stream 9: idle reference pipeline under back to back sweeps");
+    word_percent = 40;
+    keep_max = 5;
+    state_range = 16;
+    child_max = 3;
+    pulse_start();
+    idle_sweeps();
+    end_stream();
+    report("  end of stream 9");
+  endtask
+
+  // sweeper rate over free entries, then a filling free list
+  task automatic stream_rate();
+    $display("stream 6: sweeper rate");
+    pulse_start();
+    sweep_rate(400);
+    end_stream();
+    report("  end of stream 6");
+  endtask
+
+  initial begin
+    int seed;
+    string only;
+    int streams;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("stream=%s", only)) begin
+      only = "all";
+    end
+    void'($value$plusargs("eps_percent=%d", eps_percent));
+    void'($urandom(seed));
+    $display("history_tb: seed %0d, streams %s, epsilon words %0d%%", seed, only, eps_percent);
+    for (int b = 0; b < BANKS; b++) begin
+      alloc_entry[b] = '0;
+      alloc_word[b] = '0;
+      alloc_parent[b] = '0;
+      alloc_source_parent[b] = '0;
+      churn_pulse[b] = 1'b0;
+    end
+    tick(10);
+    rst = 1'b0;
+    tick(2);
+    while (!history_ready) tick();
+
+    // run the chosen streams
+    streams = 0;
+    if (only == "all" || only == "random") begin
+      stream_random();
+      streams++;
+    end
+    if (only == "all" || only == "collect") begin
+      stream_collect();
+      streams++;
+    end
+    if (only == "all" || only == "forced") begin
+      stream_forced();
+      streams++;
+    end
+    if (only == "all" || only == "pending") begin
+      stream_pending();
+      streams++;
+    end
+    if (only == "all" || only == "allocated") begin
+      stream_allocated();
+      streams++;
+    end
+    if (only == "all" || only == "rate") begin
+      stream_rate();
+      streams++;
+    end
+    if (only == "all" || only == "source") begin
+      stream_source();
+      streams++;
+    end
+    if (only == "all" || only == "order") begin
+      stream_order();
+      streams++;
+    end
+    if (only == "all" || only == "idle") begin
+      stream_idle();
+      streams++;
+    end
+    if (streams == 0) begin
+      fail($sformatf("no stream named %s", only));
+    end
 
     // all words taken
     tick(50);
@@ -1064,7 +1902,7 @@ module history_tb;
       fail($sformatf("%0d words never came out", expect_word.size()));
     end
     if (errors == 0) begin
-      $display("PASS history_tb: %0d frames in 4 streams, %0d words, %0d allocations, %0d pushes", frame, words_seen, allocations, pushes);
+      $display("PASS history_tb: %0d streams, %0d words, %0d allocations, %0d source commits, %0d pushes", streams, words_seen, allocations, source_commits, pushes);
     end else begin
       $display("FAIL history_tb: %0d errors", errors);
     end

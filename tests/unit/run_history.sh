@@ -6,6 +6,8 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out="${HISTORY_OUT:-$root/build/history}"
 rtl="${HISTORY_RTL:-$root/rtl}"
 seed="${1:-1}"
+stream="${HISTORY_STREAM:-all}"
+args="${HISTORY_ARGS:-}"
 mkdir -p "$out/models"
 
 # write behavioural stand-ins of the SRAM wrappers
@@ -75,6 +77,7 @@ verilator --binary --timing --assert -j 4 \
   "$root/tests/unit/history_tb.sv" > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 
 # run
-echo "history: running seed $seed"
-"$out/obj/history_sim" +seed="$seed" +verilator+rand+reset+2 | tee "$out/run_$seed.log"
-grep -q "^PASS history_tb" "$out/run_$seed.log"
+echo "history: running seed $seed, streams $stream $args"
+log="$out/run_${stream}_$seed.log"
+"$out/obj/history_sim" +seed="$seed" +stream="$stream" +verilator+rand+reset+2 $args 2>&1 | tee "$log"
+grep -q "^PASS history_tb" "$log"

@@ -45,4 +45,6 @@ verilator --binary --timing --assert -j 4 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-
   "$root/tests/unit/token_bank_tb.sv" > "$work/build.log" 2>&1 || { cat "$work/build.log"; exit 1; }
 
 echo "run_token_bank: simulating with seed $seed"
-"$work/obj/Vtoken_bank_tb" +verilator+seed+"$seed" +verilator+rand+reset+2
+log="$work/run_$seed.log"
+"$work/obj/Vtoken_bank_tb" +verilator+seed+"$seed" +verilator+rand+reset+2 2>&1 | tee "$log"
+grep -q "^token_bank_tb: [0-9]* passed, 0 failed" "$log"

@@ -29,6 +29,8 @@ module token_bank_tb;
     logic [BP_BITS-1:0] entry;
     logic [WORD_BITS-1:0] word;
     logic [BP_BITS-1:0] parent;
+    logic [BP_BITS-1:0] source_parent;
+    logic eps;
   } alloc_record_t;
 
   // clock and control
@@ -70,7 +72,7 @@ module token_bank_tb;
   logic [BANKS-1:0] pf_req;
   logic [BANKS-1:0] pf_grant = '0;
   logic [BANKS-1:0] alloc_valid;
-  logic [BANKS-1:0] alloc_ready = '1;
+  logic [1:0] alloc_room [BANKS];
   logic [BANKS-1:0] clear_busy;
   bank_token_t scan_token [BANKS];
   bank_token_t eps_token [BANKS];
@@ -81,6 +83,8 @@ module token_bank_tb;
   logic [BP_BITS-1:0] alloc_entry [BANKS];
   logic [BP_BITS-1:0] alloc_parent [BANKS];
   logic [WORD_BITS-1:0] alloc_word [BANKS];
+  logic [BP_BITS-1:0] alloc_source_parent [BANKS];
+  logic [BANKS-1:0] alloc_eps;
 
   // internal views of each bank's compare stage
   logic [BANKS-1:0] pk_insert;
@@ -153,7 +157,9 @@ module token_bank_tb;
       .alloc_entry(alloc_entry[b]),
       .alloc_word(alloc_word[b]),
       .alloc_parent(alloc_parent[b]),
-      .alloc_ready(alloc_ready[b]),
+      .alloc_source_parent(alloc_source_parent[b]),
+      .alloc_eps(alloc_eps[b]),
+      .alloc_room(alloc_room[b]),
       .clear_busy(clear_busy[b])
     );
 
@@ -195,8 +201,32 @@ module token_bank_tb;
   token_t model_cur [BANKS][256];
   bit scan_seen [BANKS][256];
   int model_count [BANKS];
-  bit model_pf_valid [BANKS];
-  logic [BP_BITS-1:0] model_pf_entry [BANKS];
+  bit model_pf_valid [BANKS][2];
+  logic [BP_BITS-1:0] model_pf_entry [BANKS][2];
+  bit pf_before [BANKS][2];
+
+  // backpointer store: grants, and two allocation places per bank
+  localparam int PLACE_EMPTY = 0;
+  localparam int PLACE_WRITE = 1;
+  localparam int PLACE_ALLOC = 2;
+  localparam int PLACE_COMMIT = 3;
+  int place [BANKS][2];
+  logic [BP_BITS-1:0] place_entry [BANKS][2];
+  logic [BP_BITS-1:0] place_source [BANKS][2];
+  logic [BP_BITS-1:0] place_source_parent [BANKS][2];
+  bit place_eps [BANKS][2];
+  bit [BANKS-1:0] grant_hold = '0;
+  bit store_stall = 1'b0;
+  int store_credit = -1;
+
+  // operations sent by the store model, for the directed cases
+  typedef struct packed {
+    logic commit;
+    logic [1:0] bank;
+    logic [BP_BITS-1:0] entry;
+    logic [BP_BITS-1:0] parent;
+  } store_op_t;
+  store_op_t store_log [$];
   int word_open [BANKS];
   candidate_t expect_queue [BANKS][$];
   candidate_t popped [BANKS][$];
@@ -242,7 +272,15 @@ module token_bank_tb;
   int cov_eps_served = 0;
   int cov_scanned = 0;
   int cov_alloc = 0;
+  int cov_eps_alloc = 0;
+  int cov_commit_held = 0;
   int max_queue = 0;
+
+  // one bank watched by the directed word cases
+  int watch_bank = -1;
+  int watch_waits = 0;
+  int watch_pops = 0;
+  logic [BP_BITS-1:0] watch_allocs [$];
   bit [BANKS-1:0] last_insert = '0;
 
   task automatic check(input bit condition, input string message);
@@ -411,14 +449,18 @@ module token_bank_tb;
       t.bp = c.src_bp;
       t.parent = c.src_parent;
       if (c.word != 0) begin
-        if (model_pf_valid[b]) begin
-          t.bp = model_pf_entry[b];
+        if (pf_before[b][0] || pf_before[b][1]) begin
+          int k;
+          k = pf_before[b][0] ? 0 : 1;
+          t.bp = model_pf_entry[b][k];
           t.parent = c.src_bp;
-          a.entry = model_pf_entry[b];
+          a.entry = model_pf_entry[b][k];
           a.word = c.word;
           a.parent = c.src_bp;
+          a.source_parent = c.src_parent;
+          a.eps = pass_eps;
           expect_alloc[b].push_back(a);
-          model_pf_valid[b] = 1'b0;
+          model_pf_valid[b][k] = 1'b0;
         end else begin
           model_lost[b]++;
         end
@@ -446,12 +488,20 @@ module token_bank_tb;
         model_cur[b][s] = '0;
       end
       model_count[b] = 0;
-      model_pf_valid[b] = 1'b0;
+      model_pf_valid[b][0] = 1'b0;
+      model_pf_valid[b][1] = 1'b0;
     end
   endtask
 
+  function automatic int pf_count(input int b);
+    return int'(model_pf_valid[b][0]) + int'(model_pf_valid[b][1]);
+  endfunction
+
   // per-cycle checks, reference updates and stimulus
   always @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      pf_before[b] = model_pf_valid[b];
+    end
     if (!rst) begin
       // reports one cycle after the compare
       for (int b = 0; b < BANKS; b++) begin
@@ -472,7 +522,14 @@ module token_bank_tb;
           if (expect_alloc[b].size() != 0) begin
             a = expect_alloc[b].pop_front();
             check(alloc_entry[b] == a.entry && alloc_word[b] == a.word && alloc_parent[b] == a.parent, $sformatf("bank %0d allocation entry %0d word %0d parent %0d, model %0d %0d %0d", b, alloc_entry[b], alloc_word[b], alloc_parent[b], a.entry, a.word, a.parent));
+            check(alloc_eps[b] == a.eps && alloc_source_parent[b] == a.source_parent, $sformatf("bank %0d allocation epsilon %0d source parent %0d, model %0d %0d", b, alloc_eps[b], alloc_source_parent[b], a.eps, a.source_parent));
+            if (a.eps) begin
+              cov_eps_alloc++;
+            end
             cov_alloc++;
+          end
+          if (b == watch_bank) begin
+            watch_allocs.push_back(alloc_entry[b]);
           end
         end
         if (drop_cap[b]) begin
@@ -530,12 +587,19 @@ module token_bank_tb;
           end
           popped[b].push_back(q_cand[b]);
           if (q_cand[b].word != 0) begin
-            check(word_open[b] == 0 && ((model_pf_valid[b] && alloc_ready[b]) || pool_exhausted), $sformatf("bank %0d word candidate popped without an entry", b));
+            check(word_open[b] + int'(alloc_valid[b]) < int'(alloc_room[b]), $sformatf("bank %0d word candidate popped with %0d words in flight, %0d places", b, word_open[b] + int'(alloc_valid[b]), alloc_room[b]));
+            check(word_open[b] < pf_count(b) || pool_exhausted, $sformatf("bank %0d word candidate popped with %0d words in flight, %0d entries", b, word_open[b], pf_count(b)));
             word_open[b]++;
           end
         end
         if (q_valid[b] && !q_ready[b] && q_cand[b].word != 0) begin
           cov_word_wait++;
+          if (b == watch_bank) begin
+            watch_waits++;
+          end
+        end
+        if (q_valid[b] && q_ready[b] && q_cand[b].word != 0 && b == watch_bank) begin
+          watch_pops++;
         end
       end
 
@@ -599,11 +663,14 @@ module token_bank_tb;
         end
       end
 
-      // grants of prefetched entries
+      // grants fill the first empty register
       for (int b = 0; b < BANKS; b++) begin
         if (pf_grant[b]) begin
-          model_pf_valid[b] = 1'b1;
-          model_pf_entry[b] = pf_entry[b];
+          int k;
+          k = pf_before[b][0] ? 1 : 0;
+          check(!(pf_before[b][0] && pf_before[b][1]), $sformatf("bank %0d granted with two entries held", b));
+          model_pf_valid[b][k] = 1'b1;
+          model_pf_entry[b][k] = pf_entry[b];
         end
       end
       if (clear_start) begin
@@ -658,17 +725,104 @@ module token_bank_tb;
         cand[l] <= stage_cand[l][2];
       end
 
-      // consumers and the history side
+      // consumers
       for (int b = 0; b < BANKS; b++) begin
         scan_ready[b] <= $urandom_range(99) < ready_percent;
         eps_ready[b] <= $urandom_range(99) < ready_percent;
-        alloc_ready[b] <= $urandom_range(99) < alloc_percent;
-        if (pf_req[b] && !pf_grant[b] && !pool_exhausted && $urandom_range(99) < grant_percent) begin
-          pf_grant[b] <= 1'b1;
-          pf_entry[b] <= next_entry;
-          next_entry = (next_entry == 11'h7ff) ? 11'd1 : next_entry + 11'd1;
-        end else begin
-          pf_grant[b] <= 1'b0;
+      end
+
+      // One grant a cycle, round robin from a random bank while the free
+      // list has entries, and none to a bank granted in the last two cycles.
+      begin
+        bit [BANKS-1:0] grant_sel;
+        int first;
+        grant_sel = '0;
+        first = $urandom_range(BANKS - 1);
+        if (!pool_exhausted && $urandom_range(99) < grant_percent) begin
+          for (int i = 0; i < BANKS; i++) begin
+            int b;
+            b = (first + i) % BANKS;
+            if (grant_sel == '0 && pf_req[b] && !grant_hold[b]) begin
+              grant_sel[b] = 1'b1;
+              pf_entry[b] <= next_entry;
+              next_entry = (next_entry == 11'h7ff) ? 11'd1 : next_entry + 11'd1;
+            end
+          end
+        end
+        pf_grant <= grant_sel;
+        grant_hold = grant_sel | pf_grant;
+      end
+
+      // Allocation places: a place is written one cycle after it fills and
+      // sends its ALLOC after that, one write and one operation a cycle. A
+      // place of the epsilon pass then sends the source COMMIT, which waits
+      // while another place still holds the ALLOC of the source's entry.
+      // The place is free once its last operation is taken.
+      begin
+        int written;
+        int sent;
+        written = -1;
+        sent = -1;
+        for (int i = 0; i < 2 * BANKS; i++) begin
+          bit blocked;
+          blocked = 1'b0;
+          for (int j = 0; j < 2 * BANKS; j++) begin
+            if (j != i && (place[j / 2][j % 2] == PLACE_WRITE || place[j / 2][j % 2] == PLACE_ALLOC) && place_entry[j / 2][j % 2] == place_source[i / 2][i % 2]) begin
+              blocked = 1'b1;
+            end
+          end
+          if (place[i / 2][i % 2] == PLACE_COMMIT && blocked) begin
+            cov_commit_held++;
+          end
+          if (written < 0 && place[i / 2][i % 2] == PLACE_WRITE) begin
+            written = i;
+          end
+          if (sent < 0 && (place[i / 2][i % 2] == PLACE_ALLOC || (place[i / 2][i % 2] == PLACE_COMMIT && !blocked))) begin
+            sent = i;
+          end
+        end
+        for (int b = 0; b < BANKS; b++) begin
+          if (alloc_valid[b]) begin
+            int k;
+            k = place[b][0] == PLACE_EMPTY ? 0 : 1;
+            check(place[b][k] == PLACE_EMPTY, $sformatf("bank %0d allocated with no free place", b));
+            place[b][k] = -PLACE_WRITE;
+            place_entry[b][k] = alloc_entry[b];
+            place_source[b][k] = alloc_parent[b];
+            place_source_parent[b][k] = alloc_source_parent[b];
+            place_eps[b][k] = alloc_eps[b];
+          end
+        end
+        if (written >= 0) begin
+          place[written / 2][written % 2] = PLACE_ALLOC;
+        end
+        if (sent >= 0 && !store_stall && store_credit != 0 && $urandom_range(99) < alloc_percent) begin
+          int b;
+          int k;
+          b = sent / 2;
+          k = sent % 2;
+          if (place[b][k] == PLACE_ALLOC) begin
+            store_log.push_back('{commit: 1'b0, bank: 2'(b), entry: place_entry[b][k], parent: '0});
+            place[b][k] = place_eps[b][k] ? PLACE_COMMIT : PLACE_EMPTY;
+          end else begin
+            store_log.push_back('{commit: 1'b1, bank: 2'(b), entry: place_source[b][k], parent: place_source_parent[b][k]});
+            place[b][k] = PLACE_EMPTY;
+          end
+          if (store_credit > 0) begin
+            store_credit--;
+          end
+        end
+
+        // mark the places filled this cycle, then count the free ones
+        for (int b = 0; b < BANKS; b++) begin
+          int room;
+          for (int k = 0; k < 2; k++) begin
+            if (place[b][k] == -PLACE_WRITE) begin
+              place[b][k] = PLACE_WRITE;
+            end
+          end
+          room = int'(place[b][0] == PLACE_EMPTY) + int'(place[b][1] == PLACE_EMPTY);
+          alloc_room[b] <= 2'(room);
         end
       end
     end
@@ -833,6 +987,208 @@ module token_bank_tb;
     word_percent = 20;
   endtask
 
+  // wait for a bank with its prefetched entries, two places and no words in flight
+  task automatic wait_word_ready(input int b, input int entries, output bit ready);
+    int cycles;
+    cycles = 0;
+    ready = 1'b1;
+    while (!(pf_count(b) >= entries && alloc_room[b] == 2'd2 && word_open[b] == 0 && !alloc_valid[b])) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles > 2000) begin
+        check(1'b0, $sformatf("bank %0d never held %0d entries with two free places", b, entries));
+        ready = 1'b0;
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // word candidates of one bank against its places and prefetched entries
+  task automatic run_words();
+    int b;
+    int lost_before;
+    int pops_before;
+    bit ready;
+    candidate_t w [12];
+    b = 2;
+    build_pool(MODE_HOT);
+    accept_percent = 100;
+    word_percent = 0;
+    grant_percent = 100;
+    alloc_percent = 100;
+    pulse_scan_start();
+    for (int i = 0; i < 12; i++) begin
+      w[i] = make_cand(make_state(b, 130 + 9 * i), 16'(200 + i));
+      w[i].word = 16'(1000 + i);
+    end
+    watch_bank = b;
+
+    // two words back to back with two entries and two places
+    $display("words: two word candidates back to back");
+    wait_word_ready(b, 2, ready);
+    watch_waits = 0;
+    watch_allocs.delete();
+    send(0, w[0]);
+    send(0, w[1]);
+    drain(1'b0);
+    check(ready && watch_waits == 0, $sformatf("bank %0d held a word candidate for %0d cycles with two entries and two places", b, watch_waits));
+    check(watch_allocs.size() == 2, $sformatf("bank %0d wrote %0d allocations for two winning words", b, watch_allocs.size()));
+    if (watch_allocs.size() == 2) begin
+      check(watch_allocs[0] != watch_allocs[1], $sformatf("bank %0d gave entry %0d to both winning words", b, watch_allocs[0]));
+    end
+
+    // With one place held by the store, the second word waits for a place.
+    $display("words: one free place with a word in flight");
+    wait_word_ready(b, 1, ready);
+    store_stall = 1'b1;
+    send(0, w[2]);
+    wait_cycles(20);
+    check(alloc_room[b] == 2'd1, $sformatf("bank %0d has %0d places with one allocation held", b, alloc_room[b]));
+    watch_waits = 0;
+    pops_before = watch_pops;
+    send(0, w[3]);
+    send(0, w[4]);
+    wait_cycles(40);
+    check(watch_pops - pops_before == 1, $sformatf("bank %0d took %0d of two words with one free place", b, watch_pops - pops_before));
+    check(watch_waits > 0, $sformatf("bank %0d never held a word candidate for a place", b));
+
+    // An exhausted pool does not waive the place test.
+    $display("words: no free place with the pool exhausted");
+    check(alloc_room[b] == 2'd0, $sformatf("bank %0d has %0d places with two allocations held", b, alloc_room[b]));
+    pool_exhausted = 1'b1;
+    watch_waits = 0;
+    wait_cycles(40);
+    check(watch_pops - pops_before == 1, $sformatf("bank %0d took a word with no free place and the pool exhausted", b));
+    check(watch_waits > 0, $sformatf("bank %0d never held a word candidate with the pool exhausted", b));
+    store_stall = 1'b0;
+    drain(1'b0);
+
+    // A winning word with no entry left is lost and keeps its source.
+    $display("words: winning word with no prefetched entry");
+    for (int i = 5; i < 11 && pf_count(b) != 0; i++) begin
+      send(0, w[i]);
+      drain(1'b0);
+    end
+    check(pf_count(b) == 0, $sformatf("bank %0d still holds %0d entries", b, pf_count(b)));
+    lost_before = dut_lost[b];
+    watch_allocs.delete();
+    send(0, w[11]);
+    drain(1'b0);
+    check(dut_lost[b] == lost_before + 1, $sformatf("bank %0d counted %0d lost words, expected 1", b, dut_lost[b] - lost_before));
+    check(watch_allocs.size() == 0, $sformatf("bank %0d allocated an entry with none prefetched", b));
+    check(model_next[b][home_of(w[11].state)].bp == w[11].src_bp, $sformatf("bank %0d lost word does not keep the source backpointer", b));
+    pool_exhausted = 1'b0;
+    watch_bank = -1;
+
+    // finish the frame
+    wait (&scan_done);
+    @(posedge clk);
+    pass_eps <= 1'b1;
+    drain(1'b1);
+    @(posedge clk);
+    pass_eps <= 1'b0;
+    @(posedge clk);
+    finish_frame("words");
+    accept_percent = 85;
+    word_percent = 20;
+    grant_percent = 50;
+    alloc_percent = 80;
+  endtask
+
+  // Back to back word wins of the epsilon pass in one bank, with the store's
+  // port held. Each place stays busy until its source COMMIT is sent.
+  task automatic run_eps_words();
+    int b;
+    int pops_before;
+    bit ready;
+    candidate_t w [3];
+    logic [BP_BITS-1:0] entries [$];
+    b = 1;
+    build_pool(MODE_HOT);
+    accept_percent = 100;
+    word_percent = 0;
+    grant_percent = 100;
+    alloc_percent = 100;
+    pulse_scan_start();
+    drain(1'b0);
+    wait (&scan_done);
+    @(posedge clk);
+    pass_eps <= 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      w[i] = make_cand(make_state(b, 150 + 9 * i), 16'(300 + i));
+      w[i].word = 16'(2000 + i);
+    end
+    watch_bank = b;
+
+    // three words with two entries, two places and the port held
+    $display("words: three epsilon word candidates back to back, store port held");
+    wait_word_ready(b, 2, ready);
+    store_stall = 1'b1;
+    watch_waits = 0;
+    pops_before = watch_pops;
+    watch_allocs.delete();
+    store_log.delete();
+    send(0, w[0]);
+    send(0, w[1]);
+    send(0, w[2]);
+    wait_cycles(40);
+    check(ready && watch_pops - pops_before == 2, $sformatf("bank %0d took %0d of three epsilon words with two places", b, watch_pops - pops_before));
+    check(watch_waits > 0, $sformatf("bank %0d never held the third epsilon word for a place", b));
+    check(alloc_room[b] == 2'd0 && watch_allocs.size() == 2, $sformatf("bank %0d has %0d places and %0d allocations", b, alloc_room[b], watch_allocs.size()));
+
+    // let the store send one operation at a time
+    $display("words: places freed by the source COMMIT");
+    store_credit = 1;
+    store_stall = 1'b0;
+    wait_cycles(10);
+    check(store_log.size() == 1 && !store_log[0].commit && store_log[0].bank == 2'(b), $sformatf("store sent %0d operations, expected the first ALLOC", store_log.size()));
+    check(alloc_room[b] == 2'd0 && watch_pops - pops_before == 2, $sformatf("bank %0d freed a place before its source COMMIT", b));
+    store_credit = 1;
+    wait_cycles(10);
+    check(store_log.size() == 2 && store_log[1].commit && store_log[1].entry == w[0].src_bp && store_log[1].parent == w[0].src_parent, $sformatf("second store operation is not COMMIT(%0d, %0d)", w[0].src_bp, w[0].src_parent));
+    check(watch_pops - pops_before == 3, $sformatf("bank %0d did not take the third epsilon word once a place was free", b));
+    store_credit = -1;
+    drain(1'b1);
+
+    // every ALLOC ahead of its source COMMIT
+    foreach (store_log[i]) begin
+      if (!store_log[i].commit) begin
+        entries.push_back(store_log[i].entry);
+      end
+    end
+    check(entries.size() == 3 && store_log.size() == 6, $sformatf("store sent %0d operations and %0d ALLOCs, expected 6 and 3", store_log.size(), entries.size()));
+    for (int i = 0; i < 3; i++) begin
+      int alloc_at;
+      int commit_at;
+      alloc_at = -1;
+      commit_at = -1;
+      foreach (store_log[k]) begin
+        if (store_log[k].commit && store_log[k].entry == w[i].src_bp && store_log[k].parent == w[i].src_parent) begin
+          commit_at = k;
+        end
+        if (!store_log[k].commit && i < watch_allocs.size() && store_log[k].entry == watch_allocs[i]) begin
+          alloc_at = k;
+        end
+      end
+      check(alloc_at >= 0 && commit_at > alloc_at, $sformatf("epsilon word %0d: ALLOC at %0d, COMMIT(%0d, %0d) at %0d", i, alloc_at, w[i].src_bp, w[i].src_parent, commit_at));
+    end
+    watch_bank = -1;
+
+    // finish the frame
+    @(posedge clk);
+    pass_eps <= 1'b0;
+    @(posedge clk);
+    finish_frame("epsilon words");
+    accept_percent = 85;
+    word_percent = 20;
+    grant_percent = 50;
+    alloc_percent = 80;
+  endtask
+
   // a stream of improvements to one state per bank during the epsilon pass
   task automatic run_eps_stream();
     logic [STATE_BITS-1:0] target [BANKS];
@@ -869,6 +1225,7 @@ module token_bank_tb;
     end
     for (int b = 0; b < BANKS; b++) begin
       pf_entry[b] = '0;
+      alloc_room[b] = 2'd2;
       word_open[b] = 0;
       model_drop_cap[b] = 0;
       model_drop_probe[b] = 0;
@@ -921,6 +1278,8 @@ module token_bank_tb;
     finish_frame("start token");
 
     run_hazards();
+    run_words();
+    run_eps_words();
     run_frame("hot", MODE_HOT, 400, 200);
     run_frame("probe bound", MODE_PROBE, 200, 50);
     run_frame("wide to cap", MODE_WIDE, 1600, 300);
@@ -989,10 +1348,10 @@ module token_bank_tb;
     $display("coverage: forward same state %0d, forward claimed by other state %0d, forward into epsilon read %0d, forward of a served token %0d", cov_forward_same, cov_forward_other, cov_forward_eps, cov_forward_served);
     $display("coverage: back-to-back compares %0d, reprobes %0d, improves %0d, equal-cost keeps %0d", cov_back_to_back, cov_reprobe, cov_improve, cov_equal_cost);
     $display("coverage: two pushes into one queue %0d, credit held %0d cycles, deepest queue %0d, word waits %0d", cov_two_pushes, cov_credit_hold, max_queue, cov_word_wait);
-    $display("coverage: scanned %0d, epsilon served %0d, allocations %0d", cov_scanned, cov_eps_served, cov_alloc);
+    $display("coverage: scanned %0d, epsilon served %0d, allocations %0d, epsilon allocations %0d, source COMMITs held %0d cycles", cov_scanned, cov_eps_served, cov_alloc, cov_eps_alloc, cov_commit_held);
     check(cov_forward_same > 0 && cov_forward_other > 0 && cov_forward_eps > 0 && cov_forward_served > 0, "forwarding cases not all reached");
     check(cov_back_to_back > 0 && cov_reprobe > 0 && cov_equal_cost > 0 && cov_improve > 0, "insert cases not all reached");
-    check(cov_two_pushes > 0 && cov_credit_hold > 0 && cov_word_wait > 0 && cov_alloc > 0, "crossbar or word cases not all reached");
+    check(cov_two_pushes > 0 && cov_credit_hold > 0 && cov_word_wait > 0 && cov_alloc > 0 && cov_eps_alloc > 0, "crossbar or word cases not all reached");
     for (int b = 0; b < BANKS; b++) begin
       check(dut_drop_cap[b] + dut_drop_probe[b] + dut_lost[b] > 0 || b == 0, "drops not reached");
     end
