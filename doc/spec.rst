@@ -694,6 +694,38 @@ cycles. At the peak each lane takes one request every two cycles, so a
 latency of 32 cycles keeps about 16 requests outstanding per lane, and the
 32-entry FIFOs cover a latency of up to 64 cycles.
 
+The workload's rate of 1.2 holds up to a graph-fetch latency of 32 cycles.
+Measured on 25 graphs of the workload's shape (run r15), the rate reaches 1.2
+on every graph of the workload (lowest 1.239) and on 23 of the 25 graphs at 32
+cycles, on 21 at 48 cycles and on 20 at 64 cycles. Two graphs miss it at every
+latency (1.145 and 1.158 at 32 cycles). Their epsilon passes are short (about
+130 cycles), so the next frame's score reload is not hidden and the first
+emitting beat comes about 100 cycles after the frame starts, and their
+full-beam frames carry only 870 to 960 arcs, below the 1000 arcs for which
+the fixed cost was derived above. The emitting pass streams at about 1.4
+arcs per cycle there, held back by bank queue credits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Graph-fetch latency (cycles)
+     - 32
+     - 48
+     - 64
+   * - Lowest rate of the workload's five graphs
+     - 1.239
+     - 1.189
+     - 1.135
+   * - Lowest rate of 25 graphs
+     - 1.145
+     - 1.109
+     - 1.056
+   * - Graphs of 25 at 1.2 or more
+     - 23
+     - 21
+     - 20
+
 Bank accesses and table load
 ----------------------------
 

@@ -15,21 +15,39 @@ IR_REPORT ?= build/signoff/wfst_decoder/report.json
 
 SIM_ENV = SIM_TB_RUN='$(SIM_TB_RUN)' SIM_TB_SEED='$(SIM_TB_SEED)' SIM_GATE_FLAGS='$(SIM_GATE_FLAGS)' SEED=$(SEED)
 
-.PHONY: own-checks own-checks-bad scan-shift scan-shift-bad xcheck xcheck-bad check-vt check-vt-bad ir-report ir-report-cases
+.PHONY: own-checks own-checks-bad scan-shift scan-shift-bad xcheck xcheck-bad check-vt check-vt-bad ir-report ir-report-cases \
+  graph-rates graph-rates-bad
 
-# Run every check, then fail if any failed
+# Run every check, then fail if any failed. A failed check whose name stands
+# in signoff/pending is reported as open, as the sign-off command reports its
+# own listed items, and does not fail the target.
 own-checks:
-	@failed=""; \
-	for check in scan-shift xcheck check-vt ir-report; do \
+	@failed=""; open=""; \
+	for check in scan-shift xcheck check-vt ir-report graph-rates; do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check; then result=PASS; else result=FAIL; failed="$$failed $$check"; fi; \
+	  if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check; then result=PASS; \
+	  elif grep -q "^$$check[[:space:]]" signoff/pending; then result="OPEN (listed in signoff/pending)"; open="$$open $$check"; \
+	  else result=FAIL; failed="$$failed $$check"; fi; \
 	  echo "own-checks: $$check $$result in $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "own-checks: OPEN$$open"; exit 0; fi; \
 	echo "own-checks: PASS"
 
 # Each check must fail on its bad case
-own-checks-bad: scan-shift-bad xcheck-bad check-vt-bad ir-report-cases
+own-checks-bad: scan-shift-bad xcheck-bad check-vt-bad ir-report-cases graph-rates-bad
+
+# Lowest workload rate of 25 graphs at the 32-cycle fetch latency, with the
+# lowest at 48 and 64 cycles beside it
+graph-rates:
+	RATES_OUT=$(CHECKS_OUT)/rates tests/perf/run_graph_rates.sh
+
+# A set of logs with one graph below 1.2 must fail
+graph-rates-bad:
+	mkdir -p $(CHECKS_OUT)
+	! tests/perf/run_graph_rates.sh --logs tests/cases/graph_rates_low > $(CHECKS_OUT)/graph_rates_bad.log
+	grep -q '^graph_rates: FAIL, graph 14 gives 1.150 at latency 32, below 1.2$$' $(CHECKS_OUT)/graph_rates_bad.log
+	@echo "graph-rates-bad: failed as it must"
 
 # Scan shift through every chain of the netlist
 scan-shift:

@@ -94,7 +94,8 @@ module frame_probe (
   int     no_prefetch_cycles [4];
   int     free_empty_cycles;
 
-  // backpointer pool, counted over the emitting pass unless named otherwise
+  // Backpointer pool, counted over the emitting pass unless named otherwise.
+  // The sweeper's state comes in as idle, busy, or waiting on a sweep result.
   localparam logic [3:0] SWEEP_IDLE = 4'd0;
   localparam logic [3:0] SWEEP_RESULT = 4'd4;
 
@@ -468,15 +469,17 @@ bind wfst_decoder frame_probe u_frame_probe (
   .no_prefetch({!gen_bank[3].u_bank.pf_valid_q, !gen_bank[2].u_bank.pf_valid_q, !gen_bank[1].u_bank.pf_valid_q, !gen_bank[0].u_bank.pf_valid_q}),
   .free_empty(u_bp_store.free_count == '0),
   .free_count(u_bp_store.free_count),
-  .free_full(free_full),
+  .free_full(u_bp_store.free_full),
   .free_push(free_push),
-  .sweep_state(u_sweeper.state),
+  .sweep_state((u_sweeper.in_flight == '0 && u_sweeper.dec_state == 2'd0) ? 4'd0
+               : ((u_sweeper.visit_state[0] == 3'd3 || u_sweeper.visit_state[1] == 3'd3
+                   || u_sweeper.visit_state[2] == 3'd3 || u_sweeper.visit_state[3] == 3'd3) ? 4'd4 : 4'd1)),
   .sweep_active(u_sweeper.active),
   .sweep_read_valid(sweep_rd_valid),
   .sweep_read_grant(sweep_rd_grant),
   .sweep_op_valid(sweep_op_valid),
   .sweep_op_ready(sweep_op_ready),
-  .sweep_visit_end(u_sweeper.visit_end),
+  .sweep_visit_end(u_sweeper.retire),
   .prefetch_request(pf_req),
   .prefetch_grant(pf_grant),
   .pool_exhausted(pool_exhausted),
