@@ -23,41 +23,8 @@ link_design $design
 read_spef $::env(CAPTURE_SPEF)
 
 # Check that every driver with a load has its wires
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  puts "capture_timing: $corner FAIL, no parasitic annotation report"
-  exit 1
-}
-set loaded 0
-set listing 0
-foreach line [split $annotation \n] {
-  if {[string match "Found *" $line]} {
-    set listing [string match "Found * unannotated drivers*" $line]
-    continue
-  }
-  set driver [string trim $line]
-  if {!$listing || $driver eq ""} {
-    continue
-  }
-  set pins [get_pins -quiet $driver]
-  if {![llength $pins]} {
-    set pins [get_ports -quiet $driver]
-  }
-  if {![llength $pins]} {
-    puts "capture_timing: $corner FAIL, unannotated driver not understood: $driver"
-    exit 1
-  }
-  set net [get_nets -quiet -of_objects $pins]
-  if {[llength $net] && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-                         || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
-    incr loaded
-  }
-}
-if {$loaded} {
-  puts "capture_timing: $corner FAIL, $loaded drivers with loads have no wires"
-  exit 1
-}
-puts "capture_timing: $corner $unannotated drivers without wires, none with a load"
+source flow/views_wires.tcl
+check_wires "capture_timing: $corner"
 
 # Read the capture constraints behind the built trees
 set ::clock_tree_built 1

@@ -88,7 +88,7 @@ $(VIEWS_CHECKS) $(VIEWS_CHECKS)/bad:
 # Each hand-off SDC read alone in the open timer, with the block's own
 # timing at its ports
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_stamp,check_block_$(mode)_$(corner),\
-  $(VIEW)_$(mode).sdc $(VIEW).v $(VIEW)_$(corner).spef flow/views_timing.tcl flow/views_ports.tcl flow/settings.tcl))))
+  $(VIEW)_$(mode).sdc $(VIEW).v $(VIEW)_$(corner).spef flow/views_timing.tcl flow/views_wires.tcl flow/views_ports.tcl flow/settings.tcl))))
 define views_timing
 $(VIEWS_CHECKS)/block_$(1)_$(2).tsv: $(VIEWS_STAMPS)/check_block_$(1)_$(2).sha | $(VIEWS_CHECKS)
 	CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(VIEW)_$(1).sdc CHECK_NAME=block_$(1)_$(2) $(VIEWS_CHECK_ENV) \
@@ -163,7 +163,7 @@ views-check-bad: $(VIEW)_func.sdc $(VIEW)_ss.spef $(VIEW).v $(VIEW).lef | $(VIEW
 CAPTURE_SDC := constraints/capture.sdc
 CAPTURE_INPUTS := $(FLOW_OUT)/6_final.v $(CAPTURE_SDC) \
   $(addprefix constraints/,clocks_shift.sdc derates.sdc drivers.sdc ports_shift.sdc crossings.sdc) \
-  /opt/signoff/sdc.tcl flow/capture_timing.tcl flow/settings.tcl
+  /opt/signoff/sdc.tcl flow/capture_timing.tcl flow/views_wires.tcl flow/settings.tcl
 CAPTURE_RUN = CHECK_OUT=$(VIEWS_CHECKS) CAPTURE_NETLIST=$(FLOW_OUT)/6_final.v $(TIMER_RUN) flow/capture_timing.tcl
 
 capture-timing: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECKS)/capture_$(corner).tsv)
