@@ -9,13 +9,13 @@ block, route to its pins, feed its grid from the bumps and time it with the
 views that this document lists. The ports and their budgets are given in the
 Wadi-WFST interface.
 
-The figures in this document come from run r13 (commit 6ffd397), the
-clean-checkout sign-off of release 1.0, unless a row names another run.
+The figures in this document come from run r16, the clean-checkout sign-off
+of release 1.1, unless a row names another run.
 
 Hand-off views
 ==============
 
-Every view is written from the final layout of run r13. ``make views``
+Every view is written from the final layout of run r16. ``make views``
 writes them into ``views/`` in the flow's output folder (``build/flow/views``,
 or the folder that you give as ``VIEWS_OUT``).
 
@@ -134,15 +134,15 @@ Clocks
      - 1176 ps (850 MHz)
      - Core clock. Its pin is at the southwest corner, on M5 at x 3.036 um
        on the bottom edge, 0.5 um long, where the chip's clock spine must
-       arrive. Insertion to the latest register or macro pin is 303.1 ps at
-       SS and 226.0 ps at FF, with 64.7 ps and 64.9 ps of skew over 24,012
+       arrive. Insertion to the latest register or macro pin is 312.4 ps at
+       SS and 224.0 ps at FF, with 47.1 ps and 44.7 ps of skew over 24,383
        clock pins. The budgets count from the mean arrival at the
-       registers, 253.7 ps at SS and 181.0 ps at FF.
+       registers, 276.4 ps at SS and 192.5 ps at FF.
    * - ``hclk``
      - 2500 ps (400 MHz), asynchronous to ``clk``
-     - Fabric clock of the AHB-Lite slave. Insertion is 73.3 ps at SS and
-       46.9 ps at FF, with 6.0 ps and 5.3 ps of skew over 213 clock pins,
-       and the mean arrival is 65.3 ps and 41.5 ps.
+     - Fabric clock of the AHB-Lite slave. Insertion is 64.1 ps at SS and
+       40.2 ps at FF, with 1.6 ps of skew over 213 clock pins at both, and
+       the mean arrival is 58.1 ps and 36.6 ps.
    * - Shift
      - 10 ns (100 MHz) on ``clk`` and ``hclk``
      - Scan shift. The trees are the same as above.
@@ -307,7 +307,8 @@ capture clocks:
 * Paths between ``clk`` and ``hclk``. Every mode bounds them as asynchronous
   crossings with no hold check. If both clocks capture on the same tester
   edge, hold fails at all 57 endpoints from ``hclk`` to ``clk``, by up to
-  181.2 ps at SS and 151.2 ps at FF, because the ``clk`` tree arrives about
+  181.2 ps at SS and 151.2 ps at FF (one run with both clocks on one edge, on
+  the release 1.0 layout), because the ``clk`` tree arrives about
   190 ps (SS) and 140 ps (FF) later than the ``hclk`` tree. You must
   therefore pulse ``clk`` and ``hclk`` in separate capture cycles, and the
   capture constraints keep the crossing bounds of the other modes.
@@ -324,7 +325,8 @@ because another input of the gate is held is counted apart and does not fail
 the check. ``make capture-timing-bad`` shows the check failing with both
 clocks at 500 ps.
 
-These figures come from the release 1.0 layout:
+These figures come from run r16. On the release 1.0 layout setup was +977.8 ps
+(SS) and hold +8.1 ps (FF).
 
 .. list-table::
    :header-rows: 1
@@ -334,29 +336,29 @@ These figures come from the release 1.0 layout:
      - SS
      - FF
    * - Setup, worst slack
-     - +977.8 ps
-     - +1073.4 ps
+     - +977.5 ps
+     - +1070.4 ps
    * - Hold, worst slack
-     - +20.4 ps
-     - +8.1 ps
+     - +27.9 ps
+     - +8.4 ps
    * - Endpoints timed
-     - 49,756
-     - 49,756
+     - 50,498
+     - 50,498
    * - Unconstrained endpoints
      - 0
      - 0
    * - Gate inputs blocked by the held selects
-     - 17
-     - 17
+     - 9
+     - 9
    * - Timed paths through the ``test_mode`` selects
      - 0
      - 0
    * - Paths into the macros, setup and hold
-     - +9029.7 ps, +60.5 ps
-     - +9394.8 ps, +14.6 ps
+     - +8996.7 ps, +66.1 ps
+     - +9411.9 ps, +15.1 ps
    * - Paths out of the macros, setup and hold
-     - +8977.5 ps, +174.1 ps
-     - +9307.8 ps, +164.9 ps
+     - +8999.6 ps, +157.6 ps
+     - +9320.5 ps, +159.9 ps
 
 The worst setup path is the bound of one core period on the settings crossing
 (``u_settings_cdc.held_data[45]`` to ``dst_data[45]``). The worst hold paths
@@ -433,10 +435,12 @@ scan shift.
   189 ps and 87 ps earlier at SS.
 
 Against the block's own worst paths, with the block's derates applied to the
-model, every group agrees within 2 ps except three, where the model is
-pessimistic: the latest AHB read data is 12.3 ps (SS) and 7.5 ps (FF) later,
-the latest word output 9.5 ps and 6.0 ps later, and the setup arc of the word
-inputs 6.3 ps and 2.4 ps larger. The table is in the record of run r14.
+model, every group agrees within 1 ps except three, where the model is
+pessimistic: the latest AHB read data is 7.5 ps (SS) and 5.8 ps (FF) later,
+the setup arc of the word inputs 4.6 ps and 0.4 ps larger, and the hold arc
+of the arc request inputs 4.8 ps and 1.6 ps larger. The table is
+``views/checks/model_vs_block.rst`` of the build, and run r14 has the one of
+release 1.0.
 
 Constraints and parasitics
 --------------------------
@@ -456,13 +460,13 @@ closest to the mean arrival that the budgets count from (``-reference_pin``):
      - SS, ps (mean)
      - FF, ps (mean)
    * - ``clk``
-     - ``u_stabilizer.tag[797]$_DFFE_PP_/CLK``
-     - 253.8 (253.7)
-     - 180.8 (181.0)
+     - ``gen_bank[1].u_bank.buf_wr_q$_DFFE_PP_/CLK``
+     - 277.0 (276.4)
+     - 190.1 (192.5)
    * - ``hclk``
-     - ``u_status_cdc.dst_data[8]$_DFFE_PP_/CLK``
-     - 65.3 (65.3)
-     - 41.5 (41.5)
+     - ``u_settings_cdc.held_data[43]$_DFFE_PP_/CLK``
+     - 58.2 (58.1)
+     - 36.6 (36.6)
 
 The port drivers name the cell alone, not its library, so that the file
 reads at either corner. The file needs no other script. The reasons for the
@@ -524,10 +528,10 @@ straps.
 Power and IR drop
 =================
 
-These figures are from run r13. Each rests on the SRAM power figures of the
+These figures are from run r16. Each rests on the SRAM power figures of the
 requirements and is an estimate.
 
-The workload's peak power is 74.3 mW.
+The workload's peak power is 73.9 mW.
 
 .. list-table::
    :header-rows: 1
@@ -538,10 +542,10 @@ The workload's peak power is 74.3 mW.
      - VSS
    * - At the workload's power (limit 2.4%)
      - 1.61%
-     - 1.16%
+     - 1.14%
    * - At 1.25 times that power (limit 3%)
      - 2.00%
-     - 1.45%
+     - 1.43%
 
 Pin order
 =========
@@ -579,20 +583,23 @@ Open items
    * - Item
      - State
    * - Hold at FF
-     - The block has +7.7 ps of margin (run r13). Flat timing at a top can
+     - The block has +8.0 ps of margin (run r16). Flat timing at a top can
        read a few ps worse hold than the block alone.
    * - Model residuals
-     - The latest AHB read data, the latest word output and the word inputs'
-       setup are up to 12 ps pessimistic against the block, and the cause
-       was not found.
+     - The latest AHB read data, the word inputs' setup and the arc request
+       inputs' hold are up to 7.5 ps pessimistic against the block, and the
+       cause was not found.
    * - Scan capture
      - Capture runs at 10 ns on both clocks and is timed by its own
-       constraints (``make capture-timing``), with +20.4 ps (SS) and +8.1 ps
-       (FF) of hold margin on the release 1.0 layout. ``clk`` and ``hclk``
+       constraints (``make capture-timing``), with +27.9 ps (SS) and +8.4 ps
+       (FF) of hold margin (run r16). ``clk`` and ``hclk``
        must capture in separate cycles, because the paths from ``hclk`` to
-       ``clk`` miss hold by up to 181.2 ps when both clocks capture on the
-       same edge.
+       ``clk`` missed hold by up to 181.2 ps on the release 1.0 layout when
+       both clocks captured on the same edge.
    * - Sustained rate
-     - The lowest rate of the workload's five graphs is 1.23 arcs per cycle.
-       Two of ten further graphs of the same shape give 1.192 and 1.074
-       (run r12), when the free list of backpointer entries runs dry.
+     - The lowest rate of the workload's five graphs is 1.239 arcs per
+       cycle at the 32-cycle fetch latency and 1.189 at 48 cycles. Of 25
+       graphs of the same shape, 23 reach 1.2 at 32 cycles and the lowest
+       gives 1.145 (run r15), because of short epsilon passes and bank
+       queue credits, not the backpointer pool. Budget the graph-fetch
+       block for 32 cycles.

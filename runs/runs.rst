@@ -162,6 +162,26 @@ reached.
      - -
      - -
      - -
+   * - r15 (rate on 25 graphs)
+     - 11927ed to dfc99b7 (RTL)
+     - simulation, three attempts
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 98,567 after synthesis
+     - -
+   * - r16 (release 1.1)
+     - 1ade56e
+     - clean checkout, whole sign-off and --release
+     - +165.2
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 109,745 placed
+     - 54.3%
 
 Records, one a run:
 
@@ -179,3 +199,5 @@ Records, one a run:
 - r12_split_epsilon.rst
 - r13_release.rst
 - r14_views.rst
+- r15_rate_25_graphs.rst (with r15_pool_before.rst and r15_pool_after.rst)
+- r16_release.rst

@@ -8,77 +8,89 @@ reference counts and a sweeper, and a stabilizer that emits a word as soon as
 every surviving hypothesis agrees on it. It is one flat level,
 `wfst_decoder`, in ASAP7 at 850 MHz with 13 SRAM macros.
 
-![Routed layout of run r13](runs/r13_routed.png)
+![Routed layout of run r16](runs/r16_routed.png)
 
-**Release 1.0 is commit 6ffd397, and it is signed off.** `make signoff` from
-a clean checkout of that commit gave SIGNOFF PASS (29 checks passed) with
-every project check passing, and `signoff run signoff/wfst_decoder.toml
---release` on the same layout gave SIGNOFF PASS (run r13). The figures below
-come from that run. Later commits change only documents and run records.
-Figures that rest on the SRAM power figures of the requirements are
-estimates.
+**Release 1.1 is commit 1ade56e. It passes the sign-off command, but it is
+not signed off in full: the project's own check of the sustained rate on 25
+graphs fails and stands in `signoff/pending`.** `make signoff` from a clean
+checkout of that commit gave SIGNOFF PASS (29 checks passed), every other
+project check passed, and `signoff run signoff/wfst_decoder.toml --release`
+on the same layout gave SIGNOFF PASS (29 checks passed, run r16). The figures
+below come from that run.
+Later commits change only documents and run records. Figures that rest on the
+SRAM power figures of the requirements are estimates. Release 1.0, commit
+6ffd397 (run r13), stays buildable from its own commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, SS with 5% OCV | 1176 ps, slack >= 0 | +151.1 ps (func), +981 ps (shift) | r13 |
-| Hold, SS, TT and FF | slack >= 0 | +7.7 ps (FF), +21.4 ps (SS) | r13 |
-| Port budgets (arc 470 ps, score 590 ps, words 530 ps, AHB 1250 ps) | met | met in both modes at every corner | r13 |
-| Clock insertion / skew, SS | 350 ps / 80 ps | 256 ps mean arrival at the registers (sign-off); 303 ps / 65 ps at the slowest pin (project script) | r13 |
-| SLVT share | at most 35% of cells | 1.0% of 110,076 cells (project script on the final DEF) | r13 |
-| Sustained rate, full-beam frames, lowest of five graphs | 1.2 arcs per cycle (0.6 per lane) | 1.230 (0.615 per lane) | r13, bench `test=workload` |
-| Static IR drop per rail at the workload's power | 2.4% (3% at 1.25 times) | 1.61% VDD, 1.16% VSS at 74.3 mW (estimate) | r13 |
-| Static IR drop at 1.25 times the power | 3% | 2.00% VDD, 1.45% VSS (project script, estimate) | r13 |
-| Power, peak workload | | 74.3 mW (estimate) | r13 |
-| Standard cells | about 97,000 planned, 100,000 limit | 98,461 after synthesis | r13 |
-| Outline at RTL freeze, utilization | 240 x 240 um, 53% | 240 x 240 um die, core (2, 2) to (238, 238); 53.8% placed | r13 |
-| Router markers, DRC, LVS | none | 0, 0, clean | r13 |
-| Coverage, lines / branches | 90% / 90% | 98.9% / 96.9% | r13 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 19 | r13 |
+| Core clock, setup, SS with 5% OCV | 1176 ps, slack >= 0 | +165.2 ps (func), +978 ps (shift) | r16 |
+| Hold, SS, TT and FF | slack >= 0 | +8.0 ps (FF), +27.7 ps (SS) | r16 |
+| Port budgets (arc 470 ps, score 590 ps, words 530 ps, AHB 1250 ps) | met | met in both modes at every corner | r16 |
+| Clock insertion / skew, SS | 350 ps / 80 ps | 279 ps mean arrival at the port registers (sign-off); 312 ps / 47 ps at the slowest pin (project script) | r16 |
+| SLVT share | at most 35% of cells | 1.1% of 109,745 cells (project script on the final DEF) | r16 |
+| Sustained rate, full-beam frames, lowest of the workload's five graphs | 1.2 arcs per cycle (0.6 per lane) | 1.239 (0.620 per lane) | r16, bench `test=workload` |
+| Sustained rate, lowest of 25 graphs of the workload's shape, 32-cycle fetch latency | 1.2 | **1.145 (graph 14), missed**; 23 of 25 graphs at 1.2 or more | r15, r16, `make graph-rates` |
+| Static IR drop per rail at the workload's power | 2.4% (3% at 1.25 times) | 1.61% VDD, 1.14% VSS at 73.9 mW (estimate) | r16 |
+| Static IR drop at 1.25 times the power | 3% | 2.00% VDD, 1.43% VSS (project script, estimate) | r16 |
+| Power, peak workload | | 73.9 mW (estimate) | r16 |
+| Standard cells | about 97,000 planned, 100,000 limit | 98,567 after synthesis (99,676 counted by sign-off, buffers and ties aside) | r16 |
+| Outline at RTL freeze, utilization | 240 x 240 um, 53% | 240 x 240 um die, core (2, 2) to (238, 238); 54.3% placed | r16 |
+| Router markers, DRC, LVS | none | 0, 0, clean | r16 |
+| Scan capture, 10 ns on `clk` and `hclk` | slack >= 0 | setup +977.5 ps (SS), hold +8.4 ps (FF), no unconstrained endpoint | r16, `make capture-timing` |
+| Coverage, lines / branches | 90% / 90% | 98.9% / 96.9% | r16 |
+| Mutants caught, all / control | 85% / 70% | 27 of 30 / 20 of 20 | r16 |
 
 ## Status
 
-The RTL was frozen at commit a6839f2. One change followed, with its reason
-from a failing figure: every epsilon request is split over both lanes (commit
-c473347), because the sustained rate missed 1.2 on four of the workload's
-five graphs. The change was reviewed before its RTL (review rows T1 to T7),
-and run r12 records the cycle counts of each frame before and after it.
+The RTL was frozen at commit a6839f2. Two changes followed, each with its
+reason from a failing figure. Every epsilon request is split over both lanes
+(release 1.0, commit c473347, run r12, review rows T1 to T7). In release 1.1
+the sweeper overlaps up to four visits, each bank holds two prefetched
+backpointer entries, and an epsilon word win commits its source's entry
+(commits fc116f2 and dfc99b7, run r15, review rows U1 to U8 and V1 to V5),
+because the free list of backpointer entries ran dry in word-heavy frames
+and three of 25 graphs of the workload's shape missed 1.2.
 
 Closed:
 - The specification (`doc/spec.rst`), the interface (`doc/interface.rst`),
   the integration notes (`doc/integration.rst`) and the review table
   (`doc/design_review.rst`), with every finding fixed.
 - The full RTL at two lanes with all 13 macros, the reference model, the
-  top-level testbench with twelve runs (the workload on five graphs) and unit
-  benches, all passing.
-- Constraints for the `func` and `shift` modes, synthesis, floorplan, grid,
-  scan (eight chains), clock tree on the planned trunk and risers, routing,
-  the GDS and the hand-off views: LEF abstract, timing models for both modes
-  at SS and FF, SPEF per corner, SDC per mode that times every port when read
-  alone, netlists and pin order (`make views`, checked by `make views-check`,
-  run r14).
-- The whole sign-off and the release run (run r13) and the project's own
-  checks on its layout: scan shift through every chain, the four-state reset
-  simulation, the SLVT share, the clock insertion and skew report and the IR
-  drop at 1.25 times the workload's power.
+  top-level testbench with twelve runs (the workload on five graphs, locked)
+  and unit benches, all passing.
+- Constraints for the `func` and `shift` modes and for scan capture,
+  synthesis, floorplan, grid, scan (eight chains), clock tree on the planned
+  trunk and risers, routing, the GDS and the hand-off views: LEF abstract,
+  timing models for both modes at SS and FF, SPEF per corner, SDC per mode
+  that times every port when read alone, netlists and pin order (`make
+  views`, checked by `make views-check`, which rebuilds by content).
+- The whole sign-off, the release run and the project's own checks on the
+  release 1.1 layout (run r16): scan shift through every chain, the
+  four-state reset simulation, the SLVT share, the clock insertion and skew
+  report, the IR drop at 1.25 times the workload's power and the scan
+  capture timing.
+- The free list no longer runs dry: on 25 graphs it was empty for one cycle
+  in all measured frames, against up to 131 cycles a frame (run r15).
 
 Open and known weaknesses:
-- The sustained rate holds on the workload's five graphs (lowest 1.230), with
-  little margin. The same shape with ten other graphs (workload seeds 6 and
-  11) gives 1.192 on graph 9 and 1.074 on graph 14: the free list of
-  backpointer entries runs dry in word-heavy frames, and the banks hold word
-  candidates at the head of their queues until an entry arrives (run r12).
-  That cause was not worked on. At a graph-fetch latency of 48 cycles the
-  lowest graph gave 1.186 in the review of the split.
-- Hold at FF has +7.7 ps of margin, and the clock skew at SS grew from 48 to
-  65 ps (limit 80). Flat timing at a top can read a few ps worse hold.
-- Three mutants survive: a stabilizer tag write that changes only cycle
-  timing, a sweeper age fault that shows only near pool exhaustion, and a
-  fault in the carry network of a lane's sum that no output appears to use
-  (the sign-off's proof did not decide it).
-- The timing models are up to 12 ps pessimistic on the latest AHB read data,
-  the latest word output and the word inputs' setup, for a reason not found.
-  Scan capture is constrained by no mode. The LEF abstract closes M1 to M9
-  over the whole block.
+- The sustained rate on 25 graphs of the workload's shape is 1.145 at the
+  32-cycle fetch latency (graph 14), below 1.2 (`signoff/pending`, key
+  `graph-rates`). Graphs 14 and 25 miss at every latency. Their epsilon passes
+  are short, so the next frame's score reload is not hidden, their frames
+  carry only 870 to 960 arcs, and bank queue credits hold their emitting
+  passes near 1.4 arcs per cycle. Three attempts were made (run r15). The
+  workload's own five graphs reach 1.2 at 32 cycles only (1.189 at 48).
+- Hold at FF has +8.0 ps of margin. Flat timing at a top can read a few ps
+  worse hold.
+- Three mutants survive on the top-level bench: a stabilizer tag write that
+  changes only cycle timing, a fault in the carry network of a lane's sum
+  that no output appears to use, and the reset of the reference counter's
+  write stage flags, which the unit bench `history_tb` catches.
+- The timing models are up to 7.5 ps pessimistic on a few port groups, for a
+  reason not found (run r16). The LEF abstract closes M1 to M9 over the
+  whole block. Capture needs `clk` and `hclk` pulsed in separate cycles.
+- Streams longer than 16 frames, in which the sweeper revisits used entries,
+  were not measured for rate.
 
 ## Use
 
@@ -100,9 +112,11 @@ design. Other targets:
 | `make bench` | The top-level testbench, all runs |
 | `make views` (in `flow/views.mk`) | Hand-off views: LEF abstract, timing models and SDC per mode, SPEF per corner, netlists, pin order |
 | `make views-check` | Each hand-off SDC read alone, models against the block, pin access of the abstract, supply straps under the bumps |
-| `tests/perf/run_frame_probe.sh` | Cycles of each workload frame by part, per graph |
-| `make own-checks` | The project's own checks on the latest layout |
-| `make signoff` | Every stage from a clean checkout to the GDS and the views, the view checks, the whole sign-off and the own checks |
+| `tests/perf/run_frame_probe.sh` | Cycles of each workload frame by part, per graph, and the backpointer pool by frame |
+| `make graph-rates` | The workload's rate on 25 graphs at fetch latencies of 32, 48 and 64 cycles; fails below 1.2 at 32 |
+| `make capture-timing` (in `flow/views.mk`) | Scan capture timing at SS and FF on the final netlist |
+| `make own-checks` | The project's own checks on the latest layout; a failed check listed in `signoff/pending` is reported as open |
+| `make signoff` | Every stage from a clean checkout to the GDS and the views, the view and capture checks, the whole sign-off and the own checks |
 | `make signoff-function` | The sign-off command's lock, design, bench and mutant checks |
 
 The whole sign-off is `signoff run signoff/wfst_decoder.toml` on a
@@ -119,7 +133,7 @@ place-and-route, simulation and equivalence tools named in
 | `rtl/` | The RTL, one module per file; `sim/` holds the macro models |
 | `model/`, `tb/` | Reference model and top-level testbench |
 | `tests/` | Unit benches, the model self-test, the scan and four-state checks and test cases |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` and `shift` modes, and for scan capture |
 | `flow/` | Layout stages, settings, bump map, hand-off views and checks |
 | `tools/` | Tool include, synthesis script and tool notes |
 | `signoff/` | Sign-off configuration, locked limits, bump feed points and open items |
