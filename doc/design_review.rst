@@ -15,7 +15,10 @@ bank's part was reviewed before its RTL was written. The sweeper's overlap,
 which keeps every freeing rule, was written while that review ran. Rows V1 to
 V5 come from a further review of the fix of row U8 (the epsilon pass's source
 COMMIT) and of the epsilon pass's end, made on the changed specification
-while their RTL was written and before it was committed. Each row gives the case that fails, the fix now in the Wadi-WFST
+while their RTL was written and before it was committed. Rows W1 to W6 come
+from the review of the FRAME_LOAD register of ECO 1, made after release 1.1
+against the requirements and the changed specification and interface, before
+the ECO's patch was written. Each row gives the case that fails, the fix now in the Wadi-WFST
 specification or interface document (or, for an open row, the proposed fix),
 and the bench run (by its plusarg), assertion or flow check that covers it.
 
@@ -447,6 +450,62 @@ and the bench run (by its plusarg), assertion or flow check that covers it.
      - ``history_tb`` (an ALLOCATED entry with count 1 swept at age 2 is
        kept, and an epsilon word win commits its source), which fails on the
        released units
+   * - W1 END after the last score beat
+     - Serious
+     - You write END after frame ``k``'s last beat, which the core takes
+       during frame ``k - 1``'s epsilon pass. One row said that the stream
+       ends at the next frame boundary, so FRAME_LOAD would keep window
+       ``k - 2``, while the End of stream rule runs frame ``k`` and leaves
+       window ``k - 1``.
+     - Fixed. The END row now follows the End of stream rule, and the
+       window of the last frame that sent a request is dropped.
+     - ``+test=end_of_stream`` (FRAME_LOAD after the stream's end)
+   * - W2 A stream that dies
+     - Serious
+     - A frame whose table is empty sends no emitting request, and no later
+       frame sends one. The text said that such a frame's cycles fall into
+       the window before it, and that a stream leaves the window of the
+       frame before the last one, which has no window.
+     - Fixed. The open window never closes, FRAME_LOAD keeps the last window
+       that closed, and after a stream it holds the window of the frame
+       before the last one that sent a request.
+     - ``+test=restart`` (a stream whose table empties, then END)
+   * - W3 Live operation
+     - Serious
+     - With scores arriving in real time a frame lasts about 8.5 million
+       cycles, so the cycle field saturates in every frame. The rate section
+       left the waits for scores and words out of the window, and the
+       workload's score and word behaviour was not stated.
+     - Fixed in the text. The window holds those waits, the cycle field
+       saturates in live operation, and the workload queues scores ahead
+       and takes words at once. The register's definition is kept.
+     - ``+test=workload`` (every frame compared), ``+test=ahb`` (scores held
+       back past 65,535 cycles)
+   * - W4 Frame labels and the window's first cycle
+     - Minor
+     - "After the frame's table swap" could name the next frame's request,
+       the swap cannot be seen at the ports, and one sentence counted the
+       closing cycle twice.
+     - Fixed. The swap that starts the frame is named, the port rule (the
+       first emitting request after the frame's first score beat) is given,
+       and the next window opens with the following cycle.
+     - ``+test=workload`` (the bench finds each window by the port rule)
+   * - W5 A core reset during a status transfer
+     - Minor
+     - A status transfer launched just before ``rst_n`` can still deliver a
+       closed window, so reads may show the new value before they show 0.
+       The text gave no outcome.
+     - Fixed. The transfer either completes with its values or is lost.
+     - ``+test=resets``
+   * - W6 Rules stated more than once
+     - Minor
+     - The window, the last-frame rule, START and the lag were each stated
+       two or three times, and the copies had drifted apart. The lag was
+       given only as about 22 ns a round.
+     - Fixed. The window is stated once in the specification, the register's
+       behaviour at the ports once in the interface, and the lag as a bound
+       of 50 ns.
+     - ``+test=workload`` (reads after the bound)
    * - V1 A source COMMIT ahead of its entry's ALLOC
      - Serious
      - Bank A allocates ``x`` and still holds ALLOC(x) when bank B's word win
@@ -491,6 +550,11 @@ and the bench run (by its plusarg), assertion or flow check that covers it.
      - The rate was measured again with the change (run r15) and did not
        move. No filter was added. The commit queue's reason is corrected.
      - ``make graph-rates``, run r15
+
+The FRAME_LOAD review found sound a START during a stream, the resets alone
+in mid-window, a window that closes during a status transfer, the start
+token's epsilon pass ahead of the first window, and the register's agreement
+with the sustained-rate measurement for every frame but a stream's last.
 
 The second review found sound an allocation during other visits, a parent
 among the visits in flight, a DEC overtaking a SWEEP of its entry, the stable

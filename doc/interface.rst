@@ -399,15 +399,29 @@ and ``ahb_hresp`` is always OKAY.
      - 0
      - [15:0] word records with a word that is not 0, counted as they enter
        the word FIFO, wrapping
+   * - 0x028
+     - FRAME_LOAD
+     - RO
+     - 0
+     - [15:0] arc beats with ``empty`` at 0 accepted on both arc streams,
+       [31:16] core clock cycles, both over the last completed rate window
+       and each saturating at 0xFFFF
 
 Other offsets read 0 and ignore writes, and so do the unused bits of each
-register. Writes to RO registers are ignored. START clears DROPS, LOST_WORDS
-and WORDS.
+register. Writes to RO registers are ignored. START clears DROPS, LOST_WORDS,
+WORDS and FRAME_LOAD.
 
-STATUS (except settings_pending), DROPS, LOST_WORDS and WORDS are copies of
-the core's values as of the last completed status transfer. The core sends
-status continuously, so a copy is at most two handshake rounds late, and a
-round takes about ``2 x (3 x 2.5 + 3 x 1.176) = 22`` ns. settings_pending is a
+FRAME_LOAD holds the beat and cycle counts of the last rate window that
+closed. The window, what the last frame of a stream leaves in the register,
+and when the cycle count saturates are given in the specification's section
+Frame load.
+
+STATUS (except settings_pending), DROPS, LOST_WORDS, WORDS and FRAME_LOAD are
+copies of the core's values as of the last completed status transfer. The core sends
+status continuously, so a copy is at most two handshake rounds late. A round
+takes at most ``2 x (3 x 2.5 + 3 x 1.176) = 22.1`` ns, so a value that the
+core holds from cycle ``t`` on reads back from ``t + 50`` ns on, which leaves
+a few cycles of each clock to spare. settings_pending is a
 flag of the AHB side, set while settings are waiting to be sent or a settings
 transfer is in flight.
 
@@ -480,7 +494,7 @@ Where requests meet
        inserted, and the score stream fills the next frame and then stops.
        Nothing is dropped.
    * - START during a stream
-     - Ignored.
+     - Ignored. FRAME_LOAD and the open rate window are kept.
    * - END with no stream
      - Ignored.
    * - END with a partial frame of scores
@@ -520,6 +534,14 @@ Where requests meet
    * - Scanned tokens of the four banks and epsilon tokens for the request
        port
      - The order is free.
+   * - A rate window that closes while a status transfer is in flight
+     - The transfer in flight carries the FRAME_LOAD value from before the
+       close, and the next transfer carries the new value.
+   * - END in mid-window
+     - END waits for the first frame boundary at which no score beat of the
+       next frame has been accepted, and the stream ends there. The window
+       that the last frame opened is dropped, and FRAME_LOAD keeps the
+       window before it.
    * - A tie for the best cost of a frame
      - ``best_bp`` stays with the token that first reported that cost.
 
@@ -539,14 +561,19 @@ Resets
        reference bytes, which takes 256 cycles after the reset, and its
        settings return to their reset values. The core then asks the AHB
        side to send its settings again. The AHB registers keep their values,
-       and commands in flight are lost.
+       and commands in flight are lost. The core's FRAME_LOAD and its open
+       rate window are cleared. A status transfer in flight either completes
+       with the values that it was sent with or is lost, and reads keep the
+       last copy until the first status transfer after the reset, which
+       carries 0.
    * - ``hresetn``
      - 8 ``hclk`` cycles
      - The AHB registers return to their reset values and are not sent. The
        core keeps its settings and its stream, so BEAM and the other
        settings can read their reset values while the core uses others until
        you write them. Status reads show 0 until the first status transfer
-       after the reset.
+       after the reset. FRAME_LOAD reads 0 until then too, and the core's
+       counts and rate window go on.
 
 Each reset is released through a two-flop synchronizer for both edges. The
 falling edge reaches the flops at the third or fourth rising edge of the

@@ -455,6 +455,50 @@ token tables (current and next) are then cleared by a scan that sends no
 requests, the free list is emptied, the sweeper stops and the stream becomes
 inactive. The final record may still wait in the word FIFO at that point.
 
+Frame load
+----------
+
+The core counts the arc beats and the cycles of each frame's rate window, the
+window over which the sustained rate is measured (see `Frame cost and
+sustained rate`_), and keeps the counts of the last window that closed in the
+FRAME_LOAD register.
+
+A frame's first emitting request is the first emitting request accepted at
+the request port after the table swap that starts the frame. At the ports it
+is the first emitting request accepted after the frame's first score beat,
+because the next frame's beats wait until the emitting pass has drained. A
+window opens with the cycle after the one in which a frame's first emitting
+request is accepted, and it closes with the cycle in which the next frame's
+first emitting request is accepted, so a window from a request in cycle
+``t0`` to the next in cycle ``t1`` holds ``t1 - t0`` cycles. Its beat count
+is the number of arc beats with ``empty`` at 0 accepted on both arc streams
+in those cycles, up to two a cycle, emitting and epsilon alike. A beat
+accepted in the cycle of a first emitting request therefore belongs to the
+window that closes there. Each count stops at 0xFFFF. When a window closes,
+both counts are copied into FRAME_LOAD, and the next window opens with the
+following cycle.
+
+The window holds every wait of the frame, including the wait for the next
+frame's score beats and for the word stream. In live operation, where the
+scores of a 10 ms frame arrive in real time, the cycle count therefore
+saturates in every frame and only the beat count is of use. The two counts
+give the sustained rate only when the scores are queued ahead and the words
+are taken at once, as in the testbench's workload.
+
+A frame sends no emitting request only when its current table is empty, and
+then no later frame of the stream sends one either. The window that is open
+at that point never closes. The last frame of a stream that sends an
+emitting request therefore opens a window that never closes, and after the
+stream FRAME_LOAD holds the window of the frame before it, or 0 when fewer
+than two frames sent a request. The open window is dropped when the stream
+ends.
+
+A START that starts a stream clears FRAME_LOAD. A START that the core
+ignores, during a stream, changes nothing. A core reset clears FRAME_LOAD and
+drops the open window. An AHB reset does not reach the counts. FRAME_LOAD
+reaches the AHB side in the status transfer, as the drop counters do, with
+the lag that the Wadi-WFST interface document gives.
+
 Special cases
 =============
 
@@ -687,7 +731,10 @@ lanes. It is measured by the testbench's workload as the arc beats accepted
 on all arc streams that carry an arc (``empty`` is 0) divided by the cycles, counted over the full-beam frames,
 each from its first emitting request to the first emitting request of the
 next frame. The window therefore holds the whole fixed cost, the cutoff, the
-swap and any wait for the stabilizer. The workload runs five graphs of one
+swap, any wait for the stabilizer and any wait for the next frame's score
+beats or for the word stream. The workload offers every score beat as soon as
+the port can take it and takes every word at once, so its windows hold no
+such wait. The workload runs five graphs of one
 shape, each with its own scores, and its figure is the lowest of the five
 graphs' rates. The workload uses a graph-fetch latency of at least 32
 cycles. At the peak each lane takes one request every two cycles, so a
@@ -1213,3 +1260,106 @@ A, matches the low end of the logic estimate. To hold 2.4% at the high end as
 well, the grid's effective resistance from the bumps to the farthest rail is
 held to ``15.1 mV / 0.187 A = 81`` mOhm per rail, against 97 mOhm at the low
 end.
+ECOs
+====
+
+Release 1.2 is release 1.1 with ECO 1, which adds the FRAME_LOAD register
+(see `Frame load`_). Release 1.1's RTL, testbench and layout scripts stay as
+they are, and ``make`` still builds its routed database. The RTL, unit bench
+and testbench changes are patches in ``eco/``, which ``make`` applies to a
+copy of the sources under ``build/eco/src``. The copy is synthesized with the
+release's script and settings, and its netlist is the ECO's synthesized
+netlist. The ECO itself is a set of layout stages on release 1.1's routed
+database, so synthesis, placement and the clock tree of the block are not run
+again.
+
+ECO 1
+-----
+
+The patch adds 133 registers: the frame load counters (32 result bits, two
+16-bit window counts, the window and arming flags and a register stage for
+the port events) and 32 bits on each side of the status transfer. The new
+field is the status record's top field, so the transfer's existing bits keep
+their indices and names. Synthesis of the patched copy gives 100,351 cells
+against release 1.1's 100,045.
+
+The netlists of release 1.1 and of the patched copy differ in structure almost
+everywhere, because synthesis decomposes the logic afresh. The ECO therefore
+compares the two netlists endpoint by endpoint (register inputs, macro pins
+and output ports) and copies a cone only where its endpoint is new, its
+function differs in 1024 random patterns, or it reads a new register. Cones
+that read other existing registers with the same function in every pattern
+are left as placed (nine register inputs in ``u_bp_store``, ``u_prune`` and
+``u_ref_counter``), and the equivalence proof of the ECO's netlist against the
+patched RTL covers them. The edit list holds 165 endpoints (the 133 new
+registers and the 32 bits of ``ahb_hrdata``), 508 gates and 133 registers to
+copy, 509 new nets and 302 existing nets that the copied cones read.
+
+The stages are run in this order, each from the database of the one before:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Stage
+     - What it does
+   * - ``eco_netlist``
+     - Removes the fill, copies the cones of the edit list with registers
+       matched by name, reconnects the changed endpoints, and sweeps the
+       gates that drive nothing
+   * - ``eco_place``
+     - Places each new cell at the mean of the cells that it shares a net
+       with, then legalizes the new cells with every start cell locked
+   * - ``eco_clock``
+     - Connects each new register to the nearest leaf of its own clock that
+       stays within the tree's slew bound, or to a new leaf buffer beside a
+       full one
+   * - ``eco_scan``
+     - Swaps the new registers to scan flops and stitches them into the
+       nearest chains of their clock, keeping the chains balanced
+   * - ``eco_route``
+     - Destroys the wires of every net whose pins changed and routes them
+       incrementally
+   * - ``eco_repair``
+     - Repairs setup, hold, slew, capacitance and antennas on the paths
+       through the changed nets, and routes what repair changed
+   * - ``eco_fill``
+     - Fills the rows, connects the supplies and writes the final database,
+       from which the GDS is merged
+
+The ECO's own targets bound the frozen check's figures. They were set from
+the edit list above before the ECO's release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - 810
+     - 641 cells of the edit list, at most one clock leaf buffer for every
+       24 new registers (6), and repair buffers up to a quarter of the
+       copied cells (160)
+   * - ``cells_removed``
+     - 200
+     - The old read-data cones of ``ahb_hrdata`` hold 154 gates after
+       synthesis, and at most that many with their repair buffers can be
+       left without a load
+   * - ``cells_moved``
+     - 0
+     - No start cell may move
+   * - ``nets_rerouted``
+     - 1500
+     - 509 new nets, 302 existing nets read by the cones, 32 port nets, about
+       32 clock leaf nets and two scan nets for each new register (266), about
+       1,140 in all, with a quarter of it for repair and the router's
+       detours
+
+The ECO's sign-off configuration, ``signoff/wfst_decoder_eco1.toml``, includes
+the locked limits unchanged and names the patched copy's design and testbench
+and the ECO's synthesized netlist. Its frozen check starts from release 1.1's
+routed layout and keeps the ports, pins, pin order, outline, placement and
+clock tree, and the supply layers V7 to M9. The new registers, the new clock
+leaf buffers and the swept gates are listed as exceptions with their reason.
