@@ -124,7 +124,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--model", required=True, help="netlist copy for the simulator")
-    parser.add_argument("--header", required=True, help="SystemVerilog include with the chain table")
+    parser.add_argument("--header", help="SystemVerilog include with the chain table, left out for the copy alone")
     parser.add_argument("--report", help="the flow's chain report, to compare lengths")
     parser.add_argument("--chains", type=int, default=8)
     args = parser.parse_args()
@@ -132,6 +132,9 @@ def main():
     print(f"scan_chains: reading {args.netlist}")
     instances, assigns = read_netlist(args.netlist, args.model)
     print(f"scan_chains: {len(instances)} instances")
+    if not args.header:
+        print(f"scan_chains: wrote {args.model}")
+        return
 
     loads = collections.defaultdict(list)
     drivers = {}
