@@ -10,20 +10,23 @@ SEED ?= 1
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 SCAN_NETLIST ?= $(FLOW_OUT)/3_4_place_detail.v
+XCHECK_RTL ?= rtl
+XCHECK_NETLIST ?= $(FLOW_OUT)/6_final.v
+GRAPH_RATES ?= tests/perf/run_graph_rates.sh
 VT_INPUT ?= $(FLOW_OUT)/3_4_place_detail.def
 IR_REPORT ?= build/signoff/wfst_decoder/report.json
 
 SIM_ENV = SIM_TB_RUN='$(SIM_TB_RUN)' SIM_TB_SEED='$(SIM_TB_SEED)' SIM_GATE_FLAGS='$(SIM_GATE_FLAGS)' SEED=$(SEED)
 
-.PHONY: own-checks own-checks-bad scan-shift scan-shift-bad xcheck xcheck-bad check-vt check-vt-bad ir-report ir-report-cases \
-  graph-rates graph-rates-bad
+.PHONY: own-checks own-checks-bad scan-shift scan-shift-bad xcheck xcheck-bad xcheck-netlist xcheck-netlist-bad \
+  check-vt check-vt-bad ir-report ir-report-cases graph-rates graph-rates-bad
 
 # Run every check, then fail if any failed. A failed check whose name stands
 # in signoff/pending is reported as open, as the sign-off command reports its
 # own listed items, and does not fail the target.
 own-checks:
 	@failed=""; open=""; \
-	for check in scan-shift xcheck check-vt ir-report graph-rates; do \
+	for check in scan-shift xcheck xcheck-netlist check-vt ir-report graph-rates; do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check; then result=PASS; \
 	  elif grep -q "^$$check[[:space:]]" signoff/pending; then result="OPEN (listed in signoff/pending)"; open="$$open $$check"; \
@@ -35,12 +38,12 @@ own-checks:
 	echo "own-checks: PASS"
 
 # Each check must fail on its bad case
-own-checks-bad: scan-shift-bad xcheck-bad check-vt-bad ir-report-cases graph-rates-bad
+own-checks-bad: scan-shift-bad xcheck-bad xcheck-netlist-bad check-vt-bad ir-report-cases graph-rates-bad
 
 # Lowest workload rate of 25 graphs at the 32-cycle fetch latency, with the
 # lowest at 48 and 64 cycles beside it
 graph-rates:
-	RATES_OUT=$(CHECKS_OUT)/rates tests/perf/run_graph_rates.sh
+	RATES_OUT=$(abspath $(CHECKS_OUT))/rates $(GRAPH_RATES)
 
 # A set of logs with one graph below 1.2 must fail
 graph-rates-bad:
@@ -62,13 +65,26 @@ scan-shift-bad:
 
 # Control outputs known after reset, RTL from X
 xcheck:
-	$(SIM_ENV) XCHECK_OUT=$(CHECKS_OUT)/xcheck tests/xcheck/run_xcheck.sh rtl
+	$(SIM_ENV) XCHECK_OUT=$(CHECKS_OUT)/xcheck tests/xcheck/run_xcheck.sh $(XCHECK_RTL)
 
 # An unreset word FIFO count must leave word_valid unknown
 xcheck-bad:
 	tests/cases/xcheck_unreset.sh $(CHECKS_OUT)/xcheck_bad/rtl
 	! $(SIM_ENV) XCHECK_OUT=$(CHECKS_OUT)/xcheck_bad tests/xcheck/run_xcheck.sh $(CHECKS_OUT)/xcheck_bad/rtl
 	@echo "xcheck-bad: failed as it must"
+
+# Control outputs known after reset, routed netlist from X
+xcheck-netlist:
+	$(SIM_ENV) XCHECK_OUT=$(CHECKS_OUT)/xcheck_netlist tests/xcheck/run_xcheck.sh --netlist $(XCHECK_NETLIST)
+
+# A word FIFO count with rst cut from its next-state logic must leave
+# word_valid unknown
+xcheck-netlist-bad:
+	mkdir -p $(CHECKS_OUT)/xcheck_netlist_bad
+	tests/cases/xcheck_netlist_unreset.py $(XCHECK_NETLIST) $(CHECKS_OUT)/xcheck_netlist_bad/unreset.v
+	! $(SIM_ENV) XCHECK_OUT=$(CHECKS_OUT)/xcheck_netlist_bad tests/xcheck/run_xcheck.sh --netlist $(CHECKS_OUT)/xcheck_netlist_bad/unreset.v
+	grep -q '^xcheck: word_valid unknown in ' $(CHECKS_OUT)/xcheck_netlist_bad/sim.log
+	@echo "xcheck-netlist-bad: failed as it must"
 
 # SLVT share of the standard cells
 check-vt:

@@ -1,0 +1,34 @@
+# ECO settings
+
+# Layout
+# A new cell is seeded at the mean of the cells that share a net with it.
+# Nets with more pins than this (clocks, resets, enables) do not pull.
+set eco_place_fanout 16
+set eco_place_rounds 20
+# A new flop joins the nearest leaf of its own clock within reach, in um.
+# The core tree's BUFx8 leaves carry 41 to 49 sinks, most 45 to 47, so a
+# start leaf takes new flops up to 48 sinks, and only while its estimated
+# slew stays under the tree's bound by the guard (ps), because a leaf added
+# later on the same parent net slows its input a little.
+set eco_clock_leaf_fanout 48
+set eco_clock_reach 5.0
+set eco_clock_slew_guard 1.0
+# Where no start leaf has room, a leaf buffer is added beside the nearest
+# one. It takes half a start leaf's sinks, from a wider reach.
+set eco_clock_new_leaf_fanout 24
+set eco_clock_new_leaf_reach 15.0
+# The scan-enable tree's leaves were cut at scan_enable_fanout loads. Scan
+# enable settles over a whole shift cycle, so a leaf may take a few more.
+set eco_scan_enable_fanout 40
+# Detailed routes after a pin access failure, and rounds of antenna repair
+set eco_route_retries 3
+set eco_antenna_rounds 3
+
+# Netlist
+# The edit list of flow/eco_cones.py lies in this folder under FLOW_OUT,
+# unless ECO_CONES names another. New combinational cells and nets take the
+# prefix, new registers their synthesized names.
+set eco_cones_dir eco_cones
+set eco_prefix eco1_
+set eco_tie_low {TIELOx1_ASAP7_75t_L L}
+set eco_tie_high {TIEHIx1_ASAP7_75t_L H}
