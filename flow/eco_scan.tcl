@@ -84,6 +84,7 @@ foreach inst [$block getInsts] {
 # the same place, and take scan enable from the nearest enable net with room
 set swapped 0
 set busiest_enable 0
+set new_buffers {}
 foreach name $to_swap {
   set inst [$block findInst $name]
   set master_name [[$inst getMaster] getName]
@@ -112,16 +113,51 @@ foreach name $to_swap {
     }
   }
   set best ""
+  set nearest ""
   foreach pin $enable_pins {
     lassign $pin pin_x pin_y net
     set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-    if {[dict get $enable_loads $net] < $eco_scan_enable_fanout && ($best eq "" || $distance < $best_distance)} {
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+    if {[dict get $enable_loads $net] < $scan_enable_fanout && ($best eq "" || $distance < $best_distance)} {
       set best $net
       set best_distance $distance
     }
   }
-  if {$best eq ""} {
-    error "eco_scan: no scan-enable net has room for $name"
+  if {$nearest eq ""} {
+    error "eco_scan: no scan-enable net to take $name"
+  }
+
+  # Where no enable leaf within reach has room, add a leaf buffer on the
+  # parent net of the nearest one, beside the new flop
+  if {$best eq "" || $best_distance > [ord::microns_to_dbu $eco_scan_enable_reach]} {
+    set leaf_driver ""
+    foreach iterm [[$block findNet $nearest] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf_driver [$iterm getInst]
+      }
+    }
+    if {$leaf_driver eq ""} {
+      error "eco_scan: the scan-enable net $nearest has no driving cell"
+    }
+    set parent [[$leaf_driver findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] "eco1_scan_enable_buf_[llength $new_buffers]"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block "eco1_scan_enable_[llength $new_buffers]"]
+    $leaf setSigType SIGNAL
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $leaf
+    lappend new_buffers $buffer
+    set is_new([$buffer getName]) 1
+    note_net $parent
+    note_net $leaf
+    set best [$leaf getName]
+    dict set enable_loads $best 0
+    lappend enable_pins [list $x $y $best]
+    puts "eco_scan: added [$buffer getName] on [$parent getName] beside [$leaf_driver getName] for $name"
   }
   [$scan_inst findITerm SE] connect [$block findNet $best]
   dict incr enable_loads $best
@@ -155,7 +191,8 @@ if {$moved} {
 }
 
 # Cap each chain of a domain at the longest share once the new flops of
-# that domain are spread evenly over its chains
+# that domain are spread evenly over its chains, plus a small share of the
+# chain, so that a new flop joins a chain near it rather than a far one
 set caps [dict create]
 foreach clock {clk hclk} {
   set total 0
@@ -172,7 +209,8 @@ foreach clock {clk hclk} {
     }
   }
   if {$count} {
-    dict set caps $clock [expr {($total + $count - 1) / $count}]
+    set even [expr {($total + $count - 1) / $count}]
+    dict set caps $clock [expr {$even + int(ceil($even * $eco_scan_balance))}]
     puts "eco_scan: $clock: $count chains, cap [dict get $caps $clock] flops"
   }
 }
@@ -241,6 +279,7 @@ puts [format "eco_scan: longest hop from a new flop to the flop after it %.2f um
 
 save_stage eco_4_scan
 set additions [open $out/eco_changes_scan.tcl w]
+puts $additions [list lappend eco_new_insts {*}[lmap buffer $new_buffers {$buffer getName}]]
 puts $additions [list lappend eco_changed_nets {*}$changed_nets]
 close $additions
 puts "eco_scan: stitched $swapped flops into [llength [dict keys $chains]] chains, lengths $lengths_before -> $lengths_after, [expr {[clock seconds] - $started}] s"

@@ -17,9 +17,13 @@ set eco_clock_slew_guard 1.0
 # one. It takes half a start leaf's sinks, from a wider reach.
 set eco_clock_new_leaf_fanout 24
 set eco_clock_new_leaf_reach 15.0
-# The scan-enable tree's leaves were cut at scan_enable_fanout loads. Scan
-# enable settles over a whole shift cycle, so a leaf may take a few more.
-set eco_scan_enable_fanout 40
+# A new scan flop takes scan enable from a leaf of the tree within this
+# reach in um that has room under the tree's own fanout, or else from a new
+# leaf buffer beside it. A chain may grow past an even share of the new
+# flops by this share of its length, which keeps the new flops on chains
+# near them and the longest chain within 1% of even.
+set eco_scan_enable_reach 15.0
+set eco_scan_balance 0.01
 # Detailed routes after a pin access failure, and rounds of antenna repair
 set eco_route_retries 3
 set eco_antenna_rounds 3
