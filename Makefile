@@ -53,13 +53,16 @@ check-tools:
 
 # Release 1.1: every stage to the GDS and the hand-off views, the whole
 # sign-off, then the project's own checks on the final layout. Release 1.2:
-# the same for ECO 1 on release 1.1's routed database. Each sign-off verdict
-# is kept, so the own checks run even when it fails, and the target fails if
-# any check does.
+# ECO 1 on release 1.1's routed database, its views and their checks, which
+# run beside release 1.1's sign-off, then the ECO's release sign-off and the
+# own checks on its layout. Each sign-off verdict is kept, so the own checks
+# run even when it fails, and the target fails if any check does.
 .PHONY: signoff signoff-release11
-signoff: signoff-release11
+signoff:
+	mkdir -p build/signoff
+	$(MAKE) -j2 -k signoff-release11 eco-prepare; echo $$? > build/signoff/release11.rc
 	$(MAKE) eco-signoff
-	@test "$$(cat build/signoff/verdict.rc)" = 0
+	@test "$$(cat build/signoff/release11.rc)" = 0 && test "$$(cat build/signoff/verdict.rc)" = 0
 
 signoff-release11: final views views-check capture-timing
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/wfst_decoder; echo $$? > build/signoff/verdict.rc

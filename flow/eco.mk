@@ -20,7 +20,7 @@ ifndef ECO_INNER
 
 PNR_ECO_STAGE = FLOW_OUT=$(ECO_OUT) ECO_START=$(ECO_START) ECO_CONES=$(ECO_OUT)/cones THREADS=$(THREADS) $(PNR_RUN)
 
-.PHONY: eco-src eco-synth eco-final eco-unit eco-bench eco-function eco-ci eco-views eco-views-compare eco-checks eco-signoff
+.PHONY: eco-src eco-synth eco-final eco-unit eco-bench eco-function eco-ci eco-views eco-views-compare eco-checks eco-prepare eco-signoff
 
 eco-src: $(ECO_SRC)/design.json
 eco-synth: $(ECO_NETLIST)
@@ -146,7 +146,7 @@ eco-views: $(ECO_OUT)/6_final.odb
 	$(ECO_SUBMAKE) views views-check capture-timing
 
 # The LEF abstract and the pin order must come out as release 1.1's
-eco-views-compare: eco-views
+eco-views-compare: views eco-views
 	cmp $(FLOW_OUT)/views/wfst_decoder.lef $(ECO_OUT)/views/wfst_decoder.lef
 	cmp $(FLOW_OUT)/views/wfst_decoder_pins.csv $(ECO_OUT)/views/wfst_decoder_pins.csv
 	@echo "eco-views-compare: the LEF abstract and the pin order are release 1.1's"
@@ -157,9 +157,12 @@ eco-checks:
 	  XCHECK_RTL=$(ECO_SRC)/rtl XCHECK_NETLIST=$(ECO_OUT)/6_final.v VT_INPUT=$(ECO_OUT)/6_final.def \
 	  IR_REPORT=$(ECO_SIGNOFF_OUT)/report.json GRAPH_RATES=$(ECO_SRC)/tests/perf/run_graph_rates.sh
 
-# The whole sign-off of the ECO's configuration
-eco-signoff: eco-final eco-views-compare
-	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT); echo $$? > build/signoff/eco1_verdict.rc
+# The whole sign-off of the ECO's configuration, at the release bars unless
+# ECO_SIGNOFF_FLAGS says otherwise, since release 1.2 is this layout
+ECO_SIGNOFF_FLAGS ?= --release
+eco-prepare: eco-final eco-views-compare
+eco-signoff: eco-prepare
+	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT); echo $$? > build/signoff/eco1_verdict.rc
 	$(MAKE) --no-print-directory eco-checks
 	@test "$$(cat build/signoff/eco1_verdict.rc)" = 0
 
