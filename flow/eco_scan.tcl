@@ -68,6 +68,7 @@ foreach inst [$block getInsts] {
 # Find the scan-enable nets of the start flops, with their places
 set enable_pins {}
 set enable_loads [dict create]
+set enable_drivers [dict create]
 foreach inst [$block getInsts] {
   if {[info exists is_new([$inst getName])] || ![string match SDFH* [[$inst getMaster] getName]]} {
     continue
@@ -77,6 +78,13 @@ foreach inst [$block getInsts] {
   lappend enable_pins [list $x $y [$net getName]]
   if {![dict exists $enable_loads [$net getName]]} {
     dict set enable_loads [$net getName] [expr {[llength [$net getITerms]] - 1}]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 1
+      }
+    }
+    dict set enable_drivers [$net getName] $buffered
   }
 }
 
@@ -117,7 +125,7 @@ foreach name $to_swap {
   foreach pin $enable_pins {
     lassign $pin pin_x pin_y net
     set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
+    if {[dict get $enable_drivers $net] && ($nearest eq "" || $distance < $nearest_distance)} {
       set nearest $net
       set nearest_distance $distance
     }
@@ -127,11 +135,13 @@ foreach name $to_swap {
     }
   }
   if {$nearest eq ""} {
-    error "eco_scan: no scan-enable net to take $name"
+    error "eco_scan: no scan-enable leaf behind a buffer to take $name"
   }
 
   # Where no enable leaf within reach has room, add a leaf buffer on the
-  # parent net of the nearest one, beside the new flop
+  # parent net of the nearest leaf that a buffer drives. Repair left
+  # inverter pairs in the enable tree, and the input of an inverter has the
+  # wrong polarity.
   if {$best eq "" || $best_distance > [ord::microns_to_dbu $eco_scan_enable_reach]} {
     set leaf_driver ""
     foreach iterm [[$block findNet $nearest] getITerms] {
@@ -156,6 +166,7 @@ foreach name $to_swap {
     note_net $leaf
     set best [$leaf getName]
     dict set enable_loads $best 0
+    dict set enable_drivers $best 1
     lappend enable_pins [list $x $y $best]
     puts "eco_scan: added [$buffer getName] on [$parent getName] beside [$leaf_driver getName] for $name"
   }
