@@ -201,3 +201,4 @@ Records, one a run:
 - r14_views.rst
 - r15_rate_25_graphs.rst (with r15_pool_before.rst and r15_pool_after.rst)
 - r16_release.rst
+- r17_eco_development.rst

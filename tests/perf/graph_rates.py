@@ -14,6 +14,10 @@ RATE = re.compile(r"workload graph (\d+): (\d+) full-beam frames, (\d+) arc beat
 WORST = re.compile(r"workload graph (\d+): worst full-beam frame (\d+), (\d+) arc beats and (\d+) empty beats "
                    r"in (\d+) cycles, (\d+\.\d+) arcs per cycle")
 LATENCY = re.compile(r"PROBE fetch latency (\d+) cycles")
+# Lines of the register check that ECO 1's testbench adds. A mismatch there
+# is a BENCH FAIL line, which fails the run.
+FRAME_LOAD = re.compile(r"workload graph \d+: FRAME_LOAD (?:[0-9a-f]{8} after the stream, \d+ windows closed"
+                        r"|matched the port count after each of the \d+ windows)")
 
 
 def read_log(path, latency, seed, errors):
@@ -53,6 +57,8 @@ def read_log(path, latency, seed, errors):
             if graph in worst:
                 errors.append(f"{path}:{number}: second worst-frame line for graph {graph}")
             worst[graph] = (int(found.group(2)), float(found.group(6)))
+            continue
+        if FRAME_LOAD.fullmatch(line):
             continue
         errors.append(f"{path}:{number}: unparsed line: {line}")
 
