@@ -109,6 +109,7 @@ $(eval $(call eco_stage,eco_route,eco_5_route))
 $(eval $(call eco_stage,eco_repair,eco_6_repair))
 $(eval $(call eco_stage,eco_fill,eco_final))
 $(ECO_OUT)/eco_final.v: $(ECO_OUT)/eco_final.odb
+$(ECO_OUT)/eco_changes.tcl: $(ECO_OUT)/eco_1_netlist.odb
 
 # The ECO's final database also goes by the flow's final names, so that the
 # rules for the GDS, the clock report, the views and the checks serve it

@@ -79,13 +79,14 @@ $(eval $(call pnr_stage,grid,2_3_grid))
 $(eval $(call pnr_stage,scan_swap,2_4_scan))
 $(eval $(call pnr_stage,place_global,3_1_place_global))
 $(eval $(call pnr_stage,scan_stitch,3_2_scan_stitch))
-$(FLOW_OUT)/3_2_scan_stitch.v: $(FLOW_OUT)/3_2_scan_stitch.odb
+$(FLOW_OUT)/3_2_scan_stitch.v $(FLOW_OUT)/scan_chains.txt: $(FLOW_OUT)/3_2_scan_stitch.odb
 $(eval $(call pnr_stage,repair,3_3_repair))
 $(eval $(call pnr_stage,place_detail,3_4_place_detail))
 $(eval $(call pnr_stage,cts,4_1_cts))
 $(eval $(call pnr_stage,route_global,5_1_global_route))
 $(eval $(call pnr_stage,route_detail,5_2_detailed_route))
 $(eval $(call pnr_stage,fill,6_final))
+$(FLOW_OUT)/6_final.v: $(FLOW_OUT)/6_final.odb
 
 # Picture of the placed layout
 $(FLOW_OUT)/3_4_place_detail.png: $(STAMPS)/image.sha
