@@ -10,7 +10,60 @@ views that this document lists. The ports and their budgets are given in the
 Wadi-WFST interface.
 
 The figures in this document come from run r16, the clean-checkout sign-off
-of release 1.1, unless a row names another run.
+of release 1.1, unless a row names another run. Release 1.2 is release 1.1
+with ECO 1, and the section below gives what it changes for the top level,
+with figures from run r18.
+
+Release 1.2
+===========
+
+ECO 1 adds the read-only register FRAME_LOAD at AHB offset 0x028 (see the
+Wadi-WFST interface). It was made on release 1.1's routed database, so the
+block's outline, ports, pins, pin order and supply grid are release 1.1's,
+and every start cell and clock tree cell stands where it stood. The LEF
+abstract and the pin order written from the ECO's layout are byte for byte
+release 1.1's (``make eco-views-compare``), so the top's floorplan, pin
+access and grid need no change. Take the other views from the ECO's folder,
+``build/eco/flow/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - Release 1.1 (r16)
+     - Release 1.2 (r18)
+     - What to do
+   * - Timing models and SDC
+     - written from r16
+     - written from r18
+     - Load the new models. The read data of ``ahb_hrdata`` passes a new
+       read multiplexer.
+   * - Mean clock arrival at the port registers, SS
+     - 278.5 ps (``clk``), 57.5 ps (``hclk``)
+     - 279.0 ps, 61.6 ps
+     - Nothing, unless your tree balances ``hclk`` to the block's latency
+   * - Setup and hold slack inside the block
+     - +165.2 ps, +8.0 ps (FF)
+     - +165.2 ps, +7.3 ps (FF)
+     - Keep the hold margin of release 1.1's notes
+   * - Scan chains (seven on ``clk``, one on ``hclk``)
+     - 3480 to 3481 flops, 207
+     - 3480 to 3521 flops, 239
+     - Regenerate the patterns; the longest chain sets 3521 shift cycles
+   * - Peak workload power, IR drop at that power (estimates)
+     - 73.9 mW, 1.61%
+     - 74.1 mW, 1.61%
+     - Nothing
+   * - Placed cells, utilization
+     - 109,745, 54.3%
+     - 110,366, 54.5%
+     - Nothing
+
+The ECO adds 715 cells, removes 94, and moves none. The register FRAME_LOAD
+adds no port and no crossing of its own: it travels in the existing status
+transfer, whose held data grows from 80 to 112 bits.
+
 
 Hand-off views
 ==============

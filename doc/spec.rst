@@ -1363,3 +1363,11 @@ and the ECO's synthesized netlist. Its frozen check starts from release 1.1's
 routed layout and keeps the ports, pins, pin order, outline, placement and
 clock tree, and the supply layers V7 to M9. The new registers, the new clock
 leaf buffers and the swept gates are listed as exceptions with their reason.
+The check does not keep the netlist or the logic, which the ECO changes by
+design. Sign-off's equivalence check proves the ECO's netlist against the
+patched copy's synthesized netlist, and its RTL check against the patched
+RTL. The project's own checks run on the ECO's netlist and layout as on
+release 1.1's: the scan shift through every chain, the four-state reset
+simulation on the RTL and on the netlist, the SLVT share, the clock report,
+the IR drop at 1.25 times the workload's power, the scan capture timing and
+the 25-graph rate of the patched copy.

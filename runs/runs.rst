@@ -182,6 +182,26 @@ reached.
      - 0 router markers, 0 DRC
      - 109,745 placed
      - 54.3%
+   * - r17 (ECO 1 development)
+     - c688bc9
+     - ECO stages on r16's layout, whole sign-off
+     - +165.2
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 110,366 placed
+     - 54.5%
+   * - r18 (release 1.2)
+     - b58866d, fe0bcd2
+     - clean checkout, release 1.1 and ECO 1, ECO's sign-off at the release bars
+     - +165.2
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 110,366 placed
+     - 54.5%
 
 Records, one a run:
 
@@ -202,3 +222,4 @@ Records, one a run:
 - r15_rate_25_graphs.rst (with r15_pool_before.rst and r15_pool_after.rst)
 - r16_release.rst
 - r17_eco_development.rst
+- r18_release.rst
