@@ -15,7 +15,7 @@ CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 .PHONY: ci lint unit model-test bench signoff-function check-tools
 
 # Everything that runs on every landing
-ci: lint unit model-test signoff-function ci-place equiv early eco-ci
+ci: lint unit model-test signoff-function ci-place equiv early
 
 # Lint the RTL with the macro and cell models
 lint:
@@ -51,20 +51,14 @@ check-tools:
 	done
 	@echo "check-tools: every tool found"
 
-# Release 1.1: every stage to the GDS and the hand-off views, the whole
-# sign-off, then the project's own checks on the final layout. Release 1.2:
-# ECO 1 on release 1.1's routed database, its views and their checks, which
-# run beside release 1.1's sign-off, then the ECO's release sign-off and the
-# own checks on its layout. Each sign-off verdict is kept, so the own checks
-# run even when it fails, and the target fails if any check does.
-.PHONY: signoff signoff-release11
-signoff:
+# Every stage to the GDS and the hand-off views, the whole sign-off, then the
+# project's own checks on the final layout. The sign-off verdict is kept, so
+# the own checks run even when it fails, and the target fails if any check
+# does.
+.PHONY: signoff
+signoff: final views views-check capture-timing
 	mkdir -p build/signoff
-	$(MAKE) -j2 -k signoff-release11 eco-prepare; echo $$? > build/signoff/release11.rc
-	$(MAKE) eco-signoff
-	@test "$$(cat build/signoff/release11.rc)" = 0 && test "$$(cat build/signoff/verdict.rc)" = 0
-
-signoff-release11: final views views-check capture-timing
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/wfst_decoder; echo $$? > build/signoff/verdict.rc
 	$(MAKE) own-checks clock-report SCAN_NETLIST=$(FLOW_OUT)/6_final.v VT_INPUT=$(FLOW_OUT)/6_final.def \
 	  IR_REPORT=build/signoff/wfst_decoder/report.json
+	@test "$$(cat build/signoff/verdict.rc)" = 0

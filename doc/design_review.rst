@@ -18,7 +18,8 @@ COMMIT) and of the epsilon pass's end, made on the changed specification
 while their RTL was written and before it was committed. Rows W1 to W6 come
 from the review of the FRAME_LOAD register of ECO 1, made after release 1.1
 against the requirements and the changed specification and interface, before
-the ECO's patch was written. Each row gives the case that fails, the fix now in the Wadi-WFST
+the ECO's patch was written. From release 1.3 the register is part of the
+sources, and the covering runs of rows W1 to W6 run on them. Each row gives the case that fails, the fix now in the Wadi-WFST
 specification or interface document (or, for an open row, the proposed fix),
 and the bench run (by its plusarg), assertion or flow check that covers it.
 

@@ -12,7 +12,9 @@ Wadi-WFST interface.
 The figures in this document come from run r16, the clean-checkout sign-off
 of release 1.1, unless a row names another run. Release 1.2 is release 1.1
 with ECO 1, and the section below gives what it changes for the top level,
-with figures from run r18.
+with figures from run r18. Release 1.2's views are built by ``make signoff``
+at its own commit, fe0bcd2. In later commits FRAME_LOAD is part of the RTL,
+and ``make`` builds the block from it afresh instead of applying the ECO.
 
 Release 1.2
 ===========
@@ -23,8 +25,8 @@ block's outline, ports, pins, pin order and supply grid are release 1.1's,
 and every start cell and clock tree cell stands where it stood. The LEF
 abstract and the pin order written from the ECO's layout are byte for byte
 release 1.1's (``make eco-views-compare``), so the top's floorplan, pin
-access and grid need no change. Take the other views from the ECO's folder,
-``build/eco/flow/views``.
+access and grid need no change. At release 1.2's commit the other views are
+written into the ECO's folder, ``build/eco/flow/views``.
 
 .. list-table::
    :header-rows: 1

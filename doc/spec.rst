@@ -1263,15 +1263,21 @@ end.
 ECOs
 ====
 
-Release 1.2 is release 1.1 with ECO 1, which adds the FRAME_LOAD register
-(see `Frame load`_). Release 1.1's RTL, testbench and layout scripts stay as
-they are, and ``make`` still builds its routed database. The RTL, unit bench
-and testbench changes are patches in ``eco/``, which ``make`` applies to a
-copy of the sources under ``build/eco/src``. The copy is synthesized with the
-release's script and settings, and its netlist is the ECO's synthesized
-netlist. The ECO itself is a set of layout stages on release 1.1's routed
-database, so synthesis, placement and the clock tree of the block are not run
-again.
+An ECO changes a routed database by scripted stages (``flow/eco_*.tcl``,
+rules in ``flow/eco.mk``), so that synthesis, placement and the clock tree of
+the block are not run again. Its RTL, unit bench and testbench changes are
+patches in ``eco/``, which ``make`` applies to a copy of the sources under
+``build/eco/src``. The copy is synthesized with the release's script and
+settings, and its netlist is the ECO's synthesized netlist. The start
+database, the patches and the ECO's sign-off configuration are named at the
+top of ``flow/eco.mk``.
+
+Release 1.2 was release 1.1 with ECO 1, which added the FRAME_LOAD register
+(see `Frame load`_). From release 1.3 on, that change is part of the RTL and
+the testbench, and the ECO's patches and sign-off configuration are no longer
+in the sources. They stay in the history at the commit of release 1.2. The
+section below is the record of ECO 1 as it was built and signed off in run
+r18.
 
 ECO 1
 -----
@@ -1357,17 +1363,14 @@ the edit list above before the ECO's release run.
        1,140 in all, with a quarter of it for repair and the router's
        detours
 
-The ECO's sign-off configuration, ``signoff/wfst_decoder_eco1.toml``, includes
-the locked limits unchanged and names the patched copy's design and testbench
-and the ECO's synthesized netlist. Its frozen check starts from release 1.1's
-routed layout and keeps the ports, pins, pin order, outline, placement and
-clock tree, and the supply layers V7 to M9. The new registers, the new clock
-leaf buffers and the swept gates are listed as exceptions with their reason.
-The check does not keep the netlist or the logic, which the ECO changes by
-design. Sign-off's equivalence check proves the ECO's netlist against the
-patched copy's synthesized netlist, and its RTL check against the patched
-RTL. The project's own checks run on the ECO's netlist and layout as on
-release 1.1's: the scan shift through every chain, the four-state reset
-simulation on the RTL and on the netlist, the SLVT share, the clock report,
-the IR drop at 1.25 times the workload's power, the scan capture timing and
-the 25-graph rate of the patched copy.
+The ECO's sign-off configuration (``signoff/wfst_decoder_eco1.toml`` at
+release 1.2) included the locked limits unchanged and named the patched
+copy's design and testbench and the ECO's synthesized netlist. Its frozen
+check started from release 1.1's routed layout and kept the ports, pins, pin
+order, outline, placement and clock tree, and the supply layers V7 to M9. The
+new registers, the new clock leaf buffers and the swept gates were listed as
+exceptions with their reason. The check did not keep the netlist or the
+logic, which the ECO changed by design. Sign-off's equivalence check proved
+the ECO's netlist against the patched copy's synthesized netlist, and its RTL
+check against the patched RTL. The project's own checks ran on the ECO's
+netlist and layout as on release 1.1's.

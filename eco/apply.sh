@@ -2,7 +2,9 @@
 # Patched copy of the frozen sources
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=${1:?usage: eco/apply.sh OUT, with OUT relative to the project root}
+out=${1:?usage: eco/apply.sh OUT [PATCH...], with OUT relative to the project root}
+shift
+[ $# -gt 0 ] || set -- eco/*.patch
 cd "$root"
 
 # Copy the sources that the patches may change
@@ -11,9 +13,9 @@ mkdir -p "$out"
 cp -r rtl sim model tb tests design.json "$out/"
 echo "eco: copied the frozen sources to $out"
 
-# Apply the patches in name order
-for patch in eco/*.patch; do
-  [ -f "$patch" ] || { echo "eco: FAIL no patch in eco/"; exit 1; }
+# Apply the patches in the order given
+for patch in "$@"; do
+  [ -f "$patch" ] || { echo "eco: FAIL patch $patch not found"; exit 1; }
   patch -p1 -s -N --no-backup-if-mismatch -d "$out" < "$patch" || { echo "eco: FAIL $patch does not apply"; exit 1; }
   echo "eco: applied $patch"
 done

@@ -1,4 +1,12 @@
-# ECO 1 on the routed database of release 1.1
+# ECO stages on a routed database
+
+# The stages were last run in run r18, for ECO 1 on release 1.1's database.
+# An ECO names its start database, its patches in eco/ and its sign-off
+# configuration here, and make applies the patches to a copy of the sources.
+ECO_START ?= $(FLOW_OUT)/6_final.odb
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_CONFIG ?= signoff/wfst_decoder_eco.toml
+ECO_NAME ?= eco
 
 ECO_ROOT := build/eco
 ECO_SRC := $(ECO_ROOT)/src
@@ -7,12 +15,9 @@ ECO_SYNTH_OUT := $(ECO_ROOT)/synth
 ECO_NETLIST := $(ECO_SYNTH_OUT)/wfst_decoder.v
 ECO_STAMPS := $(ECO_OUT)/stamps
 ECO_LOGS := $(ECO_OUT)/logs
-ECO_CONFIG := signoff/wfst_decoder_eco1.toml
-ECO_SIGNOFF_OUT := build/signoff/wfst_decoder_eco1
-ECO_CHECKS_OUT := build/checks/eco1
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SIGNOFF_OUT := build/signoff/wfst_decoder_$(ECO_NAME)
+ECO_CHECKS_OUT := build/checks/$(ECO_NAME)
 ECO_FROZEN_SOURCES := $(sort $(shell find rtl sim model tb tests -type f)) design.json
-ECO_START := $(FLOW_OUT)/6_final.odb
 
 # The ECO's rules are left out of the inner calls that run the release's
 # rules on the ECO's folder, where they would name the same files
@@ -40,7 +45,7 @@ $(eval $(call eco_stamp,eco_src,eco/apply.sh $(ECO_PATCHES) $(ECO_FROZEN_SOURCES
 
 # Patched copy of the frozen sources
 $(ECO_SRC)/design.json: $(ECO_STAMPS)/eco_src.sha | $(ECO_LOGS)
-	eco/apply.sh $(ECO_SRC) > $(ECO_LOGS)/apply.log 2>&1 || (cat $(ECO_LOGS)/apply.log; exit 1)
+	eco/apply.sh $(ECO_SRC) $(ECO_PATCHES) > $(ECO_LOGS)/apply.log 2>&1 || (cat $(ECO_LOGS)/apply.log; exit 1)
 	@grep -E "^eco:" $(ECO_LOGS)/apply.log
 
 # Resynthesis of the patched RTL with the release's script and settings. The
@@ -66,9 +71,9 @@ eco-bench: $(ECO_SRC)/design.json
 # Sign-off's function group on the patched copy: lock, design, bench and
 # mutants, as for the release
 eco-function: $(ECO_SRC)/design.json
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants --out build/signoff/eco1_function
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants --out build/signoff/$(ECO_NAME)_function
 
-# CI: the patch applies, and the patched copy passes its unit benches and
+# The patches apply, and the patched copy passes its unit benches and
 # sign-off's function group
 eco-ci: eco-unit eco-function
 
@@ -146,11 +151,11 @@ $(ECO_STAMPS)/clock_6_final.done: $(ECO_OUT)/6_final.odb FORCE
 eco-views: $(ECO_OUT)/6_final.odb
 	$(ECO_SUBMAKE) views views-check capture-timing
 
-# The LEF abstract and the pin order must come out as release 1.1's
+# The LEF abstract and the pin order must come out as the start layout's
 eco-views-compare: views eco-views
 	cmp $(FLOW_OUT)/views/wfst_decoder.lef $(ECO_OUT)/views/wfst_decoder.lef
 	cmp $(FLOW_OUT)/views/wfst_decoder_pins.csv $(ECO_OUT)/views/wfst_decoder_pins.csv
-	@echo "eco-views-compare: the LEF abstract and the pin order are release 1.1's"
+	@echo "eco-views-compare: the LEF abstract and the pin order are the start layout's"
 
 # The project's own checks on the ECO's netlist and layout
 eco-checks:
@@ -159,12 +164,12 @@ eco-checks:
 	  IR_REPORT=$(ECO_SIGNOFF_OUT)/report.json GRAPH_RATES=$(ECO_SRC)/tests/perf/run_graph_rates.sh
 
 # The whole sign-off of the ECO's configuration, at the release bars unless
-# ECO_SIGNOFF_FLAGS says otherwise, since release 1.2 is this layout
+# ECO_SIGNOFF_FLAGS says otherwise
 ECO_SIGNOFF_FLAGS ?= --release
 eco-prepare: eco-final eco-views-compare
 eco-signoff: eco-prepare
-	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT); echo $$? > build/signoff/eco1_verdict.rc
+	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT); echo $$? > build/signoff/$(ECO_NAME)_verdict.rc
 	$(MAKE) --no-print-directory eco-checks
-	@test "$$(cat build/signoff/eco1_verdict.rc)" = 0
+	@test "$$(cat build/signoff/$(ECO_NAME)_verdict.rc)" = 0
 
 endif

@@ -153,10 +153,10 @@ foreach name $to_swap {
       error "eco_scan: the scan-enable net $nearest has no driving cell"
     }
     set parent [[$leaf_driver findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] "eco1_scan_enable_buf_[llength $new_buffers]"]
+    set buffer [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] "${eco_prefix}scan_enable_buf_[llength $new_buffers]"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set leaf [odb::dbNet_create $block "eco1_scan_enable_[llength $new_buffers]"]
+    set leaf [odb::dbNet_create $block "${eco_prefix}scan_enable_[llength $new_buffers]"]
     $leaf setSigType SIGNAL
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $leaf

@@ -35,6 +35,7 @@ module ahb_regs
   localparam logic [9:0] ADDR_DROPS = 10'h007;
   localparam logic [9:0] ADDR_LOST_WORDS = 10'h008;
   localparam logic [9:0] ADDR_WORDS = 10'h009;
+  localparam logic [9:0] ADDR_FRAME_LOAD = 10'h00A;
 
   logic data_write;
   logic data_read;
@@ -147,6 +148,7 @@ module ahb_regs
       ADDR_DROPS: read_value = {status_data.drops_probe, status_data.drops_cap};
       ADDR_LOST_WORDS: read_value = {16'd0, status_data.lost_words};
       ADDR_WORDS: read_value = {16'd0, status_data.words};
+      ADDR_FRAME_LOAD: read_value = status_data.frame_load;
       default: ;
     endcase
   end

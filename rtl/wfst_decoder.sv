@@ -204,6 +204,9 @@ module wfst_decoder
   logic [15:0] drops_probe;
   logic [15:0] lost_words;
   logic core_reset_seen;
+  logic emit_request;
+  logic [LANES-1:0] arc_beat;
+  logic [31:0] frame_load;
 
   // outputs that no unit reads
   logic status_ready;
@@ -290,6 +293,7 @@ module wfst_decoder
   assign core_status.drops_probe = drops_probe;
   assign core_status.lost_words = lost_words;
   assign core_status.words = st_words;
+  assign core_status.frame_load = frame_load;
 
   cdc_handshake #(
     .WIDTH($bits(core_status_t))
@@ -314,11 +318,33 @@ module wfst_decoder
     .drop_probe(drop_probe),
     .lost_word(lost_word),
     .settings_arrived(settings_arrived),
+    .swap(swap),
+    .stream_stop(stream_stop),
+    .emit_request(emit_request),
+    .arc_beat(arc_beat),
     .drops_cap(drops_cap),
     .drops_probe(drops_probe),
     .lost_words(lost_words),
-    .core_reset_seen(core_reset_seen)
+    .core_reset_seen(core_reset_seen),
+    .frame_load(frame_load)
   );
+
+  // Only the pass flag of a request and the empty flag of a beat are counted.
+  /* verilator lint_off UNUSEDSIGNAL */
+  arc_request_t request_fields;
+  arc_beat_t [LANES-1:0] beat_fields;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // count the transfers that the ports accept
+  assign request_fields = arcreq_data;
+  assign emit_request = arcreq_valid & arcreq_ready & ~request_fields.pass;
+  assign beat_fields = arc_data;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      arc_beat[l] = arc_valid[l] & arc_ready[l] & ~beat_fields[l].empty;
+    end
+  end
 
   // frame sequencer
   frame_sequencer u_sequencer (

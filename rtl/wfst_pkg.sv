@@ -162,6 +162,7 @@ package wfst_pkg;
 
   // status sent from the core to the AHB side
   typedef struct packed {
+    logic [31:0] frame_load;
     logic stream_active;
     logic core_ready;
     logic pool_exhausted;

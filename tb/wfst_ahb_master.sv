@@ -16,6 +16,9 @@ module wfst_ahb_master (
 
   int errors = 0;
   int transfers = 0;
+  bit busy = 0;
+  realtime address_end;
+  realtime data_end;
 
   initial begin
     hsel = 0;
@@ -37,6 +40,11 @@ module wfst_ahb_master (
   task automatic transfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                           output bit [31:0] rdata);
     rdata = '0;
+
+    // wait for the bus, since a second process of the testbench may read
+    while (busy)
+      @(posedge hclk);
+    busy = 1;
     @(posedge hclk);
     #(100ps);
     hsel <= 1;
@@ -49,6 +57,7 @@ module wfst_ahb_master (
     do
       @(posedge hclk);
     while (!hready && hresetn);
+    address_end = $realtime;
     #(100ps);
     idle();
     if (write)
@@ -58,12 +67,14 @@ module wfst_ahb_master (
     do
       @(posedge hclk);
     while (!hready && hresetn);
+    data_end = $realtime;
     rdata = hrdata;
     if (hresp) begin
       errors++;
       $display("BENCH FAIL AHB error response at %03h", addr);
     end
     transfers++;
+    busy = 0;
   endtask
 
   task automatic write(input bit [11:0] addr, input bit [31:0] data);
@@ -73,6 +84,47 @@ module wfst_ahb_master (
 
   task automatic read(input bit [11:0] addr, output bit [31:0] data);
     transfer(0, addr, '0, data);
+  endtask
+
+  // Reads of one address in back-to-back cycles, with the end of each address
+  // phase. The data is sampled at the falling edge inside the data phase,
+  // because the edge that ends it also ends the next address phase and may
+  // already show that read's data.
+  task automatic read_burst(input bit [11:0] addr, input int count, output bit [31:0] data[$],
+                            output realtime ends[$]);
+    data = {};
+    ends = {};
+    while (busy)
+      @(posedge hclk);
+    busy = 1;
+    @(posedge hclk);
+    #(100ps);
+    hsel <= 1;
+    haddr <= addr;
+    htrans <= 2'b10;
+    hwrite <= 0;
+    hsize <= 3'b010;
+    for (int i = 0; i < count; i++) begin
+      @(posedge hclk);
+      if (!hready) begin
+        errors++;
+        $display("BENCH FAIL ahb_hready low in a read burst at %03h", addr);
+      end
+      ends.push_back($realtime);
+      if (i == count - 1) begin
+        #(100ps);
+        idle();
+      end
+      @(negedge hclk);
+      data.push_back(hrdata);
+      if (hresp) begin
+        errors++;
+        $display("BENCH FAIL AHB error response at %03h", addr);
+      end
+      transfers++;
+    end
+    @(posedge hclk);
+    busy = 0;
   endtask
 
 endmodule

@@ -16,6 +16,7 @@ module wfst_score_source
   int         frame_index = 0;
   int         beat = 0;
   int         gap_percent = 0;
+  int         hold_frame = -1;
   bit         running = 0;
   bit         flush_request = 0;
   longint     accepted = 0;
@@ -50,7 +51,7 @@ module wfst_score_source
         end
       end
       if (!(score_valid && !score_ready)) begin
-        if (running && frame_index < frames && !rng.chance(gap_percent)) begin
+        if (running && frame_index < frames && frame_index != hold_frame && !rng.chance(gap_percent)) begin
           score_valid <= 1;
           score_data <= score_beat(scores, frame_index, beat);
         end else begin

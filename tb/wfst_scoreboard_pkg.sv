@@ -13,6 +13,7 @@ package wfst_scoreboard_pkg;
     wfst_plan         plan;
     bit               active;
     int               frame;
+    int               last_frame;
     bit               collecting;
     int               emit_seen;
     bit               expected[int unsigned];
@@ -49,6 +50,12 @@ package wfst_scoreboard_pkg;
       active = 1;
       frame = -1;
       collecting = 0;
+
+      // frames after the last one with survivors send no request
+      last_frame = -1;
+      foreach (p.results[k])
+        if (p.results[k].requests.size() > 0)
+          last_frame = k;
       emit_seen = 0;
       current = p.start_result;
       expected.delete();
@@ -241,7 +248,7 @@ package wfst_scoreboard_pkg;
       w = plan.words[word_index];
 
       // a word is stable only once every survivor descends from it
-      if (frame + 1 < plan.frames && word_index >= words_through[frame + 1])
+      if (!data[3] && frame + 1 < plan.frames && word_index >= words_through[frame + 1])
         error($sformatf("%s: word record %0d (word %0d end %0d) arrives before the frame in which the model makes it stable",
                         where(), word_index, data[31:16], data[15:4]));
       if (data[31:16] != w.word || data[15:4] != w.end_frame || data[3] != w.last)
@@ -250,7 +257,7 @@ package wfst_scoreboard_pkg;
       word_index++;
       if (data[3]) begin
         final_seen = 1;
-        if (collecting || frame != plan.frames - 1)
+        if (collecting || frame != last_frame)
           error($sformatf("%s: final record before the last frame's requests were all made", where()));
         close_epsilon();
       end

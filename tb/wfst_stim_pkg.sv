@@ -274,6 +274,7 @@ package wfst_stim_pkg;
     int               frames = 4;
     int               retries = 40;
     int               change_frame = -1;
+    bit               may_die = 0;
     int unsigned      changed_beam;
     int unsigned      changed_max_active;
     wfst_graph        graph;
@@ -335,6 +336,15 @@ package wfst_stim_pkg;
           if (hs != null)
             hs.attempt[k] = attempt;
           r = m.run_frame(scores, k);
+
+          // A plan built to die ends with an empty table, and the frames after it
+          // have no survivor and no best token to stabilize on.
+          if (may_die)
+            for (int i = r.problems.size() - 1; i >= 0; i--)
+              if (r.problems[i] == "empty token table" ||
+                  (r.requests.size() == 0 && (r.problems[i] == "no survivors" ||
+                   r.problems[i] == "previous best token does not descend from the stable entry")))
+                r.problems.delete(i);
           if (r.best_ambiguous)
             r.problems.push_back("equal best costs with different histories");
           if (r.problems.size() == 0)

@@ -56,7 +56,7 @@ echo "build: ok"
 
 passed=0
 failed=0
-for test in ahb resets macros; do
+for test in ahb resets macros frame_load; do
   for seed in 1 2; do
     log="$out/$test.$seed.log"
     echo "run: $test seed $seed"

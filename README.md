@@ -27,10 +27,15 @@ layout unless a row names another run. Later commits change only documents
 and run records. Figures that rest on the SRAM power figures of the
 requirements are estimates.
 
-Release 1.1 (commit 1ade56e, run r16) is still built by `make final` from
-this checkout, because the ECO leaves its RTL, testbench and layout scripts
-as they are. Release 1.0, commit 6ffd397 (run r13), stays buildable from its
-own commit.
+Release 1.2 is built by `make signoff` at its own commit, fe0bcd2. Release
+1.1 (commit 1ade56e, run r16) and release 1.0 (commit 6ffd397, run r13)
+stay buildable from their own commits. After release 1.2, FRAME_LOAD was
+folded into the RTL and the testbench (the testbench now equals its locked
+copy), ECO 1's patches and sign-off configuration were removed, and `make`
+builds the block from the sources afresh. The ECO stages stay in `flow/`
+for the next change on a routed database; they were last run in run r18,
+on release 1.1's database. No layout of the folded sources has been built
+yet, so the figures below are release 1.2's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -120,8 +125,8 @@ Open and known weaknesses:
 - Run r18's `make signoff` skipped release 1.1's sign-off in its parallel
   phase, for want of make rules that commit fe0bcd2 added; release 1.1's
   sign-off and own checks then ran from `make signoff-release11` in the same
-  clean build (see `runs/r18_release.rst`). A fresh `make signoff` of the
-  fixed commit was not run.
+  clean build (see `runs/r18_release.rst`). A fresh `make signoff` of
+  fe0bcd2 was not run.
 - The ECO picks the cones to copy by random simulation and by the registers
   that they read; cones that only read other existing registers are left as
   placed and rest on sign-off's equivalence and RTL checks, which passed.
@@ -141,7 +146,7 @@ The test command, which CI runs, is:
 
 It lints the RTL, runs the unit benches and the model self-test, runs the
 sign-off command's function checks (lock, design, bench and mutants) on the
-RTL and on ECO 1's patched copy with its unit benches, and runs the flow through global placement with its constraint, macro,
+RTL, and runs the flow through global placement with its constraint, macro,
 supply, floorplan and scan checks, the equivalence proof of that netlist
 against the RTL, and the sign-off command's early checks on the placed
 design. Other targets:
@@ -157,14 +162,13 @@ design. Other targets:
 | `make graph-rates` | The workload's rate on 25 graphs at fetch latencies of 32, 48 and 64 cycles; fails below 1.2 at 32 |
 | `make capture-timing` (in `flow/views.mk`) | Scan capture timing at SS and FF on the final netlist |
 | `make own-checks` | The project's own checks on the latest layout; a failed check listed in `signoff/pending` is reported as open |
-| `make signoff` | Release 1.1 and ECO 1 from a clean checkout: every stage to the GDS and the views, the view and capture checks, the whole sign-off of each (the ECO's at the release bars) and the own checks on each layout |
-| `make eco-final` (in `flow/eco.mk`) | The patched copy, its synthesis, the ECO's stages on release 1.1's routed database, the GDS, the picture and the clock report |
-| `make eco-views-compare` | The ECO's views and their checks, and the LEF abstract and pin order compared with release 1.1's |
-| `make eco-ci` | The patched copy's unit benches and the sign-off command's function checks on the ECO's configuration (part of `make ci`) |
+| `make signoff` | From a clean checkout: every stage to the GDS and the views, the view and capture checks, the whole sign-off and the own checks on the final layout |
+| `make eco-final` (in `flow/eco.mk`) | For an ECO named at the top of `flow/eco.mk`: the patched copy, its synthesis, the ECO's stages on the start database, the GDS, the picture and the clock report |
+| `make eco-views-compare` | The ECO's views and their checks, and the LEF abstract and pin order compared with the start layout's |
 | `make signoff-function` | The sign-off command's lock, design, bench and mutant checks |
 
 The whole sign-off is `signoff run signoff/wfst_decoder.toml` on a
-built layout, and `signoff run signoff/wfst_decoder_eco1.toml` on the ECO's. The project needs the installed `signoff` command, which is
+built layout. The project needs the installed `signoff` command, which is
 its sign-off, Verilator, OpenROAD and KLayout, and the synthesis,
 place-and-route, simulation and equivalence tools named in
 `tools/README.rst`, with the ASAP7 platform of OpenROAD-flow-scripts under
@@ -176,7 +180,7 @@ place-and-route, simulation and equivalence tools named in
 |---|---|
 | `rtl/` | The RTL, one module per file; `sim/` holds the macro models |
 | `model/`, `tb/` | Reference model and top-level testbench |
-| `eco/` | ECO 1's patches and the script that applies them to a copy |
+| `eco/` | The script that applies an ECO's patches to a copy of the sources |
 | `tests/` | Unit benches, the model self-test, the scan and four-state checks and test cases |
 | `constraints/` | SDC for the `func` and `shift` modes, and for scan capture |
 | `flow/` | Layout stages, settings, bump map, hand-off views and checks |
