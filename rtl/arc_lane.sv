@@ -24,6 +24,7 @@ module arc_lane
 
   input  logic                 req_valid,
   input  logic                 req_more,
+  input  logic                 req_more2,
   input  pending_request_t     req_head,
   output logic                 req_pop,
 
@@ -82,15 +83,15 @@ module arc_lane
   logic                  ready_q;
 
   // Register ready for the next cycle. A request stays open then unless its
-  // last beat is popped now or taken now, and the outstanding count is only
-  // known up to two, so a third pending request is not counted on. Requests
-  // of one lane never mix passes, so the head's pass holds for the next beat.
+  // last beat is popped now or taken now. With both, the third outstanding
+  // request keeps the port open. Requests of one lane never mix passes, so
+  // the head's pass holds for the next beat.
   assign accept_last = arc_valid && ready_q && beat_in.last;
 
   always_comb begin
     case ({s0_valid && s0_last, accept_last})
       2'b00: request_open = req_valid;
-      2'b11: request_open = 1'b0;
+      2'b11: request_open = req_more2;
       default: request_open = req_more;
     endcase
   end

@@ -27,6 +27,7 @@ module arc_requester
 
   output logic [LANES-1:0]               req_valid,
   output logic [LANES-1:0]               req_more,
+  output logic [LANES-1:0]               req_more2,
   output pending_request_t [LANES-1:0]   req_head,
   input  logic [LANES-1:0]               req_pop,
 
@@ -48,10 +49,10 @@ module arc_requester
   localparam int LANE_DEPTH = 32;
   localparam int LANE_POINTER_BITS = $clog2(LANE_DEPTH);
   localparam int LANE_COUNT_BITS = LANE_POINTER_BITS + 1;
-  localparam int COMMIT_DEPTH = 16;
+  localparam int COMMIT_DEPTH = 64;
   localparam int COMMIT_POINTER_BITS = $clog2(COMMIT_DEPTH);
   localparam int COMMIT_COUNT_BITS = COMMIT_POINTER_BITS + 1;
-  localparam int SURVIVOR_DEPTH = 128;
+  localparam int SURVIVOR_DEPTH = 256;
   localparam int SURVIVOR_POINTER_BITS = $clog2(SURVIVOR_DEPTH);
   localparam int SURVIVOR_COUNT_BITS = SURVIVOR_POINTER_BITS + 1;
 
@@ -248,6 +249,7 @@ module arc_requester
     for (int lane = 0; lane < LANES; lane++) begin
       req_valid[lane] = (lane_count[lane] != '0);
       req_more[lane] = (lane_count[lane] > LANE_COUNT_BITS'(1));
+      req_more2[lane] = (lane_count[lane] > LANE_COUNT_BITS'(2));
       req_head[lane] = lane_entries[lane][lane_read[lane]];
     end
   end

@@ -109,6 +109,7 @@ module frame_sequencer
   logic scan_complete;
   logic drain_now;
   logic drained;
+  logic scores_released;
 
   assign pipes_idle = (&lane_idle) && queues_empty && (&bank_idle) && requester_idle;
   assign scan_complete = (&bank_scan_done) && handoff_idle;
@@ -116,7 +117,7 @@ module frame_sequencer
 
   // A pass with few arcs still waits for its frame's last score beat, so
   // every frame's scores are taken before the stream can end.
-  assign emit_drained = pipes_idle && (&bank_scan_done) && scores_ready;
+  assign emit_drained = pipes_idle && (&bank_scan_done) && (scores_ready || scores_released);
   assign drain_now = (state == SEQ_EMIT_PASS) ? emit_drained : eps_drained;
 
   // The sweeper shares the reference pipeline, so its idle flag is only
@@ -134,6 +135,19 @@ module frame_sequencer
       drain_count <= '0;
     end else if (drain_count != DRAIN_HOLD) begin
       drain_count <= drain_count + 3'd1;
+    end
+  end
+
+  // Release the score SRAMs to the next frame's beats once no lane can read a
+  // score of this frame again: the scan is done, every request is answered,
+  // the lanes' stages are empty and this frame's scores were all written.
+  // The banks may still be inserting. The dwell term ignores the scan-done
+  // flags of the previous frame.
+  always_ff @(posedge clk) begin
+    if (rst || state != SEQ_EMIT_PASS) begin
+      scores_released <= 1'b0;
+    end else if (dwell >= MIN_DWELL && (&bank_scan_done) && requester_idle && (&lane_idle) && scores_ready) begin
+      scores_released <= 1'b1;
     end
   end
 
@@ -353,8 +367,8 @@ module frame_sequencer
   // Decode the levels
   assign stream_active = (state != SEQ_IDLE);
   assign pass_eps = (state == SEQ_EPS_PASS);
-  assign emit_pass = (state == SEQ_EMIT_PASS);
-  assign load_allowed = (state == SEQ_START_WAIT) || (state == SEQ_START_INSERT) || (state == SEQ_EPS_PASS) || (state == SEQ_CUTOFF) || (state == SEQ_SWAP_SETTLE) || (state == SEQ_FRAME_WAIT);
+  assign emit_pass = (state == SEQ_EMIT_PASS) && !scores_released;
+  assign load_allowed = scores_released || (state == SEQ_START_WAIT) || (state == SEQ_START_INSERT) || (state == SEQ_EPS_PASS) || (state == SEQ_CUTOFF) || (state == SEQ_SWAP_SETTLE) || (state == SEQ_FRAME_WAIT);
   assign final_bp = best_bp_prev;
   assign final_empty = !best_valid_prev;
 

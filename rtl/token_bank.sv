@@ -94,16 +94,21 @@ module token_bank
   // issue stage: the next-table read in the SRAM this cycle
   logic issue_valid_q;
   logic issue_eps_q;
+  logic issue_skip_q;
+  logic [SLOT_BITS-1:0] issue_slot_q;
   candidate_t issue_cand_q;
   logic [2:0] issue_probe_q;
   logic issue_valid_d;
   logic issue_eps_d;
+  logic issue_skip_d;
+  logic [SLOT_BITS-1:0] issue_slot_d;
   candidate_t issue_cand_d;
   logic [2:0] issue_probe_d;
 
   // compare stage: the read data of the issue stage arrives
   logic cmp_valid_q;
   logic cmp_eps_q;
+  logic cmp_skip_q;
   candidate_t cmp_cand_q;
   logic [SLOT_BITS-1:0] cmp_slot_q;
   logic [2:0] cmp_probe_q;
@@ -111,6 +116,10 @@ module token_bank
   // input buffer
   candidate_t buf_cand_q [2];
   logic [SLOT_BITS-1:0] buf_home_q [2];
+  logic [1:0] buf_free_q;
+  logic buf_head_free;
+  logic ins_home_free;
+  logic [SLOTS-1:0] occupied_q;
   logic buf_rd_q;
   logic buf_wr_q;
   logic [1:0] buf_count_q;
@@ -314,6 +323,37 @@ module token_bank
     end
   end
 
+  // Mark the next table's slots that an insert has written since the swap.
+  // The scan leaves the current table empty, so the swap clears every mark.
+  always_ff @(posedge clk) begin
+    if (flush | swap) begin
+      occupied_q <= '0;
+    end else if (nt_ce_q & nt_we_q & nt_wdata_q.valid) begin
+      occupied_q[nt_addr_q] <= 1'b1;
+    end
+  end
+
+  // A candidate whose home slot is known to be empty needs no probe read,
+  // because no slot of the next table is emptied between swaps, so its state
+  // cannot sit further along. The mark lags a write by up to two cycles, so
+  // the write in the SRAM now and the one decided now also count, and a
+  // later write to the slot clears the flag while the candidate waits.
+  assign ins_home_free = ~occupied_q[ins_hash[9:2]]
+                       & ~(nt_ce_q & nt_we_q & (nt_addr_q == ins_hash[9:2]))
+                       & ~(cmp_write & (cmp_slot_q == ins_hash[9:2]));
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (buf_push && buf_wr_q == k[0]) begin
+        buf_free_q[k] <= ins_home_free;
+      end else if (cmp_write && cmp_slot_q == buf_home_q[k]) begin
+        buf_free_q[k] <= 1'b0;
+      end
+    end
+  end
+
+  assign buf_head_free = buf_free_q[buf_rd_q] & ~(cmp_write & (cmp_slot_q == buf_home_q[buf_rd_q]));
+
   always_ff @(posedge clk) begin
     if (flush) begin
       buf_rd_q <= 1'b0;
@@ -349,7 +389,7 @@ module token_bank
   assign rd_cost_lt = cmp_cand_q.cost < next_rdata.cost;
 
   // select the resident as it stands after the write in flight
-  assign res_token = fw_hit ? fw_token : next_rdata;
+  assign res_token = fw_hit ? fw_token : (cmp_skip_q ? '0 : next_rdata);
   assign res_state_eq = fw_hit ? fw_state_eq : rd_state_eq;
   assign res_cost_lt = fw_hit ? fw_cost_lt : rd_cost_lt;
 
@@ -416,6 +456,8 @@ module token_bank
     nt_list_d = 1'b0;
     issue_valid_d = 1'b0;
     issue_eps_d = 1'b0;
+    issue_skip_d = 1'b0;
+    issue_slot_d = issue_slot_q;
     issue_cand_d = issue_cand_q;
     issue_probe_d = '0;
     eps_issue = 1'b0;
@@ -431,22 +473,34 @@ module token_bank
       nt_addr_d = cmp_slot_q;
       nt_wdata_d = cmp_eps_q ? served_token : win_token;
       nt_list_d = ~cmp_eps_q & list_new;
+      // a candidate that needs no read enters the issue stage beside the write
+      if (buf_count_q != 2'd0 && buf_head_free) begin
+        issue_valid_d = 1'b1;
+        issue_skip_d = 1'b1;
+        issue_cand_d = buf_cand_q[buf_rd_q];
+        issue_slot_d = buf_home_q[buf_rd_q];
+        buf_issue = 1'b1;
+      end
     end else if (cmp_reprobe) begin
       nt_ce_d = 1'b1;
       nt_addr_d = cmp_slot_q + 8'd1;
+      issue_slot_d = cmp_slot_q + 8'd1;
       issue_valid_d = 1'b1;
       issue_cand_d = cmp_cand_q;
       issue_probe_d = cmp_probe_q + 3'd1;
     end else if (eps_issue_ok) begin
       nt_ce_d = 1'b1;
       nt_addr_d = pick_slot_q;
+      issue_slot_d = pick_slot_q;
       issue_valid_d = 1'b1;
       issue_eps_d = 1'b1;
       eps_issue = 1'b1;
     end else if (buf_count_q != 2'd0) begin
-      nt_ce_d = 1'b1;
+      nt_ce_d = ~buf_head_free;
       nt_addr_d = buf_home_q[buf_rd_q];
+      issue_slot_d = buf_home_q[buf_rd_q];
       issue_valid_d = 1'b1;
+      issue_skip_d = buf_head_free;
       issue_cand_d = buf_cand_q[buf_rd_q];
       buf_issue = 1'b1;
     end
@@ -460,16 +514,20 @@ module token_bank
       nt_list_q <= 1'b0;
       issue_valid_q <= 1'b0;
       issue_eps_q <= 1'b0;
+      issue_skip_q <= 1'b0;
       cmp_valid_q <= 1'b0;
       cmp_eps_q <= 1'b0;
+      cmp_skip_q <= 1'b0;
     end else begin
       nt_ce_q <= nt_ce_d;
       nt_we_q <= nt_we_d;
       nt_list_q <= nt_list_d;
       issue_valid_q <= issue_valid_d;
       issue_eps_q <= issue_eps_d;
+      issue_skip_q <= issue_skip_d;
       cmp_valid_q <= issue_valid_q;
       cmp_eps_q <= issue_eps_q;
+      cmp_skip_q <= issue_skip_q;
     end
   end
 
@@ -478,8 +536,9 @@ module token_bank
     nt_wdata_q <= nt_wdata_d;
     issue_cand_q <= issue_cand_d;
     issue_probe_q <= issue_probe_d;
+    issue_slot_q <= issue_slot_d;
     cmp_cand_q <= issue_cand_q;
-    cmp_slot_q <= nt_addr_q;
+    cmp_slot_q <= issue_slot_q;
     cmp_probe_q <= issue_probe_q;
   end
 
@@ -755,8 +814,21 @@ module token_bank
   // a compare-stage write reaches the SRAM in the next cycle, so the one forwarding register covers every write in flight
   a_write_next: assert property (@(posedge clk) disable iff (flush || !reset_done) cmp_write |=> (nt_ce_q && nt_we_q && nt_addr_q == $past(cmp_slot_q)));
 
-  // the compare stage always follows a read of its own slot
-  a_read_before_compare: assert property (@(posedge clk) disable iff (flush || !reset_done) issue_valid_q |-> (nt_ce_q && !nt_we_q));
+  // Check the skipped reads. A compare follows a read of its own slot unless
+  // the slot was known to be empty, a skipped read would have found the slot
+  // empty or its write in flight, and a slot whose read shows a token is
+  // marked. These are immediate checks, so that they see the values before
+  // the edge in every simulator.
+  always_ff @(posedge clk) begin
+    if (!flush && reset_done) begin
+      assert (!(issue_valid_q && !issue_skip_q) || (nt_ce_q && !nt_we_q && nt_addr_q == issue_slot_q))
+        else $error("token_bank: compare without a read of its slot");
+      assert (!(cmp_valid_q && cmp_skip_q && !fw_hit) || !occupied_q[cmp_slot_q])
+        else $error("token_bank: skipped read of an occupied slot");
+      assert (!(cmp_valid_q && !cmp_skip_q && next_rdata.valid) || occupied_q[cmp_slot_q])
+        else $error("token_bank: token in a slot that is not marked");
+    end
+  end
 
   // a listed slot holds a valid token with its pending flag set
   a_served_token: assert property (@(posedge clk) disable iff (flush || !reset_done) cmp_eps |-> (res_token.valid && res_token.eps_pending));

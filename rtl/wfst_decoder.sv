@@ -135,6 +135,7 @@ module wfst_decoder
   logic [COST_BITS-1:0] running_best;
   logic [LANES-1:0] req_valid;
   logic [LANES-1:0] req_more;
+  logic [LANES-1:0] req_more2;
   pending_request_t [LANES-1:0] req_head;
   logic [LANES-1:0] req_pop;
   logic [LANES-1:0] cand_valid;
@@ -453,6 +454,7 @@ module wfst_decoder
       .beam(beam),
       .req_valid(req_valid[l]),
       .req_more(req_more[l]),
+      .req_more2(req_more2[l]),
       .req_head(req_head[l]),
       .req_pop(req_pop[l]),
       .cand_valid(cand_valid[l]),
@@ -554,6 +556,7 @@ module wfst_decoder
     .arcreq_ready(arcreq_ready),
     .req_valid(req_valid),
     .req_more(req_more),
+    .req_more2(req_more2),
     .req_head(req_head),
     .req_pop(req_pop),
     .commit_valid(commit_valid),

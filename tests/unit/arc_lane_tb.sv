@@ -26,6 +26,7 @@ module arc_lane_tb;
   logic [COST_BITS-1:0] beam;
   logic                 req_valid;
   logic                 req_more;
+  logic                 req_more2;
   pending_request_t     req_head;
   logic                 req_pop;
   logic                 cand_valid;
@@ -51,6 +52,7 @@ module arc_lane_tb;
     .beam           (beam),
     .req_valid      (req_valid),
     .req_more       (req_more),
+    .req_more2      (req_more2),
     .req_head       (req_head),
     .req_pop        (req_pop),
     .cand_valid     (cand_valid),
@@ -85,6 +87,7 @@ module arc_lane_tb;
   always_comb begin
     req_valid = (pushed != popped);
     req_more = (pushed - popped) > 1;
+    req_more2 = (pushed - popped) > 2;
     req_head = request_slots[popped % FIFO_SLOTS];
   end
 
@@ -310,6 +313,42 @@ module arc_lane_tb;
     $display("arc_lane_tb: %-28s %5d beats checked, %0d errors so far", name, checked - first_checked, errors);
   endtask
 
+  // Queue single-beat answers with the FIFO kept full, and require one beat a
+  // cycle: with a third request outstanding, ready must not fall between two
+  // last beats in a row
+  task automatic run_back_to_back(input string name, input int count);
+    longint first_taken;
+    longint last_taken;
+    int taken;
+    first_taken = -1;
+    last_taken = -1;
+    taken = 0;
+    for (int index = 0; index < 24; index++) begin
+      add_request(1'b0, 1, 1'b0, 16'd100, 16'd100);
+    end
+    fork
+      for (int index = 24; index < count; index++) begin
+        add_request(1'b0, 1, 1'b0, 16'd100, 16'd100);
+      end
+      while (taken < count) begin
+        @(posedge clk);
+        if (arc_valid && arc_ready) begin
+          if (first_taken < 0) begin
+            first_taken = cycle;
+          end
+          last_taken = cycle;
+          taken++;
+        end
+      end
+    join
+    wait_drained();
+    if (last_taken - first_taken != longint'(count - 1)) begin
+      $display("ERROR: %0d single-beat answers took %0d cycles, not %0d", count, last_taken - first_taken + 1, count);
+      errors++;
+    end
+    $display("arc_lane_tb: %-28s %5d beats in %0d cycles, %0d errors so far", name, count, last_taken - first_taken + 1, errors);
+  endtask
+
   task automatic wait_drained();
     while (beat_queue.size() != 0 || arc_valid || !idle || expectations.size() != 0) begin
       @(posedge clk);
@@ -366,6 +405,9 @@ module arc_lane_tb;
 
     set_beam(16'd1000, 16'd1500);
     run_requests("emitting, tight beam", 1'b0, 300, 16'd1500, 16'd1500);
+
+    set_beam(16'h0000, 16'hFFFF);
+    run_back_to_back("single beats back to back", 200);
 
     set_beam(16'd900, 16'd700);
     run_edge_requests("sums at the beam limit", 200);

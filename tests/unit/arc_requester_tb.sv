@@ -23,6 +23,7 @@ module arc_requester_tb;
   logic                         arcreq_ready;
   logic [LANES-1:0]             req_valid;
   logic [LANES-1:0]             req_more;
+  logic [LANES-1:0]             req_more2;
   pending_request_t [LANES-1:0] req_head;
   logic [LANES-1:0]             req_pop;
   logic                         commit_valid;
@@ -55,6 +56,7 @@ module arc_requester_tb;
     .arcreq_ready(arcreq_ready),
     .req_valid(req_valid),
     .req_more(req_more),
+    .req_more2(req_more2),
     .req_head(req_head),
     .req_pop(req_pop),
     .commit_valid(commit_valid),
@@ -185,16 +187,41 @@ module arc_requester_tb;
     end
   end
 
-  // Answer each lane's requests in order at a slow pace, so that the FIFOs fill
+  // Answer each lane's requests in order at a slow pace, so that the FIFOs
+  // fill. While the commits or the survivors are held, answer at once, so
+  // that only the held queue can stop the issue.
   logic [LANES-1:0] pace;
+  bit hold_commits = 1'b0;
+  bit hold_survivors = 1'b0;
+  int most_commits = 0;
+  int most_survivors = 0;
 
   always @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      pace[lane] <= $urandom_range(0, 9) < (eps_burst ? 2 : 6);
+      pace[lane] <= (hold_commits || hold_survivors) || $urandom_range(0, 9) < (eps_burst ? 2 : 6);
     end
-    arcreq_ready <= $urandom_range(0, 3) != 0;
-    commit_ready <= $urandom_range(0, 3) != 0;
-    surv_ready <= $urandom_range(0, 3) != 0;
+    arcreq_ready <= (hold_commits || hold_survivors) || $urandom_range(0, 3) != 0;
+    commit_ready <= !hold_commits && $urandom_range(0, 3) != 0;
+    surv_ready <= !hold_survivors && $urandom_range(0, 3) != 0;
+    if (int'(dut.commit_count) > most_commits) begin
+      most_commits = int'(dut.commit_count);
+    end
+    if (int'(dut.survivor_count) > most_survivors) begin
+      most_survivors = int'(dut.survivor_count);
+    end
+  end
+
+  // Hold the commit queue, then the survivor queue, long enough to fill them
+  initial begin
+    wait (!rst);
+    repeat (200) @(posedge clk);
+    hold_commits = 1'b1;
+    repeat (600) @(posedge clk);
+    hold_commits = 1'b0;
+    repeat (200) @(posedge clk);
+    hold_survivors = 1'b1;
+    repeat (1500) @(posedge clk);
+    hold_survivors = 1'b0;
   end
 
   always_comb begin
@@ -238,6 +265,10 @@ module arc_requester_tb;
       fail($sformatf("%0d split requests, %0d cycles with a split request waiting for a full lane", split_requests, full_waits));
     end
     $display("arc_requester_tb: %0d requests, %0d split, %0d cycles waiting for a full lane", requests, split_requests, full_waits);
+    $display("arc_requester_tb: commit queue held %0d entries at most, survivor queue %0d", most_commits, most_survivors);
+    if (most_commits != 64 || most_survivors != 256) begin
+      fail($sformatf("the commit and survivor queues held %0d and %0d entries, not 64 and 256", most_commits, most_survivors));
+    end
     if (errors == 0) begin
       $display("arc_requester_tb: 1 passed, 0 failed");
       $finish;

@@ -62,6 +62,7 @@ module frame_sequencer_tb;
   logic                         arcreq_ready;
   logic [LANES-1:0]             req_valid;
   logic [LANES-1:0]             req_more;
+  logic [LANES-1:0]             req_more2;
   pending_request_t [LANES-1:0] req_head;
   logic [LANES-1:0]             req_pop;
   logic                         commit_valid;
@@ -155,6 +156,7 @@ module frame_sequencer_tb;
     .arcreq_ready(arcreq_ready),
     .req_valid(req_valid),
     .req_more(req_more),
+    .req_more2(req_more2),
     .req_head(req_head),
     .req_pop(req_pop),
     .commit_valid(commit_valid),
@@ -365,6 +367,29 @@ module frame_sequencer_tb;
     end
   end
 
+  // The score SRAMs go to the next frame's beats in the emitting pass, as soon
+  // as the scan is done and every request is answered, and before the pass
+  // has drained. Count the passes in which that happened.
+  int  early_loads = 0;
+  bit  early_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst && dut_sequencer.state.name() == "SEQ_EMIT_PASS") begin
+      if (load_allowed && !(&bank_scan_done && requester_idle)) begin
+        fail("score SRAMs released with the scan or a request still open");
+      end
+      if (load_allowed && emit_pass) begin
+        fail("next frame's beats allowed while the emitting pass reads scores");
+      end
+      if (load_allowed && !early_seen) begin
+        early_loads++;
+        early_seen = 1'b1;
+      end
+    end else begin
+      early_seen = 1'b0;
+    end
+  end
+
   initial begin
     rst = 1'b1;
     cmd_start = 1'b0;
@@ -385,6 +410,11 @@ module frame_sequencer_tb;
 
     if (filtered_scans == 0 || telling_scans == 0) begin
       $display("ERROR: no forced scan that tells the swap's best entry from the one before");
+      errors++;
+    end
+    $display("frame_sequencer_tb: score SRAMs released before the drain in %0d of %0d emitting passes", early_loads, scans);
+    if (early_loads < scans - 1) begin
+      $display("ERROR: the score SRAMs were not released before the emitting pass drained");
       errors++;
     end
     if (errors == 0) begin

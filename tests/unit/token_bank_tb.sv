@@ -102,6 +102,7 @@ module token_bank_tb;
   logic [BANKS-1:0] pk_fw_pending;
   logic [BANKS-1:0] pk_next_sel;
   logic [BANKS-1:0] pk_ins_ready;
+  logic [BANKS-1:0] pk_skip;
   candidate_t pk_cand [BANKS];
   logic [SLOT_BITS-1:0] pk_slot [BANKS];
 
@@ -178,6 +179,7 @@ module token_bank_tb;
     assign pk_fw_pending[b] = u_bank.fw_token.eps_pending;
     assign pk_next_sel[b] = u_bank.next_sel_q;
     assign pk_ins_ready[b] = u_bank.ins_ready;
+    assign pk_skip[b] = u_bank.cmp_valid_q & u_bank.cmp_skip_q;
     assign pk_cand[b] = u_bank.cmp_cand_q;
     assign pk_slot[b] = u_bank.cmp_slot_q;
   end
@@ -275,6 +277,12 @@ module token_bank_tb;
   int cov_eps_alloc = 0;
   int cov_commit_held = 0;
   int max_queue = 0;
+  int cov_skip = 0;
+
+  // pops of one bank's queue while it holds candidates, for the rate case
+  int rate_bank = -1;
+  int rate_pops = 0;
+  int rate_cycles = 0;
 
   // one bank watched by the directed word cases
   int watch_bank = -1;
@@ -620,6 +628,15 @@ module token_bank_tb;
         end
         if (pk_insert[b] && last_insert[b]) begin
           cov_back_to_back++;
+        end
+        if (pk_skip[b]) begin
+          cov_skip++;
+        end
+        if (b == rate_bank && q_valid[b]) begin
+          rate_cycles++;
+          if (q_ready[b]) begin
+            rate_pops++;
+          end
         end
         last_insert[b] = pk_insert[b];
         if (pk_reprobe[b]) begin
@@ -987,6 +1004,103 @@ module token_bank_tb;
     word_percent = 20;
   endtask
 
+  // New states into empty home slots, all to one bank at full rate. The
+  // bank must take one candidate a cycle, because a candidate whose home
+  // slot is unmarked needs no probe read.
+  task automatic run_new_states();
+    build_pool(MODE_HOT);
+    accept_percent = 100;
+    word_percent = 0;
+    pulse_scan_start();
+    rate_bank = 2;
+    rate_pops = 0;
+    rate_cycles = 0;
+    for (int i = 0; i < 64; i++) begin
+      send(i % LANES, make_cand(make_state(2, 4 * i), 16'(100 + i)));
+    end
+    drain(1'b0);
+    rate_bank = -1;
+    if (rate_pops != 64 || rate_cycles > 66) begin
+      check(1'b0, $sformatf("bank 2 took %0d new states in %0d cycles of a non-empty queue, not one a cycle", rate_pops, rate_cycles));
+    end else begin
+      check(1'b1, "new states one a cycle");
+    end
+    $display("token_bank_tb: %0d new states into empty home slots in %0d cycles of a non-empty queue", rate_pops, rate_cycles);
+    wait (&scan_done);
+    eps_budget = 60;
+    @(posedge clk);
+    pass_eps <= 1'b1;
+    drain(1'b1);
+    @(posedge clk);
+    pass_eps <= 1'b0;
+    eps_budget = 0;
+    @(posedge clk);
+    finish_frame("new states");
+    accept_percent = 85;
+    word_percent = 20;
+  endtask
+
+  // Candidates with unmarked home slots behind a decided write to the same
+  // slot: a second state that reaches the bank a few candidates or a few
+  // cycles after the first, and the same state again, must see the first
+  // token although its slot was marked only after they arrived
+  task automatic run_unmarked_races();
+    build_pool(MODE_HOT);
+    accept_percent = 100;
+    word_percent = 0;
+    pulse_scan_start();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic [STATE_BITS-1:0] first;
+      logic [STATE_BITS-1:0] second;
+      logic [STATE_BITS-1:0] again;
+      // two states of one home with two others between them
+      first = make_state(bank, 30);
+      second = make_state(bank, 30);
+      send(0, make_cand(first, 16'd50));
+      send(0, make_cand(make_state(bank, 33), 16'd50));
+      send(0, make_cand(make_state(bank, 34), 16'd50));
+      send(0, make_cand(second, 16'd40));
+      // one state again, equal, higher and lower, with two others between
+      again = make_state(bank, 70);
+      send(0, make_cand(again, 16'd50));
+      send(0, make_cand(make_state(bank, 73), 16'd50));
+      send(0, make_cand(make_state(bank, 74), 16'd50));
+      send(0, make_cand(again, 16'd50));
+      send(0, make_cand(again, 16'd60));
+      send(0, make_cand(again, 16'd45));
+    end
+    drain(1'b0);
+
+    // a second state two cycles behind the first, from the other lane, with
+    // nothing ahead of it in its bank
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic [STATE_BITS-1:0] first;
+      first = make_state(bank, 100);
+      send(0, make_cand(first, 16'd50));
+      send(1, make_cand(make_state((bank + 1) % BANKS, 200), 16'd50));
+      send(1, make_cand(make_state((bank + 2) % BANKS, 200), 16'd50));
+      send(1, make_cand(make_state(bank, 100), 16'd40));
+      drain(1'b0);
+      send(0, make_cand(make_state(bank, 110), 16'd50));
+      send(1, make_cand(make_state((bank + 1) % BANKS, 210), 16'd50));
+      send(1, make_cand(make_state((bank + 2) % BANKS, 210), 16'd50));
+      send(1, make_cand(make_state(bank, 110), 16'd50));
+      drain(1'b0);
+    end
+    wait (&scan_done);
+    eps_budget = 60;
+    @(posedge clk);
+    pass_eps <= 1'b1;
+    drain(1'b1);
+    @(posedge clk);
+    pass_eps <= 1'b0;
+    eps_budget = 0;
+    @(posedge clk);
+    finish_frame("unmarked races");
+    accept_percent = 85;
+    word_percent = 20;
+  endtask
+
   // wait for a bank with its prefetched entries, two places and no words in flight
   task automatic wait_word_ready(input int b, input int entries, output bit ready);
     int cycles;
@@ -1154,6 +1268,12 @@ module token_bank_tb;
     store_credit = -1;
     drain(1'b1);
 
+    // Wait for the store's places to send their last operations, since a
+    // place can still hold a source COMMIT when the bank is idle
+    for (int cycles = 0; cycles < 200 && (place[b][0] != PLACE_EMPTY || place[b][1] != PLACE_EMPTY); cycles++) begin
+      wait_cycles(1);
+    end
+
     // every ALLOC ahead of its source COMMIT
     foreach (store_log[i]) begin
       if (!store_log[i].commit) begin
@@ -1278,6 +1398,8 @@ module token_bank_tb;
     finish_frame("start token");
 
     run_hazards();
+    run_new_states();
+    run_unmarked_races();
     run_words();
     run_eps_words();
     run_frame("hot", MODE_HOT, 400, 200);
@@ -1349,6 +1471,8 @@ module token_bank_tb;
     $display("coverage: back-to-back compares %0d, reprobes %0d, improves %0d, equal-cost keeps %0d", cov_back_to_back, cov_reprobe, cov_improve, cov_equal_cost);
     $display("coverage: two pushes into one queue %0d, credit held %0d cycles, deepest queue %0d, word waits %0d", cov_two_pushes, cov_credit_hold, max_queue, cov_word_wait);
     $display("coverage: scanned %0d, epsilon served %0d, allocations %0d, epsilon allocations %0d, source COMMITs held %0d cycles", cov_scanned, cov_eps_served, cov_alloc, cov_eps_alloc, cov_commit_held);
+    $display("coverage: skipped probe reads %0d", cov_skip);
+    check(cov_skip > 0, "no probe read was skipped");
     check(cov_forward_same > 0 && cov_forward_other > 0 && cov_forward_eps > 0 && cov_forward_served > 0, "forwarding cases not all reached");
     check(cov_back_to_back > 0 && cov_reprobe > 0 && cov_equal_cost > 0 && cov_improve > 0, "insert cases not all reached");
     check(cov_two_pushes > 0 && cov_credit_hold > 0 && cov_word_wait > 0 && cov_alloc > 0 && cov_eps_alloc > 0, "crossbar or word cases not all reached");
