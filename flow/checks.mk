@@ -19,14 +19,14 @@ IR_REPORT ?= build/signoff/wfst_decoder/report.json
 SIM_ENV = SIM_TB_RUN='$(SIM_TB_RUN)' SIM_TB_SEED='$(SIM_TB_SEED)' SIM_GATE_FLAGS='$(SIM_GATE_FLAGS)' SEED=$(SEED)
 
 .PHONY: own-checks own-checks-bad scan-shift scan-shift-bad xcheck xcheck-bad xcheck-netlist xcheck-netlist-bad \
-  check-vt check-vt-bad ir-report ir-report-cases graph-rates graph-rates-bad
+  check-vt check-vt-bad ir-report ir-report-cases graph-rates graph-rates-bad stream-rate
 
 # Run every check, then fail if any failed. A failed check whose name stands
 # in signoff/pending is reported as open, as the sign-off command reports its
 # own listed items, and does not fail the target.
 own-checks:
 	@failed=""; open=""; \
-	for check in scan-shift xcheck xcheck-netlist check-vt ir-report graph-rates; do \
+	for check in scan-shift xcheck xcheck-netlist check-vt ir-report graph-rates stream-rate; do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check; then result=PASS; \
 	  elif grep -q "^$$check[[:space:]]" signoff/pending; then result="OPEN (listed in signoff/pending)"; open="$$open $$check"; \
@@ -44,6 +44,11 @@ own-checks-bad: scan-shift-bad xcheck-bad xcheck-netlist-bad check-vt-bad ir-rep
 # lowest at 48 and 64 cycles beside it
 graph-rates:
 	RATES_OUT=$(abspath $(CHECKS_OUT))/rates $(GRAPH_RATES)
+
+# Rate over one stream of 200 frames on graphs 14, 25 and 1, which the
+# workload's 16-frame streams do not reach
+stream-rate:
+	STREAM_RATE_OUT=$(abspath $(CHECKS_OUT))/stream_rate RATE_THRESHOLD=1.2 tests/perf/run_stream_rate.sh
 
 # A set of logs with one graph below 1.2 must fail
 graph-rates-bad:
