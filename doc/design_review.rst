@@ -19,7 +19,12 @@ while their RTL was written and before it was committed. Rows W1 to W6 come
 from the review of the FRAME_LOAD register of ECO 1, made after release 1.1
 against the requirements and the changed specification and interface, before
 the ECO's patch was written. From release 1.3 the register is part of the
-sources, and the covering runs of rows W1 to W6 run on them. Each row gives the case that fails, the fix now in the Wadi-WFST
+sources, and the covering runs of rows W1 to W6 run on them. Rows X1 to X7
+come from the review of the release 1.3 changes to the rate (slot marks and
+skipped first reads in the token banks, the lane's count of a third request,
+the deeper commit and survivor queues and the earlier score release), made
+against the requirements and the changed specification and interface before
+their RTL was committed. Each row gives the case that fails, the fix now in the Wadi-WFST
 specification or interface document (or, for an open row, the proposed fix),
 and the bench run (by its plusarg), assertion or flow check that covers it.
 
@@ -451,6 +456,80 @@ and the bench run (by its plusarg), assertion or flow check that covers it.
      - ``history_tb`` (an ALLOCATED entry with count 1 swept at age 2 is
        kept, and an epsilon word win commits its source), which fails on the
        released units
+   * - X1 A free-home flag taken after a decided write
+     - Serious
+     - The text cleared the flag only for a candidate already in the input
+       buffer when a write to its home slot was decided, while the mark lags
+       the decision by two cycles. A second state of the same home slot that
+       reached the buffer in that window, three candidates or two cycles
+       behind the first, would take the slot as empty and overwrite the
+       first token.
+     - Fixed in the text. The flag is taken at buffer entry from the mark,
+       the write in the SRAM in that cycle and the write decided in that
+       cycle, and every later decided write to the home slot clears it, so
+       it is exact. The RTL took the flag that way.
+     - ``token_bank_tb`` frames "unmarked races" (both sequences, the same
+       state again at equal, higher and lower cost) and "new states"; the
+       bank's checks on skipped reads. A copy of the bank without the term
+       for the write in the SRAM fails them.
+   * - X2 The score port still waited for the drain
+     - Serious
+     - The interface's Score stream bullet and the row for beats of frame
+       ``f + 1`` during frame ``f``'s emitting pass, and the specification's
+       Frame load section, said that the next frame's beats wait until the
+       emitting pass has drained, which the earlier release contradicts.
+     - Fixed. Both documents now name the release, which comes after every
+       emitting request of the frame has been answered, so FRAME_LOAD's port
+       rule still holds.
+     - ``frame_sequencer_tb`` (release before the drain, never with the scan
+       or a request open), ``+test=workload`` (every window checked by the
+       port rule)
+   * - X3 The release point stated twice
+     - Minor
+     - The interface and the specification gave the release at different
+       cycles, the interface gave none for a frame without emitting
+       requests, and the specification's wording would release during the
+       start token's epsilon pass.
+     - Fixed. The specification's Emitting pass states the condition once,
+       for frame ``f``'s emitting pass only, with the empty frame, and the
+       interface gives the observable bound (no earlier than the sixth cycle
+       after the last emitting beat's transfer).
+     - ``frame_sequencer_tb``, ``+test=end_of_stream``, ``+test=restart``
+   * - X4 Entry cycle of a candidate with a free home
+     - Minor
+     - The sentence on when such a candidate enters the pipeline could be
+       read as one new state every two cycles.
+     - Fixed. It enters the issue stage without a read in any cycle in which
+       that stage is free, also when the port writes, so a run of new states
+       goes at one a cycle.
+     - ``token_bank_tb`` frame "new states" (64 new states in 64 cycles; a
+       copy of release 1.2's bank takes 124 and fails)
+   * - X5 END with a partial frame
+     - Minor
+     - The Score stream section told you to send no beat after END, while the
+       row for END with a partial frame completes that frame with its
+       remaining beats. The fault predates release 1.3.
+     - Fixed. After END you send only the beats that complete a frame
+       already begun.
+     - ``+test=end_of_stream``
+   * - X6 Area against the frozen outline
+     - Minor
+     - The change adds about 3,500 flops (the marks and the deeper queues),
+       which the specification did not derive against the frozen outline.
+     - Derived in the specification's Outline section from the placed
+       design of run r20 (58.4% of the core against 54.5%). A survivor queue
+       of 128 entries lost up to 0.11 arcs per cycle on graph 2 (run r19),
+       so the depths stay, and the floorplan check's ceiling was raised from
+       58% to 60% with its reason.
+     - The flow's floorplan check on the placed design (``check_floorplan``),
+       run r20's routed layout
+   * - X7 Stale derivations
+     - Minor
+     - The access budget still charged every new state its first read, and
+       the new figures in the sizes and credits sections cited no run.
+     - Fixed. Bank accesses and table load gives the cost with the skipped
+       read and the counts of run r19, which the other new figures cite too.
+     - Run r19 (cause probe)
    * - W1 END after the last score beat
      - Serious
      - You write END after frame ``k``'s last beat, which the core takes

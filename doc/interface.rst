@@ -288,15 +288,22 @@ wraps after 256.
 stream is active, and the beat belongs to a frame that may be loaded.
 
 * Frame 0 may be loaded from START on.
-* Frame ``f + 1`` may be loaded from the end of frame ``f``'s emitting pass
-  (through the epsilon pass, the cutoff, the swap and the wait before the
-  next emitting pass) until its 256 beats are in.
-* During the emitting pass of frame ``f``, only the beats of frame ``f`` that
-  are still missing are accepted.
+* Frame ``f + 1`` may be loaded from the release of frame ``f``'s scores
+  until its 256 beats are in. The release comes in frame ``f``'s emitting
+  pass once no lane can read a score of frame ``f`` again (the
+  specification, section Emitting pass, gives the condition). At the port it
+  comes after every emitting request of frame ``f`` has been accepted and
+  its last beat taken, and ``score_ready`` for frame ``f + 1`` rises no
+  earlier than the sixth cycle after the transfer of frame ``f``'s last
+  emitting beat. The banks may still be inserting frame ``f``'s candidates
+  then.
+* During the emitting pass of frame ``f`` and before the release, only the
+  beats of frame ``f`` that are still missing are accepted.
 
-You must deliver whole frames. After END you send no beat until
-STATUS.stream_active reads 0, because a beat that is accepted before END
-takes effect starts one more frame.
+You must deliver whole frames. After END you send only the beats that
+complete a frame already begun, and then none until STATUS.stream_active
+reads 0, because a beat that is accepted before END takes effect starts one
+more frame.
 
 Committed words
 ===============
@@ -480,8 +487,10 @@ Where requests meet
    * - A losing word candidate
      - It uses no entry.
    * - Score beats of frame ``f + 1`` during frame ``f``'s emitting pass
-     - ``score_ready`` is 0 for them, and they wait at the port until the
-       emitting pass has drained.
+     - ``score_ready`` is 0 for them until frame ``f``'s scores are
+       released, after every emitting request of frame ``f`` has been
+       answered. They may then be accepted while the banks still insert
+       frame ``f``'s candidates.
    * - Score beats of frame ``f`` still missing when its emitting pass
        starts
      - They are accepted, and the lanes take no emitting beat until the

@@ -125,6 +125,18 @@ goes to the queue of its bank with its state, its cost, the source's
 backpointer and parent, the output word and the flag that says whether the
 destination has epsilon arcs.
 
+Frame ``f``'s scores are released to the next frame's beats as soon as no
+lane can read a score of frame ``f`` again. That is the first cycle of frame
+``f``'s emitting pass, at least eight cycles after it starts, in which the
+scan of every bank has ended with its last token taken by the request side,
+the request side holds no token and no request (every emitting request has
+been accepted at the request port and its last beat taken), the lanes'
+stages are empty, and all 256 beats of frame ``f`` were written. A frame
+whose current table is empty sends no request, so its release follows the
+end of its scan and its last score beat. The banks may still be inserting
+frame ``f``'s candidates at the release. The start token's epsilon pass
+releases nothing, because it is not an emitting pass.
+
 Epsilon pass
 ------------
 
@@ -210,6 +222,28 @@ dropped and counted as a probe drop. Two inserts in flight to one slot see
 each other through the bank's forwarding, and a slot claimed in flight by
 another state counts as occupied. A winning insert reports its cost and
 backpointer to prune control.
+
+Each bank marks the slots of its next table that an insert or an epsilon
+read has written since the last swap, one bit a slot, and clears every mark
+at the swap and on a clear. Slots are never emptied between swaps, so a
+candidate whose home slot holds no token and has no write decided for it is
+a new state, and the bank takes probe 0 as an empty slot without reading
+it. The bank's pipeline has an issue stage, in which a probe reads the
+SRAM, then a compare stage, which decides the write that the port makes in
+the following cycle. A slot's mark is set at the end of that write, so it
+lags the decision by two cycles. A candidate's free-home flag is therefore
+taken when the candidate enters the bank's two-entry input buffer, as the
+home slot being unmarked, not written by the port in that cycle and not
+named by a write decided in that cycle, and it is cleared by every write to
+the home slot decided while the candidate waits, up to the cycle in which
+it leaves the buffer. The flag is then exact. A candidate with the flag
+enters the issue stage without a read, in any cycle in which the issue
+stage is free, also when the port writes in that cycle the result of the
+candidate ahead, so a run of new states into free home slots goes at one
+candidate a cycle. In the compare stage it is handled as a read that found
+the slot empty, and a write to its home slot that is in flight is forwarded
+as for a read, so the outcome is the one that a read would give. Probes
+after the first always read.
 
 Each token table entry is 64 bits.
 
@@ -466,7 +500,8 @@ FRAME_LOAD register.
 A frame's first emitting request is the first emitting request accepted at
 the request port after the table swap that starts the frame. At the ports it
 is the first emitting request accepted after the frame's first score beat,
-because the next frame's beats wait until the emitting pass has drained. A
+because the next frame's beats wait until every emitting request of the frame
+has been answered (see `Emitting pass`_). A
 window opens with the cycle after the one in which a frame's first emitting
 request is accepted, and it closes with the cycle in which the next frame's
 first emitting request is accepted, so a window from a request in cycle
@@ -593,14 +628,18 @@ Sizes and margins
        a sweep result, so the sweeper can send a SWEEP in every spare cycle
        of the reference pipeline
    * - Survivor queue (request issue to stabilizer)
-     - 128 entries
+     - 256 entries
      - Lets the scan run ahead of the stabilizer, whose walks take two cycles
        for each backpointer read and can fall about 200 survivors behind the
        scan in a full-beam frame. When the queue is full the scan waits.
+       With 128 entries it was full for up to 93 cycles of a full-beam
+       frame's emitting pass (run r19).
    * - Commit queue (request issue to reference counter)
-     - 16 entries
+     - 64 entries
      - Lets the scan run on while the reference pipeline serves allocations
-       and follow-on increments, which go first.
+       and follow-on increments, which go first, and lets the commits trail
+       into the epsilon pass. With 16 entries it was full for 35 to 62
+       cycles of a full-beam frame's emitting pass (run r19).
        A commit of an entry already committed in the same frame is dropped,
        since it leaves the byte unchanged.
    * - Allocations held in the backpointer store
@@ -673,12 +712,13 @@ Frame cost and sustained rate
 -----------------------------
 
 The peak rate is one arc per lane per cycle, two with two lanes. A frame runs
-its emitting pass, waits for it to drain, runs the epsilon pass, fixes the
-cutoff and swaps the tables, and the next frame's first request then waits
-for the graph-fetch latency. The score reload of the next frame (256 beats,
-one a cycle) may start only after the drain, and the next emitting pass takes
-no beat before it ends. No emitting arc flows from the drain to the next
-frame's first emitting beat, and this gap is the frame's fixed cost ``F``.
+its emitting pass, then the epsilon pass, fixes the cutoff and swaps the
+tables. The next frame's score reload (256 beats, one a cycle) starts a few
+cycles after the frame's last emitting beat, at the release of its scores
+(see `Emitting pass`_), and runs under the drain, the epsilon pass, the
+cutoff and the swap. The next emitting pass takes no beat before it ends.
+No emitting arc flows from the last emitting beat of one frame to the first
+of the next, and this gap is the frame's fixed cost ``F``.
 
 .. list-table::
    :header-rows: 1
@@ -687,31 +727,46 @@ frame's first emitting beat, and this gap is the frame's fixed cost ``F``.
    * - Part
      - Cycles
      - Notes
-   * - Drain of the emitting pass (4 lane stages, the bank queues, the last
-       probes and a four-cycle hold of the idle flags)
-     - 15 to 50
-     - No arcs flow
-   * - Epsilon pass, or the score reload if that is longer
-     - 256 or more
-     - The reload runs inside the pass
-   * - Cutoff and swap
-     - about 30
-     -
-   * - Latency of the first request of the frame
-     - about 40
-     - 32 cycles in the graph-fetch block, the rest in the scan and the
-       request port
+   * - Last emitting beat to the release of the scores
+     - 5 to 7
+     - The lanes' stages empty, then the register of the release
+   * - Score reload
+     - 256
+     - Hides the drain, the epsilon pass, the cutoff and the swap while
+       they are shorter
+   * - Reload's end to the first emitting beat
+     - 3 to 5
+     - The scores' ready flag and the lanes' registered ``ready``
    * - Fixed cost ``F``
-     - about 350
-     - With an epsilon pass no longer than the reload
+     - about 265
+     - With the drain, epsilon pass, cutoff, swap and first request's
+       latency no longer than the reload
 
-A frame of ``N`` arcs (emitting and epsilon) that streams at ``R`` arcs per
-cycle while it streams takes about ``N / R + F`` cycles. The emitting pass of
-a full-beam frame streams at about 1.5 arcs per cycle, not 2, because bank
-queue credits and the request side leave one lane or both without a beat in
-about a quarter of its cycles. A frame of 1000 emitting arcs and 400 epsilon
-arcs then takes about ``1000 / 1.5 + 350 = 1017`` cycles, which gives 1.38
-arcs per cycle.
+When they are longer, ``F`` is their sum: the drain (15 to 30 cycles), the
+epsilon pass, the cutoff and swap (31 cycles), the seven cycles from the
+frame's start to its first request, and the graph-fetch latency plus one. A
+frame of ``N`` arcs whose lanes stream at ``R`` emitting arcs per cycle
+takes about ``N / R + F`` cycles.
+
+The lanes stream at 1.75 to 1.87 emitting arcs per cycle on the full-beam
+frames of the workload's graphs (run r19), not 2, for these reasons, in
+about this order of weight.
+
+* The request port sends one request a cycle, and a full-beam frame's kept
+  tokens have about two arcs each, so the lanes reach 2 only if the request
+  side never pauses. A lane whose requests are short waits for the answer of
+  a request that went to the other lane (20 to 34 lane-cycles a frame).
+* The reference pipeline makes one operation a cycle: a COMMIT for each
+  kept token, an ALLOC and an INC for each new word entry, and a SWEEP for
+  each entry that the sweeper visits. Word-heavy frames fill it, the
+  sweeper's refill falls behind, and a word candidate without a backpointer
+  entry holds its bank queue's head, so the other candidates of that bank
+  wait and the credit rule stops both lanes (14 to 93 lane-cycles a frame).
+  The commit queue also fills and holds the request issue for up to 29
+  cycles.
+* The answers of the last requests arrive a latency after them, with the
+  lanes partly idle (38 to 56 cycles from the last request to the last
+  beat).
 
 The epsilon pass is short unless one state has many epsilon arcs. A state of
 ``L`` epsilon arcs takes about ``L / LANES`` cycles of the lanes, because its
@@ -719,7 +774,9 @@ request is split over all lanes, and about ``L / 2`` bank accesses in each
 bank, so a 400-arc state takes about 250 cycles and stays inside the reload.
 Sent to one lane, the same answer took about 440 cycles, the epsilon pass
 about 490, and the full-beam frame about 1200 cycles (run r12 records the
-counts).
+counts). Each round of an epsilon closure waits one fetch latency, so the
+pass grows with the latency (it waited 5 to 31 cycles on the latency at 32
+cycles and 57 to 90 at 64, run r19).
 
 The full-beam frame is about 1000 emitting arcs. Its arcs reach about 500
 states (two arcs per survivor, with about half merging), which sets the next
@@ -741,16 +798,17 @@ cycles. At the peak each lane takes one request every two cycles, so a
 latency of 32 cycles keeps about 16 requests outstanding per lane, and the
 32-entry FIFOs cover a latency of up to 64 cycles.
 
-The workload's rate of 1.2 holds up to a graph-fetch latency of 32 cycles.
-Measured on 25 graphs of the workload's shape (run r15), the rate reaches 1.2
-on every graph of the workload (lowest 1.239) and on 23 of the 25 graphs at 32
-cycles, on 21 at 48 cycles and on 20 at 64 cycles. Two graphs miss it at every
-latency (1.145 and 1.158 at 32 cycles). Their epsilon passes are short (about
-130 cycles), so the next frame's score reload is not hidden and the first
-emitting beat comes about 100 cycles after the frame starts, and their
-full-beam frames carry only 870 to 960 arcs, below the 1000 arcs for which
-the fixed cost was derived above. The emitting pass streams at about 1.4
-arcs per cycle there, held back by bank queue credits.
+The workload's rate of 1.2 holds up to a graph-fetch latency of 64 cycles
+(lowest of its five graphs 1.243 at 64). Measured on 25 graphs of the
+workload's shape (run r19), the rate reaches 1.2 on 24 of them at 32 and 48
+cycles and on 23 at 64 cycles. Graph 14 misses it at every latency (1.196,
+1.182 and 1.119), and graph 25 at 64 cycles (1.131). Graph 14's full-beam
+frames carry about 940 arcs, below the 1000 of a full-beam frame, and are
+word-heavy, so the reference pipeline limits them as described above. Over
+a stream of 200 frames the rate is lower still (0.990 on graph 14, 1.000 on
+graph 25 and 1.287 on graph 1, run r19), because more entries stay live and
+the sweeper, which gets only the reference pipeline's spare cycles, leaves
+the free list empty in most frames after the sixteenth.
 
 .. list-table::
    :header-rows: 1
@@ -761,17 +819,17 @@ arcs per cycle there, held back by bank queue credits.
      - 48
      - 64
    * - Lowest rate of the workload's five graphs
-     - 1.239
-     - 1.189
-     - 1.135
+     - 1.375
+     - 1.323
+     - 1.243
    * - Lowest rate of 25 graphs
-     - 1.145
-     - 1.109
-     - 1.056
+     - 1.196
+     - 1.182
+     - 1.119
    * - Graphs of 25 at 1.2 or more
+     - 24
+     - 24
      - 23
-     - 21
-     - 20
 
 Bank accesses and table load
 ----------------------------
@@ -806,9 +864,18 @@ write if it wins. With linear probing at load ``a``, a new state needs about
 
 A full-beam frame fills each bank to about 125 tokens. Averaged over that
 filling, a frame of 1000 inserts to 500 states costs about 2.1 accesses per
-insert, which leaves room for the epsilon reads and an uneven spread. Filled
-to 75%, a new state averages 3.5 accesses and the last ones take 9.5, over the
-budget. The next table is therefore held to about half its slots.
+insert when every probe reads, which leaves room for the epsilon reads and an
+uneven spread. Filled to 75%, a new state averages 3.5 accesses and the last
+ones take 9.5, over the budget. The next table is therefore held to about
+half its slots.
+
+A new state whose home slot is free skips its first read (see `Insert`_),
+which happens with probability ``1 - a`` at load ``a``, so averaged over the
+filling a new state saves about 0.75 accesses. Run r19 counted the full-beam
+frames of five graphs of the workload's shape: a new state took 1.41 to 1.59
+accesses against 2.26 to 2.37 with every probe read, a resident state 1.61 to
+1.71, and an insert 1.51 to 1.65 against 1.95 to 2.07. The banks' ports were
+then idle in about a third of the emitting pass's cycles.
 
 Probe bound and resident cap
 ----------------------------
@@ -845,6 +912,13 @@ registered, so a check made at one edge must also cover the beats accepted in
 the cycle before the new ``ready`` takes effect and in the cycle it holds,
 which is ``2 x LANES``. The rule holds even when all of those beats go
 to one bank that takes nothing from its queue, so no queue can overflow.
+
+A lane's ``ready`` also needs an open request. The lane sees its outstanding
+request count up to three, so when it takes the last beat of one request
+while the last beat of the one before is in its first stage, ``ready`` stays
+high if a third request is outstanding. With the count known only up to two,
+``ready`` fell for a cycle at each such pair of short answers, 72 to 116 lane
+cycles of a full-beam frame (run r19).
 
 At full rate with an empty queue the rule needs ``3 x LANES + 2 x LANES = 5 x
 LANES`` free entries, 10 with two lanes. The depth of 16 leaves three entries
@@ -1070,6 +1144,16 @@ of ``29,482 / 0.53 = 55,626`` um2, a square of 235.9 um. The core is
 therefore 236 by 236 um, from (2, 2) to (238, 238), and the die is 240 by 240
 um (57,600 um2). The rows snap the core to 55,610 um2. The frozen RTL placed
 on it at 53.3% (29,633 um2 of cells and macros, run r09).
+
+Release 1.3 adds about 3,500 flops: 1,024 slot marks in the banks and 128
+survivor and 48 commit queue entries in the arc requester, with their
+lookups, decoders and read multiplexers. Synthesis gives 115,831 cells
+against release 1.1's 100,045, and the placed design holds 32,459 um2 of
+cells and macros, 58.4% of the core against 54.5% in release 1.2 (run r20).
+The banks' share lands in the bank channel and the queues' in the center.
+The outline stays frozen, so the floorplan check's utilization ceiling was
+raised from 58% to 60%. The layout of run r20 routed with no violation and
+met setup and hold at both corners.
 
 Macros stand upright, with their pins (all on the left edge, on M4) facing the
 logic they serve. The macros of a column stand 0.48 um apart, so that no wire
