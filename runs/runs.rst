@@ -203,6 +203,17 @@ reached.
      - 110,366 placed
      - 54.5%
 
+   * - r19 (rate causes)
+     - 42cd29f, d164f2f
+     - testbench runs with the cause probe, 25 graphs, 200-frame streams
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
 Records, one a run:
 
 - r01_lane_count.rst
@@ -223,3 +234,4 @@ Records, one a run:
 - r16_release.rst
 - r17_eco_development.rst
 - r18_release.rst
+- r19_rate_causes.rst (with r19_causes_release12.rst and r19_causes_release13.rst)
