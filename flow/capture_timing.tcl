@@ -154,6 +154,7 @@ foreach {label selection} [list into "-to {$macro_inputs}" "out of" "-from {$mac
 # input holds, which end a path only because the case analysis blocks it.
 set timed 0
 set blocked 0
+set dangling 0
 set unconstrained {}
 foreach pin [sta::endpoints] {
   if {[sta::pin_sim_logic_value $pin] in {0 1} || [sta::is_clock $pin]} {
@@ -162,6 +163,12 @@ foreach pin [sta::endpoints] {
   set slack [get_property $pin slack_max]
   if {[string is double -strict $slack] && $slack < 1e20} {
     incr timed
+    continue
+  }
+  # An output pin that synthesis left unconnected, such as the unused sum of
+  # a full adder, ends no path. The timer gives such a pin a null net.
+  if {[get_property $pin direction] eq "output" && [catch {get_full_name [get_nets -quiet -of_objects $pin]}]} {
+    incr dangling
     continue
   }
   if {![sta::Pin_is_top_level_port $pin]} {
@@ -175,7 +182,7 @@ foreach pin [sta::endpoints] {
   }
   lappend unconstrained [get_full_name $pin]
 }
-puts "capture_timing: $corner $timed endpoints timed, $blocked gate inputs blocked by the case analysis, [llength $unconstrained] unconstrained"
+puts "capture_timing: $corner $timed endpoints timed, $blocked gate inputs blocked by the case analysis, $dangling unconnected outputs, [llength $unconstrained] unconstrained"
 foreach pin [lrange $unconstrained 0 9] {
   puts "capture_timing: $corner unconstrained $pin"
 }
