@@ -69,9 +69,14 @@ check_overflow $reports/congestion.rpt
 estimate_parasitics -global_routing
 report_corners 5_1_routed
 
-# Mend setup and hold on the routed estimate, and route the changed nets again
+# Mend slew, setup and hold on the routed estimate, and route the changed
+# nets again. Both modes hold the test controls constant, so repair would
+# leave their nets alone, while sign-off holds their slew in each mode: free
+# them for the slew repair.
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $routed_slew_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $timing_repair_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -143,6 +143,10 @@ set clock_slew_max 60
 # detailed router, the most on M2 and M3, where the cells' pins are reached.
 set global_route_adjustments {M2 0.5 M3 0.35 M4 0.15 M5 0.2 M6 0.1 M7 0.15}
 set global_route_iterations 100
+# Repair on the global-route estimate keeps slew this far under the limits,
+# in percent, because detailed routing lengthened the wires of the inverted
+# test_mode net enough to put two pins 3% over the limit at sign-off.
+set routed_slew_margin 10
 # Slots between stacked macros (up to this gap in um) that global routing
 # keeps off on these layers, up to this distance from the pin edge in um
 set slot_gap_max 1.0
