@@ -944,6 +944,23 @@ module token_bank_tb;
     finish_frame(name);
   endtask
 
+  // Run the epsilon pass after a directed emitting pass, compare the tables
+  // and restore the random traffic's settings
+  task automatic close_frame(input string name, input int budget);
+    wait (&scan_done);
+    eps_budget = budget;
+    @(posedge clk);
+    pass_eps <= 1'b1;
+    drain(1'b1);
+    @(posedge clk);
+    pass_eps <= 1'b0;
+    eps_budget = 0;
+    @(posedge clk);
+    finish_frame(name);
+    accept_percent = 85;
+    word_percent = 20;
+  endtask
+
   // back-to-back hazards sent through one lane at full rate
   task automatic run_hazards();
     logic [STATE_BITS-1:0] a;
@@ -991,17 +1008,7 @@ module token_bank_tb;
       send(0, make_cand(f, 16'd81));
     end
     drain(1'b0);
-    eps_budget = 60;
-    @(posedge clk);
-    pass_eps <= 1'b1;
-    drain(1'b1);
-    @(posedge clk);
-    pass_eps <= 1'b0;
-    eps_budget = 0;
-    @(posedge clk);
-    finish_frame("hazards");
-    accept_percent = 85;
-    word_percent = 20;
+    close_frame("hazards", 60);
   endtask
 
   // New states into empty home slots, all to one bank at full rate. The
@@ -1026,18 +1033,7 @@ module token_bank_tb;
       check(1'b1, "new states one a cycle");
     end
     $display("token_bank_tb: %0d new states into empty home slots in %0d cycles of a non-empty queue", rate_pops, rate_cycles);
-    wait (&scan_done);
-    eps_budget = 60;
-    @(posedge clk);
-    pass_eps <= 1'b1;
-    drain(1'b1);
-    @(posedge clk);
-    pass_eps <= 1'b0;
-    eps_budget = 0;
-    @(posedge clk);
-    finish_frame("new states");
-    accept_percent = 85;
-    word_percent = 20;
+    close_frame("new states", 60);
   endtask
 
   // Candidates with unmarked home slots behind a decided write to the same
@@ -1087,18 +1083,7 @@ module token_bank_tb;
       send(1, make_cand(make_state(bank, 110), 16'd50));
       drain(1'b0);
     end
-    wait (&scan_done);
-    eps_budget = 60;
-    @(posedge clk);
-    pass_eps <= 1'b1;
-    drain(1'b1);
-    @(posedge clk);
-    pass_eps <= 1'b0;
-    eps_budget = 0;
-    @(posedge clk);
-    finish_frame("unmarked races");
-    accept_percent = 85;
-    word_percent = 20;
+    close_frame("unmarked races", 60);
   endtask
 
   // wait for a bank with its prefetched entries, two places and no words in flight
