@@ -16,6 +16,62 @@ with figures from run r18. Release 1.2's views are built by ``make signoff``
 at its own commit, fe0bcd2. In later commits FRAME_LOAD is part of the RTL,
 and ``make`` builds the block from it afresh instead of applying the ECO.
 
+Release 1.3, in development
+===========================
+
+The sources after release 1.2 hold FRAME_LOAD in the RTL and the rate changes
+of the Wadi-WFST specification, section Frame cost and sustained rate: slot
+marks in the token banks, the lane's count of a third request, deeper commit
+and survivor queues, and the release of a frame's scores at its last score
+read. Their layout (run r20) signs off, but it is not yet a release: the
+clean-checkout run and the release run are still to be made. What changes
+for the top level, with figures from run r20:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - Release 1.2 (r18)
+     - Run r20
+     - What to do
+   * - Score port
+     - The next frame's beats after the emitting pass has drained
+     - From the release of the frame's scores, no earlier than the sixth
+       cycle after the frame's last emitting beat, while the banks still
+       insert
+     - Nothing, if the score source offers beats whenever ``score_ready``
+       is 1; a source that counted on the drain sees ``score_ready`` a few
+       cycles earlier
+   * - Outline, pin sides, grid, bumps
+     - 240 um square
+     - Unchanged
+     - Nothing
+   * - Pin positions and order along each edge, LEF abstract
+     - Written from r16
+     - Moved with the new netlist
+     - Take the new LEF and pin order
+   * - Setup and hold slack inside the block
+     - +165.2 ps, +7.3 ps (FF)
+     - +91.5 ps, +1.3 ps (FF, from ``scan_in[5]``)
+     - Check hold on the ``scan_in`` ports at the top
+   * - Mean clock arrival at the port registers, SS
+     - 279.0 ps (``clk``), 61.6 ps (``hclk``)
+     - 283.8 ps, 56.6 ps
+     - Nothing, unless your tree balances to the block's latency
+   * - Scan chains (seven on ``clk``, one on ``hclk``)
+     - 3480 to 3521 flops, 239
+     - 4001 to 4002 flops, 239
+     - Regenerate the patterns; the longest chain sets 4002 shift cycles
+   * - Peak workload power, IR drop at that power (estimates)
+     - 74.1 mW, 1.61%
+     - 78.9 mW, 1.70%
+     - Nothing
+   * - Standard cells in the final layout, utilization
+     - 110,366, 54.5%
+     - 128,022, 58.4%
+     - Nothing
+
 Release 1.2
 ===========
 

@@ -214,6 +214,17 @@ reached.
      - -
      - -
 
+   * - r20 (release 1.3's layout, working tree)
+     - d164f2f, 3fc7e4a
+     - whole flow, views, whole sign-off with --record (SIGNOFF PASS on 3fc7e4a), own checks
+     - +91.5
+     - 0
+     - +1.3 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 128,022 in the final layout
+     - 58.4%
+
 Records, one a run:
 
 - r01_lane_count.rst
@@ -235,3 +246,4 @@ Records, one a run:
 - r17_eco_development.rst
 - r18_release.rst
 - r19_rate_causes.rst (with r19_causes_release12.rst and r19_causes_release13.rst)
+- r20_layout.rst
