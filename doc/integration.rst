@@ -23,8 +23,9 @@ The sources after release 1.2 hold FRAME_LOAD in the RTL and the rate changes
 of the Wadi-WFST specification, section Frame cost and sustained rate: slot
 marks in the token banks, the lane's count of a third request, deeper commit
 and survivor queues, and the release of a frame's scores at its last score
-read. Their layout (run r20) signs off, but it is not yet a release: the
-clean-checkout run and the release run are still to be made. What changes
+read. Their layout signs off in the working tree (run r20) and from a clean
+checkout (run r21), but it is not yet a release: the release run is still
+to be made. What changes
 for the top level, with figures from run r20:
 
 .. list-table::

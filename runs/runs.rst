@@ -225,6 +225,17 @@ reached.
      - 128,022 in the final layout
      - 58.4%
 
+   * - r21 (clean-checkout make signoff)
+     - a7de868
+     - clean checkout, make signoff as one command (SIGNOFF PASS, record met)
+     - +91.5
+     - 0
+     - +1.3 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 128,022 in the final layout
+     - 58.4%
+
 Records, one a run:
 
 - r01_lane_count.rst
@@ -247,3 +258,4 @@ Records, one a run:
 - r18_release.rst
 - r19_rate_causes.rst (with r19_causes_release12.rst and r19_causes_release13.rst)
 - r20_layout.rst
+- r21_clean_signoff.rst

@@ -23,8 +23,10 @@ home slot, a lane sees a third outstanding request, the commit and survivor
 queues are deeper, and a frame's scores are released at its last score read.
 In run r20, `make signoff` in the working tree on commit 3fc7e4a gave
 SIGNOFF PASS (28 checks passed) with every own check passing except the two
-rate checks listed in `signoff/pending`. The clean-checkout `make signoff`
-and the `--release` run of release 1.3 have not been made. The figures below
+rate checks listed in `signoff/pending`. In run r21, `make signoff` from a
+clean checkout of commit a7de868 with an empty build folder, as one command,
+gave the same verdicts and the same final DEF, with the recorded figures met.
+The `--release` run of release 1.3 has not been made. The figures below
 come from run r20 unless a row names another run. Figures that rest on the
 SRAM power figures of the requirements are estimates.
 
@@ -79,7 +81,7 @@ Closed:
   views`, checked by `make views-check`, which rebuilds by content).
 - The whole sign-off (SIGNOFF PASS, with the figures recorded in
   `runs/signoff.csv`) and the project's own checks on release 1.3's layout in
-  the working tree (run r20): scan shift through every chain, the four-state
+  the working tree (run r20) and from a clean checkout (run r21): scan shift through every chain, the four-state
   reset simulation on RTL and netlist, the SLVT share, the clock insertion
   and skew report, the IR drop at 1.25 times the workload's power and the
   scan capture timing.
@@ -87,9 +89,9 @@ Closed:
   r18).
 
 Open and known weaknesses:
-- Release 1.3 is not released: the clean-checkout `make signoff` and
-  `signoff run signoff/wfst_decoder.toml --release` on its layout are still
-  to be run.
+- Release 1.3 is not released: `signoff run signoff/wfst_decoder.toml
+  --release` on run r21's layout is still to be run, and the views of that
+  build, checked by `make signoff`, are not yet handed off.
 - The sustained rate on 25 graphs of the workload's shape is 1.196 at the
   32-cycle fetch latency (graph 14), below 1.2 (`signoff/pending`, key
   `graph-rates`), after three attempts in release 1.1 and three in release
