@@ -27,7 +27,12 @@ proc check_wires {label} {
       puts "$label FAIL, unannotated driver not understood: $driver"
       exit 1
     }
+    # Skip a pin that synthesis left unconnected, which the timer gives a
+    # null net
     set net [get_nets -quiet -of_objects $pins]
+    if {$net eq "NULL"} {
+      continue
+    }
     if {[llength $net] && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
                            || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
       lappend loaded $driver
