@@ -9,24 +9,22 @@ block, route to its pins, feed its grid from the bumps and time it with the
 views that this document lists. The ports and their budgets are given in the
 Wadi-WFST interface.
 
-The figures in this document come from run r16, the clean-checkout sign-off
-of release 1.1, unless a row names another run. Release 1.2 is release 1.1
-with ECO 1, and the section below gives what it changes for the top level,
-with figures from run r18. Release 1.2's views are built by ``make signoff``
-at its own commit, fe0bcd2. In later commits FRAME_LOAD is part of the RTL,
-and ``make`` builds the block from it afresh instead of applying the ECO.
+The figures in this document come from run r22, the clean-checkout sign-off
+and release run of release 1.3, unless a row names another run. The section
+below gives what release 1.3 changes for the top level against release 1.2.
+Release 1.2's views are built by ``make signoff`` at its own commit, fe0bcd2,
+and release 1.1's at 1ade56e.
 
-Release 1.3, in development
-===========================
+Release 1.3
+===========
 
-The sources after release 1.2 hold FRAME_LOAD in the RTL and the rate changes
-of the Wadi-WFST specification, section Frame cost and sustained rate: slot
-marks in the token banks, the lane's count of a third request, deeper commit
-and survivor queues, and the release of a frame's scores at its last score
-read. Their layout signs off in the working tree (run r20) and from a clean
-checkout (run r21), but it is not yet a release: the release run is still
-to be made. What changes
-for the top level, with figures from run r20:
+Release 1.3 holds FRAME_LOAD in its RTL, where release 1.2 added it by an
+ECO, and the rate changes of the Wadi-WFST specification, section Frame cost
+and sustained rate: slot marks in the token banks, the lane's count of a
+third request, deeper commit and survivor queues, and the release of a
+frame's scores at its last score read. It is a new layout from synthesis on
+the frozen outline, with the same floorplan regions, pin sides, grid and
+bumps. Every view is written afresh.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +32,7 @@ for the top level, with figures from run r20:
 
    * - Item
      - Release 1.2 (r18)
-     - Run r20
+     - Release 1.3 (r22)
      - What to do
    * - Score port
      - The next frame's beats after the emitting pass has drained
@@ -44,14 +42,26 @@ for the top level, with figures from run r20:
      - Nothing, if the score source offers beats whenever ``score_ready``
        is 1; a source that counted on the drain sees ``score_ready`` a few
        cycles earlier
+   * - Registers, ports, reset and crossing rules
+     - FRAME_LOAD at 0x028
+     - Unchanged
+     - Nothing
    * - Outline, pin sides, grid, bumps
      - 240 um square
      - Unchanged
      - Nothing
    * - Pin positions and order along each edge, LEF abstract
      - Written from r16
-     - Moved with the new netlist
-     - Take the new LEF and pin order
+     - 427 of 470 pins moved along their own edge with the new netlist, by
+       up to 77 um on the bottom edge (``hclk`` among them), 55 um on the
+       right and 15 um on the top. ``clk``, ``rst_n``, ``scan_en``,
+       ``test_mode`` and ``scan_in`` stand where they stood, and
+       ``scan_out`` keeps its place with its bits in a new order.
+     - Take the new LEF and pin order, and route to the new positions
+   * - Timing models, SDC, SPEF, netlists
+     - Written from r18
+     - Written from r22
+     - Load all of them anew
    * - Setup and hold slack inside the block
      - +165.2 ps, +7.3 ps (FF)
      - +91.5 ps, +1.3 ps (FF, from ``scan_in[5]``)
@@ -127,7 +137,7 @@ transfer, whose held data grows from 80 to 112 bits.
 Hand-off views
 ==============
 
-Every view is written from the final layout of run r16. ``make views``
+Every view is written from the final layout of run r22. ``make views``
 writes them into ``views/`` in the flow's output folder (``build/flow/views``,
 or the folder that you give as ``VIEWS_OUT``).
 
@@ -246,15 +256,15 @@ Clocks
      - 1176 ps (850 MHz)
      - Core clock. Its pin is at the southwest corner, on M5 at x 3.036 um
        on the bottom edge, 0.5 um long, where the chip's clock spine must
-       arrive. Insertion to the latest register or macro pin is 312.4 ps at
-       SS and 224.0 ps at FF, with 47.1 ps and 44.7 ps of skew over 24,383
+       arrive. Insertion to the latest register or macro pin is 328.8 ps at
+       SS and 229.4 ps at FF, with 63.6 ps and 52.3 ps of skew over 28,030
        clock pins. The budgets count from the mean arrival at the
-       registers, 276.4 ps at SS and 192.5 ps at FF.
+       registers, 278.8 ps at SS and 193.1 ps at FF.
    * - ``hclk``
      - 2500 ps (400 MHz), asynchronous to ``clk``
-     - Fabric clock of the AHB-Lite slave. Insertion is 64.1 ps at SS and
-       40.2 ps at FF, with 1.6 ps of skew over 213 clock pins at both, and
-       the mean arrival is 58.1 ps and 36.6 ps.
+     - Fabric clock of the AHB-Lite slave. Insertion is 63.4 ps at SS and
+       40.6 ps at FF, with 1.9 ps and 2.0 ps of skew over 245 clock pins, and
+       the mean arrival is 57.0 ps and 36.6 ps.
    * - Shift
      - 10 ns (100 MHz) on ``clk`` and ``hclk``
      - Scan shift. The trees are the same as above.
@@ -349,15 +359,15 @@ is odd.
      - Output
    * - 0, 1, 2, 4, 5
      - ``clk``
-     - 3427 each
+     - 4001 each
      - Inverted
    * - 3, 6
      - ``clk``
-     - 3428 each
+     - 4002 each
      - Not inverted
    * - 7
      - ``hclk``
-     - 207
+     - 239
      - Inverted
 
 Drive ``scan_en`` and ``test_mode`` from the chip's test controller and hold
@@ -383,7 +393,7 @@ specification nor the interface asks for capture at speed, so capture uses
 the shift clocks. Every flop then takes its functional input, every clock
 gate is open and both synchronized resets are held inactive.
 
-In the netlist ``test_mode`` reaches three cells through buffers and
+In the netlist ``test_mode`` reaches four cells through buffers and
 inverters. Each of them is held constant in capture, as in shift, so no
 timing path runs through any of them:
 
@@ -397,11 +407,12 @@ timing path runs through any of them:
    * - Test enable of the clock gates (``scan_en | test_mode``)
      - The test pins of the 15 clock gates
      - 1
-   * - Reset select of the ``clk`` domain
-     - The D logic of 7,102 flops and 5 outputs
+   * - Reset select of the ``clk`` domain, two cells
+     - The D logic of 6,564 flops and 1 output, and of 5,224 flops and 4
+       outputs
      - 0
    * - Reset select of the ``hclk`` domain
-     - The D logic of 207 flops and 1 output
+     - The D logic of 239 flops and 1 output
      - 0
 
 Two groups of capture paths are not timed by ``func`` or ``shift`` at the
@@ -437,8 +448,8 @@ because another input of the gate is held is counted apart and does not fail
 the check. ``make capture-timing-bad`` shows the check failing with both
 clocks at 500 ps.
 
-These figures come from run r16. On the release 1.0 layout setup was +977.8 ps
-(SS) and hold +8.1 ps (FF).
+These figures come from run r22. On release 1.1's layout (run r16) setup was
++977.5 ps (SS) and hold +8.4 ps (FF).
 
 .. list-table::
    :header-rows: 1
@@ -448,34 +459,38 @@ These figures come from run r16. On the release 1.0 layout setup was +977.8 ps
      - SS
      - FF
    * - Setup, worst slack
-     - +977.5 ps
-     - +1070.4 ps
+     - +998.7 ps
+     - +1083.1 ps
    * - Hold, worst slack
-     - +27.9 ps
-     - +8.4 ps
+     - +20.2 ps
+     - +0.4 ps
    * - Endpoints timed
-     - 50,498
-     - 50,498
+     - 57,856
+     - 57,856
    * - Unconstrained endpoints
      - 0
      - 0
    * - Gate inputs blocked by the held selects
-     - 9
-     - 9
+     - 28
+     - 28
+   * - Output pins left unconnected by synthesis
+     - 1
+     - 1
    * - Timed paths through the ``test_mode`` selects
      - 0
      - 0
    * - Paths into the macros, setup and hold
-     - +8996.7 ps, +66.1 ps
-     - +9411.9 ps, +15.1 ps
+     - +8944.4 ps, +49.0 ps
+     - +9383.4 ps, +8.6 ps
    * - Paths out of the macros, setup and hold
-     - +8999.6 ps, +157.6 ps
-     - +9320.5 ps, +159.9 ps
+     - +8916.3 ps, +184.1 ps
+     - +9293.8 ps, +177.8 ps
 
 The worst setup path is the bound of one core period on the settings crossing
-(``u_settings_cdc.held_data[45]`` to ``dst_data[45]``). The worst hold paths
-lie within the ``clk`` domain, from ``scan_in[4]`` at SS and between two
-flops of the arc requester at FF.
+(``u_settings_cdc.held_data[50]`` to ``dst_data[50]``). The worst hold path
+at both corners runs from ``scan_in[5]`` to the scan input of the first flop
+of chain 5, as in shift. The one unconnected pin is the sum output of a full
+adder that drives nothing. It ends no path, and the check counts it apart.
 
 Port budgets
 ============
@@ -543,14 +558,13 @@ scan shift.
   block's own timing does. Set a false path to them in functional timing if
   your scan routing is not timed there.
 * The ``shift`` models differ from the functional ones at the outputs, where
-  ``test_mode`` holds the reset logic: the latest arc and score outputs come
-  189 ps and 87 ps earlier at SS.
+  ``test_mode`` holds the reset logic: the latest arc request, arc stream and
+  score outputs come 73 ps, 199 ps and 55 ps earlier at SS.
 
 Against the block's own worst paths, with the block's derates applied to the
-model, every group agrees within 1 ps except three, where the model is
-pessimistic: the latest AHB read data is 7.5 ps (SS) and 5.8 ps (FF) later,
-the setup arc of the word inputs 4.6 ps and 0.4 ps larger, and the hold arc
-of the arc request inputs 4.8 ps and 1.6 ps larger. The table is
+model, every group agrees within 1 ps except two, where the model is
+pessimistic: the latest AHB read data is 11.8 ps (SS) and 7.2 ps (FF) later,
+and the setup arc of the word inputs 3.9 ps and 4.2 ps larger. The table is
 ``views/checks/model_vs_block.rst`` of the build, and run r14 has the one of
 release 1.0.
 
@@ -572,13 +586,13 @@ closest to the mean arrival that the budgets count from (``-reference_pin``):
      - SS, ps (mean)
      - FF, ps (mean)
    * - ``clk``
-     - ``gen_bank[1].u_bank.buf_wr_q$_DFFE_PP_/CLK``
-     - 277.0 (276.4)
-     - 190.1 (192.5)
+     - ``u_requester.commit_parent_entries[17][8]$_DFFE_PP_/CLK``
+     - 279.3 (278.8)
+     - 192.6 (193.1)
    * - ``hclk``
-     - ``u_settings_cdc.held_data[43]$_DFFE_PP_/CLK``
-     - 58.2 (58.1)
-     - 36.6 (36.6)
+     - ``u_settings_cdc.held_data[44]$_DFFE_PP_/CLK``
+     - 57.0 (57.0)
+     - 36.5 (36.6)
 
 The port drivers name the cell alone, not its library, so that the file
 reads at either corner. The file needs no other script. The reasons for the
@@ -640,10 +654,10 @@ straps.
 Power and IR drop
 =================
 
-These figures are from run r16. Each rests on the SRAM power figures of the
+These figures are from run r22. Each rests on the SRAM power figures of the
 requirements and is an estimate.
 
-The workload's peak power is 73.9 mW.
+The workload's peak power is 78.9 mW.
 
 .. list-table::
    :header-rows: 1
@@ -653,11 +667,11 @@ The workload's peak power is 73.9 mW.
      - VDD
      - VSS
    * - At the workload's power (limit 2.4%)
-     - 1.61%
-     - 1.14%
+     - 1.70%
+     - 1.22%
    * - At 1.25 times that power (limit 3%)
-     - 2.00%
-     - 1.43%
+     - 2.12%
+     - 1.53%
 
 Pin order
 =========
@@ -695,23 +709,25 @@ Open items
    * - Item
      - State
    * - Hold at FF
-     - The block has +8.0 ps of margin (run r16). Flat timing at a top can
-       read a few ps worse hold than the block alone.
+     - The block has +1.3 ps of margin, on the path from ``scan_in[5]`` to
+       the head of chain 5 (run r22). Flat timing at a top can read a few ps
+       worse hold than the block alone, so time that port's driver and
+       wire at the top with care.
    * - Model residuals
-     - The latest AHB read data, the word inputs' setup and the arc request
-       inputs' hold are up to 7.5 ps pessimistic against the block, and the
-       cause was not found.
+     - The latest AHB read data and the word inputs' setup are up to 11.8 ps
+       pessimistic against the block, and the cause was not found.
    * - Scan capture
      - Capture runs at 10 ns on both clocks and is timed by its own
-       constraints (``make capture-timing``), with +27.9 ps (SS) and +8.4 ps
-       (FF) of hold margin (run r16). ``clk`` and ``hclk``
+       constraints (``make capture-timing``), with +20.2 ps (SS) and +0.4 ps
+       (FF) of hold margin (run r22). ``clk`` and ``hclk``
        must capture in separate cycles, because the paths from ``hclk`` to
        ``clk`` missed hold by up to 181.2 ps on the release 1.0 layout when
        both clocks captured on the same edge.
    * - Sustained rate
-     - The lowest rate of the workload's five graphs is 1.239 arcs per
-       cycle at the 32-cycle fetch latency and 1.189 at 48 cycles. Of 25
-       graphs of the same shape, 23 reach 1.2 at 32 cycles and the lowest
-       gives 1.145 (run r15), because of short epsilon passes and bank
-       queue credits, not the backpointer pool. Budget the graph-fetch
-       block for 32 cycles.
+     - The lowest rate of the workload's five graphs is 1.375 arcs per
+       cycle at the 32-cycle fetch latency, 1.323 at 48 and 1.243 at 64
+       cycles. Of 25 graphs of the same shape, 24 reach 1.2 at 32 cycles and
+       the lowest gives 1.196 (graph 14), 1.182 at 48 and 1.119 at 64. Over
+       streams of 200 frames the rate is about 1.0 on graphs 14 and 25
+       (run r19). The reference counter's one operation a cycle limits these
+       word-heavy frames. Budget the graph-fetch block for 32 cycles.

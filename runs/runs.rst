@@ -235,6 +235,16 @@ reached.
      - 0 router markers, 0 DRC
      - 128,022 in the final layout
      - 58.4%
+   * - r22 (release 1.3)
+     - a7de868
+     - release run on r21's layout (SIGNOFF PASS, record met)
+     - +91.5
+     - 0
+     - +1.3 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 128,022 in the final layout
+     - 58.4%
 
 Records, one a run:
 
@@ -259,3 +269,4 @@ Records, one a run:
 - r19_rate_causes.rst (with r19_causes_release12.rst and r19_causes_release13.rst)
 - r20_layout.rst
 - r21_clean_signoff.rst
+- r22_release.rst

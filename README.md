@@ -8,47 +8,51 @@ reference counts and a sweeper, and a stabilizer that emits a word as soon as
 every surviving hypothesis agrees on it. It is one flat level,
 `wfst_decoder`, in ASAP7 at 850 MHz with 13 SRAM macros.
 
-![Layout of run r20, release 1.3's design in the working tree](runs/r20_routed.png)
+![Layout of run r22, release 1.3](runs/r22_routed.png)
 
-**The latest release is 1.2, commit fe0bcd2 (run r18): release 1.1 with
-ECO 1, which added the register FRAME_LOAD.** Release 1.1 (commit 1ade56e,
-run r16) and release 1.0 (commit 6ffd397, run r13) stay buildable from their
-own commits, and release 1.2 is built by `make signoff` at its own commit.
+**The latest release is 1.3, commit a7de868 (runs r21 and r22).** From a
+clean checkout of that commit with an empty build folder, `make signoff`,
+as one command, built the block from its RTL to the GDS and the hand-off
+views, checked the views and the scan capture timing, and gave SIGNOFF PASS
+(28 checks) with every own check passing but the two rate checks listed in
+`signoff/pending`. `signoff run signoff/wfst_decoder.toml --release` on the
+same layout then gave SIGNOFF PASS. Later commits change only documents and
+run records. Release 1.3 holds FRAME_LOAD in its RTL and raises the
+sustained rate at the causes that a probe counted (run r19): the token banks
+skip the probe read of a free home slot, a lane sees a third outstanding
+request, the commit and survivor queues are deeper, and a frame's scores are
+released at its last score read, which moves `score_ready` a few cycles
+earlier (see the integration notes). The rate on one graph of 25 and over
+long streams still misses 1.2, so these two items are open.
 
-The head of main carries release 1.3's design, which is not yet released.
-FRAME_LOAD is now part of the RTL and the testbench, which equals its locked
-copy, and the sustained rate was raised at the causes that a new probe
-counted (runs r19 and r20): the token banks skip the probe read of a free
-home slot, a lane sees a third outstanding request, the commit and survivor
-queues are deeper, and a frame's scores are released at its last score read.
-In run r20, `make signoff` in the working tree on commit 3fc7e4a gave
-SIGNOFF PASS (28 checks passed) with every own check passing except the two
-rate checks listed in `signoff/pending`. In run r21, `make signoff` from a
-clean checkout of commit a7de868 with an empty build folder, as one command,
-gave the same verdicts and the same final DEF, with the recorded figures met.
-The `--release` run of release 1.3 has not been made. The figures below
-come from run r20 unless a row names another run. Figures that rest on the
-SRAM power figures of the requirements are estimates.
+Earlier releases stay buildable with `make signoff` at their own commits:
+1.2 (commit fe0bcd2, run r18, release 1.1 with ECO 1, which added the
+register FRAME_LOAD), 1.1 (commit 1ade56e, run r16) and 1.0 (commit 6ffd397,
+run r13).
+
+The figures below come from run r22 unless a row names another run; runs
+r20 (working tree), r21 and r22 built the same final DEF. Figures that rest
+on the SRAM power figures of the requirements are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, SS with 5% OCV | 1176 ps, slack >= 0 | +91.5 ps (func) | r20 |
-| Hold, SS, TT and FF | slack >= 0 | +1.3 ps (FF, from `scan_in[5]`), +9.3 ps (TT), +19.2 ps (SS) | r20 |
-| Port budgets (arc 470 ps, score 590 ps, words 530 ps, AHB 1250 ps) | met | met in both modes at every corner | r20 |
-| Clock insertion / skew, SS | 350 ps / 80 ps | 284 ps mean arrival at the port registers (sign-off); 329 ps / 64 ps at the slowest pin (project script) | r20 |
-| SLVT share | at most 35% of cells | 0.7% of 128,022 cells (project script on the final DEF) | r20 |
-| Sustained rate, full-beam frames, lowest of the workload's five graphs | 1.2 arcs per cycle (0.6 per lane) | 1.375 (0.688 per lane); 1.243 at a 64-cycle fetch latency | r20, bench `test=workload`; r19 |
-| Sustained rate, lowest of 25 graphs of the workload's shape, 32-cycle fetch latency | 1.2 | **1.196 (graph 14), missed**; 24 of 25 graphs at 1.2 or more | r19, `make graph-rates` |
-| Sustained rate over 200-frame streams | 1.2 | **0.990 (graph 14), 1.000 (graph 25), missed**; 1.287 (graph 1) | r19, `make stream-rate` |
-| Static IR drop per rail at the workload's power | 2.4% (3% at 1.25 times) | 1.70% VDD, 1.22% VSS at 78.9 mW (estimate) | r20 |
-| Static IR drop at 1.25 times the power | 3% | 2.12% VDD, 1.53% VSS (project script, estimate) | r20 |
-| Power, peak workload | | 78.9 mW (estimate) | r20 |
-| Standard cells | 100,000 planned, 150,000 limit | 115,818 after synthesis (115,460 counted by sign-off, buffers and ties aside) | r20 |
-| Outline at RTL freeze, utilization | 240 x 240 um, 53% | 240 x 240 um die, core (2, 2) to (238, 238); 58.4% placed | r20 |
-| Router markers, DRC, LVS | none | 0, 0, clean | r20 |
-| Scan capture, 10 ns on `clk` and `hclk` | slack >= 0 | setup +998.7 ps (SS), hold +0.4 ps (FF), no unconstrained endpoint | r20, `make capture-timing` |
-| Coverage, lines / branches | 90% / 90% | 99.0% / 97.2% | r20 |
-| Mutants caught, all / control | 85% / 70% | 26 of 30 / 20 of 20 | r20 |
+| Core clock, setup, SS with 5% OCV | 1176 ps, slack >= 0 | +91.5 ps (func) | r22 |
+| Hold, SS, TT and FF | slack >= 0 | +1.3 ps (FF, from `scan_in[5]`), +9.3 ps (TT), +19.2 ps (SS) | r22 |
+| Port budgets (arc 470 ps, score 590 ps, words 530 ps, AHB 1250 ps) | met | met in both modes at every corner | r22 |
+| Clock insertion / skew, SS | 350 ps / 80 ps | 284 ps mean arrival at the port registers (sign-off); 329 ps / 64 ps at the slowest pin (project script) | r22; r21 (script) |
+| SLVT share | at most 35% of cells | 0.7% of 128,022 cells (project script on the final DEF) | r21 |
+| Sustained rate, full-beam frames, lowest of the workload's five graphs | 1.2 arcs per cycle (0.6 per lane) | 1.375 (0.688 per lane); 1.243 at a 64-cycle fetch latency | r22, bench `test=workload`; r19 |
+| Sustained rate, lowest of 25 graphs of the workload's shape, 32-cycle fetch latency | 1.2 | **1.196 (graph 14), missed**; 24 of 25 graphs at 1.2 or more | r19, r21, `make graph-rates` |
+| Sustained rate over 200-frame streams | 1.2 | **0.990 (graph 14), 1.000 (graph 25), missed**; 1.287 (graph 1) | r19, r21, `make stream-rate` |
+| Static IR drop per rail at the workload's power | 2.4% (3% at 1.25 times) | 1.70% VDD, 1.22% VSS at 78.9 mW (estimate) | r22 |
+| Static IR drop at 1.25 times the power | 3% | 2.12% VDD, 1.53% VSS (project script, estimate) | r21 |
+| Power, peak workload | | 78.9 mW (estimate) | r22 |
+| Standard cells | 100,000 planned, 150,000 limit | 115,818 after synthesis (115,460 counted by sign-off, buffers and ties aside) | r21; r22 (sign-off) |
+| Outline at RTL freeze, utilization | 240 x 240 um, 53% | 240 x 240 um die, core (2, 2) to (238, 238); 58.4% placed | r21 |
+| Router markers, DRC, LVS | none | 0, 0, clean | r22 |
+| Scan capture, 10 ns on `clk` and `hclk` | slack >= 0 | setup +998.7 ps (SS), hold +0.4 ps (FF), no unconstrained endpoint | r21, `make capture-timing` |
+| Coverage, lines / branches | 90% / 90% | 99.0% / 97.2% | r22 |
+| Mutants caught, all / control | 85% / 70% | 26 of 30 / 20 of 20 | r22 |
 
 ## Status
 
@@ -58,7 +62,7 @@ lanes (release 1.0, run r12, review rows T1 to T7); the overlapped sweeper,
 two prefetched entries per bank and the epsilon pass's source COMMIT
 (release 1.1, run r15, rows U1 to U8 and V1 to V5); FRAME_LOAD as ECO 1 on
 release 1.1's routed database (release 1.2, runs r17 and r18, rows W1 to
-W6); and the rate changes of release 1.3 (runs r19 and r20, rows X1 to X7).
+W6); and the rate changes of release 1.3 (runs r19 to r22, rows X1 to X7).
 The ECO stages stay in `flow/` for the next change on a routed database;
 they were last run in run r18, on release 1.1's database.
 
@@ -79,19 +83,19 @@ Closed:
   timing models for both modes at SS and FF, SPEF per corner, SDC per mode
   that times every port when read alone, netlists and pin order (`make
   views`, checked by `make views-check`, which rebuilds by content).
-- The whole sign-off (SIGNOFF PASS, with the figures recorded in
-  `runs/signoff.csv`) and the project's own checks on release 1.3's layout in
-  the working tree (run r20) and from a clean checkout (run r21): scan shift through every chain, the four-state
-  reset simulation on RTL and netlist, the SLVT share, the clock insertion
-  and skew report, the IR drop at 1.25 times the workload's power and the
-  scan capture timing.
+- Release 1.3 (commit a7de868): the whole sign-off (SIGNOFF PASS, with the
+  figures recorded in `runs/signoff.csv`) and the project's own checks in
+  the working tree (run r20) and from a clean checkout (run r21), and the
+  release run on the clean checkout's layout (run r22). The own checks are
+  scan shift through every chain, the four-state reset simulation on RTL
+  and netlist, the SLVT share, the clock insertion and skew report, the IR
+  drop at 1.25 times the workload's power, the scan capture timing and the
+  views' checks. The hand-off views were rebuilt by that `make signoff` and
+  passed their checks.
 - Releases 1.0 to 1.2 with their clean-checkout and release runs (r13, r16,
   r18).
 
 Open and known weaknesses:
-- Release 1.3 is not released: `signoff run signoff/wfst_decoder.toml
-  --release` on run r21's layout is still to be run, and the views of that
-  build, checked by `make signoff`, are not yet handed off.
 - The sustained rate on 25 graphs of the workload's shape is 1.196 at the
   32-cycle fetch latency (graph 14), below 1.2 (`signoff/pending`, key
   `graph-rates`), after three attempts in release 1.1 and three in release
@@ -104,11 +108,12 @@ Open and known weaknesses:
   free list empty in most frames after the sixteenth. A reference pipeline
   that makes two operations a cycle would be the next change.
 - Hold at FF has +1.3 ps of margin at sign-off and +0.4 ps in the capture
-  check, on the path from `scan_in[5]` to the head of chain 5 (run r20).
+  check, on the path from `scan_in[5]` to the head of chain 5 (runs r20 to
+  r22), against +8.0 ps in release 1.1.
   Flat timing at a top can read a few ps worse hold.
 - Placed utilization is 58.4%, against about 53% at RTL freeze, and the
-  floorplan check's ceiling was raised from 58% to 60%. Pin positions along
-  each edge moved with the new netlist.
+  floorplan check's ceiling was raised from 58% to 60%. 427 of 470 pins
+  moved along their edges against release 1.2, with the new netlist.
 - Four mutants survive on the top-level bench: a stabilizer tag write that
   changes only cycle timing, a fault in the carry network of a lane's sum
   that no output appears to use, the reset of the reference counter's write
@@ -117,8 +122,9 @@ Open and known weaknesses:
 - The long-stream bench `tests/perf/stream_rate_tb.sv` repeats about a
   hundred lines of the locked testbench's setup, because that testbench
   cannot be changed to share them.
-- The timing models are up to 7.5 ps pessimistic on a few port groups, for a
-  reason not found (run r16). The LEF abstract closes M1 to M9 over the
+- The timing models are up to 11.8 ps pessimistic on two port groups (the
+  latest AHB read data and the word inputs' setup), for a reason not found
+  (run r21). The LEF abstract closes M1 to M9 over the
   whole block. Capture needs `clk` and `hclk` pulsed in separate cycles.
 - FRAME_LOAD's cycle field saturates in every frame in live operation,
   where scores arrive in real time, as the specification states.
