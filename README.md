@@ -16,8 +16,8 @@ as one command, built the block from its RTL to the GDS and the hand-off
 views, checked the views and the scan capture timing, and gave SIGNOFF PASS
 (28 checks) with every own check passing but the two rate checks listed in
 `signoff/pending`. `signoff run signoff/wfst_decoder.toml --release` on the
-same layout then gave SIGNOFF PASS. Later commits change only documents and
-run records. Release 1.3 holds FRAME_LOAD in its RTL and raises the
+same layout then gave SIGNOFF PASS. Later commits change only documents, run
+records and the wire check of the view checks, not the layout. Release 1.3 holds FRAME_LOAD in its RTL and raises the
 sustained rate at the causes that a probe counted (run r19): the token banks
 skip the probe read of a free home slot, a lane sees a third outstanding
 request, the commit and survivor queues are deeper, and a frame's scores are
