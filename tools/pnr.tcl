@@ -33,3 +33,9 @@ proc repair_routed_hold {margin rules} {
 proc write_route_violations {file} {
   detailed_route -check_only -output_drc $file
 }
+
+# Time the inputs of a gate that share one net one at a time, as the
+# sign-off timer does, when the timing models are written
+proc time_inputs_apart {} {
+  set_joint_inputs 0
+}
