@@ -45,25 +45,80 @@ foreach inst [$block getInsts] {
 # Cut the rows around each macro for its halo
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Place the pins by interface edge
-foreach group $pin_places {
-  lassign $group patterns edge low high
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_name $port]
-    }
+# Read the pin places. The pins stay where release 1.3 put them, so that a top
+# level built on that abstract needs no new routes for a later netlist.
+set pin_file flow/pin_places.csv
+set source [open $pin_file]
+set pin_entries {}
+foreach line [split [read $source] \n] {
+  if {$line eq "" || [string match #* $line] || [string match pin,* $line]} {
+    continue
   }
-  set_io_pin_constraint -pin_names $names -region $edge:$low-$high
+  lassign [split $line ,] name direction layer x_low y_low x_high y_high
+  dict set pin_entries $name [list $direction $layer $x_low $y_low $x_high $y_high]
+}
+close $source
+puts "read [dict size $pin_entries] pin places from $pin_file"
+
+# Stop on a port without a place or a place without a port
+set unmatched 0
+set signal_terms {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  lappend signal_terms $bterm
+  if {![dict exists $pin_entries $name]} {
+    puts "port $name has no place in $pin_file"
+    incr unmatched
+  } elseif {[string tolower [$bterm getIoType]] ne [lindex [dict get $pin_entries $name] 0]} {
+    puts "port $name is [string tolower [$bterm getIoType]], not [lindex [dict get $pin_entries $name] 0] as in $pin_file"
+    incr unmatched
+  }
+}
+foreach name [dict keys $pin_entries] {
+  if {[$block findBTerm $name] eq "NULL"} {
+    puts "$pin_file places $name, which is no port of $design"
+    incr unmatched
+  }
+}
+if {$unmatched} {
+  error "$unmatched ports and pin places do not match"
 }
 
-# Put the core clock at the southwest corner, where the clock spine arrives.
-# The location is the pin's centre, so it is raised by half the pin's length
-# to keep the whole pin inside the die.
-lassign $clock_pin clock_name clock_edge clock_x
-place_pin -pin_name $clock_name -layer $pin_layer_vertical -location [list $clock_x 0.25] -pin_size {0.024 0.5}
+# Place each pin by its centre and size
+set dbu [$block getDefUnits]
+proc to_dbu {microns} {
+  return [expr {round($microns * $::dbu)}]
+}
+dict for {name entry} $pin_entries {
+  lassign $entry direction layer x_low y_low x_high y_high
+  set location [list [expr {($x_low + $x_high) / 2.0}] [expr {($y_low + $y_high) / 2.0}]]
+  set size [list [expr {$x_high - $x_low}] [expr {$y_high - $y_low}]]
+  place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+}
 
-# Spread the other pins within their regions
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Check every shape against its entry, to the database unit
+set moved 0
+foreach bterm $signal_terms {
+  set name [$bterm getName]
+  lassign [dict get $pin_entries $name] direction layer x_low y_low x_high y_high
+  set wanted [list $layer [to_dbu $x_low] [to_dbu $y_low] [to_dbu $x_high] [to_dbu $y_high]]
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {$shapes ne [list $wanted]} {
+    puts "pin $name is at $shapes, not $wanted"
+    incr moved
+  }
+}
+if {$moved} {
+  error "$moved pins are not where $pin_file places them"
+}
+puts "placed [llength $signal_terms] pins from $pin_file"
 
 save_stage 2_1_floorplan

@@ -38,7 +38,7 @@ $(STAMPS)/$(1).sha: $(2) FORCE | $(STAMPS)
 endef
 
 $(eval $(call stamp,synth,tools/synth.tcl tools/tools.mk flow/settings.tcl $(RTL_FILES) $(SDC_FILES)))
-$(eval $(call stamp,floorplan,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,floorplan,$(NETLIST) flow/floorplan.tcl flow/pin_places.csv $(FLOW_COMMON)))
 $(eval $(call stamp,taps,$(FLOW_OUT)/2_1_floorplan.odb flow/taps.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,grid,$(FLOW_OUT)/2_2_taps.odb flow/grid.tcl flow/bumps.csv $(FLOW_COMMON)))
 $(eval $(call stamp,scan_swap,$(FLOW_OUT)/2_3_grid.odb flow/scan_swap.tcl flow/scan.tcl $(FLOW_COMMON)))

@@ -80,7 +80,8 @@ TIMER := sta
 TIMER_RUN = $(TIMER) -no_splash -exit -threads $(THREADS)
 VIEWS_CHECK_ENV = VIEWS_OUT=$(VIEWS_OUT) CHECK_OUT=$(VIEWS_CHECKS)
 
-views-check: $(VIEWS_CHECKS)/model_vs_block.rst $(VIEWS_CHECKS)/pin_access.txt $(VIEWS_CHECKS)/bumps.txt
+views-check: $(VIEWS_CHECKS)/model_vs_block.rst $(VIEWS_CHECKS)/pin_access.txt $(VIEWS_CHECKS)/bumps.txt \
+  $(VIEWS_CHECKS)/pin_places.txt
 
 $(VIEWS_CHECKS) $(VIEWS_CHECKS)/bad:
 	mkdir -p $@
@@ -139,9 +140,18 @@ $(VIEWS_CHECKS)/bumps.txt: $(VIEWS_STAMPS)/check_bumps.sha | $(VIEWS_CHECKS)
 	@cat $@.new
 	mv $@.new $@
 
+# Pins of the abstract against the places that the floorplan holds
+PIN_PLACES := flow/pin_places.csv
+$(eval $(call views_stamp,check_pin_places,$(VIEW).lef $(PIN_PLACES) flow/views_pin_places.py))
+$(VIEWS_CHECKS)/pin_places.txt: $(VIEWS_STAMPS)/check_pin_places.sha | $(VIEWS_CHECKS)
+	python3 flow/views_pin_places.py $(VIEW).lef $(PIN_PLACES) > $@.new || { cat $@.new; exit 1; }
+	@cat $@.new
+	mv $@.new $@
+
 # Each check must fail on its bad case: a functional SDC without one input
 # delay, a LEF with one pin moved under the obstructions, a bump map with one
-# net swapped and a LEF with one supply strap on the wrong net
+# net swapped, a LEF with one supply strap on the wrong net and a LEF with one
+# pin slid ten M5 tracks along its edge
 VIEWS_BAD := $(VIEWS_CHECKS)/bad
 views-check-bad: $(VIEW)_func.sdc $(VIEW)_ss.spef $(VIEW).v $(VIEW).lef | $(VIEWS_BAD)
 	python3 tests/cases/sdc_drop_input_delay.py $(VIEW)_func.sdc $(VIEWS_BAD)/func_no_input_delay.sdc 'arc0_data[5]'
@@ -156,6 +166,8 @@ views-check-bad: $(VIEW)_func.sdc $(VIEW)_ss.spef $(VIEW).v $(VIEW).lef | $(VIEW
 	! python3 flow/views_bumps.py $(VIEW).lef tests/cases/bumps_swapped_net.csv
 	python3 tests/cases/lef_swapped_strap.py $(VIEW).lef $(VIEWS_BAD)/swapped_strap.lef 23.44
 	! python3 flow/views_bumps.py $(VIEWS_BAD)/swapped_strap.lef flow/bumps.csv
+	python3 tests/cases/lef_slid_pin.py $(VIEW).lef $(VIEWS_BAD)/slid_pin.lef 'ahb_hrdata[7]' 0.48
+	! python3 flow/views_pin_places.py $(VIEWS_BAD)/slid_pin.lef $(PIN_PLACES)
 	@echo "views-check-bad: each check failed as it must"
 
 # Scan capture (scan_en 0, test_mode 1) on the final netlist, one corner a
