@@ -19,7 +19,7 @@ IR_REPORT ?= build/signoff/wfst_decoder/report.json
 SIM_ENV = SIM_TB_RUN='$(SIM_TB_RUN)' SIM_TB_SEED='$(SIM_TB_SEED)' SIM_GATE_FLAGS='$(SIM_GATE_FLAGS)' SEED=$(SEED)
 
 .PHONY: own-checks own-checks-bad scan-shift scan-shift-bad xcheck xcheck-bad xcheck-netlist xcheck-netlist-bad \
-  check-vt check-vt-bad ir-report ir-report-cases graph-rates graph-rates-bad stream-rate
+  check-vt check-vt-bad ir-report ir-report-cases graph-rates graph-rates-bad stream-rate stream-rate-bad
 
 # Run every check, then fail if any failed. A failed check whose name stands
 # in signoff/pending is reported as open, as the sign-off command reports its
@@ -38,7 +38,7 @@ own-checks:
 	echo "own-checks: PASS"
 
 # Each check must fail on its bad case
-own-checks-bad: scan-shift-bad xcheck-bad xcheck-netlist-bad check-vt-bad ir-report-cases graph-rates-bad
+own-checks-bad: scan-shift-bad xcheck-bad xcheck-netlist-bad check-vt-bad ir-report-cases graph-rates-bad stream-rate-bad
 
 # Lowest workload rate of 25 graphs at the 32-cycle fetch latency, with the
 # lowest at 48 and 64 cycles beside it
@@ -49,6 +49,14 @@ graph-rates:
 # workload's 16-frame streams do not reach
 stream-rate:
 	STREAM_RATE_OUT=$(abspath $(CHECKS_OUT))/stream_rate RATE_THRESHOLD=1.2 tests/perf/run_stream_rate.sh
+
+# Logs whose last 50 frames fall below 1.2 on one graph must fail, though
+# that graph's whole stream is above it
+stream-rate-bad:
+	mkdir -p $(CHECKS_OUT)
+	! RATE_THRESHOLD=1.2 tests/perf/run_stream_rate.sh --logs tests/cases/stream_rate_slowing > $(CHECKS_OUT)/stream_rate_bad.log
+	grep -q '^stream_rate: FAIL, graph 14 gives 1.150 over frames 151-200, below 1.2$$' $(CHECKS_OUT)/stream_rate_bad.log
+	@echo "stream-rate-bad: failed as it must"
 
 # A set of logs with one graph below 1.2 must fail
 graph-rates-bad:

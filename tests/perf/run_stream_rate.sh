@@ -6,6 +6,16 @@ graphs=${GRAPHS:-14 25 1}
 frames=${FRAMES:-200}
 cd "$root"
 
+# judge logs that are already written, as the end of a run does
+if [ "$1" = "--logs" ]; then
+  out=$2
+  if [ -z "$out" ] || [ ! -d "$out/logs" ]; then
+    echo "run_stream_rate: --logs needs a folder with a logs folder in it"
+    exit 1
+  fi
+  judge_only=1
+fi
+
 # take the sources of the locked testbench, less its top module
 rtl="rtl/wfst_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/wfst_pkg.sv$')"
 sim=$(ls sim/*.sv)
@@ -17,32 +27,34 @@ if [ ! -f "$models" ]; then
   exit 1
 fi
 
-# build the bench
-mkdir -p "$out/logs"
-echo "building the long-stream bench in $out"
-start=$(date +%s)
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    -j 8 --output-split 20000 --output-split-cfuncs 2000 -MAKEFLAGS OPT_FAST=-O1 \
-    --top-module stream_rate_tb --Mdir "$out/obj" -o stream_rate_tb $rtl $sim $models $bench \
-    > "$out/build.log" 2>&1; then
-  grep -E '%Error' "$out/build.log" | head -20
-  echo "build failed, see $out/build.log"
-  exit 1
-fi
-echo "build done in $(( $(date +%s) - start )) s"
+if [ -z "$judge_only" ]; then
+  # build the bench
+  mkdir -p "$out/logs"
+  echo "building the long-stream bench in $out"
+  start=$(date +%s)
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+      -j 8 --output-split 20000 --output-split-cfuncs 2000 -MAKEFLAGS OPT_FAST=-O1 \
+      --top-module stream_rate_tb --Mdir "$out/obj" -o stream_rate_tb $rtl $sim $models $bench \
+      > "$out/build.log" 2>&1; then
+    grep -E '%Error' "$out/build.log" | head -20
+    echo "build failed, see $out/build.log"
+    exit 1
+  fi
+  echo "build done in $(( $(date +%s) - start )) s"
 
-# run every graph at once, with any arguments given passed on as plusargs
-echo "running graphs $graphs with $frames frames"
-for graph in $graphs; do
-  (
-    log="$out/logs/graph_$graph.log"
-    start=$(date +%s)
-    "$out/obj/stream_rate_tb" +graph="$graph" +frames="$frames" "$@" > "$log" 2>&1
-    rc=$?
-    echo "graph $graph: exit $rc in $(( $(date +%s) - start )) s, $(grep -v '^- ' "$log" | grep -v '^$' | tail -1)"
-  ) &
-done
-wait
+  # run every graph at once, with any arguments given passed on as plusargs
+  echo "running graphs $graphs with $frames frames"
+  for graph in $graphs; do
+    (
+      log="$out/logs/graph_$graph.log"
+      start=$(date +%s)
+      "$out/obj/stream_rate_tb" +graph="$graph" +frames="$frames" "$@" > "$log" 2>&1
+      rc=$?
+      echo "graph $graph: exit $rc in $(( $(date +%s) - start )) s, $(grep -v '^- ' "$log" | grep -v '^$' | tail -1)"
+    ) &
+  done
+  wait
+fi
 
 # print the summaries and judge each run by its last line
 status=0
@@ -70,6 +82,20 @@ if [ -n "$RATE_THRESHOLD" ]; then
       status=1
     else
       echo "stream_rate: graph $graph gives $rate over $frames frames"
+    fi
+
+    # The last quarter must hold the bar too, so that a stream that is still
+    # slowing down fails even when its early frames lift the whole figure.
+    last=$(grep -E "^stream_rate graph $graph: frames [0-9]+-" "$out/logs/graph_$graph.log" | sed -E 's/.*, ([0-9]+-[0-9]+) rate ([0-9]+\.[0-9]+)$/\1 \2/')
+    last_rate=${last#* }
+    if [ -z "$last" ] || [ -z "$last_rate" ] || [ "$last" = "$last_rate" ]; then
+      echo "stream_rate: FAIL, no rate line for the last frames of graph $graph"
+      status=1
+    elif awk -v rate="$last_rate" -v bar="$RATE_THRESHOLD" 'BEGIN { exit !(rate < bar) }'; then
+      echo "stream_rate: FAIL, graph $graph gives $last_rate over frames ${last% *}, below $RATE_THRESHOLD"
+      status=1
+    else
+      echo "stream_rate: graph $graph gives $last_rate over frames ${last% *}"
     fi
   done
 fi
