@@ -24,9 +24,10 @@ proc count_wiring_faults {} {
   return [check_wiring]
 }
 
-# Mend hold on extracted wires and route the changed nets again
+# Mend hold on extracted wires, at the ends that miss the margin only, and
+# route the changed nets again
 proc repair_routed_hold {margin rules} {
-  repair_routed_timing -hold_margin $margin -extract_args [list -ext_model_file $rules]
+  repair_routed_timing -hold_margin $margin -extract_args [list -ext_model_file $rules] -hold_args {-hold_missed_only}
 }
 
 # Write the router's violations without routing
