@@ -268,8 +268,11 @@ for {set round 0} {$round < 2} {incr round} {
   }
 }
 
-# Time from the tree, with the port budgets taken from the mean arrival
+# Time from the tree, with the port budgets taken from the mean arrival on
+# estimated wires
 set ::clock_tree_built 1
+set_clock_wires
+estimate_parasitics -placement
 read_constraints
 set_clock_wires
 estimate_parasitics -placement

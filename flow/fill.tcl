@@ -11,6 +11,10 @@ check_placement -verbose
 save_stage 6_final
 write_verilog $out/6_final.v
 
+# Read the constraints again on the extracted wires, so that the port
+# budgets count from the register at the mean arrival of the routed tree
 extract_routed $platform/rcx_patterns.rules
+read_constraints
+set_clock_wires
 report_corners 6_final
 report_size 6_final

@@ -56,6 +56,12 @@ if {[count_wiring_faults] > 0} {
   count_wiring_faults
 }
 
+# Read the constraints again on extracted wires, so that the port budgets
+# count from a register at the mean arrival of the routed tree
+extract_routed $platform/rcx_patterns.rules
+read_constraints
+set_clock_wires
+
 # Mend what extraction shows of hold, and route the mended nets again. The
 # margin of the earlier stages holds on estimates, which the extracted wires
 # can undercut by a few ps at the fast corner.

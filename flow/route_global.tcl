@@ -67,6 +67,14 @@ file delete $reports/congestion.rpt $reports/congestion_repaired.rpt
 global_route -verbose -congestion_iterations $global_route_iterations -congestion_report_file $reports/congestion.rpt
 check_overflow $reports/congestion.rpt
 estimate_parasitics -global_routing
+
+# Read the constraints again on the routed estimate. The port budgets count
+# from the register nearest the mean clock arrival when they are read. Picked
+# before the wires had parasitics, that register was clocked 6 to 12 ps late
+# at ff on the routed wires, which hid that much hold on the clk ports.
+read_constraints
+set_clock_wires
+estimate_parasitics -global_routing
 report_corners 5_1_routed
 
 # Mend slew, setup and hold on the routed estimate, and route the changed

@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: [llength $core_flops] in clk, [llength $fabric_flops] in hclk"
 
-# Cut the core flops into chains of equal length along the serpentine
+# Cut flops into chains of equal length along the serpentine
 proc split_chains {insts count} {
   set chains {}
   set total [llength $insts]
@@ -34,8 +34,83 @@ proc split_chains {insts count} {
   }
   return $chains
 }
-set chains [split_chains [serpentine $core_flops $strip] $scan_chains_core]
-lappend chains {*}[split_chains [serpentine $fabric_flops $strip] $scan_chains_fabric]
+
+# Return the middle of a port's pin
+proc pin_center {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Give each scan input in turn the nearest flop among the candidates
+proc take_heads {candidates first count} {
+  set heads {}
+  for {set index $first} {$index < $first + $count} {incr index} {
+    lassign [pin_center "scan_in\[$index\]"] pin_x pin_y
+    set best -1
+    set best_distance 0
+    for {set i 0} {$i < [llength $candidates]} {incr i} {
+      lassign [[lindex $candidates $i] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $i
+        set best_distance $distance
+      }
+    }
+    if {$best < 0} {
+      error "no flop left to head the chain of scan_in\[$index\]"
+    }
+    lappend heads [lindex $candidates $best]
+    set candidates [lreplace $candidates $best $best]
+  }
+  return $heads
+}
+
+# Head the core chains from the south band of the strip whose riser stands
+# nearest the clock root. The path from a scan input is timed against a
+# register at the mean clock arrival, so a head under a late tap needs hold
+# buffers for its skew. In release 1.3 the head of chain 5 sat in the bank
+# channel, clocked 42 ps after that register at ff, while the flops under the
+# first riser's tap were clocked 6 to 10 ps before it.
+set core_y [[$block getCoreArea] yMin]
+set band_top [expr {$core_y + [ord::microns_to_dbu 20.0]}]
+lassign $clock_root root_x
+set edges [lsort -real [lmap riser $clock_risers {lindex $riser 2}]]
+set root_riser [lindex [lsort -real -index 0 [lmap riser $clock_risers {
+  list [expr {abs([lindex $riser 1] - $root_x)}] [lindex $riser 2]
+}]] 0 1]
+set strip_west [ord::microns_to_dbu $root_riser]
+set strip_east [ord::microns_to_dbu 1e6]
+foreach edge $edges {
+  if {$edge > $root_riser} {
+    set strip_east [ord::microns_to_dbu $edge]
+    break
+  }
+}
+set candidates {}
+foreach inst $core_flops {
+  lassign [$inst getLocation] x y
+  if {$y < $band_top && $x >= $strip_west && $x < $strip_east} {
+    lappend candidates $inst
+  }
+}
+set core_heads [take_heads $candidates 0 $scan_chains_core]
+puts "core chain heads from [llength $candidates] flops in the south band of the strip from $root_riser um"
+
+# Head the fabric chain from the hclk flop nearest its input, since hclk has
+# a tree of its own from its port
+set fabric_heads [take_heads $fabric_flops $scan_chains_core $scan_chains_fabric]
+
+# Cut the rest of each domain along the serpentine and put the heads in front
+proc headed_chains {flops heads strip} {
+  set rest [lmap inst $flops {if {$inst in $heads} continue; set inst}]
+  set chains {}
+  foreach head $heads segment [split_chains [serpentine $rest $strip] [llength $heads]] {
+    lappend chains [concat [list $head] $segment]
+  }
+  return $chains
+}
+set chains [headed_chains $core_flops $core_heads $strip]
+lappend chains {*}[headed_chains $fabric_flops $fabric_heads $strip]
 
 # Remove a net that now drives nothing, with the buffers and ties behind it
 proc remove_dangling {net} {

@@ -51,7 +51,9 @@ set macro_places {
   {fakeram_256x128    gen_lane?1?.u_lane.*  180.72 114.48 MY}
 }
 
-# Pins by edge: pattern, edge, start and end along the edge in um
+# Pins by edge: pattern, edge, start and end along the edge in um. The
+# floorplan places each pin from flow/pin_places.csv, and the floorplan check
+# holds the placed pins to these ranges.
 set pin_places {
   {{arc0_*}                    right  30  114}
   {{arcreq_*}                  right  114 126}
@@ -65,8 +67,6 @@ set pin_places {
 # The core clock's pin sits on an M5 track (12 nm plus a multiple of 48 nm),
 # because the router flags a pin off its layer's tracks.
 set clock_pin {clk bottom 3.036}
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
 
 # Routing layers. Signals may use M1 to M7, and the router starts at M2
 # because M1 holds the cells' own pins.
@@ -130,6 +130,11 @@ set clock_pad_rounds 4
 set clock_estimate_layer M5
 set clock_max_skew 40
 set clock_max_slew 50
+# Hold repair aims this far past the hold check, in ps. On the 50 worst
+# endpoints at ff of release 1.3's final layout, in both modes, the
+# global-route estimate read hold 2.0 ps better than sign-off's extraction on
+# average and 6.4 ps at most, leaving out an SRAM input that it read 14 ps
+# better. The repair on extracted wires after detailed routing mends those.
 set hold_margin 10
 
 # Clock limits of the specification, in ps. Sign-off holds the clock pins'
@@ -158,7 +163,13 @@ set pin_band_masters {fakeregfile_128x64}
 set pin_band_layers {V4 M5}
 set pin_band_width 0.3
 set route_seed 0
-set routed_hold_margin 5
+# The flow's own extraction, with the constraints read on it, read the 50
+# worst endpoints at ff 0.6 ps better than sign-off on average and 4.1 ps at
+# most on release 1.3's layout, and 1.3 and 6.5 ps on the first layout built
+# with that rereading. The worst was a path from the store tap to the bank tap,
+# whose riser sign-off reads slower. The last hold repair covers that gap
+# above the 5 ps that sign-off must show.
+set routed_hold_margin 12
 set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # Layout stream. The kit ships no layout for its SRAM and register file
