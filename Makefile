@@ -30,6 +30,9 @@ unit:
 	tests/unit/run_token_bank.sh
 	tests/unit/run_search.sh
 	tests/unit/run_history.sh
+	tests/unit/run_ref_counter.sh
+	tests/unit/run_sweep_skip.sh
+	tests/unit/run_walk_rate.sh
 	tests/unit/run_infra.sh
 
 # Reference model self-test

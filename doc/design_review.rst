@@ -24,7 +24,13 @@ come from the review of the release 1.3 changes to the rate (slot marks and
 skipped first reads in the token banks, the lane's count of a third request,
 the deeper commit and survivor queues and the earlier score release), made
 against the requirements and the changed specification and interface before
-their RTL was committed. Each row gives the case that fails, the fix now in the Wadi-WFST
+their RTL was committed. Rows Y1 to Y4, Z1 to Z7 and Q1 to Q3 come from three
+reviews of the release 1.4 changes to the long-stream rate (two reference
+pipelines, the sweeper's skips, and two stabilizer walks), each by a
+reviewer who had no part in the change, against the requirements and the
+changed specification. The review of the two pipelines ran before their RTL
+was written. The skips' and the walks' RTL was written while their reviews
+ran and changed after them. Each row gives the case that fails, the fix now in the Wadi-WFST
 specification or interface document (or, for an open row, the proposed fix),
 and the bench run (by its plusarg), assertion or flow check that covers it.
 
@@ -530,6 +536,135 @@ and the bench run (by its plusarg), assertion or flow check that covers it.
      - Fixed. Bank accesses and table load gives the cost with the skipped
        read and the counts of run r19, which the other new figures cite too.
      - Run r19 (cause probe)
+   * - Y1 An INC of an entry before its ALLOC
+     - Serious
+     - With two pipelines, pipeline 0 can take an INC in every cycle while
+       pipeline 1 takes first COMMITs with even parents, and an ALLOC(6)
+       waits in the store. In an epsilon chain of word wins, a source
+       COMMIT(9, 6) can then be taken before ALLOC(6), its INC(6) meets the
+       QUEUED byte, and ALLOC(6) clears the count. Entry 6 is freed two
+       frames later under its committed child 9.
+     - Fixed. The store offers a source COMMIT only while none of its other
+       allocation places holds an ALLOC that no pipeline has taken, so
+       ALLOC(p) goes before the INC(p) that the COMMIT can cause. An INC on
+       a FREE or QUEUED byte is an error that an RTL assertion reports.
+     - ``history_tb`` (epsilon word wins, source COMMITs), the reference
+       counter's assertion ``a_inc_state``, every bench run
+   * - Y2 A masked write against a row-replacing write
+     - Serious
+     - The specification said that the macros' writes replace the row,
+       while the two pipelines forward only the same entry's byte. Under a
+       row-replacing write, INC(6) followed by ALLOC(4) of the same row
+       would write entry 6's old byte back.
+     - Fixed in the text. The register file writes only the bits whose
+       mask bit is set, which its model and the RTL already did, and a
+       pipeline forwards the written byte only to the same entry.
+     - ``ref_counter_tb`` (two entries of one row back to back, then the
+       first again)
+   * - Y3 Stale statements on the one pipeline
+     - Minor
+     - The rate section still said that the reference pipeline makes one
+       operation a cycle, and the list of changes after RTL freeze said
+       that two had been made.
+     - Fixed. The rate section and the list of changes give the new
+       design with run r23 as the reason.
+     - Run r23
+   * - Y4 The operations taken per cycle
+     - Minor
+     - The guard on the increment queues could be read in three ways, and
+       the order of two INCs added to one queue in a cycle, the time at
+       which a commit queue counts as full and the store's choice were not
+       given, so a unit testbench could not check the operations taken.
+     - Fixed. The guard counts the queue at the start of the cycle and
+       every COMMIT in both change stages, pipeline 0's INC goes first,
+       fullness is judged at the start of the cycle and the store offers
+       its lowest eligible place until it is taken.
+     - ``ref_counter_tb`` (operations taken per cycle)
+   * - Z1 A recent tag that aliases
+     - Serious
+     - A 2-bit tag reads as recent again four frames later. If the sweeper
+       runs only in the two frames out of four in which an entry's tag
+       reads recent, an entry older than the horizon with a count above 0
+       is skipped on every lap and never freed, and the pool is declared
+       exhausted while such entries are free by the rules.
+     - Fixed. Laps alternate between skipping laps and full laps, which
+       skip only QUEUED entries, so every entry that is not QUEUED is read
+       once in every full lap.
+     - ``sweep_skip_tb`` (lap kinds, reads per lap)
+   * - Z2 Skipped entries and exhaustion
+     - Minor
+     - An entry with a recent tag can be older than the horizon, so it is
+       not live at the ROW, and a lap of skips does not show every entry
+       judged by the rules, yet it counted toward exhaustion.
+     - Fixed. The text says that a skip only keeps an entry longer, and the
+       count toward exhaustion takes only the visits of full laps. An arc
+       waits on the pool for two laps at most, one of them a skipping lap.
+     - ``sweep_skip_tb`` (exhaustion only after a full lap), ``history_tb``
+       (pool exhaustion under churn)
+   * - Z3 What a ROW sees of the operations before it
+     - Minor
+     - A ROW taken one cycle after a COMMIT on its row could be read as
+       seeing the COMMIT's byte or not.
+     - Fixed. A ROW judges the row as the SRAM returns it and can miss the
+       changes of the two operations before it in its pipeline, which only
+       keeps entries longer.
+     - ``sweep_skip_tb`` (tolerance at the ROW)
+   * - Z4 When the next ROWs are sent
+     - Minor
+     - The text allowed the next pair's ROWs to go one pair ahead or only
+       when the pair's visits were done, and did not order them against a
+       SWEEP or DEC.
+     - Fixed. The ROWs of the next pair go, to pipeline 0 and then 1, as
+       soon as the current pair's results are taken for its visits, and
+       are held for any time. A DEC goes ahead of a ROW and a ROW ahead of
+       a SWEEP.
+     - ``sweep_skip_tb``
+   * - Z5 Skips and the free places
+     - Minor
+     - Whether a skipped visit needs a free place in the list was not
+       given, and the two readings skip and free different entries.
+     - Fixed. Skipped entries need no free place and are not visits in
+       flight.
+     - ``sweep_skip_tb``
+   * - Z6 ROW results at START and END
+     - Minor
+     - Held or late ROW results could skip FREE entries after START.
+     - Fixed. START and END drop ROW results in flight and held, and the
+       sweeper resumes at entry 1 with the ROWs of row 0.
+     - ``sweep_skip_tb`` (first lap after START), ``history_tb`` (restart)
+   * - Z7 Stale cost sentence
+     - Minor
+     - The rate section still charged a SWEEP for each entry visited.
+     - Fixed with row Y3's rewrite of the section.
+     - Run r24
+   * - Q1 The port shared by two walks and the sweeper
+     - Serious
+     - The text gave the stabilizer and the sweeper the port in turn, under
+       which two walks read no faster than one, and the new paragraph said
+       the second walk takes the cycles between, which would starve the
+       sweeper.
+     - Fixed. The order is allocation writes, the stabilizer, then the
+       sweeper, as the RTL has it, because the next frame waits for the
+       stabilizer. The long streams were measured with it (run r24),
+       including the free list's empty cycles.
+     - Run r24 (``make stream-rate``)
+   * - Q2 A look-up whose read loses the port
+     - Serious
+     - If a walk whose read lost the port repeated its look-up, it would
+       find its own mark and end without reading, and ``S'`` would come out
+       deeper than the true meeting point.
+     - Fixed in the text. A walk keeps its mark and offers the read again
+       without a new look-up, which the RTL did for one walk and does for
+       two.
+     - ``walk_rate_tb`` (an allocation write in the look-up cycle)
+   * - Q3 The walk rate was not stated
+     - Minor
+     - The reads per cycle were undefined for waiting reads, walks ending at
+       a look-up and settling from the queue head.
+     - Fixed. The text gives the alternation, the order of waiting reads,
+       no read for an ending look-up, one survivor a cycle and the settle
+       look-up of its own.
+     - ``walk_rate_tb`` (reads per cycle)
    * - W1 END after the last score beat
      - Serious
      - You write END after frame ``k``'s last beat, which the core takes
@@ -630,6 +765,16 @@ and the bench run (by its plusarg), assertion or flow check that covers it.
      - The rate was measured again with the change (run r15) and did not
        move. No filter was added. The commit queue's reason is corrected.
      - ``make graph-rates``, run r15
+
+The reviews of release 1.4 found sound two operations in one cycle on the
+same row and byte of the two SRAMs, a COMMIT in one SRAM with the INC of its
+parent in the other, a DEC racing the INC of the same parent, a SWEEP of an
+entry whose child's COMMIT is in flight, START and END during a lap, each
+reset alone in mid-lap, the forced move, the frame counter's wrap, the free
+list full and empty, the guard's bound of three increments in a queue,
+no entry pushed twice with skips, the order of ROW results and SWEEP
+decisions, and, for the two walks, joins reached in adjacent cycles in both
+orders, the root, the horizon from two walks and the forced move.
 
 The FRAME_LOAD review found sound a START during a stream, the resets alone
 in mid-window, a window that closes during a status transfer, the start

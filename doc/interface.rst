@@ -481,7 +481,8 @@ Where requests meet
    * - A word candidate while the bank has no prefetched entry to spare
      - The bank waits, with the candidates behind it, until it is granted an
        entry or the pool is exhausted (the free list is empty and the
-       sweeper has completed a lap without a push). A winning word insert
+       sweeper has read every entry that is not queued without a push). A
+       winning word insert
        that finds no prefetched entry at its compare loses its word, which
        is counted.
    * - A losing word candidate
@@ -533,7 +534,9 @@ Where requests meet
        flight either completes with the values it was sent with or is lost.
        Status transfers resume after the reset.
    * - Operations on one reference byte
-     - They apply in the order sent.
+     - They apply in the order in which the pipeline of the entry's count
+       SRAM takes them. ALLOC(x) is taken before any COMMIT of ``x`` and
+       before any INC of ``x``.
    * - An allocation and a sweeper visit of one entry
      - If the allocation writes the backpointer entry after the sweeper has
        read it and before its SWEEP is sent, the visit is abandoned.

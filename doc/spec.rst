@@ -24,14 +24,21 @@ The RTL is frozen at commit a6839f2, which took in the last changes that the
 review and the sign-off runs called for (review findings F4 and F5). The
 outline that goes with the freeze is derived in `Outline`_. A later RTL
 change needs a reason from a report, a review finding or a failing test, and
-is listed with it in the review table or the run records. Two such changes
+is listed with it in the review table or the run records. These changes
 have been made. Every epsilon request is split over both lanes (`Epsilon
 pass`_), because the sustained rate missed its goal on four of the workload's
 five graphs (run r12, review rows T1 to T7). The sweeper overlaps its visits
 and each bank holds two prefetched entries (`Words and histories`_,
 `Liveness`_), because the free list ran dry in word-heavy frames and two of
 25 graphs of the workload's shape missed the goal (run r15, review rows U1
-onwards).
+onwards). A free home slot skips its probe read, the lane counts a third
+outstanding request, the commit and survivor queues are deeper and the score
+SRAMs are released at the last score read, because run r19's cause probe
+found the request side and the score reload holding the frames back (review
+rows X1 to X7). The reference counter has two pipelines, one per count SRAM,
+and the sweeper skips entries whose reference byte shows them live, because
+over long streams the one reference operation a cycle and the sweeper's
+backpointer reads held the frames back (run r23, review rows Y1 onwards).
 
 Numbers
 -------
@@ -159,8 +166,8 @@ saturation tests and insert. A token that improves during the pass is listed aga
 ends at the shortest-path epsilon closure within the beam. The pass ends when
 the work lists are empty and nothing is in flight, which means no request
 outstanding, no candidate in a lane, queue or bank, no commit queued, no
-allocation held in the backpointer store and no COMMIT, ALLOC or INC in the
-reference pipeline. The sweeper's SWEEP and DEC operations do not count,
+allocation held in the backpointer store and no COMMIT, ALLOC or INC queued
+or in either reference pipeline. The sweeper's SWEEP and DEC operations do not count,
 because they never depend on the frame number's change at the swap, and an
 overlapped sweeper could otherwise keep the reference pipeline busy for as
 long as the pool is exhausted. The order in which listed
@@ -305,7 +312,8 @@ decides them. A bank takes a word candidate into its input buffer only while
 its word candidates are fewer than its free allocation places in the
 backpointer store, and either fewer than its prefetched entries or the pool
 is exhausted. The pool is exhausted when the free list is empty and the
-sweeper has completed a full lap since its last push. A bank drops its
+sweeper has read every entry that is not QUEUED since its last push (see
+`Liveness`_). A bank drops its
 prefetched entries at START and END, and no grant reaches it after either.
 Candidates can pass each other in
 the insert pipeline when one of them probes again, so an entry is not tied to
@@ -320,8 +328,14 @@ current frame after ALLOC(e), with the source's backpointer ``x`` and parent
 ``p``. The first commit of ``x`` then raises the count of ``p``, so ``x`` and
 ``p`` stay live for as long as the history of ``e`` passes through them, even
 when the source token is replaced later in the pass. The banks' operations
-reach the reference pipeline in no fixed order, so the store holds a source
-COMMIT of ``x`` while it still holds the ALLOC of ``x`` from another bank. The backpointer store holds up to two such allocations per
+reach the reference pipelines in no fixed order, so the store offers a
+source COMMIT only while none of its other allocation places holds an ALLOC
+that no pipeline has taken. ALLOC(x) is then taken before COMMIT(x, p), and
+ALLOC(p), when ``p`` was allocated in the same pass, before the INC(p) that
+the COMMIT can cause. An INC that met a QUEUED entry would be undone by the
+entry's ALLOC, which clears the count. The store offers the ALLOC or source
+COMMIT of its lowest-numbered eligible place, and offers it again in each
+cycle until a pipeline takes it. The backpointer store holds up to two such allocations per
 bank until their SRAM writes and operations (the ALLOC, and in the epsilon
 pass the source COMMIT) are done. A winning word
 insert that finds no prefetched entry at its compare loses its word (counted),
@@ -367,7 +381,8 @@ committed children and keeps a small state.
 
 The byte is changed by the following operations. They are read-modify-write
 operations on one entry at a time, and operations on one entry apply in the
-order in which they were sent.
+order in which they were sent. An operation counts as sent when the pipeline
+of its entry's count SRAM takes it (see `Pipelines`_).
 
 .. list-table::
    :header-rows: 1
@@ -385,6 +400,10 @@ order in which they were sent.
      - ``count = min(count + 1, 31)``.
    * - DEC(p)
      - A count of 1 to 30 decrements. Counts of 0 and 31 are unchanged.
+   * - ROW(r)
+     - Sent by the sweeper to one pipeline. No byte changes. Returns, for
+       each byte of row ``r``, whether the sweeper may skip its entry (see
+       `Liveness`_).
    * - SWEEP(e)
      - The sweeper's decision below, taken on the byte as it is when the
        operation applies. A freed entry becomes QUEUED and goes to the free
@@ -394,9 +413,10 @@ Liveness
 ~~~~~~~~
 
 The sweeper visits entries 0 to 2047 in turn and starts again, for as long as
-a stream is active. For entry ``e`` it reads the backpointer entry (end frame
-``a``, parent ``p``) and the reference byte, and frees ``e`` when ``e`` is not
-``S`` and one of these holds.
+a stream is active. For each entry ``e`` that it does not skip (see below),
+it reads the backpointer entry (end frame ``a``, parent ``p``) and the
+reference byte, and frees ``e`` when ``e`` is not ``S`` and one of these
+holds.
 
 * The state is FREE.
 * The state is ALLOCATED, ``age(a) >= 2`` and the count is 0. The age comes
@@ -421,7 +441,9 @@ alone. Entry 0 is swept like any other once ``S`` has moved away from it.
 The sweeper overlaps up to four visits. It reads the backpointer entries
 of the next entries in turn, as the SRAM port allows, and sends their SWEEP
 operations in visiting order, each as soon as its read data has arrived and
-the reference pipeline takes it. Each visit is decided as if it were alone.
+the pipeline of its count SRAM takes it. It sends one operation a cycle at
+most, and both pipelines return a SWEEP's decision or a ROW's skips two
+cycles after taking it, so the results come back in the order sent. Each visit is decided as if it were alone.
 The stable entry, the horizon test and the age test of an ALLOCATED entry use
 the values at the visit's read, which can only keep an entry longer, and the
 state, tag and count tests use the byte and the frame number when the SWEEP
@@ -431,7 +453,53 @@ END the sweeper abandons its visits in flight. A SWEEP already sent may
 still apply, to a byte that START clears again. The DEC of a freed COMMITTED entry needs its parent's end frame,
 so the parent's read takes the sweeper's next read, and the DEC goes ahead of
 the SWEEP operations not yet sent. A lap is complete when 2048 visits have
-ended, abandoned visits included.
+ended, abandoned and skipped visits included. The count of visits since the
+last push, which decides the pool's exhaustion, takes only the visits of full
+laps, so the pool is exhausted only after every entry that is not QUEUED has
+been read since the last push.
+
+The sweeper reads the reference bytes ahead of its visits, sixteen entries
+at a time, and skips the entries that are plainly live. Entries ``16r`` to
+``16r + 15`` hold the bytes of row ``r`` in both count SRAMs. Before it
+visits them, the sweeper sends a ROW operation for row ``r`` to pipeline 0
+and then to pipeline 1. A ROW operation changes no byte. It returns, for
+each of the row's eight bytes, whether the byte is QUEUED, and whether it is
+COMMITTED with a tag equal to ``frame[1:0]`` or ``(frame - 1)[1:0]``. It
+judges the row as the SRAM returns it, so it can miss the changes of the
+operations that its pipeline took in the two cycles before it. Laps
+alternate between two kinds. In a skipping lap the sweeper skips every
+entry that its ROW showed QUEUED or recently COMMITTED, and in a full lap it
+skips only the QUEUED ones. A skipped entry's visit ends with no backpointer
+read and no SWEEP. An entry with a recent tag is held by a token of the last
+two frames unless its tag is four or more frames old, and it may be older
+than the horizon, which a ROW cannot see. A skip therefore only keeps an
+entry longer, and every entry that is not QUEUED is read once in every full
+lap.
+
+The sweeper skips any number of entries of one row pair in one cycle, up to
+the next entry that it must read. Skipped entries need no free place in the
+list and are not visits in flight. The sweeper sends the ROW operations of
+the next row pair as soon as it has taken the results of the current pair
+for its visits, and a visit of the next pair waits for them. It holds those
+results for as long as the current pair's visits take, any number of frames,
+which again only keeps entries longer. In the sweeper's one send a cycle, a
+DEC goes ahead of a ROW and a ROW ahead of a SWEEP. At START and END the
+sweeper drops its ROW results, in flight and held. After START it resumes
+at entry 1 with the ROW operations of row 0, in a skipping lap.
+
+A first COMMIT sends INC(p) to the pipeline of ``p``, which takes it two or
+more cycles later (see `Pipelines`_), so a SWEEP or DEC of ``p`` can apply
+between the two. This frees nothing that is live. A first COMMIT in frame
+``f`` belongs to an entry allocated in frame ``g``, which is ``f`` or ``f -
+1``, and its parent ``p`` was the backpointer of a source token read in
+frame ``g``. ``p`` is therefore ALLOCATED in frame ``g`` or its tag names
+frame ``g``, so it is live by the age or tag rules at least until the swap
+that ends frame ``f``, and the INC has applied before that swap, because the
+epsilon pass waits for every INC. A DEC of ``p`` follows only the freeing of
+a COMMITTED child by the tag rule (a child older than ``H`` has a parent
+older than ``H``, which takes no DEC). That child's first COMMIT, and so its
+INC of ``p``, came at least two swaps earlier, so a DEC never finds at 0 the
+count that its own child raised.
 
 In short, the stable entry and queued entries are always live. Any other
 entry is live while it is not older than the horizon and it was allocated in
@@ -468,12 +536,31 @@ visited entry. The highest marked entry that a walk reaches is ``S'``. A walk
 that reaches an entry whose parent is itself (the root as written at START)
 without meeting ``S`` is treated as meeting at ``S``. Once entry 0 has been
 freed and allocated again it is an ordinary entry, and a walk does not stop
-at it because of its number. A small cache of resolved backpointers keeps the
-walks short when survivors share histories. While a walk waits for a
-backpointer read, the survivor at the head of the stabilizer's queue is
-settled at once if its entry was already visited or hit, because its walk
-would end there without a change. The next frame's emitting pass waits for
-the stabilizer to finish.
+at it because of its number. The marks keep the walks short when survivors
+share histories, because a walk ends at the first entry that an earlier walk
+has read. The next frame's emitting pass waits for the stabilizer to finish.
+
+The stabilizer runs up to two survivor walks at once. A walk step looks up
+and marks its entry in one cycle and offers the read of the entry's
+backpointer in the same cycle. The data comes back in the next cycle, so one
+walk steps every second cycle and the second walk uses the cycles between.
+In each cycle at most one walk looks up and marks an entry. While both walks
+are under way they take the look-ups of alternate cycles, and a walk that is
+alone takes every cycle's, so the entry of a look-up is chosen by one flop. A walk whose read loses the port keeps its
+mark and offers the read again in each cycle until it is granted, without a
+new look-up. Of two walks waiting for their reads, the one that has waited
+longer goes first, and a waiting walk goes ahead of one that has just looked
+up. A look-up that ends its walk makes no read, and the walk takes the next
+survivor from the queue in the same cycle and looks it up in a later one. At
+most one survivor leaves the queue in a cycle. When neither walk takes one,
+the survivor at the head of the queue is settled at once if its entry was
+already visited or hit, through a look-up of its own, because its walk would
+end there without a change. A walk that reaches an entry that the other walk
+has marked ends there, as it would had the other walk run first, and the
+other walk goes on up that path. The marks, ``S'`` and ``H`` therefore do
+not depend on the order in which the walks take their steps. The walk of
+the best chain, the walk that finds ``S'`` on it, and the emission walks run
+alone.
 
 End of stream
 -------------
@@ -552,11 +639,12 @@ Pool exhaustion
 
 When the free list is empty, a bank with a word candidate at the head of its
 queue waits for a prefetched entry to spare, and the candidates behind it
-wait too. The wait ends when the sweeper pushes an entry or completes a full
-lap without one. In the second case the pool is exhausted, and a winning word
+wait too. The wait ends when the sweeper pushes an entry or has read every
+entry that is not QUEUED without pushing one, which takes the visits of full
+laps only. In the second case the pool is exhausted, and a winning word
 insert that finds no prefetched entry loses its word (counted) until the
 next push. An accepted arc waits on
-the pool for one sweeper lap at most.
+the pool for two sweeper laps at most, one of them a skipping lap.
 
 Forced move
 -----------
@@ -615,9 +703,11 @@ Sizes and margins
        entry in every lane, so in the epsilon pass the FIFOs cover 32 cycles
        of latency at one request a cycle, and 64 in the emitting pass
    * - Free list
-     - 64 entries
-     - Refills the eight prefetched entries through a burst of word wins,
-       while the sweeper gets only the reference pipeline's spare cycles
+     - 128 entries
+     - Carries the refill across the stabilizer's busy stretches of the
+       backpointer port. With 64 entries the list ran empty for about 12,500
+       cycles of a 200-frame stream on graph 14, and with 128 for none
+       (run r24)
    * - Prefetched entries per bank
      - 2
      - A bank's second word candidate can start while its first is still in
@@ -626,20 +716,30 @@ Sizes and margins
      - 4
      - Covers the backpointer read and the reference pipeline's two cycles to
        a sweep result, so the sweeper can send a SWEEP in every spare cycle
-       of the reference pipeline
+       of the pipeline that the SWEEP needs
+   * - Commits queued in the reference counter
+     - 2 per pipeline
+     - A pipeline takes one a cycle, so a run of commits of one SRAM streams
+       through its queue while the other queue waits
+   * - Follow-on increments queued
+     - 4 per pipeline
+     - Both pipelines can send an INC to one queue in a cycle, and the queue
+       drains one a cycle. The limit of two in the queue and the change
+       stages leaves room for the two COMMITs that the pipelines can take in
+       the cycle of the check, and a queue holds three at most
    * - Survivor queue (request issue to stabilizer)
      - 256 entries
      - Lets the scan run ahead of the stabilizer, whose walks take two cycles
-       for each backpointer read and can fall about 200 survivors behind the
-       scan in a full-beam frame. When the queue is full the scan waits.
+       for each backpointer read, two walks at a time, and can fall behind
+       the scan in a full-beam frame. When the queue is full the scan waits.
        With 128 entries it was full for up to 93 cycles of a full-beam
        frame's emitting pass (run r19).
    * - Commit queue (request issue to reference counter)
-     - 64 entries
-     - Lets the scan run on while the reference pipeline serves allocations
-       and follow-on increments, which go first, and lets the commits trail
-       into the epsilon pass. With 16 entries it was full for 35 to 62
-       cycles of a full-beam frame's emitting pass (run r19).
+     - 16 entries
+     - Lets the scan run on while a reference pipeline serves allocations
+       and follow-on increments, which go first. With two pipelines, 16, 32
+       and 64 entries gave the same long-stream rates within 0.002, so the
+       queue went back from 64 to 16 (run r24).
        A commit of an entry already committed in the same frame is dropped,
        since it leaves the byte unchanged.
    * - Allocations held in the backpointer store
@@ -756,14 +856,14 @@ about this order of weight.
   tokens have about two arcs each, so the lanes reach 2 only if the request
   side never pauses. A lane whose requests are short waits for the answer of
   a request that went to the other lane (20 to 34 lane-cycles a frame).
-* The reference pipeline makes one operation a cycle: a COMMIT for each
-  kept token, an ALLOC and an INC for each new word entry, and a SWEEP for
-  each entry that the sweeper visits. Word-heavy frames fill it, the
-  sweeper's refill falls behind, and a word candidate without a backpointer
+* The backpointer store's work shares one SRAM port and, in release 1.3,
+  one reference operation a cycle. Each kept token costs a COMMIT, each new
+  word entry an ALLOC, an INC and an SRAM write, and each entry that the
+  sweeper reads a backpointer read and a SWEEP. The stabilizer reads every
+  entry below ``S`` on the survivors' paths in every frame. When the
+  sweeper's refill falls behind, a word candidate without a backpointer
   entry holds its bank queue's head, so the other candidates of that bank
-  wait and the credit rule stops both lanes (14 to 93 lane-cycles a frame).
-  The commit queue also fills and holds the request issue for up to 29
-  cycles.
+  wait and the credit rule stops both lanes.
 * The answers of the last requests arrive a latency after them, with the
   lanes partly idle (38 to 56 cycles from the last request to the last
   beat).
@@ -798,17 +898,42 @@ cycles. At the peak each lane takes one request every two cycles, so a
 latency of 32 cycles keeps about 16 requests outstanding per lane, and the
 32-entry FIFOs cover a latency of up to 64 cycles.
 
-The workload's rate of 1.2 holds up to a graph-fetch latency of 64 cycles
-(lowest of its five graphs 1.243 at 64). Measured on 25 graphs of the
-workload's shape (run r19), the rate reaches 1.2 on 24 of them at 32 and 48
-cycles and on 23 at 64 cycles. Graph 14 misses it at every latency (1.196,
-1.182 and 1.119), and graph 25 at 64 cycles (1.131). Graph 14's full-beam
-frames carry about 940 arcs, below the 1000 of a full-beam frame, and are
-word-heavy, so the reference pipeline limits them as described above. Over
-a stream of 200 frames the rate is lower still (0.990 on graph 14, 1.000 on
-graph 25 and 1.287 on graph 1, run r19), because more entries stay live and
-the sweeper, which gets only the reference pipeline's spare cycles, leaves
-the free list empty in most frames after the sixteenth.
+Long streams cost more than the workload's 16 frames. The counts of 200-frame
+streams (runs r23 and r24) show three stages. In the first 16 frames or so
+the pool still holds entries that were never used, every visit frees one,
+and the free list stays full. Then the scan's COMMITs nearly double, from
+about 220 to about 400 a frame, because the survivors' histories diverge and
+the filter of repeated commits catches fewer. From about the twentieth frame
+the sweeper's first lap is over, and it meets entries that it has handed out
+before. About 1,300 of the 2,048 entries are then live: about 300 are the
+survivors' ancestors below ``S``, about 700 are held only by a tag of the
+last two frames, and about 250 only by a count above 0. One visit in about
+2.3 frees an entry, and a lap takes about nine frames. With one reference
+operation a cycle (release 1.3), the decoder's COMMITs, ALLOCs and INCs took
+86% of the emitting pass, the sweeper's SWEEPs and DECs waited, the free
+list ran empty for 300 to 600 cycles a frame, and frames grew from about 700
+to about 1,000 cycles (0.990 arcs per cycle on graph 14 over 200 frames).
+The stabilizer's single walk added about 100 cycles a frame, because about
+150 survivors were still queued when the emitting pass ended.
+
+Release 1.4 takes up to two reference operations a cycle, skips the
+sweeper's reads of entries that a ROW shows live, runs two stabilizer walks
+and lets the sweeper read ahead of the stabilizer while the free list holds
+fewer than 16 entries. The backpointer SRAM port is then the shared limit:
+in the emitting pass of a long stream it is busy in about 88% of cycles,
+the stabilizer's walks taking about 42% of them, the sweeper's reads about
+32% and the allocation writes 15%. The free list of 128 entries carries the
+sweeper's refill across the stabilizer's busy stretches.
+
+The rates below are the testbench's figures. The workload's five graphs, the
+25 graphs of the workload's shape and the 200-frame streams of graphs 14, 25
+and 1 reach 1.2 up to a graph-fetch latency of 48 cycles. At 64 cycles the
+workload's graphs reach it (lowest 1.273), but graphs 14 and 25 of the 25
+(1.157 and 1.132) and their long streams (1.174 and 1.188) do not, because
+each epsilon round and the first emitting request wait one latency. The
+figures hold at 48 cycles or less, and the specification's minimum of 32 is
+the latency for which the block is built. The long streams' last 50 frames
+run at 1.247, 1.296 and 1.494 arcs per cycle at 32 cycles (run r24).
 
 .. list-table::
    :header-rows: 1
@@ -819,17 +944,21 @@ the free list empty in most frames after the sixteenth.
      - 48
      - 64
    * - Lowest rate of the workload's five graphs
-     - 1.375
-     - 1.323
-     - 1.243
+     - 1.440
+     - 1.379
+     - 1.273
    * - Lowest rate of 25 graphs
-     - 1.196
-     - 1.182
-     - 1.119
+     - 1.277
+     - 1.237
+     - 1.132
    * - Graphs of 25 at 1.2 or more
-     - 24
-     - 24
+     - 25
+     - 25
      - 23
+   * - 200-frame streams, graphs 14, 25 and 1
+     - 1.267, 1.263, 1.513
+     - 1.252, 1.253, 1.443
+     - 1.174, 1.188, 1.339
 
 Bank accesses and table load
 ----------------------------
@@ -966,7 +1095,8 @@ Units
    * - ``bp_store``
      - Backpointer SRAM, allocation queue and read arbitration.
    * - ``ref_counter``
-     - Reference-byte SRAMs and their read-modify-write pipeline.
+     - Reference-byte SRAMs and their two read-modify-write pipelines, one
+       per SRAM.
    * - ``bp_sweeper``
      - Visits the entries in turn and refills the free list.
    * - ``stabilizer``
@@ -1006,11 +1136,43 @@ cycle sees the first. A probe that moves on reads the next slot. The bank's
 single port serves one read or write per cycle, with inserts and epsilon
 reads sharing it.
 
-The reference pipeline reads a row, changes one byte and writes the row back,
-and forwards rows in flight so that operations on one entry apply in order.
-It takes one operation a cycle, in the order follow-on INC, ALLOC and the
-epsilon pass's source COMMIT, COMMIT of the scan, then the sweeper's DEC or
-SWEEP.
+The reference counter has two pipelines, one for each count SRAM, so it
+applies up to two operations a cycle, one on an even entry and one on an odd
+entry. Each pipeline reads a row, changes one byte in the next cycle and
+writes the row back in the cycle after that, with a byte mask. It forwards
+its own two bytes in flight to an operation on the same entry, so
+back-to-back operations on one entry see each other. Operations on bytes of
+one row that are not the same entry need no forwarding, because the masked
+write leaves the other bytes as they were read. An operation on entry ``e``
+goes only to pipeline ``e[0]``, so the operations on one entry apply in the
+order in which that pipeline took them, which is the order in which they
+were sent.
+
+Each pipeline takes one operation a cycle from its own sources, in the order
+follow-on INC, ALLOC or the epsilon pass's source COMMIT, COMMIT of the scan,
+then the sweeper's DEC, SWEEP or ROW. The backpointer store offers one ALLOC or
+source COMMIT a cycle and the sweeper one DEC, SWEEP or ROW a cycle, and each is
+taken by the pipeline of its entry, so an operation for one SRAM never holds
+back the other pipeline. The scan's commits arrive one a cycle and wait in a
+two-entry queue for each pipeline, and a commit is accepted only while
+neither queue was full at the start of the cycle.
+
+A first COMMIT in either pipeline sends INC(p) to a four-entry queue in front
+of pipeline ``p[0]``, and both pipelines can add to one queue in the same
+cycle, pipeline 0's INC ahead of pipeline 1's. A queue that holds an INC
+gives its oldest to its pipeline in every cycle, ahead of the other sources.
+A COMMIT of either kind is taken by a pipeline only while, for each of the
+two queues, the increments it held at the start of the cycle plus the
+COMMITs in both pipelines' change stages, first or not, are at most two. In
+the worst case a queue then holds three increments, so it never overflows.
+
+The counter's idle flag, which the end of the epsilon pass reads, and its
+ready flag after a clear are registers, so each follows what it reports by
+one cycle. An operation can be taken in the cycle before the ready flag
+rises, and a scan commit queued two cycles before, because the clear's last
+write is then done. An ALLOC or a commit shows on ``alloc_busy`` or
+``commit_valid`` before the flag can rise, and the drain that ends the pass
+holds for several cycles.
 
 Queues and lists
 ----------------
@@ -1020,8 +1182,11 @@ margins`_. Each bank's epsilon work list is a pending flag per slot with a
 search for the next flagged slot, so it can hold all 256 slots. Each bank's
 scan holds up to four tokens, counting the reads still in flight, so it keeps
 reading while the request side serves the other banks. The backpointer
-SRAM takes allocation writes first and gives its other cycles to the
-stabilizer and the sweeper in turn.
+SRAM takes allocation writes first, then the stabilizer's reads, and gives
+the cycles left to the sweeper. The stabilizer goes ahead of the sweeper
+because the next frame waits for it, except while the free list held fewer
+than 16 entries at the start of the cycle, when the sweeper goes ahead
+because word candidates wait for the list.
 
 Memories
 ========
@@ -1061,10 +1226,12 @@ The macros' Liberty is typical only, with an access time of 218 ps and an
 input setup of 50 ps at all corners, which is why they carry the 10% derate.
 The kit's behavioural model of the fakeram macros ORs write data into the
 array, and its register-file model has the wrong ports. The RTL model inside
-each wrapper therefore follows the Liberty. A write replaces the row, and read
-data appears one cycle after the clock edge. A read and a write of one
-register-file row in the same cycle return the old contents, and the
-reference pipeline does not use that value. Each SRAM's clock is gated by
+each wrapper therefore follows the Liberty. A write replaces the row of a
+fakeram macro, and read data appears one cycle after the clock edge. The
+register file writes only the bits whose mask bit is set, so a byte write
+leaves the row's other bytes as they were. A read and a write of one
+register-file row in the same cycle return the old contents, and a reference
+pipeline forwards the written byte when the read is for the same entry. Each SRAM's clock is gated by
 its enable through ``clock_gate``.
 
 Clocks, resets and modes
@@ -1124,8 +1291,11 @@ Scan
 Full scan covers all flops except the reset synchronizers and the
 synchronizer flops of ``sync_cell``. There are eight chains. Chains 0 to 6
 hold the ``clk`` domain, stitched by location after the first global
-placement and balanced to within one flop of each other. Chain 7 holds the
-``hclk`` domain. Chains stay within one clock domain, so no lockup latch is
+placement and balanced to within one flop of each other. Each starts at a
+flop in the south band under the clock riser nearest the clock root, taken by
+distance to its ``scan_in`` pin, so that the path from the pin does not
+carry the skew of a late tap. Chain 7 holds the ``hclk`` domain and starts at
+the ``hclk`` flop nearest its input. Chains stay within one clock domain, so no lockup latch is
 needed, and no chain ends on a synchronizer's first stage. The RTL ties
 ``scan_out`` low, and the flow connects it when it stitches the chains.
 

@@ -49,7 +49,7 @@ module arc_requester
   localparam int LANE_DEPTH = 32;
   localparam int LANE_POINTER_BITS = $clog2(LANE_DEPTH);
   localparam int LANE_COUNT_BITS = LANE_POINTER_BITS + 1;
-  localparam int COMMIT_DEPTH = 64;
+  localparam int COMMIT_DEPTH = 16;
   localparam int COMMIT_POINTER_BITS = $clog2(COMMIT_DEPTH);
   localparam int COMMIT_COUNT_BITS = COMMIT_POINTER_BITS + 1;
   localparam int SURVIVOR_DEPTH = 256;

@@ -106,16 +106,17 @@ module bp_store
     end
   end
 
-  // A source COMMIT waits while another slot still holds the ALLOC of that
-  // entry, because banks send their operations in no fixed order and the
-  // COMMIT must not reach the entry before its ALLOC does.
+  // A source COMMIT(x, p) waits while any other slot still holds an ALLOC
+  // that no pipeline has taken. Banks send their operations in no fixed
+  // order, and the COMMIT must reach x after ALLOC(x), and its follow-on
+  // INC(p) must reach p after ALLOC(p), which clears the count.
   logic [SLOTS-1:0] commit_blocked;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       commit_blocked[s] = 1'b0;
       for (int t = 0; t < SLOTS; t++) begin
-        if (t != s && (slot_state[t] == SLOT_WRITE || slot_state[t] == SLOT_ALLOC) && slot_entry[t] == slot_data[s].parent) begin
+        if (t != s && (slot_state[t] == SLOT_WRITE || slot_state[t] == SLOT_ALLOC)) begin
           commit_blocked[s] = 1'b1;
         end
       end
@@ -130,6 +131,18 @@ module bp_store
         alloc_sel[s] = 1'b1;
       end
     end
+  end
+
+  // Let the sweeper read ahead of the stabilizer while the free list runs
+  // low. The next frame waits for the stabilizer, but word candidates wait
+  // for the free list, and the stabilizer's walks can hold the port for
+  // hundreds of cycles.
+  localparam int FREE_LOW = 16;
+
+  logic sweep_first;
+
+  always_ff @(posedge clk) begin
+    sweep_first <= free_count < (FREE_PTR_BITS + 1)'(FREE_LOW);
   end
 
   // arbitrate the single SRAM port
@@ -152,7 +165,7 @@ module bp_store
           sram_wdata = slot_data[s];
         end
       end
-    end else if (stab_rd_valid) begin
+    end else if (stab_rd_valid && !(sweep_rd_valid && sweep_first)) begin
       sram_ce = 1'b1;
       sram_addr = stab_rd_entry;
       stab_rd_grant = 1'b1;

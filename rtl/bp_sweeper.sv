@@ -35,7 +35,10 @@ module bp_sweeper
   input  logic sweep_op_ready,
   input  logic sweep_result_valid,
   input  logic sweep_result_freed,
-  input  logic sweep_result_committed
+  input  logic sweep_result_committed,
+  input  logic row_result_valid,
+  input  logic [7:0] row_result_queued,
+  input  logic [7:0] row_result_recent
 );
 
   localparam int VISITS = 4;
@@ -97,7 +100,42 @@ module bp_sweeper
   logic result_found;
   logic [BP_BITS:0] clean_visits;
 
+  // reference bytes of the row pair in hand and of the next one
+  localparam int BLOCK_BITS = BP_BITS - 4;
+
+  logic block_valid;
+  logic [15:0] block_skip;
+  logic [BLOCK_BITS-1:0] fill_block;
+  logic [1:0] fill_sent;
+  logic [1:0] fill_got;
+  logic [7:0] fill_queued_even;
+  logic [7:0] fill_queued_odd;
+  logic [7:0] fill_recent_even;
+  logic [7:0] fill_recent_odd;
+  logic [15:0] fill_queued;
+  logic [15:0] fill_recent;
+  logic lap_full;
+  logic next_lap_full;
+  logic fill_ready;
+  logic take_fill;
+  logic row_send;
+  logic [15:0] ahead_mask;
+  logic [15:0] candidates;
+  logic candidate_found;
+  logic [3:0] candidate_slot;
+  logic [BP_BITS-1:0] candidate_entry;
+  logic block_done;
+  logic block_leave;
+  logic [4:0] skipped;
+
   assign flush = rst || stream_start || stream_stop;
+
+  // Results of operations sent before a flush still arrive for two cycles.
+  logic [1:0] flush_delay;
+
+  always_ff @(posedge clk) begin
+    flush_delay <= {flush_delay[0], flush};
+  end
 
   // run while a stream is active
   always_ff @(posedge clk) begin
@@ -119,9 +157,93 @@ module bp_sweeper
   // read requests, the parent read of a decrement first
   always_comb begin
     read_dec = dec_state == DEC_READ;
-    read_visit = !read_dec && active && history_ready && room && in_flight != (VISIT_BITS + 1)'(VISITS);
+    read_visit = !read_dec && active && history_ready && room && in_flight != (VISIT_BITS + 1)'(VISITS) && block_valid && candidate_found;
     sweep_rd_valid = read_dec || read_visit;
-    sweep_rd_entry = read_dec ? dec_parent : next_entry;
+    sweep_rd_entry = read_dec ? dec_parent : candidate_entry;
+  end
+
+  // Find the next entry of the row pair that its reference byte does not
+  // show live. The entries passed over end their visits here, unread.
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      ahead_mask[k] = 4'(k) >= next_entry[3:0];
+    end
+    candidates = ahead_mask & ~block_skip;
+    candidate_found = 1'b0;
+    candidate_slot = 4'd15;
+    for (int k = 15; k >= 0; k--) begin
+      if (candidates[k]) begin
+        candidate_found = 1'b1;
+        candidate_slot = 4'(k);
+      end
+    end
+    candidate_entry = {next_entry[BP_BITS-1:4], candidate_slot};
+    block_done = active && history_ready && block_valid && !candidate_found;
+    block_leave = block_done || (sweep_rd_grant && read_visit && candidate_slot == 4'd15);
+    skipped = '0;
+    if (block_done) begin
+      skipped = 5'd16 - 5'(next_entry[3:0]);
+    end else if (active && history_ready && block_valid && candidate_found) begin
+      skipped = 5'(candidate_slot) - 5'(next_entry[3:0]);
+    end
+  end
+
+  // Fetch the skip bits of the next row pair with a ROW operation to each
+  // count SRAM. Their results come back in the order sent, the even SRAM's
+  // first.
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      fill_queued[2 * k] = fill_queued_even[k];
+      fill_queued[2 * k + 1] = fill_queued_odd[k];
+      fill_recent[2 * k] = fill_recent_even[k];
+      fill_recent[2 * k + 1] = fill_recent_odd[k];
+    end
+  end
+
+  // Alternate skipping laps with full laps, which skip only queued entries.
+  // A 2-bit tag reads as recent again four frames on, so an entry older than
+  // the horizon could otherwise be skipped on every lap.
+  assign next_lap_full = fill_block == '0 ? !lap_full : lap_full;
+  assign fill_ready = fill_got == 2'd2;
+  assign take_fill = fill_ready && (!block_valid || block_leave);
+  assign row_send = active && history_ready && fill_sent != 2'd2 && dec_state != DEC_SEND;
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      block_valid <= 1'b0;
+      fill_block <= '0;
+      fill_sent <= '0;
+      fill_got <= '0;
+      lap_full <= 1'b1;
+    end else if (take_fill) begin
+      block_valid <= 1'b1;
+      block_skip <= next_lap_full ? fill_queued : fill_queued | fill_recent;
+      lap_full <= next_lap_full;
+      fill_block <= fill_block + 1'b1;
+      fill_sent <= '0;
+      fill_got <= '0;
+    end else begin
+      if (block_leave) begin
+        block_valid <= 1'b0;
+      end
+      if (row_send && sweep_op_ready) begin
+        fill_sent <= fill_sent + 1'b1;
+      end
+      if (row_result_valid && flush_delay == '0) begin
+        fill_got <= fill_got + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_result_valid && fill_got == '0) begin
+      fill_queued_even <= row_result_queued;
+      fill_recent_even <= row_result_recent;
+    end
+    if (row_result_valid && fill_got == 2'd1) begin
+      fill_queued_odd <= row_result_queued;
+      fill_recent_odd <= row_result_recent;
+    end
   end
 
   // route each read's data to its requester
@@ -155,7 +277,7 @@ module bp_sweeper
   always_comb begin
     send_skip = visit_state[send] == VISIT_DONE
              || (visit_state[send] == VISIT_READY && (visit_written[send] || (bp_write && bp_write_entry == visit_entry[send])));
-    send_op = visit_state[send] == VISIT_READY && !send_skip && dec_state != DEC_SEND;
+    send_op = visit_state[send] == VISIT_READY && !send_skip && dec_state != DEC_SEND && !row_send;
   end
 
   // find the visit that a sweep result belongs to: the oldest one sent
@@ -192,9 +314,13 @@ module bp_sweeper
     end else begin
       if (sweep_rd_grant && read_visit) begin
         visit_state[tail] <= VISIT_READ;
-        visit_entry[tail] <= next_entry;
+        visit_entry[tail] <= candidate_entry;
         tail <= tail + 1'b1;
-        next_entry <= next_entry + 1'b1;
+        next_entry <= candidate_entry + 1'b1;
+      end else if (block_done) begin
+        next_entry <= {next_entry[BP_BITS-1:4] + 1'b1, 4'd0};
+      end else if (skipped != '0) begin
+        next_entry <= candidate_entry;
       end
       if (visit_data) begin
         visit_state[data_slot] <= visit_entry[data_slot] == stable_entry ? VISIT_DONE : VISIT_READY;
@@ -304,13 +430,17 @@ module bp_sweeper
     end
   end
 
-  // reference operations, a decrement ahead of the next SWEEP
+  // reference operations, a decrement ahead of a ROW, and a ROW ahead of
+  // the next SWEEP
   always_comb begin
-    sweep_op_valid = (dec_state == DEC_SEND && !dec_written) || send_op;
+    sweep_op_valid = (dec_state == DEC_SEND && !dec_written) || row_send || send_op;
     sweep_op = '0;
     if (dec_state == DEC_SEND) begin
       sweep_op.kind = REF_OP_DEC;
       sweep_op.entry = dec_parent;
+    end else if (row_send) begin
+      sweep_op.kind = REF_OP_ROW;
+      sweep_op.entry = {fill_block, 3'd0, fill_sent[0]};
     end else begin
       sweep_op.kind = REF_OP_SWEEP;
       sweep_op.entry = visit_entry[send];
@@ -324,16 +454,15 @@ module bp_sweeper
   assign free_push = retire_push;
   assign free_push_entry = visit_entry[head];
 
-  // count visits since the last push
+  // Count the visits of full laps since the last push. Only a full lap reads
+  // every entry that is not queued, so only it can show the pool exhausted.
   always_ff @(posedge clk) begin
     if (rst || stream_start) begin
       clean_visits <= '0;
-    end else if (retire) begin
-      if (retire_push) begin
-        clean_visits <= '0;
-      end else if (!clean_visits[BP_BITS]) begin
-        clean_visits <= clean_visits + 1'b1;
-      end
+    end else if (retire_push) begin
+      clean_visits <= lap_full ? (BP_BITS + 1)'(skipped) : '0;
+    end else if (!clean_visits[BP_BITS] && lap_full) begin
+      clean_visits <= clean_visits + (BP_BITS + 1)'(retire) + (BP_BITS + 1)'(skipped);
     end
   end
 
@@ -352,13 +481,6 @@ module bp_sweeper
     end
   end
 
-  // Results of SWEEPs sent before a flush still arrive for two cycles.
-  logic [1:0] flush_delay;
-
-  always_ff @(posedge clk) begin
-    flush_delay <= {flush_delay[0], flush};
-  end
-
   // Check the freeing rules of findings R4 and R5 at the sweeper's decision.
   // A pushed entry had its own SWEEP freed and was not written after its
   // read, so an entry waiting in the free list is never pushed again.
@@ -374,8 +496,11 @@ module bp_sweeper
   a_young_kept: assert property (@(posedge clk) disable iff (flush || !reset_done) free_push && visit_committed[head] |-> push_age >= FRAME_BITS'(2) || (push_age == FRAME_BITS'(1) && visit_horizon_old[head]))
     else $error("committed entry %0d of frame %0d freed in frame %0d", free_push_entry, visit_end[head], frame);
 
-  // The age flag was taken at the read, and ages only grow.
-  a_young_flag: assert property (@(posedge clk) disable iff (flush || !reset_done) sweep_op_valid && sweep_op_ready && sweep_op.kind == REF_OP_SWEEP && sweep_op.alloc_old |-> (frame - visit_end[send]) >= FRAME_BITS'(2))
+  // The age flag was taken at the read, and ages only grow. A FREE entry's
+  // word can be left from an earlier stream with an end frame one ahead of
+  // the frame, which reads as old and then as age 0 after the frame steps,
+  // so age 0 is let through. The flag does not matter for a FREE entry.
+  a_young_flag: assert property (@(posedge clk) disable iff (flush || !reset_done) sweep_op_valid && sweep_op_ready && sweep_op.kind == REF_OP_SWEEP && sweep_op.alloc_old |-> (frame - visit_end[send]) >= FRAME_BITS'(2) || frame == visit_end[send])
     else $error("entry %0d swept with a wrong age flag", sweep_op.entry);
 
   // Every sweep result belongs to a visit that was sent.

@@ -93,6 +93,32 @@ module stabilizer
   // walks
   logic [BP_BITS-1:0] walk_entry;
   logic walking;
+
+  // second survivor walk, and the choice of look-up and read between the two
+  logic [BP_BITS-1:0] other_entry;
+  step_t other_step;
+  logic other_walking;
+  logic main_looks;
+  logic other_looks;
+  logic look_other;
+  logic look_main;
+  logic look_slot;
+  logic [1:0] look_stored;
+  logic mark_pending;
+  logic [BP_BITS-1:0] mark_entry;
+  logic [1:0] mark_value;
+  logic [BP_BITS-1:0] look_entry;
+  logic main_waits;
+  logic other_waits;
+  logic read_other;
+  logic older_other;
+  logic data_other;
+  logic surv_read_valid;
+  logic main_wants;
+  logic other_wants;
+  logic take_main;
+  logic take_other;
+  logic walk_data;
   logic [FRAME_BITS-1:0] chain_len;
   logic [FRAME_BITS-1:0] steps;
   logic [FRAME_BITS-1:0] child_end;
@@ -260,25 +286,87 @@ module stabilizer
     end
   end
 
-  // look up the walked entry
-  assign look_tag = tag[walk_entry];
+  // Give the survivor walks the look-ups of alternate cycles while both walk,
+  // and every cycle to a walk that is alone. A step takes two cycles, so each
+  // walk still steps every second cycle, and the look-up's entry is chosen by
+  // one flop.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      look_slot <= 1'b0;
+    end else if (phase != PH_SURV) begin
+      look_slot <= 1'b0;
+    end else if (walking && other_walking) begin
+      look_slot <= !look_slot;
+    end else begin
+      look_slot <= other_walking;
+    end
+  end
 
-  // Settle a queued survivor while the walk waits for its read
+  always_comb begin
+    main_looks = phase == PH_SURV && walking && step == WK_LOOK && !look_slot;
+    other_looks = phase == PH_SURV && other_walking && other_step == WK_LOOK && look_slot;
+    look_other = other_looks;
+    look_main = main_looks;
+    look_entry = look_slot ? other_entry : walk_entry;
+  end
+
+  // Look up the walked entry. A mark is written one cycle after its look-up,
+  // to keep the look-up off the write enables of all 2048 marks, so a mark
+  // still on its way is taken from the write register.
+  assign look_stored = tag[look_entry];
+  assign look_tag = (mark_pending && mark_entry == look_entry) ? mark_value : look_stored;
+
+  // A survivor walk ends at the stable entry, a chain entry or a visited one.
+  assign surv_stop = look_entry == stable_q || look_tag != TAG_NONE;
+
+  // Offer one survivor walk's read. A walk whose read lost the port keeps its
+  // mark and waits, and of two waiting walks the older goes first, ahead of
+  // a walk that has just looked up.
+  always_comb begin
+    main_waits = phase == PH_SURV && walking && step == WK_REQ;
+    other_waits = phase == PH_SURV && other_walking && other_step == WK_REQ;
+    if (main_waits && other_waits) begin
+      read_other = older_other;
+    end else if (main_waits || other_waits) begin
+      read_other = other_waits;
+    end else begin
+      read_other = look_other;
+    end
+    surv_read_valid = main_waits || other_waits || ((look_main || look_other) && !surv_stop);
+  end
+
+  always_ff @(posedge clk) begin
+    if (other_waits && !(stab_rd_grant && read_other)) begin
+      older_other <= (main_waits && !(stab_rd_grant && !read_other)) ? older_other : 1'b1;
+    end else begin
+      older_other <= 1'b0;
+    end
+    if (stab_rd_grant) begin
+      data_other <= phase == PH_SURV && read_other;
+    end
+  end
+
+  // Take the queue's head into a free walk, or into the walk that ends at
+  // its look-up, one a cycle.
+  always_comb begin
+    main_wants = phase == PH_SURV && (!walking || (look_main && surv_stop));
+    other_wants = phase == PH_SURV && (!other_walking || (look_other && surv_stop));
+    take_other = surv_count != '0 && other_wants && (!main_wants || (look_other && surv_stop));
+    take_main = surv_count != '0 && main_wants && !take_other;
+  end
+
+  // Settle a queued survivor while both walks are busy
   // The survivor is dropped when its entry is visited or hit, which bit 0 of
   // the tag tells. Such a survivor would end its walk at once and change no
   // tag or flag, so only this one bit needs a second look-up.
-  assign peek_slot = phase == PH_SURV && walking && step != WK_LOOK && surv_count != '0 && head_fresh;
+  assign peek_slot = phase == PH_SURV && !take_main && !take_other && surv_count != '0 && head_fresh;
   assign peek_stop = peek_slot && tag[surv_head][0];
 
-  // A survivor walk ends at the stable entry, a chain entry or a visited one.
-  assign surv_stop = walk_entry == stable_q || look_tag != TAG_NONE;
+  assign surv_pop = take_main || take_other || peek_stop;
 
-  always_comb begin
-    surv_pop = 1'b0;
-    if (phase == PH_SURV && surv_count != '0) begin
-      surv_pop = !walking || (step == WK_LOOK && surv_stop) || peek_stop;
-    end
-  end
+  // read data of a survivor walk
+  assign walk_data = phase == PH_SURV && stab_rd_done
+                  && ((walking && step == WK_DATA && !data_other) || (other_walking && other_step == WK_DATA && data_other));
 
   // mark chain, hit and visited entries
   always_comb begin
@@ -288,7 +376,7 @@ module stabilizer
     if (phase == PH_CHAIN && step == WK_LOOK && walk_entry != stable_q && look_tag == TAG_NONE) begin
       tag_we = 1'b1;
       tag_wvalue = TAG_CHAIN;
-    end else if (phase == PH_SURV && walking && step == WK_LOOK && walk_entry != stable_q) begin
+    end else if ((look_main || look_other) && look_entry != stable_q) begin
       if (look_tag == TAG_CHAIN) begin
         tag_we = 1'b1;
         tag_wvalue = TAG_HIT;
@@ -301,9 +389,19 @@ module stabilizer
 
   always_ff @(posedge clk) begin
     if (rst || tag_clear) begin
+      mark_pending <= 1'b0;
+    end else begin
+      mark_pending <= tag_we;
+    end
+    mark_entry <= look_entry;
+    mark_value <= tag_wvalue;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || tag_clear) begin
       tag <= '0;
-    end else if (tag_we) begin
-      tag[walk_entry] <= tag_wvalue;
+    end else if (mark_pending) begin
+      tag[mark_entry] <= mark_value;
     end
   end
 
@@ -322,14 +420,15 @@ module stabilizer
 
   // read backpointers
   // A walk step that goes on reads in its look cycle, so a step takes two cycles.
-  assign look_read = step == WK_LOOK && ((phase == PH_CHAIN && walk_entry != stable_q && look_tag == TAG_NONE) || (phase == PH_SURV && walking && !surv_stop));
+  assign look_read = step == WK_LOOK && phase == PH_CHAIN && walk_entry != stable_q && look_tag == TAG_NONE;
 
   always_comb begin
     stab_rd_valid = look_read;
-    if (step == WK_REQ) begin
+    if (phase == PH_SURV) begin
+      stab_rd_valid = surv_read_valid;
+    end else if (step == WK_REQ) begin
       case (phase)
         PH_CHAIN: stab_rd_valid = 1'b1;
-        PH_SURV: stab_rd_valid = walking;
         PH_TOP_WALK: stab_rd_valid = 1'b1;
         PH_EMIT_WALK: stab_rd_valid = !pass_end_req;
         default: stab_rd_valid = 1'b0;
@@ -337,7 +436,7 @@ module stabilizer
     end
   end
 
-  assign stab_rd_entry = walk_entry;
+  assign stab_rd_entry = (phase == PH_SURV && read_other) ? other_entry : walk_entry;
 
   // age of the entry being read
   assign entry_age = stab_frame - bp_rdata.end_frame;
@@ -413,6 +512,7 @@ module stabilizer
       force_req <= 1'b0;
       final_done <= 1'b0;
       walking <= 1'b0;
+      other_walking <= 1'b0;
       scan_seen <= 1'b0;
       ring_wp <= '0;
     end else begin
@@ -434,6 +534,7 @@ module stabilizer
             chain_hit_any <= 1'b0;
             max_age_valid <= 1'b0;
             walking <= 1'b0;
+            other_walking <= 1'b0;
             walk_entry <= best_bp_prev;
             step <= WK_LOOK;
             phase <= PH_CHAIN;
@@ -482,46 +583,50 @@ module stabilizer
         end
 
         PH_SURV: begin
-          if (!walking) begin
-            if (surv_count != '0) begin
-              walk_entry <= surv_mem[surv_rd];
-              walking <= 1'b1;
-              step <= WK_LOOK;
-            end else if (scan_seen) begin
-              phase <= PH_TOP;
+          // Take the read data of either walk. Only one read returns a cycle.
+          if (walk_data) begin
+            if (!max_age_valid || entry_age > max_age) begin
+              max_age <= entry_age;
             end
-          end else begin
+            max_age_valid <= 1'b1;
+            if (bp_rdata.parent == (data_other ? other_entry : walk_entry)) begin
+              s_hit <= 1'b1;
+            end
+          end
+
+          if ((look_main || look_other) && surv_stop) begin
+            if (look_entry == stable_q) begin
+              s_hit <= 1'b1;
+            end
+            if (look_entry != stable_q && look_tag[1]) begin
+              chain_hit_any <= 1'b1;
+            end
+          end
+
+          // first walk
+          if (take_main) begin
+            walk_entry <= surv_mem[surv_rd];
+            walking <= 1'b1;
+            step <= WK_LOOK;
+          end else if (walking) begin
             case (step)
               WK_LOOK: begin
-                if (surv_stop) begin
-                  if (walk_entry == stable_q) begin
-                    s_hit <= 1'b1;
-                  end
-                  if (walk_entry != stable_q && look_tag[1]) begin
-                    chain_hit_any <= 1'b1;
-                  end
-                  if (surv_count != '0) begin
-                    walk_entry <= surv_mem[surv_rd];
-                  end else begin
+                if (look_main) begin
+                  if (surv_stop) begin
                     walking <= 1'b0;
+                  end else begin
+                    step <= (stab_rd_grant && !read_other) ? WK_DATA : WK_REQ;
                   end
-                end else begin
-                  step <= stab_rd_grant ? WK_DATA : WK_REQ;
                 end
               end
               WK_REQ: begin
-                if (stab_rd_grant) begin
+                if (stab_rd_grant && !read_other) begin
                   step <= WK_DATA;
                 end
               end
               default: begin
-                if (stab_rd_done) begin
-                  if (!max_age_valid || entry_age > max_age) begin
-                    max_age <= entry_age;
-                  end
-                  max_age_valid <= 1'b1;
+                if (stab_rd_done && !data_other) begin
                   if (bp_rdata.parent == walk_entry) begin
-                    s_hit <= 1'b1;
                     walking <= 1'b0;
                   end else begin
                     walk_entry <= bp_rdata.parent;
@@ -530,6 +635,44 @@ module stabilizer
                 end
               end
             endcase
+          end
+
+          // second walk
+          if (take_other) begin
+            other_entry <= surv_mem[surv_rd];
+            other_walking <= 1'b1;
+            other_step <= WK_LOOK;
+          end else if (other_walking) begin
+            case (other_step)
+              WK_LOOK: begin
+                if (look_other) begin
+                  if (surv_stop) begin
+                    other_walking <= 1'b0;
+                  end else begin
+                    other_step <= (stab_rd_grant && read_other) ? WK_DATA : WK_REQ;
+                  end
+                end
+              end
+              WK_REQ: begin
+                if (stab_rd_grant && read_other) begin
+                  other_step <= WK_DATA;
+                end
+              end
+              default: begin
+                if (stab_rd_done && data_other) begin
+                  if (bp_rdata.parent == other_entry) begin
+                    other_walking <= 1'b0;
+                  end else begin
+                    other_entry <= bp_rdata.parent;
+                  end
+                  other_step <= WK_LOOK;
+                end
+              end
+            endcase
+          end
+
+          if (!walking && !other_walking && surv_count == '0 && scan_seen) begin
+            phase <= PH_TOP;
           end
         end
 

@@ -188,6 +188,9 @@ module wfst_decoder
   logic sweep_result_valid;
   logic sweep_result_freed;
   logic sweep_result_committed;
+  logic row_result_valid;
+  logic [7:0] row_result_queued;
+  logic [7:0] row_result_recent;
   logic history_ready;
   logic ref_idle;
   logic [BP_BITS-1:0] stable_entry;
@@ -659,6 +662,9 @@ module wfst_decoder
     .sweep_result_valid(sweep_result_valid),
     .sweep_result_freed(sweep_result_freed),
     .sweep_result_committed(sweep_result_committed),
+    .row_result_valid(row_result_valid),
+    .row_result_queued(row_result_queued),
+    .row_result_recent(row_result_recent),
     .history_ready(history_ready),
     .ref_idle(ref_idle)
   );
@@ -689,7 +695,10 @@ module wfst_decoder
     .sweep_op_ready(sweep_op_ready),
     .sweep_result_valid(sweep_result_valid),
     .sweep_result_freed(sweep_result_freed),
-    .sweep_result_committed(sweep_result_committed)
+    .sweep_result_committed(sweep_result_committed),
+    .row_result_valid(row_result_valid),
+    .row_result_queued(row_result_queued),
+    .row_result_recent(row_result_recent)
   );
 
   // stabilizer

@@ -105,7 +105,7 @@ package wfst_pkg;
 
   // history side sizes
   localparam int BP_ENTRIES = 2048;
-  localparam int FREE_LIST_DEPTH = 64;
+  localparam int FREE_LIST_DEPTH = 128;
   localparam int WORD_FIFO_DEPTH = 16;
 
   // committed reference state, tag in the low two bits
@@ -117,10 +117,12 @@ package wfst_pkg;
     REF_OP_COMMIT = 3'd2,
     REF_OP_INC = 3'd3,
     REF_OP_DEC = 3'd4,
-    REF_OP_SWEEP = 3'd5
+    REF_OP_SWEEP = 3'd5,
+    REF_OP_ROW = 3'd6
   } ref_op_kind_t;
 
-  // one operation on a reference byte; the flags are used by SWEEP only
+  // One operation on a reference byte. The flags are used by SWEEP only, and
+  // a ROW names its row in entry[10:4] and its count SRAM in entry[0].
   typedef struct packed {
     ref_op_kind_t kind;
     logic [BP_BITS-1:0] entry;

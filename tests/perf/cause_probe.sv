@@ -46,8 +46,8 @@ module cause_probe (
   input logic       test_free,
   input logic       commit_pop,
   input logic       survivor_pop,
-  input logic       ref_op_valid,
-  input logic [2:0] ref_op_kind,
+  input logic [1:0] ref_op_valid,
+  input logic [5:0] ref_op_kind,
   input logic       ref_commit_waiting,
   input logic       free_empty
 );
@@ -446,10 +446,12 @@ module cause_probe (
         end
       end
 
-      // reference pipeline operations over the whole frame, by kind; idle
-      // counts the cycles without one
-      ref_ops[ref_op_valid ? int'(ref_op_kind) : 0]++;
-      ref_idle_with_commit += !ref_op_valid && ref_commit_waiting;
+      // reference pipeline operations over the whole frame, by kind, in
+      // both pipelines; idle counts each pipeline's cycles without one
+      for (int p = 0; p < 2; p++) begin
+        ref_ops[ref_op_valid[p] ? int'(ref_op_kind[3 * p +: 3]) : 0]++;
+      end
+      ref_idle_with_commit += ref_op_valid == '0 && ref_commit_waiting;
       free_empty_cycles += free_empty;
 
       // keep the streaming counts as they stand at each emitting beat, so
@@ -565,7 +567,7 @@ bind wfst_decoder cause_probe u_cause_probe (
   .commit_pop(u_requester.commit_pop),
   .survivor_pop(u_requester.survivor_pop),
   .ref_op_valid(u_ref_counter.r_valid),
-  .ref_op_kind(u_ref_counter.r_op.kind),
+  .ref_op_kind({u_ref_counter.r_op[1].kind, u_ref_counter.r_op[0].kind}),
   .ref_commit_waiting(commit_valid),
   .free_empty(u_bp_store.free_count == '0)
 );

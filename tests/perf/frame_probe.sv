@@ -48,10 +48,10 @@ module frame_probe (
   input logic [11:0] frame,
   input logic [10:0] stable_entry,
   input logic [11:0] horizon,
-  input logic       ref_busy,
-  input logic       ref_commit,
+  input logic [1:0] ref_busy,
+  input logic [1:0] ref_commit,
   input logic       ref_repeat,
-  input logic       ref_increment,
+  input logic [1:0] ref_increment,
   input logic       ref_sweep
 );
 
@@ -397,11 +397,11 @@ module frame_probe (
         sweep_pushes += free_push;
         emit_alloc_ops += alloc_op;
 
-        // operations of the reference pipeline
-        ref_busy_cycles += ref_busy;
-        ref_commits += ref_commit;
+        // operations of the reference pipelines, one count SRAM each
+        ref_busy_cycles += ref_busy[0] + ref_busy[1];
+        ref_commits += ref_commit[0] + ref_commit[1];
         ref_repeats += ref_repeat;
-        ref_increments += ref_increment;
+        ref_increments += ref_increment[0] + ref_increment[1];
         ref_sweeps += ref_sweep;
 
         // word candidates held at the bank queue heads, and lane credits
@@ -500,6 +500,6 @@ bind wfst_decoder frame_probe u_frame_probe (
   .ref_busy(u_ref_counter.r_valid),
   .ref_commit(u_ref_counter.commit_pop),
   .ref_repeat(u_ref_counter.commit_seen & u_ref_counter.commit_repeat),
-  .ref_increment(u_ref_counter.r_valid & u_ref_counter.inc_valid),
+  .ref_increment(u_ref_counter.inc_pop),
   .ref_sweep(sweep_op_valid & sweep_op_ready)
 );

@@ -266,8 +266,8 @@ module arc_requester_tb;
     end
     $display("arc_requester_tb: %0d requests, %0d split, %0d cycles waiting for a full lane", requests, split_requests, full_waits);
     $display("arc_requester_tb: commit queue held %0d entries at most, survivor queue %0d", most_commits, most_survivors);
-    if (most_commits != 64 || most_survivors != 256) begin
-      fail($sformatf("the commit and survivor queues held %0d and %0d entries, not 64 and 256", most_commits, most_survivors));
+    if (most_commits != 16 || most_survivors != 256) begin
+      fail($sformatf("the commit and survivor queues held %0d and %0d entries, not 16 and 256", most_commits, most_survivors));
     end
     if (errors == 0) begin
       $display("arc_requester_tb: 1 passed, 0 failed");

@@ -77,6 +77,9 @@ module history_tb;
   logic sweep_result_valid;
   logic sweep_result_freed;
   logic sweep_result_committed;
+  logic row_result_valid;
+  logic [7:0] row_result_queued;
+  logic [7:0] row_result_recent;
   logic history_ready;
   logic ref_idle;
   logic stab_done;
@@ -152,6 +155,9 @@ module history_tb;
     .sweep_result_valid(sweep_result_valid),
     .sweep_result_freed(sweep_result_freed),
     .sweep_result_committed(sweep_result_committed),
+    .row_result_valid(row_result_valid),
+    .row_result_queued(row_result_queued),
+    .row_result_recent(row_result_recent),
     .history_ready(history_ready),
     .ref_idle(ref_idle)
   );
@@ -181,7 +187,10 @@ module history_tb;
     .sweep_op_ready(sweep_op_ready),
     .sweep_result_valid(sweep_result_valid),
     .sweep_result_freed(sweep_result_freed),
-    .sweep_result_committed(sweep_result_committed)
+    .sweep_result_committed(sweep_result_committed),
+    .row_result_valid(row_result_valid),
+    .row_result_queued(row_result_queued),
+    .row_result_recent(row_result_recent)
   );
 
   stabilizer u_stab (
@@ -302,6 +311,7 @@ module history_tb;
   // sweeper activity in the reference pipeline
   int sweep_run = 0;
   bit sweep_now = 1'b0;
+  int sweep_ops_seen = 0;
   bit sweep_last = 1'b0;
   int sweep_run_max = 0;
   int idle_waits = 0;
@@ -350,10 +360,10 @@ module history_tb;
     logic [FRAME_BITS-1:0] frame;
   } ref_pending_s;
 
-  ref_pending_s ref_queue [$];
+  ref_pending_s ref_queue [2][$];
   ref_byte_t model_byte [BP_ENTRIES];
   int commit_frame [BP_ENTRIES];
-  int inc_expected = -1;
+  int inc_expected [2][$];
 
   function automatic ref_byte_t apply_op(input ref_byte_t old_byte, input ref_op_t op, input logic [FRAME_BITS-1:0] op_frame, output bit freed);
     ref_byte_t result;
@@ -399,35 +409,55 @@ module history_tb;
 
   always @(negedge clk) begin
     if (rst || stream_start) begin
-      ref_queue.delete();
-      inc_expected = -1;
+      for (int p = 0; p < 2; p++) begin
+        ref_queue[p].delete();
+        inc_expected[p].delete();
+      end
       for (int e = 0; e < BP_ENTRIES; e++) begin
         model_byte[e] = '{state: e == 0 ? REF_COMMITTED : REF_FREE, count: 5'd0};
       end
     end else begin
-      if (u_ref.r_valid) begin
-        ref_op_t op;
-        op = u_ref.r_op;
-        if (inc_expected >= 0 && !(op.kind == REF_OP_INC && int'(op.entry) == inc_expected)) begin
-          fail($sformatf("first commit not followed by INC of entry %0d", inc_expected));
-        end
-        inc_expected = -1;
-
-        // take the store's operations from its port
-        if (ref_alloc_valid && ref_alloc_ready) begin
-          op = '0;
-          op.kind = ref_alloc_commit ? REF_OP_COMMIT : REF_OP_ALLOC;
-          op.entry = ref_alloc_entry;
-          op.parent = ref_alloc_parent;
-          if (u_ref.r_op.kind != op.kind || u_ref.r_op.entry != op.entry || (ref_alloc_commit && u_ref.r_op.parent != op.parent)) begin
-            fail($sformatf("store operation %0d on entry %0d entered the pipeline as %0d on entry %0d", op.kind, op.entry, u_ref.r_op.kind, u_ref.r_op.entry));
+      // take each pipeline's operation, with the increments in the order the
+      // first commits sent them
+      for (int p = 0; p < 2; p++) begin
+        if (u_ref.r_valid[p]) begin
+          ref_op_t op;
+          op = u_ref.r_op[p];
+          if (op.entry[0] != p[0]) begin
+            fail($sformatf("operation %0d on entry %0d entered pipeline %0d", op.kind, op.entry, p));
           end
+          if (op.kind == REF_OP_INC) begin
+            if (inc_expected[p].size() == 0 || inc_expected[p][0] != int'(op.entry)) begin
+              fail($sformatf("INC of entry %0d in pipeline %0d without a first commit ahead of it", op.entry, p));
+            end else begin
+              void'(inc_expected[p].pop_front());
+            end
+          end else if (inc_expected[p].size() != 0) begin
+            fail($sformatf("pipeline %0d took operation %0d while INC of entry %0d waited", p, op.kind, inc_expected[p][0]));
+          end
+
+          // take the store's operations from its port
+          if (ref_alloc_valid && u_ref.alloc_take[p]) begin
+            op = '0;
+            op.kind = ref_alloc_commit ? REF_OP_COMMIT : REF_OP_ALLOC;
+            op.entry = ref_alloc_entry;
+            op.parent = ref_alloc_parent;
+            if (u_ref.r_op[p].kind != op.kind || u_ref.r_op[p].entry != op.entry || (ref_alloc_commit && u_ref.r_op[p].parent != op.parent)) begin
+              fail($sformatf("store operation %0d on entry %0d entered the pipeline as %0d on entry %0d", op.kind, op.entry, u_ref.r_op[p].kind, u_ref.r_op[p].entry));
+            end
+          end
+          ref_queue[p].push_back('{op: op, frame: frame});
         end
-        ref_queue.push_back('{op: op, frame: frame});
       end
       // count the cycles in which a SWEEP or DEC holds the modify or write stage
       sweep_last = sweep_now;
-      sweep_now = u_ref.m_valid && (u_ref.m_op.kind == REF_OP_SWEEP || u_ref.m_op.kind == REF_OP_DEC);
+      sweep_now = 1'b0;
+      for (int p = 0; p < 2; p++) begin
+        if (u_ref.m_valid[p] && (u_ref.m_op[p].kind == REF_OP_SWEEP || u_ref.m_op[p].kind == REF_OP_DEC || u_ref.m_op[p].kind == REF_OP_ROW)) begin
+          sweep_now = 1'b1;
+          sweep_ops_seen++;
+        end
+      end
       if (sweep_now || sweep_last) begin
         sweep_run++;
         if (sweep_run > sweep_run_max) begin
@@ -436,25 +466,31 @@ module history_tb;
       end else begin
         sweep_run = 0;
       end
-      if (u_ref.m_valid) begin
+      for (int p = 0; p < 2; p++) begin
         ref_pending_s pending;
         ref_byte_t expected;
         bit freed;
-        pending = ref_queue.pop_front();
+        if (!u_ref.m_valid[p]) begin
+          continue;
+        end
+        pending = ref_queue[p].pop_front();
+        if (pending.op.kind == REF_OP_ROW) begin
+          continue;
+        end
         expected = apply_op(model_byte[pending.op.entry], pending.op, pending.frame, freed);
         ref_ops++;
         if (pending.op.kind == REF_OP_COMMIT && model_byte[pending.op.entry].state != REF_ALLOCATED && !model_byte[pending.op.entry].state[2]) begin
           fail($sformatf("COMMIT of entry %0d in state %0d", pending.op.entry, model_byte[pending.op.entry].state));
         end
-        if (u_ref.new_byte != expected) begin
-          fail($sformatf("operation %0d on entry %0d gave byte %02x, expected %02x", pending.op.kind, pending.op.entry, u_ref.new_byte, expected));
+        if (u_ref.new_byte[p] != expected) begin
+          fail($sformatf("operation %0d on entry %0d gave byte %02x, expected %02x", pending.op.kind, pending.op.entry, u_ref.new_byte[p], expected));
         end
-        if (pending.op.kind == REF_OP_SWEEP && u_ref.sweep_free != freed) begin
-          fail($sformatf("sweep of entry %0d decided %0d, expected %0d", pending.op.entry, u_ref.sweep_free, freed));
+        if (pending.op.kind == REF_OP_SWEEP && u_ref.sweep_free[p] != freed) begin
+          fail($sformatf("sweep of entry %0d decided %0d, expected %0d", pending.op.entry, u_ref.sweep_free[p], freed));
         end
         if (pending.op.kind == REF_OP_SWEEP && int'(pending.op.entry) == watch_entry && pending.op.alloc_old && model_byte[watch_entry].state == REF_ALLOCATED) begin
           watch_old_sweeps++;
-          if (u_ref.sweep_free) begin
+          if (u_ref.sweep_free[p]) begin
             watch_frees++;
           end
         end
@@ -464,13 +500,13 @@ module history_tb;
         for (int w = 0; w < 2; w++) begin
           if (pending.op.kind == REF_OP_SWEEP && int'(pending.op.entry) == source_watch[w] && ((model_byte[source_watch[w]].state[2] && age_of(commit_frame[source_watch[w]]) >= 2) || (model_byte[source_watch[w]].state == REF_ALLOCATED && pending.op.alloc_old))) begin
             source_old_sweeps[w]++;
-            if (u_ref.sweep_free) begin
+            if (u_ref.sweep_free[p]) begin
               source_frees++;
             end
           end
         end
         if (pending.op.kind == REF_OP_COMMIT && model_byte[pending.op.entry].state == REF_ALLOCATED) begin
-          inc_expected = int'(pending.op.parent);
+          inc_expected[pending.op.parent[0]].push_back(int'(pending.op.parent));
         end
         if (pending.op.kind == REF_OP_COMMIT && expected.state[2]) begin
           commit_frame[pending.op.entry] = int'(pending.frame);
@@ -728,7 +764,7 @@ module history_tb;
     quiet = 0;
     sweeping = 1'b0;
     while (!ref_idle) begin
-      sweeping = u_ref.m_valid || u_ref.w_valid;
+      sweeping = u_ref.m_valid != '0 || u_ref.w_valid != '0;
       tick();
       if (alloc_valid != '0 || alloc_busy || commit_valid || ref_alloc_valid) begin
         quiet = 0;
@@ -1144,6 +1180,10 @@ module history_tb;
       entry = pf_held[BANKS-1][0];
       late = r[0];
       waited = 0;
+
+      // The sweeper skips queued entries, so a prefetched entry is read only
+      // when its row's skip bits are stale. Clear them until the read.
+      force u_sweeper.block_skip = '0;
       while (!(sweep_rd_grant && int'(sweep_rd_entry) == entry) && waited < 200000) begin
         tick();
         waited++;
@@ -1151,12 +1191,14 @@ module history_tb;
           run_frame(1'b1);
         end
       end
+      release u_sweeper.block_skip;
       if (waited >= 200000) begin
         fail($sformatf("sweeper never reached entry %0d", entry));
         break;
       end
 
       // write the entry while its visit is in flight
+      $display("  race %0d on entry %0d, read in frame %0d", r, entry, frame);
       race_entry = entry;
       race_written = 1'b0;
       race_swept = 1'b0;
@@ -1357,7 +1399,7 @@ module history_tb;
   task automatic settle_store();
     int waited;
     waited = 0;
-    while ((alloc_busy || places.size() != 0 || ref_queue.size() != 0) && waited < 2000) begin
+    while ((alloc_busy || places.size() != 0 || ref_queue[0].size() != 0 || ref_queue[1].size() != 0) && waited < 2000) begin
       tick();
       waited++;
     end
@@ -1611,27 +1653,14 @@ module history_tb;
       fail("pool never exhausted under churn");
     end
 
-    // The sweeper can settle in a phase that leaves two idle cycles in a row.
-    // Shift it with the COMMIT of a live token's entry until its operations
-    // fill the pipeline.
-    for (int k = 0; k < 16; k++) begin
-      token_s token;
-      sweep_run_max = 0;
-      tick(400);
-      if (sweep_run_max >= 300) begin
-        break;
-      end
-      token = new_table[k % new_table.size()];
-      commit_valid = 1'b1;
-      commit_bp = BP_BITS'(token.bp);
-      commit_parent = BP_BITS'(token.parent);
-      while (!commit_ready) tick();
-      tick();
-      commit_valid = 1'b0;
-    end
-    $display("  pool exhausted after %0d cycles, longest sweeper run %0d cycles", waited, sweep_run_max);
-    if (sweep_run_max < 300) begin
-      fail($sformatf("sweeper ran back to back for only %0d cycles with the pool exhausted", sweep_run_max));
+    // With the pool exhausted the sweeper keeps sending ROW operations and
+    // the SWEEPs of the entries that they do not skip, and the pipelines
+    // must still read as idle.
+    sweep_ops_seen = 0;
+    tick(400);
+    $display("  pool exhausted after %0d cycles, %0d sweeper operations in 400 cycles", waited, sweep_ops_seen);
+    if (sweep_ops_seen < 40) begin
+      fail($sformatf("sweeper sent only %0d operations in 400 cycles with the pool exhausted", sweep_ops_seen));
     end
     if (!ref_idle) begin
       fail("reference pipeline not idle with only the sweeper's operations in it");
