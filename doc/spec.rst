@@ -920,9 +920,9 @@ Release 1.4 takes up to two reference operations a cycle, skips the
 sweeper's reads of entries that a ROW shows live, runs two stabilizer walks
 and lets the sweeper read ahead of the stabilizer while the free list holds
 fewer than 16 entries. The backpointer SRAM port is then the shared limit:
-in the emitting pass of a long stream it is busy in about 88% of cycles,
-the stabilizer's walks taking about 42% of them, the sweeper's reads about
-32% and the allocation writes 15%. The free list of 128 entries carries the
+in the emitting pass of a long stream it is busy in about 87% of cycles,
+the stabilizer's walks taking about 43% of them, the sweeper's reads about
+27% and the allocation writes 16% (run r24). The free list of 128 entries carries the
 sweeper's refill across the stabilizer's busy stretches.
 
 The rates below are the testbench's figures. The workload's five graphs, the

@@ -245,6 +245,26 @@ reached.
      - 0 router markers, 0 DRC
      - 128,022 in the final layout
      - 58.4%
+   * - r23 (long-stream causes, release 1.3)
+     - a7de868
+     - 200-frame streams with the stream probe
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r24 (long-stream rate fix)
+     - ad668c9
+     - 200-frame streams, 25 graphs, unit tests, synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 115,653 after synthesis
+     - -
 
 Records, one a run:
 
@@ -270,3 +290,5 @@ Records, one a run:
 - r20_layout.rst
 - r21_clean_signoff.rst
 - r22_release.rst
+- r23_long_streams.rst (with r23_stream_causes_release13.rst)
+- r24_rate_fix.rst (with r24_stream_causes_release14.rst)

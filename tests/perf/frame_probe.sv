@@ -27,7 +27,7 @@ module frame_probe (
   input logic [3:0] bank_full_block,
   input logic [3:0] no_prefetch,
   input logic       free_empty,
-  input logic [6:0] free_count,
+  input logic [7:0] free_count,
   input logic       free_full,
   input logic       free_push,
   input logic [3:0] sweep_state,

@@ -30,7 +30,7 @@ module stream_probe #(
   input logic [10:0] survivor_entry,
 
   // free list
-  input logic [6:0]  free_count,
+  input logic [7:0]  free_count,
   input logic        free_push,
   input logic        free_pop,
 
