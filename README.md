@@ -25,6 +25,15 @@ released at its last score read, which moves `score_ready` a few cycles
 earlier (see the integration notes). The rate on one graph of 25 and over
 long streams still misses 1.2, so these two items are open.
 
+**Release 1.4 is in progress on main.** Its RTL (commit ad668c9) takes two
+reference operations a cycle, skips the sweeper's reads of plainly live
+entries and runs two stabilizer walks (run r24), so the 25-graph rate
+(1.277) and the 200-frame streams (1.267, 1.263, 1.513) now reach 1.2 and
+`signoff/pending` is empty. The pins are held to release 1.3's places and
+checked against them, and hold at FF has its margin back (commit dabee8e).
+Its layout has not yet been signed off, so the table below still gives
+release 1.3's figures.
+
 Earlier releases stay buildable with `make signoff` at their own commits:
 1.2 (commit fe0bcd2, run r18, release 1.1 with ECO 1, which added the
 register FRAME_LOAD), 1.1 (commit 1ade56e, run r16) and 1.0 (commit 6ffd397,
