@@ -1325,6 +1325,11 @@ The outline stays frozen, so the floorplan check's utilization ceiling was
 raised from 58% to 60%. The layout of run r20 routed with no violation and
 met setup and hold at both corners.
 
+Release 1.4 adds the second reference pipeline, the sweeper's row pairs, the
+second stabilizer walk and 64 free-list entries, and takes 48 entries off the
+commit queue. Synthesis gives 115,653 cells, and the design places at 58.1%
+of the core (run r25), so the floorplan check's ceiling stays at 60%.
+
 Macros stand upright, with their pins (all on the left edge, on M4) facing the
 logic they serve. The macros of a column stand 0.48 um apart, so that no wire
 on an end pin comes within the spacing rule of the neighbour's obstruction,

@@ -1,17 +1,17 @@
 name,figure,value
 wfst_decoder,bench_lanes,2
-wfst_decoder,bench_sustained_arcs_per_cycle,1.375
-wfst_decoder,cell_area_um2,20158.1
+wfst_decoder,bench_sustained_arcs_per_cycle,1.44
+wfst_decoder,cell_area_um2,20099.7
 wfst_decoder,core_area_um2,55610.1
 wfst_decoder,die_area_um2,57600
 wfst_decoder,excepted_endpoints,692
 wfst_decoder,exceptions,12
-wfst_decoder,hold_slack_ns,0.001278
+wfst_decoder,hold_slack_ns,0.010898
 wfst_decoder,max_delays_ns,3.676
 wfst_decoder,period_ns,1.176
-wfst_decoder,power_mw,78.8986
-wfst_decoder,setup_slack_ns,0.09151
-wfst_decoder,sustained_arcs_per_lane,0.6875
-wfst_decoder,synth_cells,115818
-wfst_decoder,timed_endpoints,115712
-wfst_decoder,wire_length_um,974230
+wfst_decoder,power_mw,80.0504
+wfst_decoder,setup_slack_ns,0.11104
+wfst_decoder,sustained_arcs_per_lane,0.72
+wfst_decoder,synth_cells,115640
+wfst_decoder,timed_endpoints,115576
+wfst_decoder,wire_length_um,954200
