@@ -516,6 +516,28 @@ module history_tb;
     end
   end
 
+  // Check the port order of the stabilizer's and the sweeper's reads: the
+  // stabilizer goes first unless the free list held fewer than 16 entries
+  // at the start of the cycle.
+  int level_before = 0;
+  int port_races = 0;
+  int port_races_sweeper = 0;
+
+  always @(negedge clk) begin
+    if (!rst && stab_rd_valid && sweep_rd_valid && !bp_write) begin
+      port_races++;
+      if (level_before < 16) begin
+        port_races_sweeper++;
+      end
+      if (sweep_rd_grant != (level_before < 16) || stab_rd_grant != (level_before >= 16)) begin
+        string winner;
+        winner = sweep_rd_grant ? "sweeper" : "stabilizer";
+        fail($sformatf("port given to the %s with %0d entries in the free list", winner, level_before));
+      end
+    end
+    level_before = int'(free_level);
+  end
+
   // check every entry that the sweeper frees
   always @(negedge clk) begin
     if (!rst && free_push) begin
@@ -1753,6 +1775,10 @@ module history_tb;
     end_stream();
     report("  end of stream 2");
     $display("  %0d of %0d sweeper races abandoned their visit", abandoned, races);
+    $display("  %0d cycles with both walk and sweep reads, %0d of them with fewer than 16 free entries", port_races, port_races_sweeper);
+    if (port_races_sweeper == 0 || port_races_sweeper == port_races) begin
+      fail("the port order was not seen on both sides of 16 free entries");
+    end
   endtask
 
   // two hypotheses that never agree, for the forced move
