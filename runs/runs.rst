@@ -265,6 +265,16 @@ reached.
      - -
      - 115,653 after synthesis
      - -
+   * - r25 (release 1.4's layout, working tree)
+     - 11ac324
+     - whole flow, views, whole sign-off with --record (SIGNOFF PASS)
+     - +111.0
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 136,068 in the final layout
+     - 58.1% placed, 58.8% final
 
 Records, one a run:
 
@@ -292,3 +302,4 @@ Records, one a run:
 - r22_release.rst
 - r23_long_streams.rst (with r23_stream_causes_release13.rst)
 - r24_rate_fix.rst (with r24_stream_causes_release14.rst)
+- r25_layout.rst
