@@ -9,11 +9,69 @@ block, route to its pins, feed its grid from the bumps and time it with the
 views that this document lists. The ports and their budgets are given in the
 Wadi-WFST interface.
 
-The figures in this document come from run r22, the clean-checkout sign-off
-and release run of release 1.3, unless a row names another run. The section
-below gives what release 1.3 changes for the top level against release 1.2.
-Release 1.2's views are built by ``make signoff`` at its own commit, fe0bcd2,
-and release 1.1's at 1ade56e.
+The figures in this document come from run r27, the release run of release
+1.4 on the layout of its clean-checkout sign-off (run r26), unless a row names
+another run. The sections below give what release 1.4 changes for the top
+level against release 1.3, which is nothing at the pins, and what release 1.3
+changed against release 1.2. Release 1.3's views are built by ``make
+signoff`` at its own commit, a7de868, release 1.2's at fe0bcd2 and release
+1.1's at 1ade56e.
+
+Release 1.4
+===========
+
+Release 1.4 raises the sustained rate over long streams (see the Wadi-WFST
+specification, section Frame cost and sustained rate): the reference counter
+takes two operations a cycle, the sweeper skips the backpointer reads of
+entries that their reference bytes show live, the stabilizer runs two walks,
+and the free list holds 128 entries. It is a new layout from synthesis on
+the frozen outline, with the same floorplan regions, grid and bumps. Every
+pin stands where release 1.3 put it: the floorplan places each pin from a
+file generated from release 1.3's final DEF, and the view checks compare the
+new abstract's pins with that file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - Release 1.3 (r22)
+     - Release 1.4 (r27)
+     - What to do
+   * - Registers, ports, reset and crossing rules
+     - As in the interface
+     - Unchanged
+     - Nothing
+   * - Outline, pin positions and order, grid, bumps
+     - 240 um square
+     - Unchanged: all 470 pins of the LEF abstract have release 1.3's name,
+       direction, layer and shape
+     - Nothing
+   * - Timing models, SDC, SPEF, netlists
+     - Written from r22
+     - Written from r27; the models now agree with the block within 1.4 ps
+     - Load all of them anew
+   * - Setup and hold slack inside the block
+     - +91.5 ps, +1.3 ps (FF, from ``scan_in[5]``)
+     - +111.0 ps, +10.9 ps (FF)
+     - Nothing
+   * - Scan chains (seven on ``clk``, one on ``hclk``)
+     - 4001 to 4002 flops, 239
+     - 3996 to 3997 flops, 239; each ``clk`` chain starts near the clock
+       root
+     - Regenerate the patterns
+   * - Mean clock arrival at the port registers, SS
+     - 283.8 ps (``clk``), 56.6 ps (``hclk``)
+     - 279.1 ps, 61.8 ps
+     - Nothing, unless your tree balances to the block's latency
+   * - Peak workload power, IR drop at that power (estimates)
+     - 78.9 mW, 1.70%
+     - 80.1 mW, 1.72%
+     - Nothing
+   * - Standard cells in the final layout, utilization
+     - 128,022, 58.4%
+     - 136,068, 58.8%
+     - Nothing
 
 Release 1.3
 ===========
@@ -137,7 +195,7 @@ transfer, whose held data grows from 80 to 112 bits.
 Hand-off views
 ==============
 
-Every view is written from the final layout of run r22. ``make views``
+Every view is written from the final layout of run r26. ``make views``
 writes them into ``views/`` in the flow's output folder (``build/flow/views``,
 or the folder that you give as ``VIEWS_OUT``).
 
@@ -236,11 +294,16 @@ has changed, and a check that failed runs again on the next call.
        strap, the bump map is the checkerboard described below, and each
        bump has its own net's strap beside its centre on that net's side,
        running on under the whole pad
+   * - Pins held
+     - Every signal pin of the abstract has the name, direction, layer and
+       rectangle that ``flow/pin_places.csv`` gives, which is generated from
+       release 1.3's final DEF, and the abstract has no other signal pin
 
 ``make views-check-bad`` shows each check failing on a bad input: an SDC
 without the input delays of ``arc0_data[5]``, an abstract with
 ``word_data[3]`` moved 2 um under the obstructions, a bump map with one net
-swapped and an abstract with one M9 strap on the wrong net.
+swapped, an abstract with one M9 strap on the wrong net and an abstract with
+``ahb_hrdata[7]`` slid ten M5 tracks along its edge.
 
 Clocks
 ======
@@ -256,15 +319,15 @@ Clocks
      - 1176 ps (850 MHz)
      - Core clock. Its pin is at the southwest corner, on M5 at x 3.036 um
        on the bottom edge, 0.5 um long, where the chip's clock spine must
-       arrive. Insertion to the latest register or macro pin is 328.8 ps at
-       SS and 229.4 ps at FF, with 63.6 ps and 52.3 ps of skew over 28,030
+       arrive. Insertion to the latest register or macro pin is 312.6 ps at
+       SS and 216.8 ps at FF, with 54.2 ps and 47.3 ps of skew over 27,996
        clock pins. The budgets count from the mean arrival at the
-       registers, 278.8 ps at SS and 193.1 ps at FF.
+       registers, 279.1 ps at SS and 195.1 ps at FF.
    * - ``hclk``
      - 2500 ps (400 MHz), asynchronous to ``clk``
-     - Fabric clock of the AHB-Lite slave. Insertion is 63.4 ps at SS and
-       40.6 ps at FF, with 1.9 ps and 2.0 ps of skew over 245 clock pins, and
-       the mean arrival is 57.0 ps and 36.6 ps.
+     - Fabric clock of the AHB-Lite slave. Insertion is 70.2 ps at SS and
+       44.6 ps at FF, with 6.1 ps and 4.7 ps of skew over 245 clock pins, and
+       the mean arrival is 61.8 ps and 39.2 ps.
    * - Shift
      - 10 ns (100 MHz) on ``clk`` and ``hclk``
      - Scan shift. The trees are the same as above.
@@ -345,9 +408,11 @@ Scan
 
 There are eight chains. Chains 0 to 6 hold the ``clk`` domain and chain 7
 the ``hclk`` domain, so each chain shifts on one clock and needs no lockup
-latch. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The scan flop
-of the kit has only an inverted output, so a chain inverts when its length
-is odd.
+latch. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Each ``clk``
+chain starts at a flop in the south band near the clock root and the
+``hclk`` chain at the flop nearest its input, so a ``scan_in`` path carries
+little clock skew. The scan flop of the kit has only an inverted output, so a
+chain inverts when its length is odd.
 
 .. list-table::
    :header-rows: 1
@@ -357,14 +422,14 @@ is odd.
      - Clock
      - Flops
      - Output
-   * - 0, 1, 2, 4, 5
+   * - 0, 1, 3, 5
      - ``clk``
-     - 4001 each
-     - Inverted
-   * - 3, 6
-     - ``clk``
-     - 4002 each
+     - 3996 each
      - Not inverted
+   * - 2, 4, 6
+     - ``clk``
+     - 3997 each
+     - Inverted
    * - 7
      - ``hclk``
      - 239
@@ -393,7 +458,7 @@ specification nor the interface asks for capture at speed, so capture uses
 the shift clocks. Every flop then takes its functional input, every clock
 gate is open and both synchronized resets are held inactive.
 
-In the netlist ``test_mode`` reaches four cells through buffers and
+In the netlist ``test_mode`` reaches three cells through buffers and
 inverters. Each of them is held constant in capture, as in shift, so no
 timing path runs through any of them:
 
@@ -407,9 +472,8 @@ timing path runs through any of them:
    * - Test enable of the clock gates (``scan_en | test_mode``)
      - The test pins of the 15 clock gates
      - 1
-   * - Reset select of the ``clk`` domain, two cells
-     - The D logic of 6,564 flops and 1 output, and of 5,224 flops and 4
-       outputs
+   * - Reset select of the ``clk`` domain
+     - The D logic of 8,351 flops and 5 outputs
      - 0
    * - Reset select of the ``hclk`` domain
      - The D logic of 239 flops and 1 output
@@ -448,8 +512,8 @@ because another input of the gate is held is counted apart and does not fail
 the check. ``make capture-timing-bad`` shows the check failing with both
 clocks at 500 ps.
 
-These figures come from run r22. On release 1.1's layout (run r16) setup was
-+977.5 ps (SS) and hold +8.4 ps (FF).
+These figures come from run r26. On release 1.3's layout (run r22) hold was
++20.2 ps (SS) and +0.4 ps (FF).
 
 .. list-table::
    :header-rows: 1
@@ -459,23 +523,23 @@ These figures come from run r22. On release 1.1's layout (run r16) setup was
      - SS
      - FF
    * - Setup, worst slack
-     - +998.7 ps
-     - +1083.1 ps
+     - +982.4 ps
+     - +1077.7 ps
    * - Hold, worst slack
-     - +20.2 ps
-     - +0.4 ps
+     - +30.7 ps
+     - +12.0 ps
    * - Endpoints timed
-     - 57,856
-     - 57,856
+     - 57,788
+     - 57,788
    * - Unconstrained endpoints
      - 0
      - 0
    * - Gate inputs blocked by the held selects
-     - 28
-     - 28
+     - 26
+     - 26
    * - Output pins left unconnected by synthesis
-     - 1
-     - 1
+     - 0
+     - 0
    * - Timed paths through the ``test_mode`` selects
      - 0
      - 0
@@ -562,11 +626,15 @@ scan shift.
   score outputs come 73 ps, 199 ps and 55 ps earlier at SS.
 
 Against the block's own worst paths, with the block's derates applied to the
-model, every group agrees within 1 ps except two, where the model is
-pessimistic: the latest AHB read data is 11.8 ps (SS) and 7.2 ps (FF) later,
-and the setup arc of the word inputs 3.9 ps and 4.2 ps larger. The table is
+model, every group agrees within 1.4 ps. The table is
 ``views/checks/model_vs_block.rst`` of the build, and run r14 has the one of
-release 1.0.
+release 1.0. Up to release 1.3 the models were up to 11.8 ps pessimistic on
+the latest AHB read data and 4.2 ps on the word inputs' setup. The router
+that writes the models timed two inputs of a gate that share one net as
+switching together, while the sign-off timer times each alone, and release
+1.3's netlist has about 30,000 such gates (one OA332 on the ``ahb_hrdata[7]``
+path took 81.2 ps in the model against 70.3 ps at sign-off). The models are
+now written with each input timed alone.
 
 Constraints and parasitics
 --------------------------
@@ -654,10 +722,10 @@ straps.
 Power and IR drop
 =================
 
-These figures are from run r22. Each rests on the SRAM power figures of the
+These figures are from run r27. Each rests on the SRAM power figures of the
 requirements and is an estimate.
 
-The workload's peak power is 78.9 mW.
+The workload's peak power is 80.1 mW.
 
 .. list-table::
    :header-rows: 1
@@ -667,11 +735,11 @@ The workload's peak power is 78.9 mW.
      - VDD
      - VSS
    * - At the workload's power (limit 2.4%)
-     - 1.70%
-     - 1.22%
+     - 1.72%
+     - 1.24%
    * - At 1.25 times that power (limit 3%)
-     - 2.12%
-     - 1.53%
+     - 2.14%
+     - 1.55%
 
 Pin order
 =========
@@ -709,25 +777,20 @@ Open items
    * - Item
      - State
    * - Hold at FF
-     - The block has +1.3 ps of margin, on the path from ``scan_in[5]`` to
-       the head of chain 5 (run r22). Flat timing at a top can read a few ps
-       worse hold than the block alone, so time that port's driver and
-       wire at the top with care.
-   * - Model residuals
-     - The latest AHB read data and the word inputs' setup are up to 11.8 ps
-       pessimistic against the block, and the cause was not found.
+     - The block has +10.9 ps of margin in both modes (run r27). Flat timing
+       at a top can read a few ps worse hold than the block alone.
    * - Scan capture
      - Capture runs at 10 ns on both clocks and is timed by its own
-       constraints (``make capture-timing``), with +20.2 ps (SS) and +0.4 ps
-       (FF) of hold margin (run r22). ``clk`` and ``hclk``
+       constraints (``make capture-timing``), with +30.7 ps (SS) and +12.0 ps
+       (FF) of hold margin (run r26). ``clk`` and ``hclk``
        must capture in separate cycles, because the paths from ``hclk`` to
        ``clk`` missed hold by up to 181.2 ps on the release 1.0 layout when
        both clocks captured on the same edge.
-   * - Sustained rate
-     - The lowest rate of the workload's five graphs is 1.375 arcs per
-       cycle at the 32-cycle fetch latency, 1.323 at 48 and 1.243 at 64
-       cycles. Of 25 graphs of the same shape, 24 reach 1.2 at 32 cycles and
-       the lowest gives 1.196 (graph 14), 1.182 at 48 and 1.119 at 64. Over
-       streams of 200 frames the rate is about 1.0 on graphs 14 and 25
-       (run r19). The reference counter's one operation a cycle limits these
-       word-heavy frames. Budget the graph-fetch block for 32 cycles.
+   * - Sustained rate and fetch latency
+     - The lowest rate of the workload's five graphs is 1.440 arcs per
+       cycle at the 32-cycle fetch latency, 1.379 at 48 and 1.273 at 64
+       cycles. All 25 graphs of the same shape reach 1.2 at 32 and 48 cycles
+       (lowest 1.277 and 1.237), and over streams of 200 frames graphs 14,
+       25 and 1 give 1.267, 1.263 and 1.513 at 32 cycles and 1.252, 1.253
+       and 1.443 at 48. At 64 cycles graphs 14 and 25 fall below 1.2 (run
+       r24). Budget the graph-fetch block for 48 cycles or less.
