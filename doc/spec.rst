@@ -487,6 +487,13 @@ DEC goes ahead of a ROW and a ROW ahead of a SWEEP. At START and END the
 sweeper drops its ROW results, in flight and held. After START it resumes
 at entry 1 with the ROW operations of row 0, in a skipping lap.
 
+Over long streams, once the sweeper's first lap is over, about 1,300 of the
+2,048 entries are live at any time, most of them kept by a recent tag or a
+count above 0 rather than by a survivor. A lap then takes about 7,700 cycles
+(about ten frames of the workload's shape), a full lap frees one entry for
+about two reads, and a skipping lap passes about 30% of its entries unread
+and frees one for about 1.4 reads (runs r23 and r24).
+
 A first COMMIT sends INC(p) to the pipeline of ``p``, which takes it two or
 more cycles later (see `Pipelines`_), so a SWEEP or DEC of ``p`` can apply
 between the two. This frees nothing that is live. A first COMMIT in frame

@@ -8,7 +8,7 @@ rtl=$(cd "$rtl" && pwd) || { echo "FAIL sweep_skip_tb: no RTL folder $rtl"; exit
 seed="${1:-1}"
 args="${SWEEP_SKIP_ARGS:-}"
 tag=$(printf '%s' "$rtl" | cksum | cut -d' ' -f1)
-mkdir -p "$out/models" "$out/obj_$tag"
+mkdir -p "$out/obj_$tag"
 
 # Leave out the ROW result ports when the counter has none, as in release 1.3.
 defines=""
@@ -17,62 +17,6 @@ if ! grep -q "row_result_valid" "$rtl/ref_counter.sv"; then
   echo "sweep_skip: $rtl has no ROW result ports, building with $defines"
 fi
 
-# write behavioural stand-ins of the SRAM wrappers
-cat > "$out/models/sram_2048x39.sv" <<'VERILOG'
-// Behavioural stand-in of the backpointer SRAM wrapper
-module sram_2048x39 (
-  input  logic clk,
-  input  logic test_en,
-  input  logic ce,
-  input  logic we,
-  input  logic [10:0] addr,
-  input  logic [38:0] wdata,
-  output logic [38:0] rdata
-);
-  logic [38:0] mem [2048];
-  always_ff @(posedge clk) begin
-    if (ce && we) begin
-      mem[addr] <= wdata;
-    end
-    if (ce && !we) begin
-      rdata <= mem[addr];
-    end else begin
-      rdata <= {39{1'bx}};
-    end
-  end
-  wire unused = test_en;
-endmodule
-VERILOG
-
-cat > "$out/models/rf_128x64.sv" <<'VERILOG'
-// Behavioural stand-in of the count SRAM wrapper
-module rf_128x64 (
-  input  logic clk,
-  input  logic test_en,
-  input  logic ren,
-  input  logic [6:0] raddr,
-  output logic [63:0] rdata,
-  input  logic wen,
-  input  logic [6:0] waddr,
-  input  logic [63:0] wdata,
-  input  logic [63:0] wmask
-);
-  logic [63:0] mem [128];
-
-  // a read beside a write of the same row returns the old row
-  always_ff @(posedge clk) begin
-    if (ren) begin
-      rdata <= mem[raddr];
-    end else begin
-      rdata <= {64{1'bx}};
-    end
-    if (wen) begin
-      mem[waddr] <= (mem[waddr] & ~wmask) | (wdata & wmask);
-    end
-  end
-  wire unused = test_en;
-endmodule
-VERILOG
 
 # compile
 echo "sweep_skip: building $rtl in $out/obj_$tag"
@@ -81,7 +25,7 @@ verilator --binary --timing --assert -j 4 \
   --x-assign unique --x-initial unique $defines \
   --Mdir "$out/obj_$tag" -o sweep_skip_sim --top-module sweep_skip_tb \
   "$rtl/wfst_pkg.sv" "$rtl/bp_store.sv" "$rtl/ref_counter.sv" "$rtl/bp_sweeper.sv" \
-  "$out/models/sram_2048x39.sv" "$out/models/rf_128x64.sv" \
+  "$root/tests/unit/stand_ins/sram_2048x39.sv" "$root/tests/unit/stand_ins/rf_128x64.sv" \
   "$root/tests/unit/sweep_skip_tb.sv" > "$out/build_$tag.log" 2>&1 || {
   tail -30 "$out/build_$tag.log"
   echo "FAIL sweep_skip_tb: build failed, see $out/build_$tag.log"
