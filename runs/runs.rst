@@ -275,6 +275,16 @@ reached.
      - 0 router markers, 0 DRC
      - 136,068 in the final layout
      - 58.1% placed, 58.8% final
+   * - r26 (clean-checkout make signoff)
+     - 11ac324
+     - clean checkout, make signoff as one command (SIGNOFF PASS, record met, own checks PASS)
+     - +111.0
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 136,068 in the final layout
+     - 58.1% placed, 58.8% final
 
 Records, one a run:
 
@@ -303,3 +313,4 @@ Records, one a run:
 - r23_long_streams.rst (with r23_stream_causes_release13.rst)
 - r24_rate_fix.rst (with r24_stream_causes_release14.rst)
 - r25_layout.rst
+- r26_clean_signoff.rst
