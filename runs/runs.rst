@@ -285,6 +285,16 @@ reached.
      - 0 router markers, 0 DRC
      - 136,068 in the final layout
      - 58.1% placed, 58.8% final
+   * - r27 (release 1.4)
+     - 11ac324
+     - release run on r26's layout (SIGNOFF PASS, record met)
+     - +111.0
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 136,068 in the final layout
+     - 58.1% placed, 58.8% final
 
 Records, one a run:
 
@@ -314,3 +324,4 @@ Records, one a run:
 - r24_rate_fix.rst (with r24_stream_causes_release14.rst)
 - r25_layout.rst
 - r26_clean_signoff.rst
+- r27_release.rst
