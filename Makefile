@@ -15,7 +15,7 @@ CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 .PHONY: ci lint unit model-test bench signoff-function check-tools
 
 # Everything that runs on every landing
-ci: lint unit model-test signoff-function ci-place equiv early
+ci: lint unit model-test signoff-function ci-place equiv early eco-ci
 
 # Lint the RTL with the macro and cell models
 lint:
@@ -54,14 +54,23 @@ check-tools:
 	done
 	@echo "check-tools: every tool found"
 
-# Every stage to the GDS and the hand-off views, the whole sign-off, then the
-# project's own checks on the final layout. The sign-off verdict is kept, so
-# the own checks run even when it fails, and the target fails if any check
+# Release 1.4: every stage to the GDS and the hand-off views, the whole
+# sign-off, then the project's own checks on the final layout. Release 1.5:
+# ECO 2 on release 1.4's routed database, its views and their checks, which
+# run beside release 1.4's sign-off, then the ECO's sign-off at the release
+# bars and the own checks on its layout. Each verdict is kept, so the own
+# checks run even when a sign-off fails, and the target fails if any check
 # does.
-.PHONY: signoff
-signoff: final views views-check capture-timing
+.PHONY: signoff signoff-release14
+signoff:
+	mkdir -p build/signoff
+	$(MAKE) -j2 -k signoff-release14 eco-prepare; echo $$? > build/signoff/release14.rc
+	$(MAKE) eco-signoff; echo $$? > build/signoff/release15.rc
+	@test "$$(cat build/signoff/release14.rc)" = 0 && test "$$(cat build/signoff/verdict.rc)" = 0 \
+	  && test "$$(cat build/signoff/release15.rc)" = 0
+
+signoff-release14: final views views-check capture-timing
 	mkdir -p build/signoff
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/wfst_decoder; echo $$? > build/signoff/verdict.rc
 	$(MAKE) own-checks clock-report SCAN_NETLIST=$(FLOW_OUT)/6_final.v VT_INPUT=$(FLOW_OUT)/6_final.def \
 	  IR_REPORT=build/signoff/wfst_decoder/report.json
-	@test "$$(cat build/signoff/verdict.rc)" = 0

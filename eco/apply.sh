@@ -10,7 +10,7 @@ cd "$root"
 # Copy the sources that the patches may change
 rm -rf "$out"
 mkdir -p "$out"
-cp -r rtl sim model tb tests design.json "$out/"
+cp -r rtl sim model tb tests doc design.json "$out/"
 echo "eco: copied the frozen sources to $out"
 
 # Apply the patches in the order given
@@ -19,6 +19,9 @@ for patch in "$@"; do
   patch -p1 -s -N --no-backup-if-mismatch -d "$out" < "$patch" || { echo "eco: FAIL $patch does not apply"; exit 1; }
   echo "eco: applied $patch"
 done
+
+# Make the scripts that the patches add runnable, since a patch keeps no mode
+find "$out" -name '*.sh' -exec chmod +x {} +
 
 # Point the copy's design.json at the copy, since sign-off reads its paths
 # from the project root

@@ -13,6 +13,7 @@ SCAN_NETLIST ?= $(FLOW_OUT)/3_4_place_detail.v
 XCHECK_RTL ?= rtl
 XCHECK_NETLIST ?= $(FLOW_OUT)/6_final.v
 GRAPH_RATES ?= tests/perf/run_graph_rates.sh
+STREAM_RATE ?= tests/perf/run_stream_rate.sh
 VT_INPUT ?= $(FLOW_OUT)/3_4_place_detail.def
 IR_REPORT ?= build/signoff/wfst_decoder/report.json
 
@@ -48,7 +49,7 @@ graph-rates:
 # Rate over one stream of 200 frames on graphs 14, 25 and 1, which the
 # workload's 16-frame streams do not reach
 stream-rate:
-	STREAM_RATE_OUT=$(abspath $(CHECKS_OUT))/stream_rate RATE_THRESHOLD=1.2 tests/perf/run_stream_rate.sh
+	STREAM_RATE_OUT=$(abspath $(CHECKS_OUT))/stream_rate RATE_THRESHOLD=1.2 $(STREAM_RATE)
 
 # Logs whose last 50 frames fall below 1.2 on one graph must fail, though
 # that graph's whole stream is above it

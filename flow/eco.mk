@@ -1,12 +1,14 @@
 # ECO stages on a routed database
 
-# The stages were last run in run r18, for ECO 1 on release 1.1's database.
 # An ECO names its start database, its patches in eco/ and its sign-off
 # configuration here, and make applies the patches to a copy of the sources.
+# ECO 2 starts from release 1.4's routed database, which the release's own
+# stages build in the flow's folder.
 ECO_START ?= $(FLOW_OUT)/6_final.odb
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
-ECO_CONFIG ?= signoff/wfst_decoder_eco.toml
-ECO_NAME ?= eco
+ECO_CONFIG ?= signoff/wfst_decoder_eco2.toml
+ECO_NAME ?= eco2
+export ECO_NAME
 
 ECO_ROOT := build/eco
 ECO_SRC := $(ECO_ROOT)/src
@@ -17,7 +19,7 @@ ECO_STAMPS := $(ECO_OUT)/stamps
 ECO_LOGS := $(ECO_OUT)/logs
 ECO_SIGNOFF_OUT := build/signoff/wfst_decoder_$(ECO_NAME)
 ECO_CHECKS_OUT := build/checks/$(ECO_NAME)
-ECO_FROZEN_SOURCES := $(sort $(shell find rtl sim model tb tests -type f)) design.json
+ECO_FROZEN_SOURCES := $(sort $(shell find rtl sim model tb tests doc -type f)) design.json
 
 # The ECO's rules are left out of the inner calls that run the release's
 # rules on the ECO's folder, where they would name the same files
@@ -25,7 +27,7 @@ ifndef ECO_INNER
 
 PNR_ECO_STAGE = FLOW_OUT=$(ECO_OUT) ECO_START=$(ECO_START) ECO_CONES=$(ECO_OUT)/cones THREADS=$(THREADS) $(PNR_RUN)
 
-.PHONY: eco-src eco-synth eco-final eco-unit eco-bench eco-function eco-ci eco-views eco-views-compare eco-checks eco-prepare eco-signoff
+.PHONY: eco-src eco-synth eco-final eco-unit eco-unit-bad eco-bench eco-function eco-ci eco-views eco-views-compare eco-checks eco-prepare eco-signoff
 
 eco-src: $(ECO_SRC)/design.json
 eco-synth: $(ECO_NETLIST)
@@ -61,12 +63,19 @@ $(ECO_NETLIST): $(ECO_STAMPS)/eco_synth.sha | $(ECO_LOGS)
 
 # Unit benches and the top-level testbench on the patched copy
 eco-unit: $(ECO_SRC)/design.json
-	for bench in run_token_bank run_search run_history run_infra; do \
-	  $(ECO_SRC)/tests/unit/$$bench.sh || exit 1; \
+	for bench in $(ECO_SRC)/tests/unit/run_*.sh; do \
+	  $$bench || exit 1; \
 	done
 
 eco-bench: $(ECO_SRC)/design.json
 	cd $(ECO_SRC) && EXTRA_MODELS=$(CELL_MODELS) tests/run_bench.sh
+
+# The frame load unit bench must fail on release 1.4's counter, which counts
+# every cycle of the window, at the busy count
+eco-unit-bad: $(ECO_SRC)/design.json | $(ECO_LOGS)
+	! $(ECO_SRC)/tests/unit/run_frame_load.sh --counter rtl/status_counters.sv > $(ECO_LOGS)/unit_bad.log 2>&1
+	grep -q "^ERROR cycle .*: frame_load busy count" $(ECO_LOGS)/unit_bad.log
+	@echo "eco-unit-bad: the frame load bench fails on release 1.4's counter, at the busy count"
 
 # Sign-off's function group on the patched copy: lock, design, bench and
 # mutants, as for the release
@@ -75,15 +84,16 @@ eco-function: $(ECO_SRC)/design.json
 
 # The patches apply, and the patched copy passes its unit benches and
 # sign-off's function group
-eco-ci: eco-unit eco-function
+eco-ci: eco-unit eco-unit-bad eco-function
 
 # Cones of the changed and new registers and ports, chosen where the two
 # netlists' functions differ, and the edit list that copies them
 ECO_CONES := $(ECO_OUT)/cones
-ECO_COMMON := flow/eco_settings.tcl $(FLOW_COMMON)
-$(eval $(call eco_stamp,eco_cones,$(NETLIST) $(ECO_NETLIST) flow/eco_cones.py flow/settings.tcl flow/eco_settings.tcl))
+ECO_COMMON := flow/eco_settings.tcl flow/eco_procs.tcl $(FLOW_COMMON)
+ECO_START_NETLIST := $(basename $(ECO_START)).v
+$(eval $(call eco_stamp,eco_cones,$(NETLIST) $(ECO_NETLIST) $(ECO_START_NETLIST) flow/eco_cones.py flow/settings.tcl flow/eco_settings.tcl))
 $(ECO_CONES)/summary.txt: $(ECO_STAMPS)/eco_cones.sha | $(ECO_LOGS)
-	python3 flow/eco_cones.py $(NETLIST) $(ECO_NETLIST) $(ECO_CONES) --select function > $(ECO_LOGS)/cones.log 2>&1 \
+	python3 flow/eco_cones.py $(NETLIST) $(ECO_NETLIST) $(ECO_CONES) --select function --start $(ECO_START_NETLIST) > $(ECO_LOGS)/cones.log 2>&1 \
 	  || (tail -20 $(ECO_LOGS)/cones.log; exit 1)
 	@cat $@
 
@@ -115,6 +125,22 @@ $(eval $(call eco_stage,eco_repair,eco_6_repair))
 $(eval $(call eco_stage,eco_fill,eco_final))
 $(ECO_OUT)/eco_final.v: $(ECO_OUT)/eco_final.odb
 $(ECO_OUT)/eco_changes.tcl: $(ECO_OUT)/eco_1_netlist.odb
+
+# Frozen exceptions from the manifest, which must equal the copy that the
+# ECO's sign-off configuration includes
+ECO_EXCEPT := signoff/wfst_decoder_$(ECO_NAME)_except.toml
+$(ECO_OUT)/frozen_except.toml: $(ECO_OUT)/eco_final.odb flow/eco_except.tcl
+	tclsh flow/eco_except.tcl $(ECO_OUT) $(ECO_NAME) > $@.new
+	mv $@.new $@
+
+.PHONY: eco-except eco-except-check
+eco-except: $(ECO_OUT)/frozen_except.toml
+	cp $< $(ECO_EXCEPT)
+
+eco-except-check: $(ECO_OUT)/frozen_except.toml
+	@cmp -s $< $(ECO_EXCEPT) || { echo "eco-except-check: FAIL $(ECO_EXCEPT) differs from the ECO's manifest (make eco-except writes it)"; \
+	  diff $(ECO_EXCEPT) $< | head -20; exit 1; }
+	@echo "eco-except-check: the committed frozen exceptions equal the ECO's manifest"
 
 # The ECO's final database also goes by the flow's final names, so that the
 # rules for the GDS, the clock report, the views and the checks serve it
@@ -161,12 +187,13 @@ eco-views-compare: views eco-views
 eco-checks:
 	$(MAKE) --no-print-directory own-checks CHECKS_OUT=$(ECO_CHECKS_OUT) SCAN_NETLIST=$(ECO_OUT)/6_final.v \
 	  XCHECK_RTL=$(ECO_SRC)/rtl XCHECK_NETLIST=$(ECO_OUT)/6_final.v VT_INPUT=$(ECO_OUT)/6_final.def \
-	  IR_REPORT=$(ECO_SIGNOFF_OUT)/report.json GRAPH_RATES=$(ECO_SRC)/tests/perf/run_graph_rates.sh
+	  IR_REPORT=$(ECO_SIGNOFF_OUT)/report.json GRAPH_RATES=$(ECO_SRC)/tests/perf/run_graph_rates.sh \
+	  STREAM_RATE=$(ECO_SRC)/tests/perf/run_stream_rate.sh
 
 # The whole sign-off of the ECO's configuration, at the release bars unless
 # ECO_SIGNOFF_FLAGS says otherwise
 ECO_SIGNOFF_FLAGS ?= --release
-eco-prepare: eco-final eco-views-compare
+eco-prepare: eco-final eco-views-compare eco-except-check
 eco-signoff: eco-prepare
 	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT); echo $$? > build/signoff/$(ECO_NAME)_verdict.rc
 	$(MAKE) --no-print-directory eco-checks

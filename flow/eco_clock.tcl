@@ -2,6 +2,7 @@
 
 source flow/corners.tcl
 source flow/eco_settings.tcl
+source flow/eco_procs.tcl
 source flow/scan.tcl
 read_clocked_stage eco_2_place
 foreach part {eco_changes eco_changes_place} {
@@ -136,14 +137,8 @@ foreach entry $eco_new_flops {
     set sibling [[lindex [net_driver [$block findNet $sibling_net]] 1] getInst]
     set parent [[pass_input $sibling] getNet]
     set buffer_name ${eco_prefix}clkbuf_[llength $new_buffers]
-    set buffer [odb::dbInst_create $block [$sibling getMaster] $buffer_name]
+    set buffer [add_leaf_buffer [$sibling getMaster] $parent $buffer_name $new_x $new_y CLOCK]
     set chosen ${buffer_name}_net
-    set leaf [odb::dbNet_create $block $chosen]
-    $leaf setSigType CLOCK
-    [pass_input $buffer] connect $parent
-    [$buffer findITerm Y] connect $leaf
-    $buffer setLocation $new_x $new_y
-    $buffer setPlacementStatus PLACED
     lappend new_buffers $buffer
     dict set leaf_sinks $chosen 0
     if {[$parent getName] ni $changed_nets} {
@@ -167,12 +162,6 @@ foreach entry $eco_new_flops {
 
 # Move each added buffer to the middle of its flops, and legalize it with
 # every other cell locked
-set start_places [dict create]
-foreach inst [$block getInsts] {
-  if {![info exists is_new([$inst getName])] && $inst ni $new_buffers} {
-    dict set start_places [$inst getName] [list [$inst getPlacementStatus] [$inst getLocation] [$inst getOrient]]
-  }
-}
 foreach buffer $new_buffers {
   set sum_x 0
   set sum_y 0
@@ -184,30 +173,7 @@ foreach buffer $new_buffers {
   }
   $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
 }
-foreach inst [$block getInsts] {
-  if {$inst ni $new_buffers} {
-    set status_before([$inst getName]) [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
-}
-if {[llength $new_buffers]} {
-  detailed_placement
-}
-foreach name [array names status_before] {
-  [$block findInst $name] setPlacementStatus $status_before($name)
-}
-global_connect
-check_placement -verbose
-set moved 0
-dict for {name place} $start_places {
-  set inst [$block findInst $name]
-  if {[list [$inst getPlacementStatus] [$inst getLocation] [$inst getOrient]] ne $place} {
-    incr moved
-  }
-}
-if {$moved} {
-  error "eco_clock: $moved start cells moved in legalization"
-}
+legalize_among_locked eco_clock $new_buffers
 puts [format "eco_clock: connected %d flops, %d nets changed, the farthest flop %.2f um from a sink of its leaf" \
   $connected [llength $changed_nets] [ord::dbu_to_microns $farthest]]
 

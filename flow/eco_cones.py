@@ -612,6 +612,8 @@ def main():
     parser.add_argument("new_netlist")
     parser.add_argument("out_dir")
     parser.add_argument("--lib", action="append", help="Liberty file (default: the flow's slow corner)")
+    parser.add_argument("--start", help="start layout's netlist: a new net whose function equals that of a gate output "
+                        "there in simulation is read from that gate, not copied")
     parser.add_argument("--select", choices=("structure", "function"), default="structure",
                         help="copy every cone whose structure differs (default), or only the new ones and those whose function "
                              "differs in simulation, which the equivalence check must then prove")
@@ -735,6 +737,36 @@ def main():
     if args.select == "function":
         changed = differing
 
+    # Index the outputs of the start layout's gates by their simulated
+    # function and the leaves they read. A copied cone then stops at a net
+    # that such a gate already drives, such as the core's reset term, which
+    # the start layout has buffered across the block, and the equivalence
+    # proof of the ECO's netlist shows the match. The index is taken from the
+    # layout's own netlist, because its repair moves inversions between the
+    # gates of a buffered net, so a gate of the synthesized netlist can drive
+    # the complement there.
+    reuse = {}
+    if args.start:
+        start = Parser(args.start).parse()
+        physical = sorted({cell for cell, _ in start.insts.values() if cell not in cells})
+        start.insts = {name: inst for name, inst in start.insts.items() if inst[0] in cells}
+        link(start, cells)
+        print(f"eco_cones: {start.path}: {len(start.insts)} instances, without the physical cells {', '.join(physical)}")
+        check, _, _ = functions
+        support, _, _ = leaves
+        start_values = {}
+        start_leaves = {}
+        for net, driver in start.drivers.items():
+            if driver[0] != "pin" or cells[start.insts[driver[1]][0]].state:
+                continue
+            value = check.compute(start, net, start_values)
+            if value in (0, (1 << Signatures.WIDTH) - 1):
+                continue
+            key = (value, support.compute(start, net, start_leaves))
+            reuse.setdefault(key, (driver[1], driver[2]))
+        print(f"eco_cones: indexed {len(reuse)} gate outputs of the start layout")
+    reused = {}
+
     # Take the gates of the changed cones, each once
     gates = {}
     internal = {}
@@ -766,6 +798,13 @@ def main():
             if leaf[0] == "port":
                 return ("port", leaf[1], "-")
             return leaf
+        if net not in internal and reuse:
+            check, _, new_values = functions
+            support, _, new_leaves = leaves
+            key = (check.compute(new, net, new_values), support.compute(new, net, new_leaves))
+            if key in reuse:
+                reused[net] = reuse[key]
+                return ("gate",) + reuse[key]
         if net not in internal:
             internal[net] = unique(prefix + "n" + safe(net))
             pending.append(net)
@@ -839,6 +878,7 @@ def main():
         f"({args.select} selects the cones to copy)",
         f"gates to copy: {len(gates)} of {len(new.insts) - len(new_state)} in the new netlist "
         f"({old_gates} in the old), {len(internal)} nets, {len(connections)} connections",
+        f"gates of the start layout read in place of a copy: {len(set(reused.values()))}, for {len(reused)} nets of the new netlist",
     ]
     with open(os.path.join(args.out_dir, "summary.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -854,6 +894,8 @@ def main():
             handle.write(f"new {name}\n")
         for name in removed:
             handle.write(f"removed {name}\n")
+        for net, (inst, pin) in sorted(reused.items()):
+            handle.write(f"reused {inst}/{pin} for {net}\n")
     for line in lines:
         print("eco_cones: " + line)
     print(f"eco_cones: {len(changed)} endpoints changed, {len(added)} registers new, {len(removed)} removed, "

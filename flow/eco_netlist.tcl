@@ -131,7 +131,7 @@ proc source_net {kind source pin} {
     net {
       return [$block findNet $source]
     }
-    reg - macro {
+    reg - macro - gate {
       set inst [$block findInst $source]
       if {$inst eq "NULL"} {
         error "eco_netlist: leaf $source is not in the database"

@@ -2,6 +2,7 @@
 
 source flow/load.tcl
 source flow/eco_settings.tcl
+source flow/eco_procs.tcl
 read_stage eco_1_netlist
 source $out/eco_changes.tcl
 
@@ -125,21 +126,81 @@ foreach inst $new_cells {
 }
 puts "eco_place: seeded [llength $new_cells] cells in $round rounds"
 
-# Lock every start cell, legalize the new ones, and give the start cells
-# their own status back
-set start_status [dict create]
-foreach inst [$block getInsts] {
-  if {![info exists is_new([$inst getName])]} {
-    dict set start_status [$inst getName] [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
+# Take each far read of a start net from the nearest copy of it. Synthesis
+# of the patched copy reads a signal at its source, such as the reset
+# synchronizer, where the start layout has since buffered the net across
+# the block, so a new load there would add a long wire to the source's
+# whole tree. Copies are the nets behind buffers and inverter pairs.
+proc pin_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set retapped_nets {}
+set retapped 0
+foreach inst $new_cells {
+  lassign [dict get $point [$inst getName]] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL" || [string match ${eco_prefix}* [$net getName]]} {
+      continue
+    }
+
+    # Find the copies of the net, the same polarity only
+    set copies [list $net]
+    set frontier [list [list $net 0]]
+    while {[llength $frontier]} {
+      set next {}
+      foreach item $frontier {
+        lassign $item from inverted
+        foreach pin [$from getITerms] {
+          set master [[[$pin getInst] getMaster] getName]
+          if {![$pin isInputSignal] || [info exists is_new([[$pin getInst] getName])] || ![regexp {^(BUF|INV)x} $master -> kind]} {
+            continue
+          }
+          foreach output [[$pin getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "SIGNAL"} {
+              set flipped [expr {$kind eq "INV" ? !$inverted : $inverted}]
+              if {!$flipped} {
+                lappend copies [$output getNet]
+              }
+              lappend next [list [$output getNet] $flipped]
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+
+    # Measure each copy by its pin nearest to the new cell's seed
+    set best $net
+    set best_distance -1
+    foreach copy $copies {
+      foreach pin [$copy getITerms] {
+        if {[info exists is_new([[$pin getInst] getName])]} {
+          continue
+        }
+        lassign [pin_point $pin] pin_x pin_y
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $copy
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      lappend retapped_nets [$net getName] [$best getName]
+      incr retapped
+      puts [format "eco_place: %s/%s reads %s in place of %s, %.1f um from its seed" [$inst getName] \
+        [[$iterm getMTerm] getName] [$best getName] [$net getName] [ord::dbu_to_microns $best_distance]]
+    }
   }
 }
-detailed_placement
-dict for {name status} $start_status {
-  [$block findInst $name] setPlacementStatus $status
-}
-global_connect
-check_placement -verbose
+puts "eco_place: [llength [lsort -unique $retapped_nets]] start nets changed by $retapped reads from nearer copies"
+
+# Legalize the new cells with every start cell locked
+legalize_among_locked eco_place $new_cells
 
 # Measure how far legalization took the new cells from their seeds
 set displacement_max 0
@@ -204,6 +265,6 @@ if {[llength $moved]} {
 
 save_stage eco_2_place
 set additions [open $out/eco_changes_place.tcl w]
-puts $additions "# eco_place adds no cells and changes no nets"
+puts $additions [list lappend eco_changed_nets {*}[lsort -unique $retapped_nets]]
 close $additions
 puts "eco_place: placed [llength $new_cells] cells, 0 start cells moved, [expr {[clock seconds] - $started}] s"

@@ -2,6 +2,7 @@
 
 source flow/corners.tcl
 source flow/eco_settings.tcl
+source flow/eco_procs.tcl
 source tools/pnr_eco.tcl
 read_clocked_stage eco_5_route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
@@ -104,19 +105,13 @@ foreach inst $held_insts {
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
-set start_status [dict create]
+set movable {}
 foreach inst [$block getInsts] {
-  if {![info exists is_new([$inst getName])] && [dict exists $cell_state [$inst getName]]} {
-    dict set start_status [$inst getName] [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
+  if {[info exists is_new([$inst getName])] || ![dict exists $cell_state [$inst getName]]} {
+    lappend movable $inst
   }
 }
-detailed_placement
-dict for {name status} $start_status {
-  [$block findInst $name] setPlacementStatus $status
-}
-global_connect
-check_placement -verbose
+legalize_among_locked eco_repair $movable
 
 # Find what repair changed: added and removed cells, moved or resized new
 # cells, and nets whose pins changed or that have no wire yet
@@ -213,14 +208,7 @@ if {$faults} {
   error "eco_repair: $faults opens or dead ends left in the wires"
 }
 write_route_violations $reports/eco_repair_drc.rpt
-set violations 0
-set drc [open $reports/eco_repair_drc.rpt]
-while {[gets $drc line] >= 0} {
-  if {[string match "violation type*" $line]} {
-    incr violations
-  }
-}
-close $drc
+set violations [count_violations $reports/eco_repair_drc.rpt]
 if {$violations} {
   error "eco_repair: $violations router violations, see $reports/eco_repair_drc.rpt"
 }

@@ -2,6 +2,7 @@
 
 source flow/corners.tcl
 source flow/eco_settings.tcl
+source flow/eco_procs.tcl
 source tools/pnr_eco.tcl
 read_clocked_stage eco_4_scan
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
@@ -58,16 +59,7 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 puts "eco_route: destroyed the wires of $destroyed nets, global route done"
 
 # Stop on overflow, as the flow's global route does
-set overflows 0
-if {[file exists $reports/eco_congestion.rpt]} {
-  set report [open $reports/eco_congestion.rpt]
-  while {[gets $report line] >= 0} {
-    if {[string match "violation type*" $line]} {
-      incr overflows
-    }
-  }
-  close $report
-}
+set overflows [count_violations $reports/eco_congestion.rpt 1]
 if {$overflows} {
   error "eco_route: global route overflows on $overflows gcell edges, see $reports/eco_congestion.rpt"
 }
@@ -114,14 +106,7 @@ if {[count_wiring_faults] > 0} {
 
 # Count what the router left
 write_route_violations $reports/eco_route_drc.rpt
-set violations 0
-set drc [open $reports/eco_route_drc.rpt]
-while {[gets $drc line] >= 0} {
-  if {[string match "violation type*" $line]} {
-    incr violations
-  }
-}
-close $drc
+set violations [count_violations $reports/eco_route_drc.rpt]
 if {$violations} {
   error "eco_route: $violations router violations, see $reports/eco_route_drc.rpt"
 }

@@ -2,6 +2,7 @@
 
 source flow/load.tcl
 source flow/eco_settings.tcl
+source flow/eco_procs.tcl
 source flow/scan.tcl
 read_stage eco_3_clock
 foreach part {eco_changes eco_changes_place eco_changes_clock} {
@@ -54,14 +55,6 @@ foreach entry $eco_new_flops {
     puts "  not scanned: $name ([dict get $domain $name])"
   } else {
     lappend to_swap $name
-  }
-}
-
-# Record every start cell's place before the swap
-set start_places [dict create]
-foreach inst [$block getInsts] {
-  if {![info exists is_new([$inst getName])]} {
-    dict set start_places [$inst getName] [list [$inst getPlacementStatus] [$inst getLocation] [$inst getOrient]]
   }
 }
 
@@ -153,13 +146,8 @@ foreach name $to_swap {
       error "eco_scan: the scan-enable net $nearest has no driving cell"
     }
     set parent [[$leaf_driver findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] "${eco_prefix}scan_enable_buf_[llength $new_buffers]"]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set leaf [odb::dbNet_create $block "${eco_prefix}scan_enable_[llength $new_buffers]"]
-    $leaf setSigType SIGNAL
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $leaf
+    set buffer [add_leaf_buffer [$db findMaster $scan_enable_buffer] $parent "${eco_prefix}scan_enable_buf_[llength $new_buffers]" $x $y SIGNAL]
+    set leaf [[$buffer findITerm Y] getNet]
     lappend new_buffers $buffer
     set is_new([$buffer getName]) 1
     note_net $parent
@@ -179,27 +167,13 @@ foreach name $to_swap {
 puts "eco_scan: swapped $swapped flops to scan flops"
 
 # Legalize the wider scan flops with every start cell locked
+set movable {}
 foreach inst [$block getInsts] {
-  if {![info exists is_new([$inst getName])]} {
-    $inst setPlacementStatus LOCKED
+  if {[info exists is_new([$inst getName])]} {
+    lappend movable $inst
   }
 }
-detailed_placement
-dict for {name place} $start_places {
-  [$block findInst $name] setPlacementStatus [lindex $place 0]
-}
-global_connect
-check_placement -verbose
-set moved 0
-dict for {name place} $start_places {
-  set inst [$block findInst $name]
-  if {[list [$inst getPlacementStatus] [$inst getLocation] [$inst getOrient]] ne $place} {
-    incr moved
-  }
-}
-if {$moved} {
-  error "eco_scan: $moved start cells moved in legalization"
-}
+legalize_among_locked eco_scan $movable
 
 # Cap each chain of a domain at the longest share once the new flops of
 # that domain are spread evenly over its chains, plus a small share of the

@@ -33,6 +33,6 @@ set eco_antenna_rounds 3
 # unless ECO_CONES names another. New combinational cells and nets take the
 # prefix, new registers their synthesized names.
 set eco_cones_dir eco_cones
-set eco_prefix eco1_
+set eco_prefix $::env(ECO_NAME)_
 set eco_tie_low {TIELOx1_ASAP7_75t_L L}
 set eco_tie_high {TIEHIx1_ASAP7_75t_L H}
