@@ -1538,6 +1538,14 @@ settings, and its netlist is the ECO's synthesized netlist. The start
 database, the patches and the ECO's sign-off configuration are named at the
 top of ``flow/eco.mk``.
 
+Release 1.5 is release 1.4 with ECO 2, which makes FRAME_LOAD's cycle field
+count the window's busy cycles. Its patches change the RTL, the testbench,
+a unit testbench and the sections Frame load (above) and Busy cycles of this
+specification, with the FRAME_LOAD row of the Wadi-WFST interface document.
+The sources in ``rtl/``, ``tb/`` and ``doc/`` therefore describe release
+1.4, and the patched copy under ``build/eco/src`` describes release 1.5. The
+section ECO 2 below is the record of the ECO.
+
 Release 1.2 was release 1.1 with ECO 1, which added the FRAME_LOAD register
 (see `Frame load`_). From release 1.3 on, that change is part of the RTL and
 the testbench, and the ECO's patches and sign-off configuration are no longer
@@ -1640,3 +1648,94 @@ logic, which the ECO changed by design. Sign-off's equivalence check proved
 the ECO's netlist against the patched copy's synthesized netlist, and its RTL
 check against the patched RTL. The project's own checks ran on the ECO's
 netlist and layout as on release 1.1's.
+
+ECO 2
+-----
+
+The patch adds one register, the registered wait of the busy count in
+``status_counters``, and one output of the frame sequencer, its wait
+condition (the END check, or the frame wait with the stabilizer done and no
+beat registered). The busy count keeps the register names of the cycle
+count, so the changed endpoints are the 16 bits of the count, the 16 bits of
+FRAME_LOAD's top field and the new register. Synthesis of the patched copy
+gives 115,924 cells against release 1.4's 115,653.
+
+Two steps were added to the stages of ECO 1, because the cones of the
+patched copy read the core's reset term at its source. Synthesis shares that
+term with other logic, and the start layout has buffered it from the reset
+synchronizer across the block, so a copied gate that reads the source adds a
+wire of about 100 um to the synchronizer's output, and every path through the
+reset tree then lost about 55 ps (the worst, to ``arc1_ready``, read 98 ps of
+setup slack against release 1.4's 104 ps). The cone comparison therefore
+stops a copied cone at any net of the patched copy whose simulated function
+and leaves equal those of a gate output of the start layout, and the copy
+reads that gate instead, which the equivalence proof of the ECO's netlist
+then covers. The placement stage then moves each read of a start net by a
+new cell to the nearest copy of that net behind the start layout's buffers
+and inverter pairs. With both steps the ECO's worst setup path is release
+1.4's.
+
+The edit list holds 33 endpoints, 87 gates and one register to copy, 87 new
+nets, and 24 gates of the start layout that the copied cones read in place
+of a copy. The netlist stage sweeps 79 gates of the old count that nothing
+else reads, and the placement stage moves 17 reads on 4 nets to nearer
+copies.
+
+The stages are those of ECO 1, each from the database of the one before:
+``eco_netlist``, ``eco_place`` (with the move of far reads), ``eco_clock``,
+``eco_scan``, ``eco_route``, ``eco_repair`` and ``eco_fill``. Cell locking
+around legalization, leaf buffers and the count of router violations are
+procedures that the stages share (``flow/eco_procs.tcl``). The netlist stage's
+manifest gives the frozen check's exceptions: ``flow/eco_except.tcl`` writes
+them, ``signoff/wfst_decoder_eco2_except.toml`` holds the copy that the
+configuration includes, and ``make`` stops before the ECO's sign-off if the
+two differ.
+
+The ECO's own targets were set from the edit list and from release 1.4's
+sign-off figures (run r27) before the ECO's release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - 112
+     - 88 cells of the edit list, at most one clock leaf buffer and one scan
+       enable leaf buffer for the new register (2), and repair buffers up to
+       a quarter of the copied cells (22)
+   * - ``cells_removed``
+     - 100
+     - The old count's gates that nothing else reads (79 in the edit list's
+       sweep), with room for layout buffers that drove only them
+   * - ``cells_moved``
+     - 0
+     - No start cell may move
+   * - ``nets_rerouted``
+     - 300
+     - About 140 nets of the netlist and placement stages, the clock and scan
+       nets of the new register and the repair's nets, about 160 in all,
+       with room for the router's detours around them
+   * - ``setup_slack_ns``
+     - 0.100
+     - Release 1.4's 0.111 ns less 10%. The ECO changes no path of the
+       block's worst setup paths, which lie in the score loader and at the
+       arc ports
+   * - ``hold_slack_ns``
+     - 0.008
+     - Release 1.4's 0.0109 ns less 3 ps. The repair holds every changed
+       path to the routed hold margin of 12 ps, and the new register's scan
+       hops are such paths
+
+The ECO's sign-off configuration, ``signoff/wfst_decoder_eco2.toml``,
+includes the locked limits unchanged and names the patched copy's design and
+testbench and the ECO's synthesized netlist. Its frozen check starts from
+release 1.4's routed layout and keeps the ports, pins, pin order, outline,
+placement and clock tree, and the supply layers V7 to M9, with the
+exceptions above and their reason. Sign-off's equivalence check proves the
+ECO's netlist against the patched copy's synthesized netlist, and its RTL
+check against the patched RTL. The project's own checks run on the ECO's
+netlist and layout as on release 1.4's, with both rate checks on the patched
+copy.
