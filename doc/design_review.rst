@@ -30,7 +30,10 @@ pipelines, the sweeper's skips, and two stabilizer walks), each by a
 reviewer who had no part in the change, against the requirements and the
 changed specification. The review of the two pipelines ran before their RTL
 was written. The skips' and the walks' RTL was written while their reviews
-ran and changed after them. Each row gives the case that fails, the fix now in the Wadi-WFST
+ran and changed after them. Rows P1 to P4 come from the review of ECO 2's
+busy count in FRAME_LOAD, made after release 1.4 by a reviewer who had no part
+in the change, against the requirements and the changed specification and
+interface, before the ECO's patch was written. Each row gives the case that fails, the fix now in the Wadi-WFST
 specification or interface document (or, for an open row, the proposed fix),
 and the bench run (by its plusarg), assertion or flow check that covers it.
 
@@ -765,6 +768,57 @@ and the bench run (by its plusarg), assertion or flow check that covers it.
      - The rate was measured again with the change (run r15) and did not
        move. No filter was added. The commit queue's reason is corrected.
      - ``make graph-rates``, run r15
+   * - P1 END racing the next frame's first beat
+     - Serious
+     - With END pending, the core checks for a raced beat for five cycles
+       before it ends the stream. A first beat accepted from one cycle
+       before to one cycle after the finish was registered during that
+       check, and the check's later cycles counted as busy, so the frame's
+       busy count came out 3 to 5 higher than with its successor's scores
+       queued ahead.
+     - Fixed. Every cycle of the END check is a wait, a beat registered
+       during it included, and the table of cases gives the six cycles left
+       out.
+     - ``+test=gaps`` (END pending, the first beat delayed across the
+       finish), ``frame_load_tb``
+   * - P2 No port-level rule for a testbench
+     - Serious
+     - The finish was defined by internal events only (the swap settled and
+       the stabilizer done), so a testbench that sees the ports could not
+       check the busy count in any window, not even with the scores queued
+       ahead.
+     - Fixed. The core finishes at least 20 cycles after ``score_ready``
+       rises for the next frame's first beat (26 in the RTL), a window whose
+       closing frame's first beat comes within 18 cycles of that rise is
+       busy in every cycle, and a later beat gives the count of the same run
+       with the beat at the rise.
+     - Every bench run (the distance measured in each window), ``+test=gaps``
+   * - P3 A frame's own late scores
+     - Minor
+     - The text said that a frame whose own scores arrive late counts at
+       most about 215 cycles more and reads a lower rate. A pause between
+       its beats counts in full, and the sweeper runs on while the core
+       waits, so the frame's later work can take more or fewer cycles.
+     - Fixed in the text, which states both effects and no direction. The
+       property that the bench compares is the successor's timing alone.
+     - ``+test=gaps`` (frames after a delayed one checked by the rule of P2)
+   * - P4 The word stream's edge
+     - Minor
+     - The row for a word stream held not ready at the frame's end put the
+       first wait one cycle early, in the cycle after the stabilizer's last
+       push, which is still busy.
+     - Fixed. The wait starts two cycles after the push, the third after the
+       word transfer that makes room, and only once the swap has settled.
+     - ``+test=restart`` (a frame held busy by the word stream), ``+test=words``
+
+The review of ECO 2's busy count found sound the table's cases without END,
+the next frame's scores queued ahead or delayed by 1, 1,000 or 100,000
+cycles, the independence of the work up to the finish from the next frame's
+scores, a frame's work ending in the cycle of the next first emitting
+request, the registered wait's alignment with the window, saturation, each
+reset alone in mid-window, a window closing during a status transfer, START
+during a stream, the first frame of a stream, END in mid-window with the
+scores queued, and the workload's agreement with the testbench's rate.
 
 The reviews of release 1.4 found sound two operations in one cycle on the
 same row and byte of the two SRAMs, a COMMIT in one SRAM with the INC of its

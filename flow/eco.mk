@@ -27,7 +27,7 @@ ifndef ECO_INNER
 
 PNR_ECO_STAGE = FLOW_OUT=$(ECO_OUT) ECO_START=$(ECO_START) ECO_CONES=$(ECO_OUT)/cones THREADS=$(THREADS) $(PNR_RUN)
 
-.PHONY: eco-src eco-synth eco-final eco-unit eco-unit-bad eco-bench eco-function eco-ci eco-views eco-views-compare eco-checks eco-prepare eco-signoff
+.PHONY: eco-src eco-synth eco-final eco-unit eco-unit-bad eco-busy-peak eco-busy-peak-bad eco-bench eco-function eco-ci eco-views eco-views-compare eco-checks eco-prepare eco-signoff
 
 eco-src: $(ECO_SRC)/design.json
 eco-synth: $(ECO_NETLIST)
@@ -76,6 +76,17 @@ eco-unit-bad: $(ECO_SRC)/design.json | $(ECO_LOGS)
 	! $(ECO_SRC)/tests/unit/run_frame_load.sh --counter rtl/status_counters.sv > $(ECO_LOGS)/unit_bad.log 2>&1
 	grep -q "^ERROR cycle .*: frame_load busy count" $(ECO_LOGS)/unit_bad.log
 	@echo "eco-unit-bad: the frame load bench fails on release 1.4's counter, at the busy count"
+
+# Largest busy count of the workload's 25 graphs and the 200-frame streams
+# at fetch latencies of 32, 48 and 64 cycles, which must stay below
+# saturation, and the probe's failure on logs with a saturated count
+eco-busy-peak: $(ECO_SRC)/design.json
+	BUSY_PEAK_OUT=$(abspath $(ECO_ROOT))/busy_peak $(ECO_SRC)/tests/perf/run_busy_peak.sh
+
+eco-busy-peak-bad: $(ECO_SRC)/design.json
+	! $(ECO_SRC)/tests/perf/run_busy_peak.sh --logs $(abspath $(ECO_SRC))/tests/cases/busy_peak_saturated > $(ECO_LOGS)/busy_peak_bad.log
+	grep -q "^run_busy_peak: FAIL$$" $(ECO_LOGS)/busy_peak_bad.log
+	@echo "eco-busy-peak-bad: the probe fails on a saturated count"
 
 # Sign-off's function group on the patched copy: lock, design, bench and
 # mutants, as for the release
