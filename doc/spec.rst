@@ -1665,8 +1665,8 @@ patched copy read the core's reset term at its source. Synthesis shares that
 term with other logic, and the start layout has buffered it from the reset
 synchronizer across the block, so a copied gate that reads the source adds a
 wire of about 100 um to the synchronizer's output, and every path through the
-reset tree then lost about 55 ps (the worst, to ``arc1_ready``, read 98 ps of
-setup slack against release 1.4's 104 ps). The cone comparison therefore
+reset tree then lost about 55 ps (in the flow's timing the worst, to
+``arc1_ready``, read 98 ps of setup slack against release 1.4's 104 ps). The cone comparison therefore
 stops a copied cone at any net of the patched copy whose simulated function
 and leaves equal those of a gate output of the start layout, and the copy
 reads that gate instead, which the equivalence proof of the ECO's netlist
@@ -1675,11 +1675,11 @@ new cell to the nearest copy of that net behind the start layout's buffers
 and inverter pairs. With both steps the ECO's worst setup path is release
 1.4's.
 
-The edit list holds 33 endpoints, 87 gates and one register to copy, 87 new
+The edit list holds 33 endpoints, 83 gates and one register to copy, 83 new
 nets, and 24 gates of the start layout that the copied cones read in place
-of a copy. The netlist stage sweeps 79 gates of the old count that nothing
-else reads, and the placement stage moves 17 reads on 4 nets to nearer
-copies.
+of copies of 25 nets. The netlist stage sweeps 79 gates of the old count
+that nothing else reads, and the placement stage moves 33 reads on 6 start
+nets to nearer copies.
 
 The stages are those of ECO 1, each from the database of the one before:
 ``eco_netlist``, ``eco_place`` (with the move of far reads), ``eco_clock``,
@@ -1703,9 +1703,10 @@ sign-off figures (run r27) before the ECO's release run.
      - Derivation
    * - ``cells_added``
      - 112
-     - 88 cells of the edit list, at most one clock leaf buffer and one scan
-       enable leaf buffer for the new register (2), and repair buffers up to
-       a quarter of the copied cells (22)
+     - 88 cells of the edit list when the bound was set (84 in the last
+       run), at most one clock leaf buffer and one scan enable leaf buffer
+       for the new register (2), and repair buffers up to a quarter of the
+       copied cells (22)
    * - ``cells_removed``
      - 100
      - The old count's gates that nothing else reads (79 in the edit list's
