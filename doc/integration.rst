@@ -9,13 +9,76 @@ block, route to its pins, feed its grid from the bumps and time it with the
 views that this document lists. The ports and their budgets are given in the
 Wadi-WFST interface.
 
-The figures in this document come from run r27, the release run of release
-1.4 on the layout of its clean-checkout sign-off (run r26), unless a row names
-another run. The sections below give what release 1.4 changes for the top
-level against release 1.3, which is nothing at the pins, and what release 1.3
-changed against release 1.2. Release 1.3's views are built by ``make
-signoff`` at its own commit, a7de868, release 1.2's at fe0bcd2 and release
-1.1's at 1ade56e.
+The figures in this document come from run r30, the clean-checkout sign-off
+of release 1.5 (release 1.4 with ECO 2), unless a row names another run. The
+sections below give what release 1.5 changes for the top level against
+release 1.4, which is the meaning of one register field and nothing at the
+pins, and what each earlier release changed. Release 1.4's views are built by
+``make signoff`` at its own commit, 11ac324, release 1.3's at a7de868,
+release 1.2's at fe0bcd2 and release 1.1's at 1ade56e.
+
+Release 1.5
+===========
+
+Release 1.5 is release 1.4 with ECO 2, a functional change made on release
+1.4's routed database (see the Wadi-WFST specification, section ECOs). FRAME_LOAD's
+top field (AHB offset 0x028, bits 31 to 16) counted every cycle of a frame's
+rate window and saturated in every frame of a live stream. It now counts the
+window's busy cycles, which leave out the cycles in which the core has
+finished the frame and waits for the next frame's first score beat. Software
+reads a frame's rate as the beat field divided by the busy field, and its
+load as the busy field divided by the frame's period in core cycles
+(8,500,000 for 10 ms at 850 MHz). The largest busy count of the workload's 25
+graphs and of 200-frame streams, at fetch latencies of 32 to 64 cycles, is
+1,178 (run r28), far below the field's limit. A frame's busy count does not
+depend on when the next frame's scores arrive. A frame whose own scores
+arrive after the core has finished the frame before counts the cycles its
+arcs wait for them, so each frame of a live stream counts its reload.
+
+The ECO added 90 cells, most of them beside the status counters, removed 79
+and moved none, and the clock tree gained one flop. Everything at the block's boundary is release 1.4's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - Release 1.4 (r27)
+     - Release 1.5 (r30)
+     - What to do
+   * - FRAME_LOAD[31:16]
+     - Every cycle of the window, saturating in live operation
+     - Busy cycles of the window
+     - Read a frame's load from it; its beat field is unchanged
+   * - Other registers, ports, reset and crossing rules
+     - As in the interface
+     - Unchanged
+     - Nothing
+   * - Outline, pin positions and order, grid, bumps
+     - 240 um square
+     - Unchanged: the LEF abstract and the pin order equal release 1.4's,
+       and all 470 pins equal the held pin places
+     - Nothing
+   * - Timing models, SDC, SPEF, netlists
+     - Written from r27
+     - Written from the ECO's layout
+     - Load the netlist and SPEF anew; the models' arcs are unchanged
+   * - Setup and hold slack inside the block
+     - +111.0 ps, +10.9 ps (FF)
+     - +111.2 ps, +10.9 ps (FF)
+     - Nothing
+   * - Scan chains (seven on ``clk``, one on ``hclk``)
+     - 3996 to 3997 flops, 239
+     - 3996 to 3997 flops, 239, with the new flop on chain 5
+     - Regenerate the patterns
+   * - Mean clock arrival at the port registers, SS
+     - 279.1 ps (``clk``), 61.8 ps (``hclk``)
+     - 279.1 ps, 61.7 ps
+     - Nothing
+   * - Peak workload power, IR drop at that power (estimates)
+     - 80.1 mW, 1.72%
+     - 80.1 mW, 1.72%
+     - Nothing
 
 Release 1.4
 ===========

@@ -295,6 +295,26 @@ reached.
      - 0 router markers, 0 DRC
      - 136,068 in the final layout
      - 58.1% placed, 58.8% final
+   * - r28 (ECO 2 stages)
+     - a226090 to f43ecb3
+     - ECO 2 on r25's layout, frozen, equivalence, timing and decks checks
+     - +111.2
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 136,079 in the final layout (90 added, 79 removed)
+     - 58.8% final
+   * - r29 (ECO 2 layout)
+     - working tree of r28
+     - whole sign-off of the ECO's configuration with --record (SIGNOFF PASS)
+     - +111.2
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 136,079
+     - 58.8% final
 
 Records, one a run:
 
@@ -325,3 +345,5 @@ Records, one a run:
 - r25_layout.rst
 - r26_clean_signoff.rst
 - r27_release.rst
+- r28_eco_development.rst
+- r29_eco_layout.rst

@@ -8,30 +8,31 @@ reference counts and a sweeper, and a stabilizer that emits a word as soon as
 every surviving hypothesis agrees on it. It is one flat level,
 `wfst_decoder`, in ASAP7 at 850 MHz with 13 SRAM macros.
 
-![Layout of run r27, release 1.4](runs/r27_routed.png)
+![Layout of run r30, release 1.5, with ECO 2's cells in red](runs/r30_eco.png)
 
-**The latest release is 1.4, commit 11ac324 (runs r26 and r27).** From a
-clean checkout of that commit with an empty build folder, `make signoff`,
-as one command, built the block from its RTL to the GDS and the hand-off
-views, checked the views (the abstract's pins among them) and the scan
-capture timing, and gave SIGNOFF PASS (28 checks) with every own check
-passing, both rate checks included. `signoff run signoff/wfst_decoder.toml
---release` on the same layout then gave SIGNOFF PASS. Later commits change
-only documents, run records and unit benches, not the layout. Release 1.4
-takes two reference operations a cycle, skips the sweeper's reads of
-entries that their reference bytes show live, runs two stabilizer walks and
-holds 128 free entries, so the rate over long streams stays above 1.2 (run
-r24). Every pin stands where release 1.3 put it, and hold at FF has its
-margin back.
+**The latest release is 1.5, commit RELEASE15 (runs r29 and r30).** It is
+release 1.4 with ECO 2, made on release 1.4's routed database, which makes
+the top field of the register FRAME_LOAD count a frame's busy cycles, so
+software can read each decoder's load in live operation. From a clean
+checkout of that commit with an empty build folder, `make signoff`, as one
+command, built release 1.4 from its RTL to the GDS and its views and signed
+it off, ran ECO 2's stages on that routed database, built and checked the
+ECO's views, and signed off the ECO's layout at the release bars
+(`signoff run signoff/wfst_decoder_eco2.toml --release`): SIGNOFF PASS for
+both configurations, with every own check passing on both layouts. The ECO
+added 90 cells, removed 79, moved none and changed no pin.
 
 Earlier releases stay buildable with `make signoff` at their own commits:
-1.3 (commit a7de868, run r22), 1.2 (commit fe0bcd2, run r18, release 1.1
-with ECO 1, which added the register FRAME_LOAD), 1.1 (commit 1ade56e, run
-r16) and 1.0 (commit 6ffd397, run r13).
+1.4 (commit 11ac324, run r27), 1.3 (commit a7de868, run r22), 1.2 (commit
+fe0bcd2, run r18, release 1.1 with ECO 1, which added the register
+FRAME_LOAD), 1.1 (commit 1ade56e, run r16) and 1.0 (commit 6ffd397, run
+r13). Release 1.5's RTL, testbench and specification are release 1.4's
+sources with the patches in `eco/`, which `make` applies to a copy under
+`build/eco/src`.
 
-The figures below come from run r27 unless a row names another run; runs
-r25 (working tree) and r26 built the same final DEF. Figures that rest on
-the SRAM power figures of the requirements are estimates.
+The figures below come from run r30, the ECO's layout in the clean-checkout
+run, unless a row names another run. Figures that rest on the SRAM power
+figures of the requirements are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
