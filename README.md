@@ -10,17 +10,12 @@ every surviving hypothesis agrees on it. It is one flat level,
 
 ![Layout of run r30, release 1.5, with ECO 2's cells in red](runs/r30_eco.png)
 
-**The latest release is 1.5, commit RELEASE15 (runs r29 and r30).** It is
-release 1.4 with ECO 2, made on release 1.4's routed database, which makes
-the top field of the register FRAME_LOAD count a frame's busy cycles, so
-software can read each decoder's load in live operation. From a clean
-checkout of that commit with an empty build folder, `make signoff`, as one
-command, built release 1.4 from its RTL to the GDS and its views and signed
-it off, ran ECO 2's stages on that routed database, built and checked the
-ECO's views, and signed off the ECO's layout at the release bars
-(`signoff run signoff/wfst_decoder_eco2.toml --release`): SIGNOFF PASS for
-both configurations, with every own check passing on both layouts. The ECO
-added 90 cells, removed 79, moved none and changed no pin.
+**Release 1.5 is release 1.4 with ECO 2, made on release 1.4's routed
+database, which makes the top field of the register FRAME_LOAD count a
+frame's busy cycles, so software can read each decoder's load in live
+operation.** Its layout signed off in the working tree (run r29), and its
+clean-checkout sign-off is run r30. The ECO added 90 cells, removed 79,
+moved none and changed no pin.
 
 Earlier releases stay buildable with `make signoff` at their own commits:
 1.4 (commit 11ac324, run r27), 1.3 (commit a7de868, run r22), 1.2 (commit
