@@ -779,8 +779,8 @@ and the bench run (by its plusarg), assertion or flow check that covers it.
      - Fixed. Every cycle of the END check is a wait, a beat registered
        during it included, and the table of cases gives the six cycles left
        out.
-     - ``+test=gaps`` (END pending, the first beat delayed across the
-       finish), ``frame_load_tb``
+     - ``+test=restart`` (the gap streams, END pending and the first beat
+       delayed across the finish), ``frame_load_tb``
    * - P2 No port-level rule for a testbench
      - Serious
      - The finish was defined by internal events only (the swap settled and
@@ -792,7 +792,8 @@ and the bench run (by its plusarg), assertion or flow check that covers it.
        closing frame's first beat comes within 18 cycles of that rise is
        busy in every cycle, and a later beat gives the count of the same run
        with the beat at the rise.
-     - Every bench run (the distance measured in each window), ``+test=gaps``
+     - Every bench run (the distance measured in each window),
+       ``+test=restart`` (the gap streams)
    * - P3 A frame's own late scores
      - Minor
      - The text said that a frame whose own scores arrive late counts at
@@ -801,7 +802,8 @@ and the bench run (by its plusarg), assertion or flow check that covers it.
        waits, so the frame's later work can take more or fewer cycles.
      - Fixed in the text, which states both effects and no direction. The
        property that the bench compares is the successor's timing alone.
-     - ``+test=gaps`` (frames after a delayed one checked by the rule of P2)
+     - ``+test=restart`` (frames after a delayed one checked by the rule of
+       P2)
    * - P4 The word stream's edge
      - Minor
      - The row for a word stream held not ready at the frame's end put the
@@ -809,7 +811,9 @@ and the bench run (by its plusarg), assertion or flow check that covers it.
        push, which is still busy.
      - Fixed. The wait starts two cycles after the push, the third after the
        word transfer that makes room, and only once the swap has settled.
-     - ``+test=restart`` (a frame held busy by the word stream), ``+test=words``
+     - ``+test=restart`` (the gap streams' word stall: words held from
+       frame 1's first request to 600 cycles after the rise, with frame 2's
+       first beat at the rise and after 1,000 and 100,000 cycles)
 
 The review of ECO 2's busy count found sound the table's cases without END,
 the next frame's scores queued ahead or delayed by 1, 1,000 or 100,000

@@ -1,6 +1,6 @@
 diff -ruN a/tb/wfst_arc_fetch.sv b/tb/wfst_arc_fetch.sv
 --- a/tb/wfst_arc_fetch.sv	2026-12-25 18:39:44.469304352 +0000
-+++ b/tb/wfst_arc_fetch.sv	2026-12-25 20:17:37.222168774 +0000
++++ b/tb/wfst_arc_fetch.sv	2026-12-25 22:33:09.292005109 +0000
 @@ -25,6 +25,7 @@
    int             latency_max = 32;
    int             gap_percent = 0;
@@ -56,7 +56,7 @@ diff -ruN a/tb/wfst_arc_fetch.sv b/tb/wfst_arc_fetch.sv
    endfunction
 diff -ruN a/tb/wfst_score_source.sv b/tb/wfst_score_source.sv
 --- a/tb/wfst_score_source.sv	2026-12-25 18:39:44.469387447 +0000
-+++ b/tb/wfst_score_source.sv	2026-12-25 20:17:37.222444531 +0000
++++ b/tb/wfst_score_source.sv	2026-12-25 22:33:09.292203451 +0000
 @@ -17,6 +17,9 @@
    int         beat = 0;
    int         gap_percent = 0;
@@ -109,16 +109,18 @@ diff -ruN a/tb/wfst_score_source.sv b/tb/wfst_score_source.sv
          end else begin
 diff -ruN a/tb/wfst_tb.sv b/tb/wfst_tb.sv
 --- a/tb/wfst_tb.sv	2026-12-25 18:39:44.469801021 +0000
-+++ b/tb/wfst_tb.sv	2026-12-25 20:17:42.155535181 +0000
-@@ -19,6 +19,7 @@
++++ b/tb/wfst_tb.sv	2026-12-25 22:33:09.295424961 +0000
+@@ -19,6 +19,9 @@
    localparam bit [31:0] ID_VALUE = 32'h5746_0001;
    localparam int PARENT_SEGMENTS = 10;
    localparam int WORKLOAD_GRAPHS = 5;
 +  localparam int BUSY_DISTANCE = 18;
++  localparam int WORD_FIFO_DEPTH = 16;
++  localparam int WORD_RELEASE = 600;
  
    // clocks and resets
    logic clk = 0;
-@@ -171,17 +172,43 @@
+@@ -171,17 +174,43 @@
    bit             window_open = 0;
    longint         window_start = 0;
    longint         window_beats = 0;
@@ -163,7 +165,7 @@ diff -ruN a/tb/wfst_tb.sv b/tb/wfst_tb.sv
    function automatic void fail(string text);
      errors++;
      if (errors <= 40)
-@@ -219,78 +246,212 @@
+@@ -219,78 +248,212 @@
      frames_scored = 0;
      frames_requested = 0;
      window_open = 0;
@@ -408,7 +410,7 @@ diff -ruN a/tb/wfst_tb.sv b/tb/wfst_tb.sv
    // port monitor and scoreboard feed
    logic        arcreq_held;
    logic [47:0] arcreq_last;
-@@ -445,7 +606,7 @@
+@@ -445,7 +608,7 @@
          last = u_scores.accepted;
          i = 0;
        end
@@ -417,7 +419,7 @@ diff -ruN a/tb/wfst_tb.sv b/tb/wfst_tb.sv
          fail($sformatf("%s: score beats of frame %0d beat %0d not accepted", p.name, u_scores.frame_index, u_scores.beat));
          return;
        end
-@@ -516,6 +677,8 @@
+@@ -516,6 +679,8 @@
  
    // start a stream and offer its scores
    task automatic begin_stream(wfst_plan p, bit write_settings);
@@ -426,7 +428,7 @@ diff -ruN a/tb/wfst_tb.sv b/tb/wfst_tb.sv
      sb.start(p);
      stall_marks = {};
      observe = 1;
-@@ -690,7 +853,6 @@
+@@ -690,7 +855,6 @@
      real lowest;
      int lowest_graph;
      use_deal(DEAL_ALTERNATE);
@@ -434,7 +436,36 @@ diff -ruN a/tb/wfst_tb.sv b/tb/wfst_tb.sv
      for (int g = 0; g < WORKLOAD_GRAPHS; g++)
        plans[g] = workload_plan($sformatf("workload graph %0d", seed + g), seed + g);
      if (errors > 0)
-@@ -1471,35 +1633,36 @@
+@@ -1280,6 +1444,28 @@
+     return p;
+   endfunction
+ 
++  // a loop of word arcs, one emitting and the rest epsilon, crossed once a frame
++  function automatic wfst_plan word_loop_plan(string name, int unsigned graph_seed, int length, int frames);
++    wfst_rng gr;
++    wfst_graph_builder gb;
++    wfst_hash_scores flat;
++    wfst_plan p;
++    int unsigned loop_state[$];
++    gr = new(graph_seed);
++    gb = new(gr);
++    for (int i = 0; i < length; i++)
++      loop_state.push_back(gb.new_state());
++    for (int i = 0; i + 1 < length; i++)
++      gb.graph.add_arc(loop_state[i], 1, arc(loop_state[i + 1], 0, 'h0F01 + i, 1));
++    gb.graph.add_arc(loop_state[length - 1], 0, arc(loop_state[0], 1, 'h0F00, 2));
++    gb.finish();
++    flat = new(0, 0);
++    p = new(name, gb.graph, flat);
++    p.start_state = loop_state[0];
++    p.frames = frames;
++    return build_plan(p);
++  endfunction
++
+   // a parent whose 40 children leave the beam one by one while a rival floods the pool, taken
+   // in the start pass or, with an approach state, at parent_frame
+   function automatic wfst_plan fan_plan(string name, int unsigned graph_seed, int parent_frame);
+@@ -1471,35 +1657,36 @@
      finish_stream(fan, 0);
  
      // Saturate each FRAME_LOAD field in its own window: 70,001 arc beats in
@@ -461,6 +492,9 @@ diff -ruN a/tb/wfst_tb.sv b/tb/wfst_tb.sv
 -      fail($sformatf("restart load: window 0 holds %0d beats in %0d cycles, built for more than 65,535 beats in fewer cycles",
 -                     closed_beats[0], closed_cycles[0]));
 -    while (cycle < window_start + 70000)
+-      @(posedge clk);
+-    u_scores.hold_frame = -1;
+-    for (int i = 0; i < 50000 && load_checks < 2; i++)
 +    $display("restart load: window 0 holds %0d arc beats in %0d cycles, %0d busy", closed_beats[0], closed_cycles[0],
 +             closed_busy[0]);
 +    if (closed_beats[0] <= 'hFFFF || closed_busy[0] >= 'hFFFF)
@@ -468,9 +502,6 @@ diff -ruN a/tb/wfst_tb.sv b/tb/wfst_tb.sv
 +                     closed_beats[0], closed_busy[0]));
 +    for (int i = 0; i < 150000 && load_checks < 2; i++)
        @(posedge clk);
--    u_scores.hold_frame = -1;
--    for (int i = 0; i < 50000 && load_checks < 2; i++)
--      @(posedge clk);
 -    if (load_checks != 2 || closed_cycles[1] <= 'hFFFF)
 -      fail($sformatf("restart load: FRAME_LOAD matched after %0d of 2 windows, window 1 holds %0d cycles, built for more than 65,535",
 -                     load_checks, closed_cycles[1]));
@@ -487,7 +518,7 @@ diff -ruN a/tb/wfst_tb.sv b/tb/wfst_tb.sv
    endtask
  
    // A chain whose third state has no emitting arc, so frame 3 keeps no token
-@@ -1601,18 +1764,16 @@
+@@ -1601,18 +1788,16 @@
  
      // a stream that dies keeps the window of frame 1 through its empty frames and its end
      $display("end_of_stream: a stream that dies after frame 2");
@@ -507,7 +538,7 @@ diff -ruN a/tb/wfst_tb.sv b/tb/wfst_tb.sv
    endtask
  
    // FRAME_LOAD in every hclk cycle around an AHB reset in mid-window. Frame 2's
-@@ -1624,7 +1785,6 @@
+@@ -1624,7 +1809,6 @@
      bit restored;
      realtime restored_at;
      int first_after;
@@ -515,7 +546,7 @@ diff -ruN a/tb/wfst_tb.sv b/tb/wfst_tb.sv
      u_scores.hold_frame = 2;
      begin_stream(p, 1);
      for (int i = 0; i < 100000 && (closed_at.size() < 1 || u_scores.frame_index < 2); i++)
-@@ -1685,7 +1845,6 @@
+@@ -1685,7 +1869,6 @@
        fail($sformatf("%s: FRAME_LOAD matched after %0d of %0d windows after the AHB reset", p.name, load_checks,
                       closed_at.size()));
      finish_stream(p, 0);
@@ -523,7 +554,7 @@ diff -ruN a/tb/wfst_tb.sv b/tb/wfst_tb.sv
    endtask
  
    // FRAME_LOAD in every hclk cycle from the close of window 1 through a core
-@@ -1708,7 +1867,7 @@
+@@ -1708,7 +1891,7 @@
        fail($sformatf("%s: window 1 never closed", p.name));
        return;
      end
@@ -532,7 +563,7 @@ diff -ruN a/tb/wfst_tb.sv b/tb/wfst_tb.sv
      new_value = load_value;
      closed = load_time;
      fork
-@@ -1875,9 +2034,17 @@
+@@ -1875,9 +2058,17 @@
        run_stream(fresh, 0);
      end
  
@@ -551,7 +582,7 @@ diff -ruN a/tb/wfst_tb.sv b/tb/wfst_tb.sv
      configure(short_plan);
      wait_core_ready("before core resets at a window close");
      arrivals = 0;
-@@ -2004,7 +2171,6 @@
+@@ -2004,7 +2195,6 @@
        fail($sformatf("STATUS %08h after END with no stream", data));
  
      // a stream on non-default settings, with a START while it runs
@@ -559,7 +590,7 @@ diff -ruN a/tb/wfst_tb.sv b/tb/wfst_tb.sv
      begin_stream(p, 1);
      for (int i = 0; i < 100000 && sb.frame < 1; i++)
        @(posedge clk);
-@@ -2026,7 +2192,6 @@
+@@ -2026,7 +2216,6 @@
      finish_stream(p, 1);
      if (load_checks != closed_at.size() || closed_at.size() != p.frames - 1)
        fail($sformatf("ahb: FRAME_LOAD matched after %0d of %0d windows, %0d expected", load_checks, closed_at.size(), p.frames - 1));
@@ -567,10 +598,180 @@ diff -ruN a/tb/wfst_tb.sv b/tb/wfst_tb.sv
  
      // writes leave FRAME_LOAD as it is
      reg_write(REG_FRAME_LOAD, ~load_value);
-@@ -2067,6 +2232,127 @@
+@@ -2067,6 +2256,298 @@
      stream_allowed = !inactive;
    endtask
  
++  // Hold word_ready low from frame k's first emitting request until the word
++  // transfer that comes WORD_RELEASE cycles after score_ready rises for frame
++  // k + 1's first beat. Both ends are port events ahead of that beat, so the
++  // stall is the same whether the beat is taken at the rise or later.
++  task automatic hold_words(int k, output longint resumed);
++    longint rise;
++    longint taken;
++    resumed = -1;
++    for (int i = 0; i < 100000 && frames_requested <= k; i++) begin
++      @(posedge clk);
++      #(100ps);
++    end
++    if (frames_requested <= k)
++      return;
++    u_words.ready_percent = 0;
++    $display("gaps: word_ready held low from frame %0d's first emitting request, cycle %0d", k, cycle);
++
++    // find the rise for frame k + 1's first beat
++    rise = -1;
++    for (int i = 0; i < 100000 && rise < 0; i++) begin
++      @(posedge clk);
++      #(100ps);
++      if (stream_beats >= 256 * (k + 1) && rise_cycle >= 0)
++        rise = rise_cycle;
++    end
++    if (rise < 0)
++      return;
++
++    // The sink draws word_ready one cycle ahead and the transfer is seen at
++    // the edge after that, so the sink is released two cycles early.
++    while (cycle < rise + WORD_RELEASE - 2) begin
++      @(posedge clk);
++      #(100ps);
++    end
++    taken = u_words.received;
++    u_words.ready_percent = 100;
++    for (int i = 0; i < 100 && u_words.received == taken; i++) begin
++      @(posedge clk);
++      #(100ps);
++    end
++    if (u_words.received != taken)
++      resumed = cycle - rise;
++    $display("gaps: word stream released, first word taken %0d cycles after the rise for frame %0d", resumed, k + 1);
++  endtask
++
++  // Frame k's words held on a full word FIFO past the core's frame wait. The
++  // busy count must then run to the stabilizer's finish after the release,
++  // whether frame k + 1's first beat comes at the rise or 1,000 or 100,000
++  // cycles later.
++  task automatic gap_word_stall(int k);
++    wfst_plan p;
++    longint gaps[2] = '{1000, 100000};
++    longint plain_busy;
++    longint plain_finish;
++    longint stall_busy;
++    bit [31:0] stall_read;
++    longint finish[2];
++    longint resumed;
++    int latency_min;
++    int latency_max;
++    p = word_loop_plan("gaps word stall", seed + 62, 20, 3);
++    if (errors > 0)
++      return;
++    foreach (p.results[f])
++      $display("gaps: word stall plan, frame %0d commits %0d words", f, p.results[f].words.size());
++    if (p.results[k].words.size() <= WORD_FIFO_DEPTH)
++      fail($sformatf("%s: frame %0d commits %0d words, built for more than the word FIFO's %0d", p.name, k,
++                     p.results[k].words.size(), WORD_FIFO_DEPTH));
++
++    // Shorten the graph-fetch latency, so that the epsilon hops after the
++    // rise leave the core's finish well inside the 1,000-cycle gap.
++    latency_min = u_fetch.latency_min;
++    latency_max = u_fetch.latency_max;
++    u_fetch.latency_min = 4;
++    u_fetch.latency_max = 8;
++    u_words.ready_percent = 100;
++
++    // reference without the stall
++    $display("gaps: word stall plan, reference stream without the stall");
++    watchdog_cycles = cycle + 100000;
++    run_stream(p, 0);
++    if (closed_at.size() != 2) begin
++      fail($sformatf("%s: %0d windows closed, built for 2", p.name, closed_at.size()));
++      return;
++    end
++    record_reference(p.name);
++    plain_busy = closed_busy[k];
++
++    // place the core's finish of frame k without the stall
++    $display("gaps: no stall, frame %0d's first beat 1000 cycles after the rise", k + 1);
++    watchdog_cycles = cycle + 101000;
++    u_scores.delay_frame = k + 1;
++    u_scores.delay_cycles = 1000;
++    reference_window = k;
++    run_stream(p, 0);
++    u_scores.delay_frame = -1;
++    u_scores.delay_cycles = 0;
++    reference_window = -1;
++    if (closed_at.size() != 2 || closed_distance[k] != 1000 || closed_read[k] !== load_word(plain_busy, closed_beats[k])) begin
++      fail($sformatf("%s: no stall, window %0d reads %08h with the next frame's first beat %0d cycles after the rise, built for %0d busy cycles at 1000",
++                     p.name, k, (closed_read.size() > k) ? closed_read[k] : 'x,
++                     (closed_distance.size() > k) ? closed_distance[k] : -1, plain_busy));
++      return;
++    end
++    plain_finish = 1000 + 2 - (closed_cycles[k] - plain_busy);
++    $display("gaps: no stall, window %0d of %0d cycles, %0d busy, the core finishes frame %0d %0d cycles after the rise",
++             k, closed_cycles[k], plain_busy, k, plain_finish);
++    if (plain_finish >= WORD_RELEASE)
++      fail($sformatf("%s: the core finishes frame %0d %0d cycles after the rise without a stall, built for less than the release at %0d",
++                     p.name, k, plain_finish, WORD_RELEASE));
++
++    // reference with the stall, frame k + 1's first beat taken at the rise
++    $display("gaps: word stall in frame %0d, frame %0d's first beat at the rise", k, k + 1);
++    watchdog_cycles = cycle + 100000;
++    begin_stream(p, 1);
++    hold_words(k, resumed);
++    finish_stream(p, 0);
++    u_words.ready_percent = 100;
++    if (closed_at.size() != 2 || resumed != WORD_RELEASE) begin
++      fail($sformatf("%s: stall reference, %0d windows closed, words resumed %0d cycles after the rise, built for 2 and %0d",
++                     p.name, closed_at.size(), resumed, WORD_RELEASE));
++      return;
++    end
++    record_reference({p.name, " held"});
++    stall_busy = closed_busy[k];
++    stall_read = closed_read[k];
++    $display("gaps: word stall, window %0d of %0d cycles, all busy, %0d without the stall", k, stall_busy, plain_busy);
++    if (stall_busy <= plain_busy)
++      fail($sformatf("%s: window %0d holds %0d busy cycles with the word stall and %0d without, built for more with it",
++                     p.name, k, stall_busy, plain_busy));
++
++    // the stall with frame k + 1's first beat after each gap
++    foreach (gaps[g]) begin
++      $display("gaps: word stall in frame %0d, frame %0d's first beat %0d cycles after the rise, cycle %0d", k, k + 1,
++               gaps[g], cycle);
++      watchdog_cycles = cycle + 100000 + gaps[g];
++      u_scores.delay_frame = k + 1;
++      u_scores.delay_cycles = gaps[g];
++      reference_window = k;
++      begin_stream(p, 1);
++      hold_words(k, resumed);
++      finish_stream(p, 0);
++      u_words.ready_percent = 100;
++      finish[g] = -1;
++      if (closed_at.size() != 2 || closed_distance[k] != gaps[g] || resumed != WORD_RELEASE)
++        fail($sformatf("%s: %0d windows closed, window %0d took the next frame's first beat %0d cycles after the rise and words %0d cycles after it, built for 2, %0d and %0d",
++                       p.name, closed_at.size(), k, (closed_distance.size() > k) ? closed_distance[k] : -1, resumed,
++                       gaps[g], WORD_RELEASE));
++      else if (closed_read[k] !== stall_read)
++        fail($sformatf("%s: word stall, FRAME_LOAD reads %08h for window %0d after a gap of %0d, %08h with the beat at the rise",
++                       p.name, closed_read[k], k, gaps[g], stall_read));
++      else begin
++        finish[g] = gaps[g] + 2 - (closed_cycles[k] - closed_read[k][31:16]);
++        $display("gaps: word stall, window %0d of %0d cycles, %0d busy, the core finishes frame %0d %0d cycles after the rise",
++                 k, closed_cycles[k], closed_read[k][31:16], k, finish[g]);
++      end
++    end
++    u_scores.delay_frame = -1;
++    u_scores.delay_cycles = 0;
++    reference_window = -1;
++    u_fetch.latency_min = latency_min;
++    u_fetch.latency_max = latency_max;
++    if (finish[0] != finish[1] || finish[0] <= WORD_RELEASE)
++      fail($sformatf("%s: with the word stall the core finishes frame %0d %0d and %0d cycles after the rise, built for one offset past the release at %0d",
++                     p.name, k, finish[0], finish[1], WORD_RELEASE));
++    else
++      $display("gaps: word stall, the core finishes frame %0d %0d cycles after the rise, %0d without the stall, words released at %0d",
++               k, finish[0], plain_finish, WORD_RELEASE);
++  endtask
++
 +  // FRAME_LOAD busy counts with the next frame's scores after a gap. Frame k
 +  // of each stream is judged with frame k + 1's first beat taken 0, 1, 1,000
 +  // and 100,000 cycles after score_ready rises for it, and must keep the busy
@@ -684,6 +885,7 @@ diff -ruN a/tb/wfst_tb.sv b/tb/wfst_tb.sv
 +    u_scores.delay_frame = -1;
 +    u_scores.delay_cycles = 0;
 +    reference_window = -1;
++    gap_word_stall(1);
 +    replay = 0;
 +
 +    for (int k = 0; k < 3; k++)
@@ -695,7 +897,7 @@ diff -ruN a/tb/wfst_tb.sv b/tb/wfst_tb.sv
    initial begin
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -2106,11 +2392,29 @@
+@@ -2106,11 +2587,29 @@
        "resets":        test_resets();
        "ahb":           test_ahb();
        "words":         test_words();
