@@ -64,11 +64,15 @@ frames 1.247, 1.296 and 1.494), all passing. The IR report at 1.25 times the
 power ran in run r30.
 
 Four mutants of the whole draw survive, the same four as in release 1.4 (run
-r25), and none of the draw falls in the logic that the ECO changed. Mutants
-of that logic were run by hand on the patched testbench's runs ``restart``,
-``resets`` and ``workload``. Without the END check in the wait, the gap
-streams fail. Without the registered beat, or with the wait stuck at 0,
-``restart`` and ``resets`` fail. Without the stabilizer-done term every run
-passes, because in the test frames the stabilizer has always finished before
-the frame wait begins: that mutant needs a frame whose word stream is held
-at its end, which the testbench does not have at this commit.
+r25), and none of the draw falls in the logic that the ECO changed. Six
+mutants of that logic were run by hand on the patched testbench's runs
+``restart``, ``resets`` and ``workload``. Without the END check in the wait,
+the gap streams fail. Without the registered beat, with the wait stuck at 0
+or with the wait inverted, ``restart`` and ``resets`` fail. With the wait
+counted unregistered, every run passes, because the wait then shifts by one
+cycle but never across a window's edge; ``frame_load_tb`` fails on it.
+Without the stabilizer-done term every run passed, because in the test
+frames the stabilizer had always finished before the frame wait began. The
+testbench gained a frame whose words are held at its end after release 1.5's
+clean-checkout run (commit 65ebe6d), and that mutant now fails the
+``restart`` run.

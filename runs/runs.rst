@@ -315,6 +315,16 @@ reached.
      - 0 router markers, 0 DRC
      - 136,079
      - 58.8% final
+   * - r30 (release 1.5)
+     - 2796baf
+     - clean-checkout make signoff: release 1.4 and ECO 2 (SIGNOFF PASS for both, the ECO at the release bars)
+     - +111.2
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0 router markers, 0 DRC
+     - 136,079 (90 added, 79 removed)
+     - 58.8% final
 
 Records, one a run:
 
@@ -347,3 +357,4 @@ Records, one a run:
 - r27_release.rst
 - r28_eco_development.rst
 - r29_eco_layout.rst
+- r30_release.rst
