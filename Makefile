@@ -12,10 +12,10 @@ SIGNOFF_CONFIG := signoff/wfst_decoder.toml
 FLOW_HOME ?= /opt/orfs/flow
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: ci lint unit model-test bench signoff-function check-tools
+.PHONY: ci lint unit unit-bad model-test bench signoff-function check-tools
 
 # Everything that runs on every landing
-ci: lint unit model-test signoff-function ci-place equiv early eco-ci
+ci: lint unit unit-bad model-test signoff-function ci-place equiv early
 
 # Lint the RTL with the macro and cell models
 lint:
@@ -34,6 +34,15 @@ unit:
 	tests/unit/run_sweep_skip.sh
 	tests/unit/run_walk_rate.sh
 	tests/unit/run_infra.sh
+	tests/unit/run_frame_load.sh
+
+# The frame load bench must fail on release 1.4's counter, which counts every
+# cycle of the window, at the busy count
+unit-bad:
+	mkdir -p $(FLOW_OUT)
+	! tests/unit/run_frame_load.sh --counter tests/cases/frame_load_window_count/status_counters.sv > $(FLOW_OUT)/unit_bad.log 2>&1
+	grep -q "^ERROR cycle .*: frame_load busy count" $(FLOW_OUT)/unit_bad.log
+	@echo "unit-bad: the frame load bench fails on release 1.4's counter, at the busy count"
 
 # Reference model self-test
 model-test:
@@ -54,23 +63,14 @@ check-tools:
 	done
 	@echo "check-tools: every tool found"
 
-# Release 1.4: every stage to the GDS and the hand-off views, the whole
-# sign-off, then the project's own checks on the final layout. Release 1.5:
-# ECO 2 on release 1.4's routed database, its views and their checks, which
-# run beside release 1.4's sign-off, then the ECO's sign-off at the release
-# bars and the own checks on its layout. Each verdict is kept, so the own
-# checks run even when a sign-off fails, and the target fails if any check
+# Every stage to the GDS and the hand-off views, the whole sign-off, then the
+# project's own checks on the final layout. The verdict is kept, so the own
+# checks run even when the sign-off fails, and the target fails if any check
 # does.
-.PHONY: signoff signoff-release14
-signoff:
-	mkdir -p build/signoff
-	$(MAKE) -j2 -k signoff-release14 eco-prepare; echo $$? > build/signoff/release14.rc
-	$(MAKE) eco-signoff; echo $$? > build/signoff/release15.rc
-	@test "$$(cat build/signoff/release14.rc)" = 0 && test "$$(cat build/signoff/verdict.rc)" = 0 \
-	  && test "$$(cat build/signoff/release15.rc)" = 0
-
-signoff-release14: final views views-check capture-timing
+.PHONY: signoff
+signoff: final views views-check capture-timing
 	mkdir -p build/signoff
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/wfst_decoder; echo $$? > build/signoff/verdict.rc
 	$(MAKE) own-checks clock-report SCAN_NETLIST=$(FLOW_OUT)/6_final.v VT_INPUT=$(FLOW_OUT)/6_final.def \
 	  IR_REPORT=build/signoff/wfst_decoder/report.json
+	@test "$$(cat build/signoff/verdict.rc)" = 0

@@ -411,17 +411,21 @@ and ``ahb_hresp`` is always OKAY.
      - RO
      - 0
      - [15:0] arc beats with ``empty`` at 0 accepted on both arc streams,
-       [31:16] core clock cycles, both over the last completed rate window
-       and each saturating at 0xFFFF
+       [31:16] busy core clock cycles, both over the last completed rate
+       window and each saturating at 0xFFFF
 
 Other offsets read 0 and ignore writes, and so do the unused bits of each
 register. Writes to RO registers are ignored. START clears DROPS, LOST_WORDS,
 WORDS and FRAME_LOAD.
 
-FRAME_LOAD holds the beat and cycle counts of the last rate window that
-closed. The window, what the last frame of a stream leaves in the register,
-and when the cycle count saturates are given in the specification's section
-Frame load.
+FRAME_LOAD holds the beat and busy cycle counts of the last rate window that
+closed. A busy cycle is a cycle of the window in which the core does not wait
+for the next frame's scores, so the cycle count does not grow while the
+core waits for the first beat of a live stream's next frame. Divide the beat count by the busy count
+for the frame's rate, and the busy count by the frame's period in core cycles
+for its load. The window, the busy cycles, what the last frame of a stream
+leaves in the register, and when the counts saturate are given in the
+specification's section Frame load.
 
 STATUS (except settings_pending), DROPS, LOST_WORDS, WORDS and FRAME_LOAD are
 copies of the core's values as of the last completed status transfer. The core sends

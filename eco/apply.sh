@@ -4,7 +4,7 @@ set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${1:?usage: eco/apply.sh OUT [PATCH...], with OUT relative to the project root}
 shift
-[ $# -gt 0 ] || set -- eco/*.patch
+[ $# -gt 0 ] || echo "eco: no patches given, the copy equals the frozen sources"
 cd "$root"
 
 # Copy the sources that the patches may change

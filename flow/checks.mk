@@ -20,7 +20,8 @@ IR_REPORT ?= build/signoff/wfst_decoder/report.json
 SIM_ENV = SIM_TB_RUN='$(SIM_TB_RUN)' SIM_TB_SEED='$(SIM_TB_SEED)' SIM_GATE_FLAGS='$(SIM_GATE_FLAGS)' SEED=$(SEED)
 
 .PHONY: own-checks own-checks-bad scan-shift scan-shift-bad xcheck xcheck-bad xcheck-netlist xcheck-netlist-bad \
-  check-vt check-vt-bad ir-report ir-report-cases graph-rates graph-rates-bad stream-rate stream-rate-bad
+  check-vt check-vt-bad ir-report ir-report-cases graph-rates graph-rates-bad stream-rate stream-rate-bad \
+  busy-peak busy-peak-bad
 
 # Run every check, then fail if any failed. A failed check whose name stands
 # in signoff/pending is reported as open, as the sign-off command reports its
@@ -120,3 +121,15 @@ ir-report-cases:
 	! python3 flow/ir_report.py tests/cases/ir_report_no_drop.json
 	! python3 flow/ir_report.py $(CHECKS_OUT)/no_such_report.json
 	@echo "ir-report-cases: each case gave the result it must"
+
+# Largest FRAME_LOAD busy count of the workload's 25 graphs and the 200-frame
+# streams at fetch latencies of 32, 48 and 64 cycles, which must stay below
+# saturation, and the probe's failure on logs with a saturated count
+busy-peak:
+	BUSY_PEAK_OUT=$(abspath $(CHECKS_OUT))/busy_peak tests/perf/run_busy_peak.sh
+
+busy-peak-bad:
+	mkdir -p $(CHECKS_OUT)
+	! tests/perf/run_busy_peak.sh --logs $(abspath tests/cases/busy_peak_saturated) > $(CHECKS_OUT)/busy_peak_bad.log
+	grep -q "^run_busy_peak: FAIL$$" $(CHECKS_OUT)/busy_peak_bad.log
+	@echo "busy-peak-bad: the probe fails on a saturated count"

@@ -1,13 +1,14 @@
 # ECO stages on a routed database
 
-# An ECO names its start database, its patches in eco/ and its sign-off
-# configuration here, and make applies the patches to a copy of the sources.
-# ECO 2 starts from release 1.4's routed database, which the release's own
-# stages build in the flow's folder.
+# An ECO names itself (ECO_NAME), its start database, its patches in eco/ and
+# its sign-off configuration, and make applies the patches to a copy of the
+# sources. The stages are defined only when an ECO is named, for example
+# make eco-signoff ECO_NAME=eco3, with signoff/wfst_decoder_eco3.toml beside
+# the release's configuration.
+ifdef ECO_NAME
 ECO_START ?= $(FLOW_OUT)/6_final.odb
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
-ECO_CONFIG ?= signoff/wfst_decoder_eco2.toml
-ECO_NAME ?= eco2
+ECO_CONFIG ?= signoff/wfst_decoder_$(ECO_NAME).toml
 export ECO_NAME
 
 ECO_ROOT := build/eco
@@ -27,7 +28,7 @@ ifndef ECO_INNER
 
 PNR_ECO_STAGE = FLOW_OUT=$(ECO_OUT) ECO_START=$(ECO_START) ECO_CONES=$(ECO_OUT)/cones THREADS=$(THREADS) $(PNR_RUN)
 
-.PHONY: eco-src eco-synth eco-final eco-unit eco-unit-bad eco-busy-peak eco-busy-peak-bad eco-bench eco-function eco-ci eco-views eco-views-compare eco-checks eco-prepare eco-signoff
+.PHONY: eco-src eco-synth eco-final eco-unit eco-bench eco-function eco-ci eco-views eco-views-compare eco-checks eco-prepare eco-signoff
 
 eco-src: $(ECO_SRC)/design.json
 eco-synth: $(ECO_NETLIST)
@@ -70,24 +71,6 @@ eco-unit: $(ECO_SRC)/design.json
 eco-bench: $(ECO_SRC)/design.json
 	cd $(ECO_SRC) && EXTRA_MODELS=$(CELL_MODELS) tests/run_bench.sh
 
-# The frame load unit bench must fail on release 1.4's counter, which counts
-# every cycle of the window, at the busy count
-eco-unit-bad: $(ECO_SRC)/design.json | $(ECO_LOGS)
-	! $(ECO_SRC)/tests/unit/run_frame_load.sh --counter rtl/status_counters.sv > $(ECO_LOGS)/unit_bad.log 2>&1
-	grep -q "^ERROR cycle .*: frame_load busy count" $(ECO_LOGS)/unit_bad.log
-	@echo "eco-unit-bad: the frame load bench fails on release 1.4's counter, at the busy count"
-
-# Largest busy count of the workload's 25 graphs and the 200-frame streams
-# at fetch latencies of 32, 48 and 64 cycles, which must stay below
-# saturation, and the probe's failure on logs with a saturated count
-eco-busy-peak: $(ECO_SRC)/design.json
-	BUSY_PEAK_OUT=$(abspath $(ECO_ROOT))/busy_peak $(ECO_SRC)/tests/perf/run_busy_peak.sh
-
-eco-busy-peak-bad: $(ECO_SRC)/design.json
-	! $(ECO_SRC)/tests/perf/run_busy_peak.sh --logs $(abspath $(ECO_SRC))/tests/cases/busy_peak_saturated > $(ECO_LOGS)/busy_peak_bad.log
-	grep -q "^run_busy_peak: FAIL$$" $(ECO_LOGS)/busy_peak_bad.log
-	@echo "eco-busy-peak-bad: the probe fails on a saturated count"
-
 # Sign-off's function group on the patched copy: lock, design, bench and
 # mutants, as for the release
 eco-function: $(ECO_SRC)/design.json
@@ -95,7 +78,7 @@ eco-function: $(ECO_SRC)/design.json
 
 # The patches apply, and the patched copy passes its unit benches and
 # sign-off's function group
-eco-ci: eco-unit eco-unit-bad eco-function
+eco-ci: eco-unit eco-function
 
 # Cones of the changed and new registers and ports, chosen where the two
 # netlists' functions differ, and the edit list that copies them
@@ -210,4 +193,5 @@ eco-signoff: eco-prepare
 	$(MAKE) --no-print-directory eco-checks
 	@test "$$(cat build/signoff/$(ECO_NAME)_verdict.rc)" = 0
 
+endif
 endif

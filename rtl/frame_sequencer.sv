@@ -70,7 +70,8 @@ module frame_sequencer
   output logic                  stream_stop,
 
   output logic                  stream_active,
-  output logic                  core_ready
+  output logic                  core_ready,
+  output logic                  score_wait
 );
 
   // Drain conditions must hold this many cycles in a row, which covers the
@@ -371,6 +372,11 @@ module frame_sequencer
   assign load_allowed = scores_released || (state == SEQ_START_WAIT) || (state == SEQ_START_INSERT) || (state == SEQ_EPS_PASS) || (state == SEQ_CUTOFF) || (state == SEQ_SWAP_SETTLE) || (state == SEQ_FRAME_WAIT);
   assign final_bp = best_bp_prev;
   assign final_empty = !best_valid_prev;
+
+  // Waiting for the next frame's first beat: the frame is finished and no
+  // beat is registered. The END check counts whole, so that a beat racing
+  // END leaves the frame's busy count as it would be without END.
+  assign score_wait = (state == SEQ_END_CHECK) || (state == SEQ_FRAME_WAIT && stab_done && !next_started);
 
   // Hold the checks off until the first synchronized reset has acted
   logic reset_done;

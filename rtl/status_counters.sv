@@ -14,6 +14,7 @@ module status_counters
   input  logic stream_stop,
   input  logic emit_request,
   input  logic [LANES-1:0] arc_beat,
+  input  logic score_wait,
   output logic [15:0] drops_cap,
   output logic [15:0] drops_probe,
   output logic [15:0] lost_words,
@@ -56,6 +57,7 @@ module status_counters
   // frame load
   logic request_taken;
   logic [LANES-1:0] beats_taken;
+  logic score_waiting;
   logic request_armed;
   logic first_request;
   logic window_open;
@@ -64,11 +66,13 @@ module status_counters
   logic [15:0] beats_sum;
   logic [15:0] cycles_sum;
 
-  // Register the port events before they reach the adders. These flops have
-  // no reset, because the ports take no transfer while rst is high.
+  // Register the port events and the wait before they reach the adders.
+  // These flops have no reset, because the ports take no transfer while rst
+  // is high and the sequencer leaves its wait states at once.
   always_ff @(posedge clk) begin
     request_taken <= emit_request;
     beats_taken <= arc_beat;
+    score_waiting <= score_wait;
   end
 
   // Arm at each swap for the frame's first emitting request. The flag needs
@@ -84,9 +88,10 @@ module status_counters
 
   assign first_request = request_armed & request_taken;
 
-  // counts up to and including this cycle
+  // counts up to and including this cycle, the busy count leaving out the
+  // cycles spent waiting for the next frame's scores
   assign beats_sum = count_up(window_beats, BANKS'(beats_taken));
-  assign cycles_sum = count_up(window_cycles, BANKS'(1));
+  assign cycles_sum = count_up(window_cycles, BANKS'(!score_waiting));
 
   // Restart both counts at each first emitting request. Outside a window
   // they run on and are never copied, so they need no reset.

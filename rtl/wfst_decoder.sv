@@ -84,6 +84,7 @@ module wfst_decoder
   logic [BP_BITS-1:0] final_bp;
   logic final_empty;
   logic stream_stop;
+  logic score_wait;
   logic stream_active;
   logic core_ready;
 
@@ -326,6 +327,7 @@ module wfst_decoder
     .stream_stop(stream_stop),
     .emit_request(emit_request),
     .arc_beat(arc_beat),
+    .score_wait(score_wait),
     .drops_cap(drops_cap),
     .drops_probe(drops_probe),
     .lost_words(lost_words),
@@ -410,7 +412,8 @@ module wfst_decoder
     .final_empty(final_empty),
     .stream_stop(stream_stop),
     .stream_active(stream_active),
-    .core_ready(core_ready)
+    .core_ready(core_ready),
+    .score_wait(score_wait)
   );
 
   // score loader

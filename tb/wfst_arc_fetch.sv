@@ -25,6 +25,7 @@ module wfst_arc_fetch
   int             latency_max = 32;
   int             gap_percent = 0;
   int             ready_percent = 100;
+  longint         withhold = 0;
   bit             flush_request = 0;
   bit             enabled = 0;
   longint         cycle = 0;
@@ -54,10 +55,10 @@ module wfst_arc_fetch
   endfunction
 
   // queue one lane's answer, a single empty beat when it holds no arc
-  function automatic void queue_answer(int lane, arc_t arcs[$], bit split);
+  function automatic void queue_answer(int lane, arc_t arcs[$], bit split, longint held);
     longint due;
     bit [71:0] empty;
-    due = cycle + rng.range(latency_min, latency_max);
+    due = cycle + rng.range(latency_min, latency_max) + held;
     if (arcs.size() == 0) begin
       empty = '0;
       empty[3] = 1;
@@ -106,6 +107,7 @@ module wfst_arc_fetch
     wfst_arc_list list;
     arc_t         arcs[$];
     arc_t         part[2][$];
+    longint       held;
     lane = request[47:46];
     pass = request[45];
     state = request[44:21];
@@ -113,13 +115,20 @@ module wfst_arc_fetch
     list = (graph == null) ? null : graph.arcs_of(state, pass);
     if (list != null)
       arcs = list.arcs;
+
+    // hold back the next emitting answer once, when the test asks for it
+    held = 0;
+    if (!pass && withhold > 0) begin
+      held = withhold;
+      withhold = 0;
+    end
     if (!split) begin
-      queue_answer((lane == 0) ? 0 : 1, arcs, 0);
+      queue_answer((lane == 0) ? 0 : 1, arcs, 0, held);
       return;
     end
     deal_arcs(arcs, part);
-    queue_answer(0, part[0], 1);
-    queue_answer(1, part[1], 1);
+    queue_answer(0, part[0], 1, held);
+    queue_answer(1, part[1], 1, held);
     if (sb != null)
       sb.on_split(cycle);
   endfunction

@@ -17,6 +17,9 @@ module wfst_score_source
   int         beat = 0;
   int         gap_percent = 0;
   int         hold_frame = -1;
+  int         delay_frame = -1;
+  longint     delay_cycles = 0;
+  longint     delay_count = -1;
   bit         running = 0;
   bit         flush_request = 0;
   longint     accepted = 0;
@@ -33,7 +36,15 @@ module wfst_score_source
     frames = n;
     frame_index = 0;
     beat = 0;
+    delay_count = -1;
     running = 1;
+  endfunction
+
+  // The first beat of delay_frame is accepted delay_cycles after score_ready
+  // first rises for it. Counting starts at the rise, so the beat is offered
+  // one cycle ahead of its transfer.
+  function automatic bit delaying();
+    return frame_index == delay_frame && beat == 0 && delay_cycles > 0 && delay_count < delay_cycles - 1;
   endfunction
 
   always @(posedge clk) begin
@@ -42,6 +53,12 @@ module wfst_score_source
       running = 0;
       flush_request = 0;
     end else begin
+      if (running && frame_index == delay_frame && beat == 0) begin
+        if (delay_count >= 0)
+          delay_count++;
+        else if (score_ready)
+          delay_count = 0;
+      end
       if (score_valid && score_ready) begin
         accepted++;
         beat++;
@@ -51,7 +68,8 @@ module wfst_score_source
         end
       end
       if (!(score_valid && !score_ready)) begin
-        if (running && frame_index < frames && frame_index != hold_frame && !rng.chance(gap_percent)) begin
+        if (running && frame_index < frames && frame_index != hold_frame && !delaying() &&
+            !rng.chance(gap_percent)) begin
           score_valid <= 1;
           score_data <= score_beat(scores, frame_index, beat);
         end else begin

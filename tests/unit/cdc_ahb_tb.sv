@@ -71,6 +71,7 @@ module cdc_ahb_tb;
   logic swap = 1'b0;
   logic emit_request = 1'b0;
   logic [LANES-1:0] arc_beat = '0;
+  logic score_wait = 1'b0;
   logic [31:0] frame_load;
 
   int errors = 0;
