@@ -325,6 +325,16 @@ reached.
      - 0 router markers, 0 DRC
      - 136,079 (90 added, 79 removed)
      - 58.8% final
+   * - r31 (area and power breakdown)
+     - 2796baf (release 1.5, read from r30), a6839f2 (synthesized again)
+     - reports only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 97,276 (freeze synthesis) / 115,924 / 136,079
+     - 58.0% placed, 80.1 mW (estimate)
 
 Records, one a run:
 
@@ -358,3 +368,4 @@ Records, one a run:
 - r28_eco_development.rst
 - r29_eco_layout.rst
 - r30_release.rst
+- r31_breakdown.rst
