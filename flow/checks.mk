@@ -21,7 +21,7 @@ SIM_ENV = SIM_TB_RUN='$(SIM_TB_RUN)' SIM_TB_SEED='$(SIM_TB_SEED)' SIM_GATE_FLAGS
 
 .PHONY: own-checks own-checks-bad scan-shift scan-shift-bad xcheck xcheck-bad xcheck-netlist xcheck-netlist-bad \
   check-vt check-vt-bad ir-report ir-report-cases graph-rates graph-rates-bad stream-rate stream-rate-bad \
-  busy-peak busy-peak-bad
+  busy-peak busy-peak-bad occupancy
 
 # Run every check, then fail if any failed. A failed check whose name stands
 # in signoff/pending is reported as open, as the sign-off command reports its
@@ -133,3 +133,8 @@ busy-peak-bad:
 	! tests/perf/run_busy_peak.sh --logs $(abspath tests/cases/busy_peak_saturated) > $(CHECKS_OUT)/busy_peak_bad.log
 	grep -q "^run_busy_peak: FAIL$$" $(CHECKS_OUT)/busy_peak_bad.log
 	@echo "busy-peak-bad: the probe fails on a saturated count"
+
+# Peak occupancy of the queues and tables held in flip-flops over the 25
+# graphs and the 200-frame streams at fetch latencies of 32, 48 and 64 cycles
+occupancy:
+	OCCUPANCY_OUT=$(abspath $(CHECKS_OUT))/occupancy tests/perf/run_occupancy.sh
