@@ -5,6 +5,7 @@
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/gated_register.sv",
     "rtl/cdc_handshake.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_256x128.sv",

@@ -33,7 +33,11 @@ was written. The skips' and the walks' RTL was written while their reviews
 ran and changed after them. Rows P1 to P4 come from the review of ECO 2's
 busy count in FRAME_LOAD, made after release 1.4 by a reviewer who had no part
 in the change, against the requirements and the changed specification and
-interface, before the ECO's patch was written. Each row gives the case that fails, the fix now in the Wadi-WFST
+interface, before the ECO's patch was written. Rows G1 to G8 come from the
+review of the register clock gates of release 1.6, by a reviewer who had no
+part in the change, against the requirements and the changed specification
+and interface. The gates' RTL was drafted while the review ran and changed
+after it. Each row gives the case that fails, the fix now in the Wadi-WFST
 specification or interface document (or, for an open row, the proposed fix),
 and the bench run (by its plusarg), assertion or flow check that covers it.
 
@@ -814,6 +818,92 @@ and the bench run (by its plusarg), assertion or flow check that covers it.
      - ``+test=restart`` (the gap streams' word stall: words held from
        frame 1's first request to 600 cycles after the rise, with frame 2's
        first beat at the rise and after 1,000 and 100,000 cycles)
+
+   * - G1 A gate cannot stand where a leaf buffer would be
+     - Serious
+     - The draft kept every register gate as the wrapper's ICGx1 and let it
+       drive its entry's flops directly. At SS the smallest entry's 11 clock
+       pins already give the gate 86 ps of slew, and an 87-bit entry's pins
+       exceed the gate's capacitance limit, so each gated net needs a tree
+       below the gate. A gated flop then sees the gate and a buffer where an
+       ungated flop sees one leaf buffer, which costs insertion and skew, and
+       the tap padding measured the buffer above the gate. The first tree
+       (gates driving their flops) gave 1,191 ps of insertion, 908 ps of skew
+       and 1,363 ps of slew in the clock report.
+     - The tree builder builds a tree below each register gate, balances the
+       gated branches against the rest and may copy a gate. The tap padding
+       measures at the leaves below the gates.
+     - ``make clock-report`` (insertion, skew and slew at SS and FF in both
+       modes, after the tree and on the final layout)
+   * - G2 An SRAM gate hung on a gated net
+     - Serious
+     - The SRAM gates are hung one level above the nearest leaf of a flop's
+       clock net. For a flop below a register gate, that level is the gate's
+       own output, so a macro would be clocked only when a queue entry is
+       written.
+     - The leaf search skips every clock net that lies below a register gate.
+     - Sign-off's equivalence check of the final netlist against the RTL,
+       and the testbench on the final netlist
+   * - G3 Shift timing loses every gated flop
+     - Serious
+     - In ``shift`` the gates' test pins are held at 1, and the timer then
+       drops the kit gate's unconditional arc, so no rising edge reaches the
+       19,280 flops behind the register gates and their scan hops go
+       untimed without a finding.
+     - The shift constraints hold the gates' test pins at 0 in the timer, as
+       the capture constraints do, so the clock passes on the open gate's
+       delay.
+     - Sign-off's setup and hold in ``shift`` at SS and FF
+   * - G4 The write enables go untested
+     - Serious
+     - With every gate forced open by ``scan_en | test_mode``, capture loads
+       every entry in every cycle, so a write decode stuck at 0 (survivor
+       entry 17 never loaded) is not observed by any pattern, where the
+       multiplexer that it replaced was.
+     - A register gate is forced open by ``scan_en`` alone, so capture runs
+       with the functional enables. The SRAM gates keep ``scan_en |
+       test_mode``.
+     - ``make capture-timing`` (the enables timed in capture) and the scan
+       shift simulation through every chain
+   * - G5 The reset rule and the table disagreed
+     - Minor
+     - The text said that a gate feeding flops is enabled in reset, while
+       only the walk tags' gates take the reset.
+     - Fixed in the text. The rule covers gates whose flops take a
+       synchronous reset, and the entries hold no reset and are read only
+       behind counts and pointers that the reset clears.
+     - ``+test=resets`` (each reset alone in mid-frame and mid-transfer)
+   * - G6 No report behind the change, stale ECO text
+     - Minor
+     - The subsection gave no report for the change, and the ECOs section
+       still said that the sources describe release 1.4.
+     - Fixed. The subsection cites run r31, and the ECOs section says that
+       ECO 2 is part of the sources from release 1.6.
+     - Reading of the text
+   * - G7 Three pushes promised to one queue
+     - Minor
+     - The interface listed the start token, lane 0 and lane 1 entering one
+       queue in one cycle, but the start token takes lane 0's place.
+     - Fixed in the interface: the start token is pushed only while both
+       lanes are idle.
+     - The ``a_start_alone`` assertion in every bench run
+   * - G8 The SRAM gates' lift compared with gated flops
+     - Minor
+     - The step that lifts an SRAM gate a level while its macro is clocked
+       after the latest register took the gated flops into that latest
+       arrival.
+     - The latest arrival is taken over the flops that no gate drives.
+     - The tree stage's log and ``make clock-report``
+
+The review of the register clock gates found sound the table's widths and
+gate counts against the RTL, back to back inserts to one state (the
+forwarding registers are not gated), the credit rule, a full queue and the
+eight-cycle bound, two pushes into one queue in a cycle, reads of an entry
+in the cycle it is written (the survivor head, the stabilizer's head, the
+bank queue head and the word FIFO), each reset alone with a push in the first
+cycle after, the tag clear and a mark in the same or the next cycle,
+FRAME_LOAD's busy count, the chains' clock domains through the gates, the
+gates' latch state after power-up and the enables' timing.
 
 The review of ECO 2's busy count found sound the table's cases without END,
 the next frame's scores queued ahead or delayed by 1, 1,000 or 100,000

@@ -477,9 +477,9 @@ Where requests meet
        improve. Which states are dropped follows arrival order at the bank.
    * - A new state that reaches the probe bound
      - The state is dropped and counted as a probe drop.
-   * - Candidates of both lanes and the start token for one bank queue in
-       one cycle
-     - They enter in the order start token, lane 0, lane 1.
+   * - Candidates of both lanes for one bank queue in one cycle
+     - They enter in the order lane 0, lane 1. The start token is pushed
+       only while both lanes are idle, in lane 0's place.
    * - All arcs of a frame for one bank
      - The lanes drop ``ready`` by the credit rule, and no candidate is lost.
    * - A word candidate while the bank has no prefetched entry to spare

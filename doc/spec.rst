@@ -1354,8 +1354,11 @@ reset of the other flops in that domain. No ASAP7 scan flop has an
 asynchronous reset. Synchronizing the falling edge as well keeps an assertion
 from reaching the D logic of thousands of flops just before a clock edge,
 where it could split a transfer at a live port or leave flops metastable. A
-clock gate that feeds flops is enabled while its domain is in reset, so the
-synchronous reset reaches the flops behind it. In ``test_mode`` the
+clock gate whose flops take a synchronous reset (the walk tags of
+`Register clock gates`_) is enabled while its domain is in reset, so the
+reset reaches the flops behind it. The other register gates drive queue and
+list entries, which hold no reset and are read only behind a count or a
+pointer that the reset clears. In ``test_mode`` the
 synchronized resets are forced inactive.
 
 Settings and commands cross into the core, and status crosses back, through
@@ -1373,6 +1376,84 @@ The modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift``
 (both at 1). In ``shift`` the clock gates are forced open by
 ``scan_en | test_mode``. Timing is closed in both modes at the slow and fast
 corners.
+
+Register clock gates
+--------------------
+
+Most of the block's flops sit in queues and lists that take one entry a
+cycle. In release 1.5 none of the 28,227 flops had a clock gate, so each
+was clocked in every cycle and held its value through a multiplexer. The
+registers drew 25.1 mW of the peak workload's 80.1 mW and the multiplexers
+and the inverters after the flops' QN outputs took about 2,800 um2 (run r31).
+From release 1.6 each such entry is therefore a
+``gated_register``, a register behind its own ``clock_gate`` whose enable is
+the entry's write. A gated register loads in exactly the cycles in which the
+register that it replaces would have taken new data, and its clock stays
+closed in every other cycle, so the function at the ports and every unit's
+cycle behavior are unchanged. The entries hold no reset, as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 12 32
+
+   * - Registers
+     - Unit
+     - Gates
+     - Enable
+   * - Bank queue entries (4 x 16 x 79 bits)
+     - ``bank_crossbar``
+     - 64
+     - A push, from either lane or the start token, lands on the entry
+   * - Outstanding requests (2 x 32 x 39 bits)
+     - ``arc_requester``
+     - 64
+     - A request is issued to the lane and the write pointer names the
+       entry
+   * - Request port buffer (2 x 48 bits)
+     - ``arc_requester``
+     - 2
+     - A request is issued and the write pointer names the entry
+   * - Commit queue (16 x 22 bits)
+     - ``arc_requester``
+     - 16
+     - A commit is queued on the entry
+   * - Survivor queue (256 x 11 bits)
+     - ``arc_requester``
+     - 256
+     - A survivor is queued on the entry
+   * - Free list (128 x 11 bits)
+     - ``bp_store``
+     - 128
+     - The sweeper pushes an entry onto the list at this place
+   * - Word FIFO (16 x 32 bits)
+     - ``word_output``
+     - 16
+     - A record is pushed on the entry
+   * - Bank insert buffer (2 x 87 bits), epsilon buffer (2 x 73 bits) and
+       scan buffer (4 x 73 bits), per bank
+     - ``token_bank``
+     - 32
+     - The buffer takes an insert, an epsilon token or a scanned token on
+       the entry
+   * - Walk tags (2048 x 2 bits, in groups of 32 entries)
+     - ``stabilizer``
+     - 64
+     - The core is in reset, the tags are cleared at the start of a
+       stabilization, or a tag of the group is marked
+
+The walk tags change only while the stabilizer walks, and a group's gate
+opens for the reset, the clear and each mark in the group. A register gate
+is forced open by ``scan_en`` alone, so shift loads every flop, and capture
+(``scan_en`` at 0, ``test_mode`` at 1) runs with the functional enables,
+which the capture constraints time. The entries' write decodes are then
+observed in capture as the multiplexers were before. The SRAM gates keep
+``scan_en | test_mode``. In ``func`` the enable is timed against the gate's
+own clock pin, which is earlier than its flops' by the gate's delay. The
+clock tree stage gives every register gate the drive of an ICGx5 and splits
+it into copies by location, so that each copy drives at most 20 flops spread
+over at most 12 um (half-perimeter) without a buffer, and stands where a leaf
+buffer would (`Clock tree`_). The copies share the gate's enable, test and
+clock inputs, so they are the same gate to the equivalence check.
 
 Scan
 ====
@@ -1493,6 +1574,16 @@ root with the trunk as its top level, and taps near the root are padded to
 match the far ones. The SRAM clock pins join the register tree after the
 trunk is built. The ``hclk`` tree stays in the south band.
 
+The register clock gates are sinks of the tree. A gate that drove a tree of
+its own below it made the tree builder delay every ungated branch to match
+the gate and its buffers, and insertion rose from 313 to 382 ps. The tree
+stage therefore splits each gate into copies, each driving at most 20 flops
+within 12 um, which an ICGx5 drives within 50 ps of slew at SS, so a gate's
+branch costs about what a leaf buffer does. On release 1.6's placement that
+gave 2,957 gates in place of 642, and 327 ps of insertion with 30 ps of skew
+on the placement's wires. The SRAM gates are hung on the tree as before, at
+the nearest leaf that no register gate drives.
+
 Insertion must stay within 350 ps and skew within 80 ps at the slow corner,
 split as follows.
 
@@ -1511,7 +1602,8 @@ split as follows.
      - Two repeaters and the tap buffer
    * - Leaves (tap to register or macro pin, up to 118 um)
      - 160 ps
-     - Three buffer levels and the clock gate
+     - Three buffer levels and the clock gate, or two levels and a register
+       clock gate
    * - Insertion
      - 350 ps
      -
@@ -1620,13 +1712,13 @@ settings, and its netlist is the ECO's synthesized netlist. The start
 database, the patches and the ECO's sign-off configuration are named at the
 top of ``flow/eco.mk``.
 
-Release 1.5 is release 1.4 with ECO 2, which makes FRAME_LOAD's cycle field
-count the window's busy cycles. Its patches change the RTL, the testbench,
-a unit testbench and the sections Frame load (above) and Busy cycles of this
-specification, with the FRAME_LOAD row of the Wadi-WFST interface document.
-The sources in ``rtl/``, ``tb/`` and ``doc/`` therefore describe release
-1.4, and the patched copy under ``build/eco/src`` describes release 1.5. The
-section ECO 2 below is the record of the ECO.
+Release 1.5 was release 1.4 with ECO 2, which makes FRAME_LOAD's cycle
+field count the window's busy cycles. From release 1.6 on, that change is
+part of the RTL, the testbench and this specification (sections Frame load
+and Busy cycles), and the ECO's patches and sign-off configuration are no
+longer in the sources. They stay in the history at the commit of release
+1.5. The section ECO 2 below is the record of the ECO as it was built and
+signed off in run r30.
 
 Release 1.2 was release 1.1 with ECO 1, which added the FRAME_LOAD register
 (see `Frame load`_). From release 1.3 on, that change is part of the RTL and

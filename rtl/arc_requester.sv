@@ -4,6 +4,7 @@ module arc_requester
   import wfst_pkg::*;
 (
   input  logic                           clk,
+  input  logic                           shift_en,
   input  logic                           rst,
 
   input  logic [BANKS-1:0]               scan_valid,
@@ -237,11 +238,18 @@ module arc_requester
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_push[lane]) begin
-        lane_entries[lane][lane_write[lane]] <= issue_record;
-      end
+  // write each entry through its own clock gate
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    for (genvar e = 0; e < LANE_DEPTH; e++) begin : g_lane_entries
+      gated_register #(
+        .WIDTH($bits(pending_request_t))
+      ) u_entry (
+        .clk(clk),
+        .test_en(shift_en),
+        .load(lane_push[lane] && int'(lane_write[lane]) == e),
+        .d(issue_record),
+        .q(lane_entries[lane][e])
+      );
     end
   end
 
@@ -286,10 +294,17 @@ module arc_requester
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_go) begin
-      request_entries[request_write] <= request_new;
-    end
+  // write each entry through its own clock gate
+  for (genvar e = 0; e < 2; e++) begin : g_request_entries
+    gated_register #(
+      .WIDTH($bits(arc_request_t))
+    ) u_entry (
+      .clk(clk),
+      .test_en(shift_en),
+      .load(issue_go && int'(request_write) == e),
+      .d(request_new),
+      .q(request_entries[e])
+    );
   end
 
   // Withdraw the request as soon as the synchronized reset rises, so that no
@@ -326,11 +341,17 @@ module arc_requester
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (commit_push) begin
-      commit_bp_entries[commit_write] <= issue_record.bp;
-      commit_parent_entries[commit_write] <= issue_record.parent;
-    end
+  // write each entry through its own clock gate
+  for (genvar e = 0; e < COMMIT_DEPTH; e++) begin : g_commit_entries
+    gated_register #(
+      .WIDTH(2 * BP_BITS)
+    ) u_entry (
+      .clk(clk),
+      .test_en(shift_en),
+      .load(commit_push && int'(commit_write) == e),
+      .d({issue_record.bp, issue_record.parent}),
+      .q({commit_bp_entries[e], commit_parent_entries[e]})
+    );
   end
 
   assign commit_valid = (commit_count != '0);
@@ -364,10 +385,17 @@ module arc_requester
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (commit_push) begin
-      survivor_entries[survivor_write] <= issue_record.bp;
-    end
+  // write each entry through its own clock gate
+  for (genvar e = 0; e < SURVIVOR_DEPTH; e++) begin : g_survivor_entries
+    gated_register #(
+      .WIDTH(BP_BITS)
+    ) u_entry (
+      .clk(clk),
+      .test_en(shift_en),
+      .load(commit_push && int'(survivor_write) == e),
+      .d(issue_record.bp),
+      .q(survivor_entries[e])
+    );
   end
 
   // Hold the head in a register of its own, which keeps the deep read mux

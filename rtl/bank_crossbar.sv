@@ -5,6 +5,7 @@ module bank_crossbar
 (
   input  logic clk,
   input  logic rst,
+  input  logic shift_en,
   input  logic [LANES-1:0] cand_valid,
   input  candidate_t [LANES-1:0] cand,
   input  logic start_valid,
@@ -83,16 +84,35 @@ module bank_crossbar
     end
   end
 
-  // write the queues, one memory per bank
+  // write the queues, one memory per bank and one clock gate per entry
   for (genvar b = 0; b < BANKS; b++) begin : g_queue
     candidate_t entries [QUEUE_DEPTH];
 
-    always_ff @(posedge clk) begin
-      for (int s = 0; s < SOURCES; s++) begin
-        if (push_hit[b][s]) begin
-          entries[wrap_add(wr_ptr_q[b], push_rank[b][s])] <= source_cand[s];
+    for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
+      logic write;
+      candidate_t write_cand;
+
+      // pick the source whose push lands on this entry
+      always_comb begin
+        write = 1'b0;
+        write_cand = source_cand[0];
+        for (int s = 0; s < SOURCES; s++) begin
+          if (push_hit[b][s] && wrap_add(wr_ptr_q[b], push_rank[b][s]) == PTR_BITS'(e)) begin
+            write = 1'b1;
+            write_cand = source_cand[s];
+          end
         end
       end
+
+      gated_register #(
+        .WIDTH($bits(candidate_t))
+      ) u_entry (
+        .clk(clk),
+        .test_en(shift_en),
+        .load(write),
+        .d(write_cand),
+        .q(entries[e])
+      );
     end
 
     assign queue_head[b] = entries[rd_ptr_q[b]];

@@ -6,6 +6,7 @@ module bp_store
   input  logic clk,
   input  logic rst,
   input  logic test_en,
+  input  logic shift_en,
   input  logic stream_start,
   input  logic stream_stop,
   input  logic [FRAME_BITS-1:0] frame,
@@ -378,10 +379,17 @@ module bp_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (free_push) begin
-      free_mem[free_wr_ptr] <= free_push_entry;
-    end
+  // write each entry through its own clock gate
+  for (genvar e = 0; e < FREE_LIST_DEPTH; e++) begin : g_free_mem
+    gated_register #(
+      .WIDTH(BP_BITS)
+    ) u_entry (
+      .clk(clk),
+      .test_en(shift_en),
+      .load(free_push && int'(free_wr_ptr) == e),
+      .d(free_push_entry),
+      .q(free_mem[e])
+    );
   end
 
   assign free_full = free_count == (FREE_PTR_BITS + 1)'(FREE_LIST_DEPTH);

@@ -4,6 +4,7 @@ module stabilizer
   import wfst_pkg::*;
 (
   input  logic clk,
+  input  logic shift_en,
   input  logic rst,
   input  logic stream_start,
   input  logic stream_stop,
@@ -72,6 +73,7 @@ module stabilizer
   localparam int SURV_DEPTH = 8;
   localparam int RECENT_SURVIVORS = 8;
   localparam int RING_DEPTH = 8;
+  localparam int TAG_GROUP = 32;
 
   phase_t phase;
   step_t step;
@@ -397,12 +399,33 @@ module stabilizer
     mark_value <= tag_wvalue;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || tag_clear) begin
-      tag <= '0;
-    end else if (mark_pending) begin
-      tag[mark_entry] <= mark_value;
+  // clear and mark the tags, a group of entries to a clock gate, since
+  // the tags change only during a walk
+  for (genvar g = 0; g < BP_ENTRIES / TAG_GROUP; g++) begin : g_tag
+    logic group_load;
+    logic [TAG_GROUP-1:0][1:0] group_next;
+
+    always_comb begin
+      group_load = rst || tag_clear || (mark_pending && int'(mark_entry) / TAG_GROUP == g);
+      for (int i = 0; i < TAG_GROUP; i++) begin
+        group_next[i] = tag[g * TAG_GROUP + i];
+        if (rst || tag_clear) begin
+          group_next[i] = TAG_NONE;
+        end else if (mark_pending && int'(mark_entry) == g * TAG_GROUP + i) begin
+          group_next[i] = mark_value;
+        end
+      end
     end
+
+    gated_register #(
+      .WIDTH(2 * TAG_GROUP)
+    ) u_group (
+      .clk(clk),
+      .test_en(shift_en),
+      .load(group_load),
+      .d(group_next),
+      .q(tag[g * TAG_GROUP +: TAG_GROUP])
+    );
   end
 
   // end an emission pass

@@ -8,6 +8,7 @@ module token_bank
   input  logic clk,
   input  logic rst,
   input  logic test_en,
+  input  logic shift_en,
   input  logic swap,
   input  logic scan_start,
   input  logic pass_eps,
@@ -316,11 +317,17 @@ module token_bank
   assign ins_ready = ~clear_busy_q & ~clear_write_q & (buf_count_q != 2'd2) & (~ins_is_word | word_ok);
   assign buf_push = ins_valid & ins_ready;
 
-  always_ff @(posedge clk) begin
-    if (buf_push) begin
-      buf_cand_q[buf_wr_q] <= ins_cand;
-      buf_home_q[buf_wr_q] <= ins_hash[9:2];
-    end
+  // write each entry through its own clock gate
+  for (genvar e = 0; e < 2; e++) begin : g_buf
+    gated_register #(
+      .WIDTH($bits(candidate_t) + 8)
+    ) u_entry (
+      .clk(clk),
+      .test_en(shift_en),
+      .load(buf_push && int'(buf_wr_q) == e),
+      .d({ins_cand, ins_hash[9:2]}),
+      .q({buf_cand_q[e], buf_home_q[e]})
+    );
   end
 
   // Mark the next table's slots that an insert has written since the swap.
@@ -636,10 +643,17 @@ module token_bank
   assign eps_valid = eps_count_q != 2'd0;
   assign eps_token = eps_buf_q[eps_buf_rd_q];
 
-  always_ff @(posedge clk) begin
-    if (eps_push) begin
-      eps_buf_q[eps_buf_wr_q] <= {BANK_INDEX, cmp_slot_q, served_token};
-    end
+  // write each entry through its own clock gate
+  for (genvar e = 0; e < 2; e++) begin : g_eps_buf
+    gated_register #(
+      .WIDTH($bits(bank_token_t))
+    ) u_entry (
+      .clk(clk),
+      .test_en(shift_en),
+      .load(eps_push && int'(eps_buf_wr_q) == e),
+      .d({BANK_INDEX, cmp_slot_q, served_token}),
+      .q(eps_buf_q[e])
+    );
   end
 
   always_ff @(posedge clk) begin
@@ -728,10 +742,17 @@ module token_bank
   assign scan_valid = scan_count_q != 3'd0;
   assign scan_token = scan_buf_q[scan_buf_rd_q];
 
-  always_ff @(posedge clk) begin
-    if (scan_hit) begin
-      scan_buf_q[scan_buf_wr_q] <= {BANK_INDEX, scan_slot_q, cur_rdata};
-    end
+  // write each entry through its own clock gate
+  for (genvar e = 0; e < SCAN_DEPTH; e++) begin : g_scan_buf
+    gated_register #(
+      .WIDTH($bits(bank_token_t))
+    ) u_entry (
+      .clk(clk),
+      .test_en(shift_en),
+      .load(scan_hit && int'(scan_buf_wr_q) == e),
+      .d({BANK_INDEX, scan_slot_q, cur_rdata}),
+      .q(scan_buf_q[e])
+    );
   end
 
   always_ff @(posedge clk) begin

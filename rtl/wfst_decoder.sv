@@ -476,6 +476,7 @@ module wfst_decoder
   bank_crossbar u_crossbar (
     .clk(clk),
     .rst(rst),
+    .shift_en(scan_en),
     .cand_valid(cand_valid),
     .cand(cand),
     .start_valid(start_valid),
@@ -502,6 +503,7 @@ module wfst_decoder
       .clk(clk),
       .rst(rst),
       .test_en(test_en),
+      .shift_en(scan_en),
       .swap(swap),
       .scan_start(scan_start),
       .pass_eps(pass_eps),
@@ -545,6 +547,7 @@ module wfst_decoder
   arc_requester u_requester (
     .clk(clk),
     .rst(rst),
+    .shift_en(scan_en),
     .scan_valid(scan_valid),
     .scan_token(scan_token),
     .scan_ready(scan_ready),
@@ -605,6 +608,7 @@ module wfst_decoder
     .clk(clk),
     .rst(rst),
     .test_en(test_en),
+    .shift_en(scan_en),
     .stream_start(stream_start),
     .stream_stop(stream_stop),
     .frame(frame),
@@ -708,6 +712,7 @@ module wfst_decoder
   stabilizer u_stabilizer (
     .clk(clk),
     .rst(rst),
+    .shift_en(scan_en),
     .stream_start(stream_start),
     .stream_stop(stream_stop),
     .frame(frame),
@@ -739,6 +744,7 @@ module wfst_decoder
   word_output u_word_output (
     .clk(clk),
     .rst(rst),
+    .shift_en(scan_en),
     .stream_start(stream_start),
     .rec_valid(rec_valid),
     .rec_data(rec_data),

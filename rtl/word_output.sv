@@ -4,6 +4,7 @@ module word_output
   import wfst_pkg::*;
 (
   input  logic clk,
+  input  logic shift_en,
   input  logic rst,
   input  logic stream_start,
 
@@ -59,10 +60,17 @@ module word_output
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      fifo_mem[wr_ptr] <= rec_data;
-    end
+  // write each entry through its own clock gate
+  for (genvar e = 0; e < WORD_FIFO_DEPTH; e++) begin : g_fifo_mem
+    gated_register #(
+      .WIDTH($bits(word_record_t))
+    ) u_entry (
+      .clk(clk),
+      .test_en(shift_en),
+      .load(push && int'(wr_ptr) == e),
+      .d(rec_data),
+      .q(fifo_mem[e])
+    );
   end
 
   // count words taken at the port, not the empty final record

@@ -334,7 +334,7 @@ reached.
      - -
      - -
      - 97,276 (freeze synthesis) / 115,924 / 136,079
-     - 58.0% placed, 80.1 mW (estimate)
+     - 58.1% placed (floorplan check), 80.1 mW (estimate)
 
 Records, one a run:
 

@@ -38,6 +38,7 @@ module arc_requester_tb;
 
   arc_requester dut (
     .clk(clk),
+    .shift_en(1'b0),
     .rst(rst),
     .scan_valid(scan_valid),
     .scan_token(scan_token),

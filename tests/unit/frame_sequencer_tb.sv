@@ -138,6 +138,7 @@ module frame_sequencer_tb;
 
   arc_requester dut_requester (
     .clk(clk),
+    .shift_en(1'b0),
     .rst(rst),
     .scan_valid(scan_valid),
     .scan_token(scan_token),

@@ -94,6 +94,7 @@ module history_tb;
 
   bp_store u_store (
     .clk(clk),
+    .shift_en(1'b0),
     .rst(rst),
     .test_en(test_en),
     .stream_start(stream_start),
@@ -195,6 +196,7 @@ module history_tb;
 
   stabilizer u_stab (
     .clk(clk),
+    .shift_en(1'b0),
     .rst(rst),
     .stream_start(stream_start),
     .stream_stop(stream_stop),
@@ -225,6 +227,7 @@ module history_tb;
 
   word_output u_words (
     .clk(clk),
+    .shift_en(1'b0),
     .rst(rst),
     .stream_start(stream_start),
     .rec_valid(rec_valid),

@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${SEARCH_TEST_DIR:-$root/build/search/unit}
 seed=${SEED:-1}
 rtl=${SEARCH_RTL_DIR:-$root/rtl}
+cells="${CELL_MODELS:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}"
 mkdir -p "$work"
 
 # write a behavioural score SRAM whose read data is garbage except after a read
@@ -40,7 +41,7 @@ run_bench() {
   echo "run_search: building $bench with Verilator in $work/$bench"
   verilator --binary --timing --assert -j 4 -O0 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps --top-module "$bench" -Mdir "$work/$bench" \
-    "$rtl/wfst_pkg.sv" "$@" "$root/tests/unit/$bench.sv" > "$work/$bench.build.log" 2>&1 \
+    "$rtl/wfst_pkg.sv" "$rtl/gated_register.sv" "$rtl/clock_gate.sv" "$cells" "$@" "$root/tests/unit/$bench.sv" > "$work/$bench.build.log" 2>&1 \
     || { cat "$work/$bench.build.log"; exit 1; }
   echo "run_search: simulating $bench with seed $seed"
   "$work/$bench/V$bench" +verilator+seed+"$seed" +verilator+rand+reset+2

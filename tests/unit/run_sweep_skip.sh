@@ -4,6 +4,7 @@
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out="${SWEEP_SKIP_OUT:-$root/build/sweep_skip}"
 rtl="${SWEEP_SKIP_RTL:-$root/rtl}"
+cells="${CELL_MODELS:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}"
 rtl=$(cd "$rtl" && pwd) || { echo "FAIL sweep_skip_tb: no RTL folder $rtl"; exit 1; }
 seed="${1:-1}"
 args="${SWEEP_SKIP_ARGS:-}"
@@ -24,7 +25,7 @@ verilator --binary --timing --assert -j 4 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   --x-assign unique --x-initial unique $defines \
   --Mdir "$out/obj_$tag" -o sweep_skip_sim --top-module sweep_skip_tb \
-  "$rtl/wfst_pkg.sv" "$rtl/bp_store.sv" "$rtl/ref_counter.sv" "$rtl/bp_sweeper.sv" \
+  "$rtl/wfst_pkg.sv" "$rtl/gated_register.sv" "$rtl/clock_gate.sv" "$cells" "$rtl/bp_store.sv" "$rtl/ref_counter.sv" "$rtl/bp_sweeper.sv" \
   "$root/tests/unit/stand_ins/sram_2048x39.sv" "$root/tests/unit/stand_ins/rf_128x64.sv" \
   "$root/tests/unit/sweep_skip_tb.sv" > "$out/build_$tag.log" 2>&1 || {
   tail -30 "$out/build_$tag.log"

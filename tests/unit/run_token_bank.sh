@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${BANK_TEST_DIR:-$root/build/bank/unit}
 seed=${SEED:-1}
 rtl=${BANK_RTL_DIR:-$root/rtl}
+cells="${CELL_MODELS:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}"
 mkdir -p "$work"
 
 # write a behavioural table SRAM whose read data is garbage except after a read
@@ -41,7 +42,7 @@ MODEL
 echo "run_token_bank: building with Verilator in $work"
 verilator --binary --timing --assert -j 4 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style \
   --top-module token_bank_tb -Mdir "$work/obj" \
-  "$rtl/wfst_pkg.sv" "$work/sram_256x64.sv" "$rtl/token_bank.sv" "$rtl/bank_crossbar.sv" \
+  "$rtl/wfst_pkg.sv" "$rtl/gated_register.sv" "$rtl/clock_gate.sv" "$cells" "$work/sram_256x64.sv" "$rtl/token_bank.sv" "$rtl/bank_crossbar.sv" \
   "$root/tests/unit/token_bank_tb.sv" > "$work/build.log" 2>&1 || { cat "$work/build.log"; exit 1; }
 
 echo "run_token_bank: simulating with seed $seed"

@@ -94,6 +94,7 @@ module sweep_skip_tb;
 
   bp_store u_store (
     .clk(clk),
+    .shift_en(1'b0),
     .rst(rst),
     .test_en(test_en),
     .stream_start(stream_start),

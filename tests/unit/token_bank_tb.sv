@@ -108,6 +108,7 @@ module token_bank_tb;
 
   bank_crossbar u_crossbar (
     .clk(clk),
+    .shift_en(1'b0),
     .rst(rst),
     .cand_valid(cand_valid),
     .cand(cand),
@@ -124,6 +125,7 @@ module token_bank_tb;
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     token_bank #(.BANK(b)) u_bank (
       .clk(clk),
+      .shift_en(1'b0),
       .rst(rst),
       .test_en(1'b0),
       .swap(swap),
@@ -1364,12 +1366,15 @@ module token_bank_tb;
     check(!$isunknown({q_ready, q_valid, accept_ok, queues_empty, idle, clear_busy, scan_valid, scan_done, eps_valid, eps_empty, win_valid, drop_cap, drop_probe, lost_word, pf_req, alloc_valid}), "control output unknown after the clear");
     $display("token_bank_tb: clear took %0d cycles, all tables zero", clear_cycles);
 
-    // start token, then its epsilon pass
+    // start token, then its epsilon pass. The token is driven at the falling
+    // edge because Verilator resumes this process after a gated clock's rising
+    // edge has been evaluated, so a push driven at the rising edge raced the
+    // clock-gated queue entry (the event-driven simulator passes either way).
     build_pool(MODE_HOT);
-    @(posedge clk);
+    @(negedge clk);
     start_cand <= make_cand(pool[3], 16'd0);
     start_valid <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     start_valid <= 1'b0;
     pulse_scan_start();
     drain(1'b0);

@@ -51,6 +51,7 @@ module walk_rate_tb;
 
   stabilizer u_stab (
     .clk(clk),
+    .shift_en(1'b0),
     .rst(rst),
     .stream_start(stream_start),
     .stream_stop(stream_stop),
