@@ -56,6 +56,81 @@ foreach inst [$block getInsts] {
 }
 puts "moved [llength $sram_gates] SRAM clock gates beside their macros"
 
+# Split each register clock gate into copies that drive at most a cluster's
+# worth of flops each, by location, so that every gate drives its flops
+# directly. A gate with a tree of its own below it made the tree builder delay
+# every ungated branch to match, and insertion rose by 70 ps.
+proc split_flops {points most span} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $most && $width + $height <= $span} {
+    return [list $points]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_flops [lrange $sorted 0 [expr {$half - 1}]] $most $span] \
+            [split_flops [lrange $sorted $half end] $most $span]]
+}
+set register_gates {}
+set copies 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $sram_gates $inst] >= 0} {
+    continue
+  }
+  $inst swapMaster [$db findMaster $register_clock_gate]
+  lappend register_gates $inst
+  set gated [[$inst findITerm GCLK] getNet]
+  set points {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $x $y $iterm]
+  }
+  set groups [lmap group [split_flops $points $register_gate_loads [dbu $register_gate_span]] {
+    lmap point $group {lindex $point 2}
+  }]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  for {set part 1} {$part < [llength $groups]} {incr part} {
+    set name [$inst getName]_copy_$part
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_gclk]
+    [$copy findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [lindex $groups $part] {
+      $iterm disconnect
+      $iterm connect $net
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength [lindex $groups $part]]
+    $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $copy setPlacementStatus PLACED
+    lappend register_gates $copy
+    incr copies
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [lindex $groups 0] {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength [lindex $groups 0]]
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+puts "split the register clock gates into [llength $register_gates], $copies of them copies"
+
 # Build the trunk from the root buffer at the clock pin eastward
 set clock_net [[$block findBTerm clk] getNet]
 set sinks [$clock_net getITerms]
@@ -126,14 +201,15 @@ foreach inst $hand_built {
 }
 set_dont_touch [get_nets $trunk_nets]
 
-# Build the trees below the taps, and the fabric clock's from its port
+# Build the trees below the taps, and the fabric clock's from its port. The
+# builder balances the register gates' branches against the rest.
 set tap_names {}
 foreach net $tap_nets {
   lappend tap_names [$net getName]
 }
 build_clock_trees [concat $tap_names hclk] $clock_buffers $clock_tap_buffer $clock_max_skew $clock_max_slew
 
-# Find the leaf buffers below a tap
+# Find the output pins of the leaf buffers and gates below a tap
 proc tap_leaves {tap} {
   set leaves {}
   set nets [list [[$tap findITerm Y] getNet]]
@@ -145,10 +221,18 @@ proc tap_leaves {tap} {
         continue
       }
       set inst [$iterm getInst]
-      if {[pass_input $inst] ne "" && ![string match ICG* [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[lsearch -exact $leaves [[lindex [net_driver $net] 1] getInst]] < 0} {
-        lappend leaves [[lindex [net_driver $net] 1] getInst]
+      if {[pass_input $inst] ne ""} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+        continue
+      }
+      set driver [lindex [net_driver $net] 1]
+      set pin [string map {\\ ""} [[$driver getInst] getName]]/[[$driver getMTerm] getName]
+      if {[lsearch -exact $leaves $pin] < 0} {
+        lappend leaves $pin
       }
     }
   }
@@ -168,8 +252,8 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
   set arrivals [dict create]
   dict for {name insts} $leaves {
     set total 0.0
-    foreach inst $insts {
-      set total [expr {$total + [get_property [get_pins [$inst getName]/Y] arrival_max_rise]}]
+    foreach pin $insts {
+      set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
     }
     dict set arrivals $name [expr {$total / [llength $insts]}]
     puts [format "tap %s: %d leaves, mean arrival %.1f ps" $name [llength $insts] [dict get $arrivals $name]]
@@ -204,6 +288,26 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
 }
 puts "padded the taps with $pads buffers"
 
+# Tell whether a clock net lies below a register clock gate
+proc behind_gate {net} {
+  while {$net ne "NULL" && $net ne ""} {
+    set driver [net_driver $net]
+    if {[lindex $driver 0] ne "iterm"} {
+      return 0
+    }
+    set inst [[lindex $driver 1] getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input [pass_input $inst]
+    if {$input eq ""} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 # Hang each SRAM clock gate one level above the nearest leaf of the core
 # clock's tree, so that the gate's own delay takes the place of the leaf
 # buffer's and the macro is clocked with the registers around it
@@ -213,6 +317,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
+  if {[behind_gate $net]} {
+    continue
+  }
   if {![dict exists $leaves [$net getName]]} {
     dict set leaves [$net getName] [lindex [net_driver $net] 1]
   }
@@ -232,27 +339,48 @@ foreach gate $sram_gates {
 }
 puts "hung [llength $sram_gates] SRAM clock gates on the core clock's tree"
 
-# Move a gate a level further up while its macro is still clocked after the
-# latest register, because a gate and its macro pin can be slower than the
-# leaf buffer that they stand in for
-proc macro_clock_pin {gate} {
-  foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[[[$sink getInst] getMaster] isBlock]} {
-      return [get_pins [string map {\\ ""} [[$sink getInst] getName]]/[[$sink getMTerm] getName]]
+# Move a gate a level further up while a clock pin behind it is still
+# clocked after the latest register that no gate drives, because a gate and
+# its tree can be slower than the leaf buffer that they stand in for
+proc latest_behind {gate} {
+  set latest 0.0
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach sink [$net getITerms] {
+      if {[$sink isOutputSignal]} {
+        continue
+      }
+      set inst [$sink getInst]
+      if {[pass_input $inst] ne ""} {
+        lappend nets [[$inst findITerm Y] getNet]
+        continue
+      }
+      set pin [get_pins [string map {\\ ""} [$inst getName]]/[[$sink getMTerm] getName]]
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
     }
+  }
+  return $latest
+}
+set ungated [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![behind_gate [[$inst findITerm CLK] getNet]]} {
+    dict set ungated [string map {\\ ""} [$inst getName]] 1
   }
 }
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
   set latest 0.0
   foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock"] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ni $::macro_masters} {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] ni $::macro_masters && [dict exists $ungated [get_property $cell full_name]]} {
       set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
     }
   }
   set moved 0
   foreach gate $sram_gates {
-    set arrival [get_property [macro_clock_pin $gate] arrival_max_rise]
+    set arrival [latest_behind $gate]
     set driver [[lindex [net_driver [[$gate findITerm CLK] getNet]] 1] getInst]
     if {$arrival <= $latest || [pass_input $driver] eq "" || [string match clock_tap_* [$driver getName]]} {
       continue

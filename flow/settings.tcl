@@ -124,6 +124,12 @@ set clock_trunk_buffer BUFx24_ASAP7_75t_SL
 set clock_tap_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set sram_clock_gate ICGx5_ASAP7_75t_L
+# Register clock gates: each drives at most this many flops itself, spread
+# over at most this half-perimeter in um, which keeps its slew within 50 ps
+# at SS with this cell
+set register_gate_loads 20
+set register_gate_span 12
+set register_clock_gate ICGx5_ASAP7_75t_SL
 set clock_pad_buffer BUFx4_ASAP7_75t_SL
 set clock_pad_least 20
 set clock_pad_rounds 4
