@@ -16,19 +16,20 @@ GRAPH_RATES ?= tests/perf/run_graph_rates.sh
 STREAM_RATE ?= tests/perf/run_stream_rate.sh
 VT_INPUT ?= $(FLOW_OUT)/3_4_place_detail.def
 IR_REPORT ?= build/signoff/wfst_decoder/report.json
+SPARES_DEF ?= $(FLOW_OUT)/6_final.def
 
 SIM_ENV = SIM_TB_RUN='$(SIM_TB_RUN)' SIM_TB_SEED='$(SIM_TB_SEED)' SIM_GATE_FLAGS='$(SIM_GATE_FLAGS)' SEED=$(SEED)
 
 .PHONY: own-checks own-checks-bad scan-shift scan-shift-bad xcheck xcheck-bad xcheck-netlist xcheck-netlist-bad \
   check-vt check-vt-bad ir-report ir-report-cases graph-rates graph-rates-bad stream-rate stream-rate-bad \
-  busy-peak busy-peak-bad occupancy
+  busy-peak busy-peak-bad occupancy spares spares-bad
 
 # Run every check, then fail if any failed. A failed check whose name stands
 # in signoff/pending is reported as open, as the sign-off command reports its
 # own listed items, and does not fail the target.
 own-checks:
 	@failed=""; open=""; \
-	for check in scan-shift xcheck xcheck-netlist check-vt ir-report graph-rates stream-rate; do \
+	for check in scan-shift xcheck xcheck-netlist check-vt ir-report graph-rates stream-rate spares; do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check; then result=PASS; \
 	  elif grep -q "^$$check[[:space:]]" signoff/pending; then result="OPEN (listed in signoff/pending)"; open="$$open $$check"; \
@@ -40,7 +41,7 @@ own-checks:
 	echo "own-checks: PASS"
 
 # Each check must fail on its bad case
-own-checks-bad: scan-shift-bad xcheck-bad xcheck-netlist-bad check-vt-bad ir-report-cases graph-rates-bad stream-rate-bad
+own-checks-bad: scan-shift-bad xcheck-bad xcheck-netlist-bad check-vt-bad ir-report-cases graph-rates-bad stream-rate-bad spares-bad
 
 # Lowest workload rate of 25 graphs at the 32-cycle fetch latency, with the
 # lowest at 48 and 64 cycles beside it
@@ -138,3 +139,13 @@ busy-peak-bad:
 # graphs and the 200-frame streams at fetch latencies of 32, 48 and 64 cycles
 occupancy:
 	OCCUPANCY_OUT=$(abspath $(CHECKS_OUT))/occupancy tests/perf/run_occupancy.sh
+
+# Spare cells: listed by region and type, each idle with every input tied
+spares:
+	python3 flow/spare_report.py $(SPARES_DEF)
+
+spares-bad:
+	mkdir -p $(CHECKS_OUT)
+	! python3 flow/spare_report.py tests/cases/spares_bad/spares_bad.def > $(CHECKS_OUT)/spares_bad.log
+	grep -q "^spare_report: FAIL" $(CHECKS_OUT)/spares_bad.log
+	@echo "spares-bad: the spare check fails on a spare that drives a net, a floating input and a clocked flop"

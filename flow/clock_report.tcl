@@ -52,6 +52,11 @@ foreach pin [concat [get_pins -of_objects [all_registers -edge_triggered] -filte
     continue
   }
   dict set seen [get_full_name $pin] 1
+
+  # Skip the spare flops, whose clock pins are tied until an ECO uses them
+  if {[string match spare_* [get_full_name $pin]]} {
+    continue
+  }
   set clocks [get_property $pin clocks]
   if {![llength $clocks]} {
     puts "FAIL [get_full_name $pin] has no clock in $mode mode"

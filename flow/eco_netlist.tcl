@@ -265,6 +265,9 @@ proc has_loads {net} {
 
 proc sweepable {inst} {
   set master [$inst getMaster]
+  if {[$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
+    return 0
+  }
   if {[$master isSequential] || [$master isBlock] || [$master getType] ne "CORE" && ![string match CORE_TIE* [$master getType]]} {
     return 0
   }

@@ -45,7 +45,7 @@ $(eval $(call stamp,scan_swap,$(FLOW_OUT)/2_3_grid.odb flow/scan_swap.tcl flow/s
 $(eval $(call stamp,place_global,$(FLOW_OUT)/2_4_scan.odb flow/place_global.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,scan_stitch,$(FLOW_OUT)/3_1_place_global.odb flow/scan_stitch.tcl flow/scan.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,repair,$(FLOW_OUT)/3_2_scan_stitch.odb flow/repair.tcl $(FLOW_COMMON)))
-$(eval $(call stamp,place_detail,$(FLOW_OUT)/3_3_repair.odb flow/place_detail.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,place_detail,$(FLOW_OUT)/3_3_repair.odb flow/place_detail.tcl flow/spares.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,cts,$(FLOW_OUT)/3_4_place_detail.odb flow/cts.tcl flow/scan.tcl flow/corners.tcl tools/pnr.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,route_global,$(FLOW_OUT)/4_1_cts.odb flow/route_global.tcl flow/corners.tcl tools/pnr.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,route_detail,$(FLOW_OUT)/5_1_global_route.odb flow/route_detail.tcl flow/corners.tcl tools/pnr.tcl $(FLOW_COMMON)))

@@ -3,11 +3,16 @@
 source flow/load.tcl
 read_stage 3_3_repair
 
-# Legalize, then flip cells for shorter wires
+# Add the spare cells, so that legalization places them and utilization
+# counts them
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+source flow/spares.tcl
+
+# Legalize, then flip cells for shorter wires
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+report_spares
 
 save_stage 3_4_place_detail
 write_verilog $out/3_4_place_detail.v
