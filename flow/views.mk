@@ -14,7 +14,7 @@ VIEWS_CORNERS := ss ff
 views_model = $(VIEW)_$(if $(filter func,$(1)),,$(1)_)$(2).lib
 VIEWS_MODELS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_model,$(mode),$(corner))))
 
-.PHONY: views views-check views-check-bad capture-timing capture-timing-bad
+.PHONY: views views-check views-check-bad views-compare views-compare-bad capture-timing capture-timing-bad
 
 views: $(VIEW).lef $(VIEW).v $(VIEW)_pg.v $(VIEW)_pins.csv \
   $(foreach mode,$(VIEWS_MODES),$(VIEW)_$(mode).sdc $(VIEW)_$(mode)_model.sdc) \
@@ -81,7 +81,20 @@ TIMER_RUN = $(TIMER) -no_splash -exit -threads $(THREADS)
 VIEWS_CHECK_ENV = VIEWS_OUT=$(VIEWS_OUT) CHECK_OUT=$(VIEWS_CHECKS)
 
 views-check: $(VIEWS_CHECKS)/model_vs_block.rst $(VIEWS_CHECKS)/pin_access.txt $(VIEWS_CHECKS)/bumps.txt \
-  $(VIEWS_CHECKS)/pin_places.txt
+  $(VIEWS_CHECKS)/pin_places.txt views-compare
+
+# The LEF abstract and the pin order must equal release 1.5's, whose SHA-256
+# sums (from run r30, commit 2796baf) flow/views_release15.sha256 holds
+views-compare: $(VIEW).lef $(VIEW)_pins.csv
+	cd $(VIEWS_OUT) && sha256sum --check --strict $(abspath flow/views_release15.sha256)
+	@echo "views-compare: the LEF abstract and the pin order are release 1.5's"
+
+views-compare-bad: $(VIEW).lef $(VIEW)_pins.csv
+	mkdir -p $(VIEWS_BAD)
+	sed 's/RECT  0 0 240 240 ;/RECT  0 0 240 239 ;/' $(VIEW).lef > $(VIEWS_BAD)/wfst_decoder.lef
+	cp $(VIEW)_pins.csv $(VIEWS_BAD)/wfst_decoder_pins.csv
+	! (cd $(VIEWS_BAD) && sha256sum --check --strict $(abspath flow/views_release15.sha256))
+	@echo "views-compare-bad: an abstract with one changed rectangle fails the comparison"
 
 $(VIEWS_CHECKS) $(VIEWS_CHECKS)/bad:
 	mkdir -p $@
