@@ -48,10 +48,12 @@ LAYOUT_NAMES = [
     (re.compile(r"rebuffer\d+$"), "repair"),
     (re.compile(r"remap\d+$"), "repair"),
     (re.compile(r"load_slew\d+$"), "repair"),
+    (re.compile(r"max_cap\d+$"), "repair"),
     (re.compile(r"input\d+$"), "port buffers"),
     (re.compile(r"output\d+$"), "port buffers"),
     (re.compile(r"scan_en_tree_"), "scan enable tree"),
     (re.compile(r"eco\d*_scan_enable_buf_\d+$"), "scan enable tree"),
+    (re.compile(r"spare_"), "spare cells"),
 ]
 # Synthesis gates, and the copies of them that an ECO places
 GATE_NAME = re.compile(r"(_\d+_|eco\d*_\d+)$")
@@ -61,7 +63,7 @@ FLOP_MASTER = re.compile(r"(DFF|SDF|ASYNC_DFF|DHL|DLL)")
 BUFFER_MASTER = re.compile(r"(BUF|INV|CKINV|HB\d)")
 CLASS_ORDER = ["flip-flops", "clock gates", "other logic", "buffers and inverters", "tap cells",
                "clock tree", "clock trunk", "hold", "repair", "port buffers", "scan enable tree",
-               "macros", "fill"]
+               "spare cells", "macros", "fill"]
 
 
 class ReportError(Exception):
