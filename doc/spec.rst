@@ -845,7 +845,48 @@ Sizes and margins
      - 2048
      - One 2048x39 SRAM
 
-Stage budget
+The queue depths were measured against their peak occupancy over the
+workload's 25 graphs and the 200-frame streams at fetch latencies of 32, 48
+and 64 cycles (``make occupancy``). The bank queues reach 15 of 16 and the
+credit rule's count reaches 16, and the lane FIFOs, the commit and survivor
+queues, the bank buffers, the allocation slots and the stabilizer's lists all
+reach their depths, so none of them is shortened. The word FIFO holds at most
+one record, because the testbench's word stream is always ready in these
+runs, and it stays at 16 for back-pressure.
+
+Area and power
+--------------
+
+Release 1.5 placed at 58.1% of the core, against the 53% from which the
+outline was fixed, and drew 80.1 mW in the peak workload (estimate). Run r31
+found the causes: no flop was behind a clock gate, so the 28,227 registers
+drew 25.1 mW and the clock network 10.3 mW; the hold multiplexers before the
+enable flops and the inverters after the QN-only flops took up to 4,065 um2;
+the scan swap added 2,057 um2 and the placer's own buffering 558 um2 before
+the repair stage. The macros' own power (16.7 mW) and the requirements' SRAM
+figures (23.5 mW) are fixed.
+
+Release 1.6 therefore aims at these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Figure
+     - Target
+     - Basis
+   * - Placed utilization (floorplan check, cells and macros over the core
+       at detailed placement)
+     - 53% at most
+     - The figure that the outline was fixed from, about 2,800 um2 less
+       than release 1.5 placed on the 55,610 um2 of rows
+   * - Peak workload's power at SS with the SRAM figures (estimate)
+     - 72.0 mW at most
+     - 10% below release 1.5's 80.1 mW. With the 40.2 mW of the macros
+       fixed, the logic must fall from 39.9 to 31.8 mW, which the registers'
+       and the clock network's 35.4 mW can give only if most flops stop
+       taking the clock
+
 ------------
 
 The slow corner (SS, 0.63 V, 100 C) sets the budget of one pipeline stage.
@@ -1561,6 +1602,146 @@ AHB-Lite, the committed words, the resets and the test ports on the south
 edge. ``clk`` is at the southwest corner, where the chip's clock spine
 arrives. Signals route on M1 to M7.
 
+Release 1.6 puts the queue and list entries behind clock gates (`Register
+clock gates`_), which removes their hold multiplexers, and places at 54.1%
+of the core with its spare cells (run r32). The floorplan check's ceiling
+comes down from 60% to 55%, the placed figure and about twice the 0.4 points
+that the repair stage adds before the check. The target of 53% is missed,
+because the scan flops, the stabilizer's 4,096 walk tags and the queues
+that reach their full depth in the measured runs set the area (`Area and
+power`_).
+
+Spare cells
+-----------
+
+The layout holds spare cells so that a later change can be made in metal
+alone, with the base layers of a release frozen. The detailed placement
+stage adds them just before legalization (``flow/spares.tcl``), so the
+legalizer places them and the utilization counts them. Each cluster is found
+from its units' placed cells: the stage takes their centroid, anchors the
+cluster on the unit cell nearest to it, and spreads the cluster's cells over
+a square in which they take 30% of the area, with the masters interleaved so
+that every part of a cluster holds each kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 8 8 12
+
+   * - Region
+     - Units that place the cluster
+     - Sets
+     - Cells
+     - Area, um2
+   * - East
+     - ``gen_lane``, ``gen_bank``, ``u_crossbar``
+     - 2
+     - 329
+     - 31.8
+   * - West
+     - ``u_bp_store``, ``u_ref_counter``, ``u_sweeper``, ``u_stabilizer``
+     - 1
+     - 165
+     - 15.9
+   * - South
+     - ``u_ahb``, ``u_status_counters``, ``u_status_cdc``,
+       ``u_settings_cdc``
+     - 2
+     - 329
+     - 31.8
+
+The mix comes from the edit lists of the two ECOs. ECO 1 added 508 gates,
+133 scan flops and 74 buffers, and ECO 2 added 83 gates, one flop and six
+buffers. A set holds ECO 2's change with a margin of 1.5, so its 83 gates
+become about 125, shared out in proportion to the 591 gates that both ECOs
+added, and its six buffers become ten. The margin allows for a change mapped
+by hand onto a fixed mix, which takes more cells than synthesis, and for
+spares at the far side of a cluster. NAND2 and NOR2 are kept at eight at
+least, because any missing function can be built from them, and XOR2 is
+added for counter bits. A set has eight flops, because a flop cannot be made
+from spare gates, and two sets give a 16-bit field such as ECO 1's. The
+south band took both ECOs' cells and the east region holds the replicated
+banks and lanes, so both get two sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 28 14
+
+   * - Kind
+     - ECO 1
+     - ECO 2
+     - Spare master
+     - Per set
+   * - Inverters
+     - 172
+     - 16
+     - INVx1
+     - 40
+   * - AO32
+     - 110
+     - 23
+     - AO32x1
+     - 28
+   * - AO21, AO221, AO331
+     - 28
+     - 9
+     - AO21x1
+     - 8
+   * - AND2 to AND4
+     - 58
+     - 16
+     - AND2x2
+     - 16
+   * - OR2, OR3
+     - 32
+     - 11
+     - OR2x2
+     - 10
+   * - OA21 to OA332, OAI21
+     - 72
+     - 3
+     - OA21x2, OAI21x1
+     - 10, 6
+   * - NAND2, NOR2
+     - 35
+     - 5
+     - NAND2x1, NOR2x1
+     - 8, 8
+   * - Full adder
+     - 1
+     - 0
+     - XOR2x1
+     - 4
+   * - Buffers
+     - 74
+     - 6
+     - BUFx2, BUFx4
+     - 8, 2
+   * - Flops
+     - 133
+     - 1
+     - SDFHx1
+     - 8
+
+A spare is named ``spare_<region>_<master>_<index>``
+(``spare_south_NAND2x1_41``) and its tie net ``spare_<region>_tie_<n>``.
+Every input is tied low through a TIELOx1 that serves at most 48 inputs, and
+the outputs are left open. A spare flop has CLK, D, SE and SI tied low, so it
+is on no clock net and in no scan chain, and the clock report and the scan
+check leave it out. The spares and their tie nets are dont-touch, so repair
+neither sizes nor removes them, and the ECO netlist stage never sweeps them.
+``make spares`` lists the spares of the final DEF by region and master, and
+fails where a spare drives a net with a load, leaves an input floating or
+tied to anything but a spare tie cell, or has its clock on a clock net, or
+where it finds no spare.
+
+For a metal-only change you take spares from the cluster nearest the logic,
+cut their inputs from the tie net and wire them in metal. No cell is added,
+moved or removed. A spare flop taken into use is connected to the nearest
+leaf of its clock and stays out of the scan chains. The ECO's sign-off
+configuration keeps ``base_layers`` in its frozen check and excepts
+``spare_*``, and the spare report runs on the ECO's layout with ``--in-use``
+for each spare that was taken.
+
 Clock tree
 ----------
 
@@ -1579,9 +1760,9 @@ its own below it made the tree builder delay every ungated branch to match
 the gate and its buffers, and insertion rose from 313 to 382 ps. The tree
 stage therefore splits each gate into copies, each driving at most 20 flops
 within 12 um, which an ICGx5 drives within 50 ps of slew at SS, so a gate's
-branch costs about what a leaf buffer does. On release 1.6's placement that
-gave 2,957 gates in place of 642, and 327 ps of insertion with 30 ps of skew
-on the placement's wires. The SRAM gates are hung on the tree as before, at
+branch costs about what a leaf buffer does. In run r32 that gave 3,755
+gates in place of 642, and 301.6 ps of insertion with 25.5 ps of skew on the
+routed layout at SS. The SRAM gates are hung on the tree as before, at
 the nearest leaf that no register gate drives.
 
 Insertion must stay within 350 ps and skew within 80 ps at the slow corner,

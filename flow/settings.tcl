@@ -21,11 +21,10 @@ set core_area {2 2 238 238}
 set site asap7sc7p5t
 set macro_halo 2.0
 # The outline comes from 53% utilization of the placed cells and macros at
-# RTL freeze. The ceiling leaves room for the growth that repair and the tree
-# add after placement. It was raised from 58% when the slot marks and the
-# deeper commit and survivor queues added about 3,500 flops, which placed at
-# 58.4% and routed clean with setup and hold met.
-set utilization_max 60.0
+# RTL freeze. Release 1.6 places at 54.1% with its clock-gated queues and
+# spare cells, and the ceiling leaves 0.9 points over that, about twice what
+# the repair stage adds before the check.
+set utilization_max 55.0
 
 # Macro places by region: master, instance pattern, lower left x y, orientation.
 # Within a column the instances stack upward in the order of their paths. The
