@@ -68,7 +68,7 @@ check-tools:
 # checks run even when the sign-off fails, and the target fails if any check
 # does.
 .PHONY: signoff
-signoff: final views views-check capture-timing
+signoff: final views views-check capture-timing spares-image
 	mkdir -p build/signoff
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/wfst_decoder; echo $$? > build/signoff/verdict.rc
 	$(MAKE) own-checks clock-report SCAN_NETLIST=$(FLOW_OUT)/6_final.v VT_INPUT=$(FLOW_OUT)/6_final.def \

@@ -22,7 +22,7 @@ SIM_ENV = SIM_TB_RUN='$(SIM_TB_RUN)' SIM_TB_SEED='$(SIM_TB_SEED)' SIM_GATE_FLAGS
 
 .PHONY: own-checks own-checks-bad scan-shift scan-shift-bad xcheck xcheck-bad xcheck-netlist xcheck-netlist-bad \
   check-vt check-vt-bad ir-report ir-report-cases graph-rates graph-rates-bad stream-rate stream-rate-bad \
-  busy-peak busy-peak-bad occupancy spares spares-bad
+  busy-peak busy-peak-bad occupancy spares spares-bad spares-image
 
 # Run every check, then fail if any failed. A failed check whose name stands
 # in signoff/pending is reported as open, as the sign-off command reports its
@@ -149,3 +149,11 @@ spares-bad:
 	! python3 flow/spare_report.py tests/cases/spares_bad/spares_bad.def > $(CHECKS_OUT)/spares_bad.log
 	grep -q "^spare_report: FAIL" $(CHECKS_OUT)/spares_bad.log
 	@echo "spares-bad: the spare check fails on a spare that drives a net, a floating input and a clocked flop"
+
+# Picture of the final layout with the spare cells marked
+spares-image: $(SPARES_DEF)
+	awk '/^COMPONENTS/ { on = 1 } /^END COMPONENTS/ { on = 0 } on && $$1 == "-" && $$2 ~ /^spare_/ { names = names " " $$2 } END { print "set eco_new_insts {" names " }" }' \
+	  $(SPARES_DEF) > $(FLOW_OUT)/spares_marked.tcl
+	$(GDS_RUN) -rd def_file=$(SPARES_DEF) -rd png=$(FLOW_OUT)/6_final_spares.png -rd marked=$(FLOW_OUT)/spares_marked.tcl \
+	  -r flow/eco_image.py > $(FLOW_OUT)/logs/spares_image.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/spares_image.log; exit 1)
+	@grep -E "^eco_image" $(FLOW_OUT)/logs/spares_image.log

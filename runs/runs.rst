@@ -335,6 +335,16 @@ reached.
      - -
      - 97,276 (freeze synthesis) / 115,924 / 136,079
      - 58.1% placed (floorplan check), 80.1 mW (estimate)
+   * - r32 (area and power recovery)
+     - 66e84d5 (working tree)
+     - routed; sign-off's slack, electrical, power and IR
+     - +123.6
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0 router violations
+     - 91,437 / 120,734
+     - 54.1% placed, 58.1% final, 70.3 mW (estimate)
 
 Records, one a run:
 
@@ -369,3 +379,4 @@ Records, one a run:
 - r29_eco_layout.rst
 - r30_release.rst
 - r31_breakdown.rst
+- r32_recovery.rst
