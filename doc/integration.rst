@@ -9,13 +9,71 @@ block, route to its pins, feed its grid from the bumps and time it with the
 views that this document lists. The ports and their budgets are given in the
 Wadi-WFST interface.
 
-The figures in this document come from run r30, the clean-checkout sign-off
-of release 1.5 (release 1.4 with ECO 2), unless a row names another run. The
-sections below give what release 1.5 changes for the top level against
-release 1.4, which is the meaning of one register field and nothing at the
-pins, and what each earlier release changed. Release 1.4's views are built by
-``make signoff`` at its own commit, 11ac324, release 1.3's at a7de868,
-release 1.2's at fe0bcd2 and release 1.1's at 1ade56e.
+The figures in this document come from run r33, the clean-checkout sign-off
+of release 1.6, unless a row names another run. The sections below give what
+release 1.6 changes for the top level against release 1.5, which is the
+power, the timing models and the spare cells and nothing at the pins, and
+what each earlier release changed. Release 1.5's views are built by ``make
+signoff`` at its own commit, 2796baf, release 1.4's at 11ac324, release
+1.3's at a7de868, release 1.2's at fe0bcd2 and release 1.1's at 1ade56e.
+
+Release 1.6
+===========
+
+Release 1.6 is a full rebuild of release 1.5 on the frozen outline with the
+pins held. Its function at the ports is release 1.5's, FRAME_LOAD's busy
+count included. Every queue and list entry now sits behind a clock gate of
+its own, which takes the peak workload's power from 80.1 mW to 70.3 mW
+(estimate, the SRAM figures of the requirements included) and the placed
+utilization from 58.1% to 54.1%. The layout holds 823 spare cells for a
+later metal-only change, in clusters beside the lanes and banks, the
+stabilizer and the AHB-Lite and status logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - Release 1.5 (r30)
+     - Release 1.6 (r33)
+     - What to do
+   * - Outline, pin positions and order, grid, bumps
+     - 240 um square
+     - Unchanged: the LEF abstract and the pin order equal release 1.5's,
+       and all 470 pins equal the held pin places
+     - Nothing
+   * - Registers, ports, reset and crossing rules
+     - As in the interface
+     - Unchanged
+     - Nothing
+   * - Peak workload power, IR drop at that power (estimates)
+     - 80.1 mW, 1.72%
+     - 70.3 mW, 1.64%
+     - Budget the supply for the lower figure if the chip's budget is
+       summed from the blocks
+   * - Timing models, SDC, SPEF, netlists
+     - Written from r30
+     - Written from the new layout, with a new clock tree
+     - Load them all anew
+   * - Clock insertion and skew, SS
+     - 312.6 ps, 54.2 ps
+     - 301.6 ps, 25.5 ps
+     - Balance the chip's tree to the new models
+   * - Setup and hold slack inside the block
+     - +111.2 ps, +10.9 ps (FF)
+     - +123.6 ps, +10.7 ps (FF)
+     - Nothing
+   * - Clock gates
+     - 15, all on macros
+     - 15 on macros and 3,755 on registers, whose test pins take
+       ``scan_en`` alone
+     - Capture runs with the register gates in functional use; regenerate
+       the patterns
+   * - Spare cells
+     - None
+     - 823 cells (79 um2) named ``spare_*``, inputs tied low, outputs open,
+       spare flops off the clock and the chains
+     - Leave them to the block's next ECO
 
 Release 1.5
 ===========
@@ -501,8 +559,8 @@ chain inverts when its length is odd.
 Drive ``scan_en`` and ``test_mode`` from the chip's test controller and hold
 both at 0 in functional operation. For shift, hold both at 1. ``scan_en``
 selects the scan input of every flop through a buffer tree inside the block.
-``scan_en`` or ``test_mode`` forces every clock gate open, and ``test_mode``
-also holds both synchronized resets inactive. Neither pin has an arc in
+``scan_en`` forces every clock gate open. ``test_mode`` also forces the 15
+SRAM clock gates open and holds both synchronized resets inactive. Neither pin has an arc in
 either model, because each mode holds it constant. Capture is described
 below.
 
@@ -518,8 +576,9 @@ Stuck-at capture runs with ``scan_en`` at 0 and ``test_mode`` at 1, on
 ``clk`` and ``hclk`` at the tester's shift period of 10 ns. The block takes
 both clocks from its pins and has no test clock of its own, and neither the
 specification nor the interface asks for capture at speed, so capture uses
-the shift clocks. Every flop then takes its functional input, every clock
-gate is open and both synchronized resets are held inactive.
+the shift clocks. Every flop then takes its functional input, the SRAM clock
+gates are open, the register clock gates open on their entries' writes as
+in functional operation, and both synchronized resets are held inactive.
 
 In the netlist ``test_mode`` reaches three cells through buffers and
 inverters. Each of them is held constant in capture, as in shift, so no
@@ -533,7 +592,7 @@ timing path runs through any of them:
      - Reaches
      - Held at
    * - Test enable of the clock gates (``scan_en | test_mode``)
-     - The test pins of the 15 clock gates
+     - The test pins of the 15 SRAM clock gates
      - 1
    * - Reset select of the ``clk`` domain
      - The D logic of 8,351 flops and 5 outputs
@@ -542,18 +601,17 @@ timing path runs through any of them:
      - The D logic of 239 flops and 1 output
      - 0
 
-Two groups of capture paths are not timed by ``func`` or ``shift`` at the
-capture clocks:
+Capture needs its own constraints for these groups of paths:
 
-* Paths into and out of the 13 macros. Each macro is clocked through its own
-  clock gate (a register file through two). The kit's clock gate has only
-  falling delays on its conditional arcs, and OpenSTA drops the unconditional
-  arc once the gate's test pin is held at 1. No rising edge then reaches a
-  macro in ``shift``, and the 1,208 macro input pins are left unconstrained
-  there without a finding from ``check_setup``. ``func`` times these paths at
-  1176 ps with the gates in normal use. The capture constraints hold the
-  gates' test pins at 0 in the timer, so the clock passes on the open gate's
-  own delay.
+* Paths into and out of the 13 macros and the flops behind the register
+  clock gates, up to release 1.5. The kit's clock gate has only falling
+  delays on its conditional arcs, and OpenSTA drops the unconditional arc
+  once the gate's test pin is held at 1, so no rising edge reached a macro
+  in ``shift`` and the macro input pins were left unconstrained there without
+  a finding from ``check_setup``. From release 1.6 the shift constraints,
+  like the capture constraints, hold every gate's test pin at 0 in the
+  timer, so the clock passes on the open gate's own delay and ``shift``
+  times the macros and the gated flops as well.
 * Paths between ``clk`` and ``hclk``. Every mode bounds them as asynchronous
   crossings with no hold check. If both clocks capture on the same tester
   edge, hold fails at all 57 endpoints from ``hclk`` to ``clk``, by up to

@@ -887,6 +887,7 @@ Release 1.6 therefore aims at these figures:
        and the clock network's 35.4 mW can give only if most flops stop
        taking the clock
 
+Stage budget
 ------------
 
 The slow corner (SS, 0.63 V, 100 C) sets the budget of one pipeline stage.

@@ -117,5 +117,26 @@ The clock gates' hold cost shows in the final layout: 11,891 hold cells
 against 3,750, because the shift constraints now time the scan hops between
 flops behind different gates. They draw 0.3 mW.
 
+Mutants
+=======
+
+Sign-off's function group on the gated RTL (bench 16 of 16, workload 1.44)
+caught 25 of the 30 mutants of the whole draw, against the bar of 26, and 17
+of 20 in control logic. Four survivors are release 1.5's. The new one,
+mutant 8, inverts the clock at the gate of free-list entry 42, which then
+takes its write half a cycle early. The list pops only while it holds an
+entry, so no read of that entry falls in the half cycle, and no port
+differs in a zero-delay simulation. Two control survivors sit in the walk
+tags' group logic (a group that takes every mark, a group that loses its
+marks).
+
+Two checkers were added to the bench: every gated register changes only at
+a rising edge of its clock, and the walk tags equal one array with the same
+clears and marks. Each was seen to fail on a copy of the RTL with the fault
+put in by hand: an inverted gate clock in every gated register failed all
+twelve runs, and tag group 55 taking every mark failed four of them.
+Sign-off's mutant runs simulate a flattened netlist, in which the checkers
+do not attach, so the count stays at 25 and the item is listed as open.
+
 Not run on this layout: the whole sign-off, the own checks and the views'
 timing checks, which the release run covers.
