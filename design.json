@@ -62,9 +62,7 @@
       "tb/wfst_score_source.sv",
       "tb/wfst_word_sink.sv",
       "tb/wfst_ahb_master.sv",
-      "tb/wfst_tb.sv",
-      "tests/bench/gated_register_check.sv",
-    "tests/bench/stabilizer_tag_check.sv"
+      "tb/wfst_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -130,13 +130,16 @@ differs in a zero-delay simulation. Two control survivors sit in the walk
 tags' group logic (a group that takes every mark, a group that loses its
 marks).
 
-Two checkers were added to the bench: every gated register changes only at
-a rising edge of its clock, and the walk tags equal one array with the same
-clears and marks. Each was seen to fail on a copy of the RTL with the fault
-put in by hand: an inverted gate clock in every gated register failed all
-twelve runs, and tag group 55 taking every mark failed four of them.
-Sign-off's mutant runs simulate a flattened netlist, in which the checkers
-do not attach, so the count stays at 25 and the item is listed as open.
+Two checkers bind into the design under the testbench (``make
+bench-checks``): every gated register changes only at a rising edge of its
+clock, and the walk tags equal one array with the same clears and marks.
+Each was seen to fail on a copy of the RTL with the fault put in by hand: an
+inverted gate clock in every gated register failed all twelve runs, and tag
+group 55 taking every mark failed four of them. Sign-off's design check
+fails a bench that reaches inside the design (bench/inside), so the
+checkers run outside sign-off, and its mutant runs simulate a flattened
+netlist in any case. The count stays at 25 and the item is listed as
+open.
 
 Not run on this layout: the whole sign-off, the own checks and the views'
 timing checks, which the release run covers.

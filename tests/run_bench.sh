@@ -18,11 +18,13 @@ if [ $# -gt 0 ]; then
 fi
 
 # sources: package first, then every other RTL file, then macro and clock-gate models
-# (EXTRA_MODELS names model files that sim/ does not hold)
+# (EXTRA_MODELS names model files that sim/ does not hold, and BENCH_CHECKS
+# checkers that bind into the design's modules)
 rtl="rtl/wfst_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/wfst_pkg.sv$')"
 sim="$(ls sim/*.sv 2>/dev/null) $EXTRA_MODELS"
 bench="model/wfst_model.sv tb/wfst_stim_pkg.sv tb/wfst_scoreboard_pkg.sv tb/wfst_arc_fetch.sv
-tb/wfst_score_source.sv tb/wfst_word_sink.sv tb/wfst_ahb_master.sv tb/wfst_tb.sv"
+tb/wfst_score_source.sv tb/wfst_word_sink.sv tb/wfst_ahb_master.sv tb/wfst_tb.sv
+$BENCH_CHECKS"
 
 # build
 echo "building testbench in $out"

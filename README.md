@@ -62,9 +62,10 @@ Closed:
   the integration notes (`doc/integration.rst`) and the review table
   (`doc/design_review.rst`), with every finding fixed.
 - The full RTL at two lanes with all 13 macros, the reference model, the
-  locked top-level testbench with twelve runs, two bench checks bound into
-  it (gated registers change only at a rising clock edge; the walk tags equal
-  one array), and unit benches, all passing.
+  locked top-level testbench with twelve runs, the same testbench with two
+  checkers bound into the design (`make bench-checks`: gated registers
+  change only at a rising clock edge, and the walk tags equal one array),
+  and unit benches, all passing.
 - ECO 2 folded into the sources: `tb/` equals the locked testbench, and the
   specification and interface describe the busy count.
 - Where the area and power go (run r31, `flow/area_report.py`,
@@ -89,12 +90,13 @@ Open and known weaknesses:
   the release run on its layout have not been run.
 - Mutants: 25 of 30 caught against the bar of 26 (`signoff/pending`). The
   new survivor inverts the clock of one free-list entry's gate, which writes
-  the entry half a cycle early and shows at no port. The bench's gated
-  register check fails on such a fault in the hierarchical RTL (seen with
-  every gate's clock inverted), but sign-off's mutant runs use a flattened
-  netlist, where the check does not attach. Two control survivors sit in
-  the walk tags' group logic, where the tag check failed on a group that
-  takes every mark. The four other survivors are release 1.5's.
+  the entry half a cycle early and shows at no port. The gated-register
+  checker of `make bench-checks` fails on such a fault (seen with every
+  gate's clock inverted), but sign-off's bench may not reach inside the
+  design, so the checkers run outside sign-off and cannot count. Two
+  control survivors sit in the walk tags' group logic, where the tag
+  checker failed on a group that takes every mark. The four other survivors
+  are release 1.5's.
 - Placed utilization 54.1% against the target of 53%, after three attempts
   (run r32, `signoff/pending`). The floorplan check's ceiling is 55%.
 - The rates reach 1.2 only up to a 48-cycle fetch latency: at 64 cycles
@@ -120,7 +122,8 @@ The test command, which CI runs, is:
     make ci
 
 It lints the RTL, runs the unit benches (and shows the frame load bench
-failing on release 1.4's counter) and the model self-test, runs the sign-off
+failing on release 1.4's counter), the model self-test and the testbench
+with its checkers bound in, runs the sign-off
 command's function checks (lock, design, bench and mutants) on the RTL, and
 runs the flow through global placement with its constraint, macro, supply,
 floorplan and scan checks, the equivalence proof of that netlist against the
@@ -132,6 +135,7 @@ targets:
 | `make place` | Synthesis through detailed placement, with the spare cells |
 | `make final` (in `flow/flow.mk`) | Clock tree, routing, fill, GDS, pictures and the clock report |
 | `make bench` | The top-level testbench, all runs |
+| `make bench-checks` | The same, with the gated-register and walk-tag checkers of `tests/bench/` bound into the design |
 | `make views` (in `flow/views.mk`) | Hand-off views: LEF abstract, timing models and SDC per mode, SPEF per corner, netlists, pin order |
 | `make views-check` | Each hand-off SDC read alone, models against the block, pin access of the abstract, supply straps under the bumps, and the abstract and pin order against release 1.5's |
 | `make occupancy` | Peak occupancy of every queue and table held in flops, over the 25 graphs and the 200-frame streams at three fetch latencies |
