@@ -2,6 +2,11 @@
 
 include = ["signoff/wfst_decoder.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
+# The final netlist's register clock gates slow its gate-level simulation
+# about eightfold against release 1.5 (0.8 us of simulated time a second in
+# run r33), so the longest run, r7_wrap's 1 ms, needs about 21 minutes
+# against the 20-minute limit. Every tool's time-out is doubled.
+patience = 2
 
 [files]
 synth = "build/flow/synth/wfst_decoder.v"
