@@ -345,6 +345,16 @@ reached.
      - 0 router violations
      - 91,437 / 120,734
      - 54.1% placed, 58.1% final, 70.3 mW (estimate)
+   * - r33 (figures recorded)
+     - 0750152 (working tree, r32's layout)
+     - whole sign-off with --record: FAIL (design, gatesim), mutants open
+     - +123.6
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0 DRC
+     - 91,424 (sign-off's count) / 120,734
+     - 19,708 um2 of cells, 70.27 mW (estimate)
 
 Records, one a run:
 
@@ -380,3 +390,4 @@ Records, one a run:
 - r30_release.rst
 - r31_breakdown.rst
 - r32_recovery.rst
+- r33_record.rst
