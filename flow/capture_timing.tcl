@@ -35,12 +35,21 @@ set findings {}
 set setup_report $checks/$name.check_setup.txt
 check_setup -verbose > $setup_report
 set source [open $setup_report]
-foreach line [split [read $source] \n] {
-  if {[string trim $line] ne ""} {
-    lappend findings "check_setup: [string trim $line]"
-  }
-}
+set lines [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*$}]
 close $source
+
+# Leave out the spare flops, whose clock pins are tied until an ECO uses
+# them, and the count above them when it counts them alone
+set spares [lsearch -all -inline -regexp $lines {^\s*spare_\S+/CLK$}]
+set lines [lsearch -all -inline -not -regexp $lines {^\s*spare_\S+/CLK$}]
+set lines [lsearch -all -inline -not -exact $lines "Warning: There are [llength $spares] unclocked register/latch pins."]
+
+# Leave out the timer's note at each clock gate whose test pin the
+# constraints hold at 0 against the 1 that scan_en gives it in shift
+set lines [lsearch -all -inline -not -regexp $lines {^Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin \S+u_icg(_copy_\d+)?/SE\.$}]
+foreach line $lines {
+  lappend findings "check_setup: [string trim $line]"
+}
 
 # Walk from a pin through combinational cells to the register, macro and
 # port pins that it reaches

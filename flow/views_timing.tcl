@@ -37,6 +37,16 @@ set source [open $setup_report]
 set findings [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*$}]
 close $source
 
+# Leave out the spare flops, whose clock pins are tied until an ECO uses
+# them, and the count above them when it counts them alone
+set spares [lsearch -all -inline -regexp $findings {^\s*spare_\S+/CLK$}]
+set findings [lsearch -all -inline -not -regexp $findings {^\s*spare_\S+/CLK$}]
+set findings [lsearch -all -inline -not -exact $findings "Warning: There are [llength $spares] unclocked register/latch pins."]
+
+# Leave out the timer's note at each clock gate whose test pin the
+# constraints hold at 0 against the 1 that scan_en gives it in shift
+set findings [lsearch -all -inline -not -regexp $findings {^Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin \S+u_icg(_copy_\d+)?/SE\.$}]
+
 # Write the block's own worst arcs at its ports
 source flow/views_ports.tcl
 set rows [write_port_arcs $checks/$name.tsv.new]

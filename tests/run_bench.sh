@@ -8,7 +8,7 @@ cd "$root"
 
 # take the runs and the time limit from the bench section of design.json
 runs=$(python3 -c 'import json; print(" ".join(a.replace("+", "").replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
-limit=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["seconds"])')
+limit=${BENCH_SECONDS:-$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["seconds"])')}
 if [ -z "$runs" ] || [ -z "$limit" ]; then
   echo "no runs or time limit read from design.json"
   exit 1

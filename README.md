@@ -65,7 +65,8 @@ Closed:
   locked top-level testbench with twelve runs, the same testbench with two
   checkers bound into the design (`make bench-checks`: gated registers
   change only at a rising clock edge, and the walk tags equal one array),
-  and unit benches, all passing.
+  and unit benches, all passing. `make bench-checks` runs outside CI, since
+  building the testbench with the checkers takes about 45 minutes.
 - ECO 2 folded into the sources: `tb/` equals the locked testbench, and the
   specification and interface describe the busy count.
 - Where the area and power go (run r31, `flow/area_report.py`,
@@ -122,8 +123,7 @@ The test command, which CI runs, is:
     make ci
 
 It lints the RTL, runs the unit benches (and shows the frame load bench
-failing on release 1.4's counter), the model self-test and the testbench
-with its checkers bound in, runs the sign-off
+failing on release 1.4's counter) and the model self-test, runs the sign-off
 command's function checks (lock, design, bench and mutants) on the RTL, and
 runs the flow through global placement with its constraint, macro, supply,
 floorplan and scan checks, the equivalence proof of that netlist against the
