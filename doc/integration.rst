@@ -9,8 +9,9 @@ block, route to its pins, feed its grid from the bumps and time it with the
 views that this document lists. The ports and their budgets are given in the
 Wadi-WFST interface.
 
-The figures in this document come from run r33, the clean-checkout sign-off
-of release 1.6, unless a row names another run. The sections below give what
+The figures in this document come from run r34, the clean-checkout sign-off
+of release 1.6, which is not signed off (its mutant check stands open),
+unless a row names another run. The sections below give what
 release 1.6 changes for the top level against release 1.5, which is the
 power, the timing models and the spare cells and nothing at the pins, and
 what each earlier release changed. Release 1.5's views are built by ``make
@@ -35,7 +36,7 @@ stabilizer and the AHB-Lite and status logic.
 
    * - Item
      - Release 1.5 (r30)
-     - Release 1.6 (r33)
+     - Release 1.6 (r34)
      - What to do
    * - Outline, pin positions and order, grid, bumps
      - 240 um square
@@ -63,6 +64,10 @@ stabilizer and the AHB-Lite and status logic.
      - +111.2 ps, +10.9 ps (FF)
      - +123.6 ps, +10.7 ps (FF)
      - Nothing
+   * - Mean clock arrival at the port registers, SS
+     - 279.1 ps (``clk``), 61.8 ps (``hclk``)
+     - 270.9 ps, 76.9 ps
+     - Balance the chip's tree to the new models
    * - Clock gates
      - 15, all on macros
      - 15 on macros and 3,755 on registers, whose test pins take

@@ -346,7 +346,7 @@ reached.
      - 91,437 / 120,734
      - 54.1% placed, 58.1% final, 70.3 mW (estimate)
    * - r33 (figures recorded)
-     - 0750152 (working tree, r32's layout)
+     - 82a46cd (working tree, r32's layout)
      - whole sign-off with --record: FAIL (design, gatesim), mutants open
      - +123.6
      - 0
@@ -355,6 +355,16 @@ reached.
      - 0 DRC
      - 91,424 (sign-off's count) / 120,734
      - 19,708 um2 of cells, 70.27 mW (estimate)
+   * - r34 (release 1.6)
+     - 37cbccb
+     - clean-checkout make signoff: SIGNOFF OPEN (mutants), own checks pass, the tree stage's clock report fails; release run FAIL on the open item
+     - +123.6
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0 router violations, 0 DRC
+     - 91,424 (sign-off's count) / 120,734
+     - 54.1% placed, 58.1% final, 70.27 mW (estimate)
 
 Records, one a run:
 
@@ -391,3 +401,4 @@ Records, one a run:
 - r31_breakdown.rst
 - r32_recovery.rst
 - r33_record.rst
+- r34_release.rst

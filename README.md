@@ -8,39 +8,55 @@ reference counts and a sweeper, and a stabilizer that emits a word as soon as
 every surviving hypothesis agrees on it. It is one flat level,
 `wfst_decoder`, in ASAP7 at 850 MHz with 13 SRAM macros.
 
-![Layout of run r32, release 1.6, with the spare cells in red](runs/r32_spares.png)
+![Layout of run r34, release 1.6, with the spare cells in red](runs/r34_spares.png)
 
-**Release 1.6 is in progress: it is not signed off.** It rebuilds release 1.5
-on the frozen outline with the pins held, with ECO 2's busy count folded
-into the sources, every queue and list entry behind a clock gate of its own,
-and 823 spare cells in the base layers for a later metal-only change. The
-figures below come from run r32, a layout built in the working tree from the
-sources of commit 66e84d5 (later commits change no layout stage) and checked
-by sign-off's slack, electrical, power and IR checks. The mutant check stands
-at 25 of 30 against 26 and the placed utilization at 54.1% against the
-target of 53%; both are listed in `signoff/pending`.
+**The latest release is 1.6, commit 37cbccb (run r34), and it is not signed
+off: sign-off gives SIGNOFF OPEN, with the mutant check open at 25 of 30
+against 26.** Release 1.6 rebuilds release 1.5 on the frozen outline with
+the pins held. ECO 2's busy count is folded into the sources, every queue and
+list entry sits behind a clock gate of its own, and 823 spare cells stand in
+the base layers for a later metal-only change. From a clean checkout of
+commit 37cbccb with an empty build folder, `make signoff`, as one command,
+built every stage to the GDS and the views with their checks, ran the whole
+sign-off (27 checks passed, the mutants open as listed in `signoff/pending`)
+and the project's own checks on the final layout, which all passed. The
+target then failed in the clock report of the tree stage, whose estimated
+wires give one flop 61.5 ps of slew against 60 ps (53.2 ps on the final
+layout). The release run on that layout (`signoff run
+signoff/wfst_decoder.toml --release`) fails on the open mutant item, as the
+release bars allow no open item. The placed utilization of 54.1% misses the
+target of 53% after three attempts. All three items are listed in
+`signoff/pending`. Later commits change only documents and run records.
 
-The latest signed-off release is 1.5, commit 2796baf (run r30): release 1.4
-with ECO 2, built and signed off by `make signoff` at that commit. Earlier
-releases stay buildable with `make signoff` at their own commits: 1.4
+Earlier releases stay buildable with `make signoff` at their own commits:
+1.5 (commit 2796baf, run r30, release 1.4 with ECO 2, signed off), 1.4
 (commit 11ac324, run r27), 1.3 (commit a7de868, run r22), 1.2 (commit
 fe0bcd2, run r18), 1.1 (commit 1ade56e, run r16) and 1.0 (commit 6ffd397,
 run r13).
 
-Figures that rest on the SRAM power figures of the requirements are
-estimates.
+The figures below come from run r34, the clean-checkout run of commit
+37cbccb, unless a row names another run. Figures that rest on the SRAM
+power figures of the requirements are estimates.
 
-| Target | Limit | Release 1.6 (r32) | Release 1.5 (r30) |
+| Target | Limit | Release 1.6 (r34) | Release 1.5 (r30) |
 |---|---|---|---|
 | Core clock, setup, SS with 5% OCV | 1176 ps, slack >= 0 (release 1.6: +50 ps) | +123.6 ps | +111.2 ps |
 | Hold, FF, both modes | slack >= 0 (release 1.6: +10 ps) | +10.7 ps | +10.9 ps |
-| Clock insertion / skew, SS | 350 ps / 80 ps | 301.6 ps / 25.5 ps | 312.6 ps / 54.2 ps |
+| Port budgets (arc 470 ps, score 590 ps, words 530 ps, AHB 1250 ps) | met | met in both modes at every corner | met |
+| Clock insertion / skew, SS | 350 ps / 80 ps | 301.6 ps / 25.5 ps (project script); 270.9 ps mean arrival at the port registers (sign-off) | 312.6 ps / 54.2 ps |
+| SLVT share | at most 35% of cells | 4.8% of 113,280 cells (project script on the final DEF) | 1.2% |
 | Power, peak workload (estimate) | release 1.6: 72.0 mW | 70.3 mW | 80.1 mW |
-| Static IR drop per rail at the workload's power (estimate) | 2.4% (3% at 1.25 times) | 1.64% | 1.72% |
-| Placed utilization (floorplan check) | release 1.6: 53% | 54.1% (open) | 58.1% |
+| Static IR drop per rail at the workload's power (estimate) | 2.4% (3% at 1.25 times) | 1.64% VDD, 1.26% VSS | 1.72%, 1.24% |
+| Static IR drop at 1.25 times the power (estimate) | 3% | 2.04% VDD, 1.58% VSS (project script) | 2.14%, 1.55% |
+| Placed utilization (floorplan check) | release 1.6: 53% | 54.1% (open, `signoff/pending`) | 58.1% |
 | Final utilization | | 58.1% | 58.8% |
-| Standard cells after synthesis / in the final layout | | 91,437 / 120,734 | 115,924 / 136,079 |
+| Standard cells after synthesis / in the final layout | 150,000 limit | 91,424 (sign-off's count) / 120,734 | 115,911 / 136,079 |
 | Sustained rate, lowest of the workload's five graphs | 1.2 arcs per cycle | 1.440 | 1.440 |
+| Sustained rate, lowest of 25 graphs at 32 cycles; 200-frame streams | 1.2 | 1.277 (graph 25), all 25 at 1.2 or more at 32 and 48 cycles (1.237 lowest at 48); 1.267, 1.263 and 1.513 (graphs 14, 25, 1), last 50 frames 1.247, 1.296, 1.494 | 1.277; 1.267 |
+| Scan capture, 10 ns on `clk` and `hclk` | slack >= 0 (release 1.6: hold +10 ps) | setup +984.3 ps (SS), hold +12.0 ps (FF) | +981.6 ps, +11.7 ps |
+| LEF abstract and pin order | equal to release 1.5's | equal (470 of 470 pins at their held places) | |
+| Router markers, DRC, LVS | none | 0, 0, clean | 0, 0, clean |
+| Coverage, lines / branches | 90% / 90% | 99.3% / 98.0% | 99.3% / 98.0% |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 25 / 17 (open) | 26 / 19 |
 
 ## Status
@@ -83,12 +99,21 @@ Closed:
   `make spares-bad`) and a picture with the spares marked.
 - The LEF abstract and the pin order equal release 1.5's (`make
   views-compare`, seen failing on `make views-compare-bad`).
+- Release 1.6's layout (run r34): setup +123.6 ps, hold +10.7 ps, clock
+  301.6 ps and 25.5 ps, 70.3 mW, IR drop 2.04% at 1.25 times the power,
+  SLVT 4.8%, the rates as in release 1.5, the capture check at +12.0 ps of
+  hold, the views' checks, the spare check, scan shift through every chain
+  and the four-state reset simulation on RTL and netlist; its figures are in
+  `runs/signoff.csv` (run r33).
 - Releases 1.0 to 1.5 with their clean-checkout and release runs (r13, r16,
   r18, r22, r26, r27 and r30).
 
 Open and known weaknesses:
-- Release 1.6 is not yet signed off: the clean-checkout `make signoff` and
-  the release run on its layout have not been run.
+- Release 1.6 is not signed off. `make signoff` from a clean checkout (run
+  r34) gave SIGNOFF OPEN with 27 checks passed and every own check passing,
+  then stopped in the tree stage's clock report (61.5 ps of slew at one flop
+  on estimated wires, 53.2 ps on the final layout), and the release run
+  fails on the open mutant item. Both are listed in `signoff/pending`.
 - Mutants: 25 of 30 caught against the bar of 26 (`signoff/pending`). The
   new survivor inverts the clock of one free-list entry's gate, which writes
   the entry half a cycle early and shows at no port. The gated-register
@@ -145,7 +170,7 @@ targets:
 | `make graph-rates` | The workload's rate on 25 graphs at fetch latencies of 32, 48 and 64 cycles; fails below 1.2 at 32 |
 | `make capture-timing` (in `flow/views.mk`) | Scan capture timing at SS and FF on the final netlist |
 | `make own-checks` | The project's own checks on the latest layout; a failed check listed in `signoff/pending` is reported as open |
-| `make signoff` | From a clean checkout: every stage to the GDS and the views with their checks, the whole sign-off, and the own checks on the final layout |
+| `make signoff` | From a clean checkout: every stage to the GDS and the views with their checks, the whole sign-off, the own checks on the final layout and the clock report of the tree stage and of the final layout |
 | `make eco-final ECO_NAME=...` (in `flow/eco.mk`) | For a named ECO: the patched copy, its synthesis, the ECO's stages on the start database, the GDS, the picture and the clock report |
 | `make signoff-function` | The sign-off command's lock, design, bench and mutant checks |
 
