@@ -26,7 +26,8 @@ layout). The release run on that layout (`signoff run
 signoff/wfst_decoder.toml --release`) fails on the open mutant item, as the
 release bars allow no open item. The placed utilization of 54.1% misses the
 target of 53% after three attempts. All three items are listed in
-`signoff/pending`. Later commits change only documents and run records.
+`signoff/pending`. Later commits change only documents, run records and
+that list.
 
 Earlier releases stay buildable with `make signoff` at their own commits:
 1.5 (commit 2796baf, run r30, release 1.4 with ECO 2, signed off), 1.4
@@ -152,8 +153,9 @@ failing on release 1.4's counter) and the model self-test, runs the sign-off
 command's function checks (lock, design, bench and mutants) on the RTL, and
 runs the flow through global placement with its constraint, macro, supply,
 floorplan and scan checks, the equivalence proof of that netlist against the
-RTL, and the sign-off command's early checks on the placed design. Other
-targets:
+RTL, and the sign-off command's early checks on the placed design. CI
+passed on commit 37cbccb in 62 minutes, run at low priority beside run r34.
+Other targets:
 
 | Target | What it does |
 |---|---|
