@@ -479,18 +479,20 @@ two-flop synchronizer in its own domain.
      - The stream in progress is lost. The core clears its token tables and
        reference bytes, which takes 256 cycles after the reset, and its
        settings return to their reset values. The core then asks the AHB
-       side to send its settings again. The AHB registers keep their values,
-       and commands in flight are lost.
+       side to send its settings again. The AHB registers keep their values.
+       Commands written around the reset are described in the Wadi-WFST
+       interface, section Resets.
    * - ``hresetn``
      - 8 ``hclk`` cycles
      - The AHB registers return to their reset values and are not sent. The
        core keeps its settings and its stream. Status reads show 0 until the
        first status transfer after the reset.
 
-Both clocks must run while their reset is low, the resets may come in any
-order, and at power-up both must be applied. The graph-fetch block and the
-score source must be reset with ``rst_n``. In ``test_mode`` both synchronized
-resets are held inactive.
+Both clocks must run while their reset is low. At other times ``hclk`` may
+stop. The core decodes on, and settings and status transfers resume when
+``hclk`` runs again. The resets may come in any order, and at power-up both
+must be applied. The graph-fetch block and the score source must be reset
+with ``rst_n``. In ``test_mode`` both synchronized resets are held inactive.
 
 Crossings
 =========

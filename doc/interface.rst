@@ -445,9 +445,7 @@ flight, the AHB side sends the four settings and the pending commands in one
 four-phase transfer with held data, and clears the commands. When START and
 END travel in one transfer, the core applies START first. The core applies a
 command at once (see the specification's sections Stream and End of stream),
-and samples the settings as the specification states. A command that reaches
-the core before its clearing has ended is dropped, and the settings of its
-transfer are applied.
+and samples the settings as the specification states.
 
 To run a stream, wait until STATUS.core_ready reads 1, write the settings,
 write START, then deliver the frames of scores, answer the arc requests and
@@ -528,11 +526,11 @@ Where requests meet
    * - A setting written while a settings transfer is in flight
      - It is sent in the next transfer.
    * - AHB accesses during a core reset
-     - They complete normally. A settings transfer waits until the core is
-       out of reset, and settings_pending reads 1 meanwhile. Commands that
-       reach the core before its clearing has ended are dropped. STATUS
-       keeps the last values until the first status transfer after the
-       reset, which shows core_ready 0.
+     - They complete normally. A settings transfer waits until the clearing
+       has ended, and settings_pending reads 1 meanwhile. A command written
+       after ``rst_n`` rises takes effect then. STATUS keeps the last values
+       until the first status transfer after the reset, which shows
+       core_ready 0.
    * - Core activity during an AHB reset
      - The stream goes on with the core's settings. A settings transfer in
        flight either completes with the values it was sent with or is lost.
@@ -576,12 +574,13 @@ Resets
      - The stream in progress is lost. The core clears its token tables and
        reference bytes, which takes 256 cycles after the reset, and its
        settings return to their reset values. The core then asks the AHB
-       side to send its settings again. The AHB registers keep their values,
-       and commands in flight are lost. The core's FRAME_LOAD and its open
-       rate window are cleared. A status transfer in flight either completes
-       with the values that it was sent with or is lost, and reads keep the
-       last copy until the first status transfer after the reset, which
-       carries 0.
+       side to send its settings again. The AHB registers keep their values.
+       A command written before ``rst_n`` rises that the core has not yet
+       taken may be lost or take effect after the clearing, and which one is
+       free. The core's FRAME_LOAD and its open rate window are cleared. A
+       status transfer in flight either completes with the values that it
+       was sent with or is lost, and reads keep the last copy until the first
+       status transfer after the reset, which carries 0.
    * - ``hresetn``
      - 8 ``hclk`` cycles
      - The AHB registers return to their reset values and are not sent. The
@@ -599,8 +598,10 @@ least seven edges, which covers the synchronizer's latency of up to three
 edges on each side and the synchronous reset acting on the flops. The
 four-phase crossings need nothing more, because their synchronizer flops and
 held data keep their values through either reset. Both clocks must run while
-their reset is low. The two resets are independent and may come in any order,
-and at power-up both must be applied.
+their reset is low. At other times ``hclk`` may stop. The core decodes on,
+and settings and status transfers resume when ``hclk`` runs again. The two
+resets are independent and may come in any order, and at power-up both must
+be applied.
 
 No port accepts a transfer while the logic behind it is in reset or clearing
 its SRAMs. From the edge at which ``rst_n`` reaches the flops until clearing

@@ -113,9 +113,11 @@ For each kept token the scan does the following.
 * It commits the token's backpointer (COMMIT with the token's parent field).
 * It passes the backpointer to the stabilizer as a survivor.
 * It sends one arc request for the emitting arcs of the token's state, to the
-  lane with fewer outstanding requests (lane 0 on a tie). The lane's
-  outstanding-request FIFO records ``n``, the backpointer, the parent and the
-  pass.
+  lane with fewer outstanding requests (lane 0 on a tie). The lane is chosen
+  when the request enters the request port's two-entry queue, and a request
+  is outstanding from then until the cycle after its lane takes the last beat
+  of its answer. The lane's outstanding-request FIFO records ``n``, the
+  backpointer, the parent and the pass.
 
 Once the frame's scores are in (see the Wadi-WFST interface document, section
 Arc streams), each beat of an emitting answer that is not empty gives a
