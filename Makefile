@@ -35,14 +35,19 @@ unit:
 	tests/unit/run_walk_rate.sh
 	tests/unit/run_infra.sh
 	tests/unit/run_frame_load.sh
+	tests/unit/run_word_output.sh
 
 # The frame load bench must fail on release 1.4's counter, which counts every
-# cycle of the window, at the busy count
+# cycle of the window, at the busy count, and the word output bench on
+# release 1.6's word output, which counts words as they leave the FIFO
 unit-bad:
 	mkdir -p $(FLOW_OUT)
 	! tests/unit/run_frame_load.sh --counter tests/cases/frame_load_window_count/status_counters.sv > $(FLOW_OUT)/unit_bad.log 2>&1
 	grep -q "^ERROR cycle .*: frame_load busy count" $(FLOW_OUT)/unit_bad.log
 	@echo "unit-bad: the frame load bench fails on release 1.4's counter, at the busy count"
+	! tests/unit/run_word_output.sh --rtl tests/cases/words_counted_at_pop/word_output.sv > $(FLOW_OUT)/unit_bad_words.log 2>&1
+	grep -q "^ERROR cycle .*: WORDS count" $(FLOW_OUT)/unit_bad_words.log
+	@echo "unit-bad: the word output bench fails on release 1.6's word output, at the WORDS count"
 
 # Reference model self-test
 model-test:

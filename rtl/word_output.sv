@@ -73,11 +73,11 @@ module word_output
     );
   end
 
-  // count words taken at the port, not the empty final record
+  // count words as they enter the FIFO, not the empty final record
   always_ff @(posedge clk) begin
     if (rst || stream_start) begin
       st_words <= '0;
-    end else if (pop && word_data[31:16] != '0) begin
+    end else if (push && rec_data.word != '0) begin
       st_words <= st_words + 1'b1;
     end
   end
