@@ -741,6 +741,10 @@ scan shift.
   variation derate (5% on cells and wires). The clock-to-output arcs do not:
   apply the derate of your own cells to the block's delay arcs, which leaves
   its setup and hold arcs as they are.
+* Inside the block, the paths from and to the SRAM macros are timed on the
+  macros' typical-only Liberty, with its delays and its setup and hold values
+  derated by 10% at every corner. The block's setup and hold figures at the
+  macros are therefore estimates.
 * Early (hold) delays stand in the timing groups that have an ``sdf_cond``,
   late (setup) delays in the others.
 * ``ahb_hreadyout`` is always 1 and ``ahb_hresp`` always 0, so neither has an

@@ -893,8 +893,8 @@ Stage budget
 ------------
 
 The slow corner (SS, 0.63 V, 100 C) sets the budget of one pipeline stage.
-The SRAM macros have typical-only Liberty, so their delays carry a 10% derate
-instead of the 5% OCV of the standard cells.
+The SRAM macros have typical-only Liberty, so their delays and their setup and
+hold values carry a 10% derate instead of the 5% OCV of the standard cells.
 
 .. list-table::
    :header-rows: 1
@@ -939,7 +939,7 @@ synthesis reports them.
      - 396 ps
 
 Paths that end at an SRAM input see the macro's 50 ps setup, 55 ps with the
-derate, which leaves 1070 ps.
+derate, which leaves 1070 ps. Its 50 ps hold is checked as 55 ps.
 
 Frame cost and sustained rate
 -----------------------------
