@@ -365,6 +365,16 @@ reached.
      - 0 router violations, 0 DRC
      - 91,424 (sign-off's count) / 120,734
      - 54.1% placed, 58.1% final, 70.27 mW (estimate)
+   * - r35 (word count, SRAM check derate)
+     - 39b5001
+     - GDS and views; sign-off without the function group, with --record: 21 passed, goals without the bench figure
+     - +114.5
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0 router violations, 0 DRC
+     - 91,234 (sign-off's count) / 124,612
+     - 54.2% placed, 58.9% final, 71.05 mW (estimate)
 
 Records, one a run:
 
@@ -402,3 +412,4 @@ Records, one a run:
 - r32_recovery.rst
 - r33_record.rst
 - r34_release.rst
+- r35_layout.rst

@@ -1,20 +1,20 @@
 name,figure,value
 wfst_decoder,bench_lanes,2
 wfst_decoder,bench_sustained_arcs_per_cycle,1.44
-wfst_decoder,cell_area_um2,19707.8
+wfst_decoder,cell_area_um2,20136.7
 wfst_decoder,core_area_um2,55610.1
 wfst_decoder,die_area_um2,57600
 wfst_decoder,excepted_endpoints,692
 wfst_decoder,exceptions,13
-wfst_decoder,hold_slack_ns,0.010678
+wfst_decoder,hold_slack_ns,0.009889
 wfst_decoder,max_delays_ns,3.676
 wfst_decoder,period_ns,1.176
-wfst_decoder,power_mw,70.2747
-wfst_decoder,setup_slack_ns,0.123594
+wfst_decoder,power_mw,71.0526
+wfst_decoder,setup_slack_ns,0.114475
 wfst_decoder,sustained_arcs_per_lane,0.72
-wfst_decoder,synth_cells,91424
-wfst_decoder,timed_endpoints,122854
-wfst_decoder,wire_length_um,855446
+wfst_decoder,synth_cells,91234
+wfst_decoder,timed_endpoints,123844
+wfst_decoder,wire_length_um,880976
 wfst_decoder_eco2,bench_lanes,2
 wfst_decoder_eco2,bench_sustained_arcs_per_cycle,1.44
 wfst_decoder_eco2,cell_area_um2,20100.8
