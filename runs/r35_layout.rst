@@ -23,20 +23,28 @@ its own constraints describe, at the cost of a new placement and tree.
 The check derate
 ================
 
-Before the change, the timer reported the macros' check values as written
-(``library setup time -50.000`` and ``library hold time 50.000`` at a
-``fakeram_256x64`` input). After it, every corner and mode reads 55 ps::
+``runs/r35_macro_inputs.tcl`` reports the worst setup and hold path into any
+of the 1,208 macro inputs, with the checkout's own constraints, on a tree
+stage database with estimated wires or a final one with its SPEF. It runs as
+the flow's stages do (``PNR_RUN`` in ``tools/tools.mk``), with ``PROBE_DB``,
+``PROBE_CORNER`` and, for a final database, ``PROBE_SPEF`` set. On release
+1.6's tree stage (rebuilt from commit 37cbccb) the macros' check values
+stand as written::
 
-     -55.0 1384.9   library setup time
-     ...
-          120.5   slack (MET)        worst macro input, setup, SS
-      55.0  253.1   library hold time
-     ...
-           13.4   slack (MET)        worst macro input, hold, FF
+     -50.0 1368.2   library setup time        SS, 115.3 ps of slack
+      50.0  261.0   library hold time         FF, 13.1 ps of slack
 
-Both worst paths end at the backpointer SRAM. The check derate takes 5 ps
-from each, and the layout meets it without a miss. The hand-off SDC carries
-the check derate beside the delay derate.
+With the check derate every mode and corner reads 55 ps. On this run's
+tree stage and final layout::
+
+     -55.0 1400.4   library setup time        SS, tree stage, 116.6 ps
+      55.0  279.7   library hold time         FF, tree stage, 11.9 ps
+     -55.0 1384.9   library setup time        SS, final, 120.5 ps
+      55.0  253.1   library hold time         FF, final, 13.4 ps
+
+The worst final paths end at the backpointer SRAM. The check derate takes
+5 ps from each check, and the layout meets it without a miss. The hand-off
+SDC carries the check derate beside the delay derate.
 
 Sign-off
 ========
@@ -108,7 +116,7 @@ Figure                                 Release 1.6 (r33)    This run (r35)
 =====================================  ===================  ===================
 Setup, SS, func                        +123.6 ps            +114.5 ps
 Hold, FF, both modes                   +10.7 ps             +9.9 ps
-Macro inputs, setup SS / hold FF       not recorded         +120.5 / +13.4 ps
+Macro inputs, setup SS / hold FF       with 50 ps checks    +120.5 / +13.4 ps
 Power, peak workload (estimate)        70.27 mW             71.05 mW
 IR drop VDD, at 1.25 times (estimate)  2.04%                2.12%
 Clock insertion / skew, final, SS      301.6 / 25.5 ps      337.7 / 44.1 ps

@@ -375,6 +375,16 @@ reached.
      - 0 router violations, 0 DRC
      - 91,234 (sign-off's count) / 124,612
      - 54.2% placed, 58.9% final, 71.05 mW (estimate)
+   * - r36 (release 1.7)
+     - 4689346
+     - clean-checkout make signoff: SIGNOFF OPEN (mutants), own checks pass, the tree stage's clock report fails; release run FAIL on the open item
+     - +114.5
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0 router violations, 0 DRC
+     - 91,234 (sign-off's count) / 124,612
+     - 54.2% placed, 58.9% final, 71.05 mW (estimate)
 
 Records, one a run:
 
@@ -412,4 +422,5 @@ Records, one a run:
 - r32_recovery.rst
 - r33_record.rst
 - r34_release.rst
-- r35_layout.rst
+- r35_layout.rst (with r35_macro_inputs.tcl)
+- r36_release.rst
