@@ -9,14 +9,66 @@ block, route to its pins, feed its grid from the bumps and time it with the
 views that this document lists. The ports and their budgets are given in the
 Wadi-WFST interface.
 
-The figures in this document come from run r34, the clean-checkout sign-off
-of release 1.6, which is not signed off (its mutant check stands open),
-unless a row names another run. The sections below give what
-release 1.6 changes for the top level against release 1.5, which is the
-power, the timing models and the spare cells and nothing at the pins, and
-what each earlier release changed. Release 1.5's views are built by ``make
-signoff`` at its own commit, 2796baf, release 1.4's at 11ac324, release
-1.3's at a7de868, release 1.2's at fe0bcd2 and release 1.1's at 1ade56e.
+The figures in this document come from run r36, the clean-checkout sign-off
+of release 1.7, which is not signed off (its mutant check stands open),
+unless a row names another run. The sections below give what release 1.7
+changes for the top level against release 1.6, which is the WORDS register,
+the timing at the SRAM macros, the clock tree and the views, and nothing at
+the pins, and what each earlier release changed. Release 1.6's views are
+built by ``make signoff`` at its own commit, 37cbccb, release 1.5's at
+2796baf, release 1.4's at 11ac324, release 1.3's at a7de868, release 1.2's
+at fe0bcd2 and release 1.1's at 1ade56e.
+
+Release 1.7
+===========
+
+Release 1.7 is a full rebuild of release 1.6 on the frozen outline with the
+pins held. WORDS now counts the records with a word as they enter the word
+FIFO, as the interface defines it, so it no longer lags the FIFO while
+``word_ready`` is low, and records of an earlier stream still queued at a
+START are not counted in the new stream. The SRAM macros' setup and hold
+values now carry the 10% derate of their typical-only Liberty (55 ps
+instead of 50 ps) in every mode and in the hand-off SDC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - Release 1.6 (r34)
+     - Release 1.7 (r36)
+     - What to do
+   * - WORDS
+     - Counted as records left the word FIFO
+     - Counted as records enter the word FIFO
+     - Nothing if software reads WORDS after a stream's final record
+   * - Outline, pin positions and order, grid, bumps, other registers,
+       ports, reset and crossing rules
+     - As in the interface
+     - Unchanged: the LEF abstract and the pin order equal release 1.5's
+     - Nothing
+   * - Timing models, SDC, SPEF, netlists
+     - Written from r34
+     - Written from the new layout, with a new clock tree, and the SDC
+       carries the macros' check derate
+     - Load them all anew
+   * - Clock insertion and skew, SS
+     - 301.6 ps, 25.5 ps
+     - 337.7 ps, 44.1 ps
+     - Balance the chip's tree to the new models
+   * - Mean clock arrival at the port registers, SS
+     - 270.9 ps (``clk``), 76.9 ps (``hclk``)
+     - 306.3 ps, 70.2 ps
+     - Balance the chip's tree to the new models
+   * - Setup and hold slack inside the block (hold at FF)
+     - +123.6 ps, +10.7 ps
+     - +114.5 ps, +9.9 ps; at the macro inputs +120.5 ps and +13.4 ps
+       (estimates on typical-only SRAM Liberty, run r35)
+     - Nothing
+   * - Peak workload power, IR drop at that power (estimates)
+     - 70.3 mW, 1.64%
+     - 71.1 mW, 1.70%
+     - Nothing
 
 Release 1.6
 ===========
@@ -445,15 +497,15 @@ Clocks
      - 1176 ps (850 MHz)
      - Core clock. Its pin is at the southwest corner, on M5 at x 3.036 um
        on the bottom edge, 0.5 um long, where the chip's clock spine must
-       arrive. Insertion to the latest register or macro pin is 312.6 ps at
-       SS and 216.8 ps at FF, with 54.2 ps and 47.3 ps of skew over 27,996
+       arrive. Insertion to the latest register or macro pin is 337.7 ps at
+       SS and 240.6 ps at FF, with 44.1 ps and 40.2 ps of skew over 27,997
        clock pins. The budgets count from the mean arrival at the
-       registers, 279.1 ps at SS and 195.1 ps at FF.
+       registers, 306.3 ps at SS and 214.8 ps at FF.
    * - ``hclk``
      - 2500 ps (400 MHz), asynchronous to ``clk``
-     - Fabric clock of the AHB-Lite slave. Insertion is 70.2 ps at SS and
-       44.6 ps at FF, with 6.1 ps and 4.7 ps of skew over 245 clock pins, and
-       the mean arrival is 61.8 ps and 39.2 ps.
+     - Fabric clock of the AHB-Lite slave. Insertion is 77.1 ps at SS and
+       47.8 ps at FF, with 1.9 ps and 1.6 ps of skew over 245 clock pins, and
+       the mean arrival is 70.2 ps and 43.6 ps.
    * - Shift
      - 10 ns (100 MHz) on ``clk`` and ``hclk``
      - Scan shift. The trees are the same as above.
@@ -550,11 +602,11 @@ chain inverts when its length is odd.
      - Clock
      - Flops
      - Output
-   * - 0, 1, 3, 5
+   * - 0, 2, 4
      - ``clk``
      - 3996 each
      - Not inverted
-   * - 2, 4, 6
+   * - 1, 3, 5, 6
      - ``clk``
      - 3997 each
      - Inverted
@@ -640,7 +692,7 @@ because another input of the gate is held is counted apart and does not fail
 the check. ``make capture-timing-bad`` shows the check failing with both
 clocks at 500 ps.
 
-These figures come from run r26. On release 1.3's layout (run r22) hold was
+These figures come from run r36. On release 1.3's layout (run r22) hold was
 +20.2 ps (SS) and +0.4 ps (FF).
 
 .. list-table::
@@ -651,20 +703,20 @@ These figures come from run r26. On release 1.3's layout (run r22) hold was
      - SS
      - FF
    * - Setup, worst slack
-     - +982.4 ps
-     - +1077.7 ps
+     - +987.4 ps
+     - +1078.1 ps
    * - Hold, worst slack
-     - +30.7 ps
-     - +12.0 ps
+     - +27.8 ps
+     - +10.4 ps
    * - Endpoints timed
-     - 57,788
-     - 57,788
+     - 61,922
+     - 61,922
    * - Unconstrained endpoints
      - 0
      - 0
    * - Gate inputs blocked by the held selects
-     - 26
-     - 26
+     - 21
+     - 21
    * - Output pins left unconnected by synthesis
      - 0
      - 0
@@ -672,17 +724,16 @@ These figures come from run r26. On release 1.3's layout (run r22) hold was
      - 0
      - 0
    * - Paths into the macros, setup and hold
-     - +8944.4 ps, +49.0 ps
-     - +9383.4 ps, +8.6 ps
+     - +8957.3 ps, +63.8 ps
+     - +9365.2 ps, +13.5 ps
    * - Paths out of the macros, setup and hold
-     - +8916.3 ps, +184.1 ps
-     - +9293.8 ps, +177.8 ps
+     - +8954.2 ps, +165.7 ps
+     - +9275.2 ps, +160.2 ps
 
-The worst setup path is the bound of one core period on the settings crossing
-(``u_settings_cdc.held_data[50]`` to ``dst_data[50]``). The worst hold path
-at both corners runs from ``scan_in[5]`` to the scan input of the first flop
-of chain 5, as in shift. The one unconnected pin is the sum output of a full
-adder that drives nothing. It ends no path, and the check counts it apart.
+The worst setup path is the bound of one core period on the status crossing
+(``u_status_cdc.held_data[79]`` to ``dst_data[79]``). The worst hold path
+at both corners runs from ``scan_in[0]`` to the scan input of the first flop
+of chain 0, as in shift.
 
 Port budgets
 ============
@@ -758,7 +809,7 @@ scan shift.
   score outputs come 73 ps, 199 ps and 55 ps earlier at SS.
 
 Against the block's own worst paths, with the block's derates applied to the
-model, every group agrees within 1.4 ps. The table is
+model, every group agrees within 1.0 ps. The table is
 ``views/checks/model_vs_block.rst`` of the build, and run r14 has the one of
 release 1.0. Up to release 1.3 the models were up to 11.8 ps pessimistic on
 the latest AHB read data and 4.2 ps on the word inputs' setup. The router
@@ -786,13 +837,13 @@ closest to the mean arrival that the budgets count from (``-reference_pin``):
      - SS, ps (mean)
      - FF, ps (mean)
    * - ``clk``
-     - ``u_requester.commit_parent_entries[17][8]$_DFFE_PP_/CLK``
-     - 279.3 (278.8)
-     - 192.6 (193.1)
+     - ``gen_bank[2].u_bank.issue_cand_q[27]$_DFFE_PP_/CLK``
+     - 302.5 (301.5)
+     - 209.6 (210.6)
    * - ``hclk``
-     - ``u_settings_cdc.held_data[44]$_DFFE_PP_/CLK``
-     - 57.0 (57.0)
-     - 36.5 (36.6)
+     - ``u_status_cdc.dst_data[91]$_DFFE_PP_/CLK``
+     - 70.1 (70.1)
+     - 43.6 (43.6)
 
 The port drivers name the cell alone, not its library, so that the file
 reads at either corner. The file needs no other script. The reasons for the
@@ -854,10 +905,10 @@ straps.
 Power and IR drop
 =================
 
-These figures are from run r27. Each rests on the SRAM power figures of the
-requirements and is an estimate.
+Each figure rests on the SRAM power figures of the requirements and is an
+estimate.
 
-The workload's peak power is 80.1 mW.
+The workload's peak power is 71.1 mW.
 
 .. list-table::
    :header-rows: 1
@@ -867,11 +918,11 @@ The workload's peak power is 80.1 mW.
      - VDD
      - VSS
    * - At the workload's power (limit 2.4%)
-     - 1.72%
-     - 1.24%
+     - 1.70%
+     - 1.22%
    * - At 1.25 times that power (limit 3%)
-     - 2.14%
-     - 1.55%
+     - 2.12%
+     - 1.52%
 
 Pin order
 =========
@@ -909,12 +960,13 @@ Open items
    * - Item
      - State
    * - Hold at FF
-     - The block has +10.9 ps of margin in both modes (run r27). Flat timing
-       at a top can read a few ps worse hold than the block alone.
+     - The block has +9.9 ps of margin in both modes, on an arc stream
+       input. Flat timing at a top can read a few ps worse hold than the
+       block alone.
    * - Scan capture
      - Capture runs at 10 ns on both clocks and is timed by its own
-       constraints (``make capture-timing``), with +30.7 ps (SS) and +12.0 ps
-       (FF) of hold margin (run r26). ``clk`` and ``hclk``
+       constraints (``make capture-timing``), with +27.8 ps (SS) and +10.4 ps
+       (FF) of hold margin. ``clk`` and ``hclk``
        must capture in separate cycles, because the paths from ``hclk`` to
        ``clk`` missed hold by up to 181.2 ps on the release 1.0 layout when
        both clocks captured on the same edge.
