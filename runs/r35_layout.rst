@@ -74,8 +74,9 @@ survivors. The word output's unit bench passes and fails on release 1.6's
 word output at the WORDS count (``make unit-bad``).
 
 The worst hold path at FF, +9.9 ps in both modes, runs from ``arc1_data[51]``
-to a lane flop and has nothing to do with the macros. The router's own
-timer read +12.0 ps there after its hold fixing, against the 12 ps margin.
+to a lane flop and has nothing to do with the macros. The layout's own timer
+read +12.0 ps as its worst hold after the hold fixing, on another path (a
+scan hop between two bank buffer entries), against the 12 ps margin.
 
 The clock tree
 ==============
